@@ -106,13 +106,13 @@ def seed_state(early, late, bg):
 
 
 def update(s, g, fisher, csum, esum, nnet):
-    step = 0 if fisher == 0 else min(divq(abs(g) << 16, fisher), S_MAX)
+    step = 0 if fisher == 0 else min(divq(abs(g) << 16, fisher), s >> 1)
     ds = -step if g > 0 else step
     s_new = min(max(s + ds, S_MIN), S_MAX)
     inv_c = divq(1 << 36, csum)
     amp_k = sat((nnet * inv_c) >> 19, 20)
     ebar = sat((esum * inv_c) >> 17, 20)
-    t = (ds * ebar) >> 16
+    t = min(max((ds * ebar) >> 16, -32768), 32768)
     amp = sat(amp_k + ((amp_k * t) >> 16), 20)
     return s_new, expq(s_new), amp, ebar, step
 

@@ -1,0 +1,441 @@
+.. ===========================================================================
+.. specification.rst : FLIM fitter specification, floorplan and clocking
+.. ===========================================================================
+
+=========================================
+FLIM Lifetime Fitter: Specification
+=========================================
+
+1 Design
+========
+
+The fitter estimates a fluorescence lifetime for every pixel of a 256 x 256
+SPAD sensor. Pixel histograms arrive on a 32-bit valid/ready stream in the
+receive clock domain (``rx_clk``, 100 MHz), cross into the core clock domain
+(``clk``, 118 MHz) through an asynchronous FIFO, and are parsed and dispatched
+to four identical hardened partitions (``fit_partition``, instances
+``u_part0`` to ``u_part3``). Each partition stores pixels in a ping-pong
+histogram bank and fits them by Newton iterations on a recursive
+IRF-convolved mono-exponential model. Results return to the top
+(``flim_fitter``), where a reorder buffer restores arrival order before they
+leave on the 64-bit result stream.
+
+The block is implemented on IHP SG13G2 and closed at the slow corner
+(1.08 V, 125 C) with 5% OCV, with hold also checked at the fast corner. It
+holds about 84,000 cells and 18 single-port SRAMs of 512 x 64 bits
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``): four per partition and two in the
+reorder buffer. The 1024 x 64 macro of the earlier architecture is withdrawn,
+and no netlist instantiates it.
+
+The ports, packet formats, registers and ordering rules are given in the
+interface specification (``doc/interface.rst``). This document gives the
+algorithm, the units, the schedule, the clocking and the physical plan, with
+the main sizes and margins derived.
+
+2 Units
+=======
+
+2.1 Top level
+-------------
+
+The top holds the units below, in data-flow order.
+
+=================== ==========================================================
+Unit                Function
+=================== ==========================================================
+``rx_fifo``         Asynchronous FIFO, 33 bits (data and last) by 16 words,
+                    Gray pointers through three-stage synchronizers
+``pkt_parser``      Checks framing and length, splits pixel, configuration,
+                    register-read, flush and IRF-table packets, counts errors
+``cfg_regs``        Register map, IRF table staging and broadcast
+``dispatcher``      Fills one partition's free bank side at a time, assigns
+                    sequence tags and credit, closes sides
+``result_collect``  Arbitrates the four partition result ports into the
+                    reorder buffer
+``reorder_buf``     Two 512 x 64 SRAMs (even and odd slots, 1,024 entries), a
+                    valid bit per slot, data-out registers at the macros' pins
+``res_out``         Drives the result stream from the reorder buffer
+=================== ==========================================================
+
+2.2 Partition
+-------------
+
+Each partition holds the units below. Every partition port is registered
+inside the partition, in both directions.
+
+=================== ==========================================================
+Unit                Function
+=================== ==========================================================
+``part_ctrl``       Write-word decode, bank word assembly, configuration
+                    copy (IRF table of 60 x 16 bits, bin width, threshold,
+                    iteration limit), side states, lane jobs, result queue
+``bank_ctrl``       Four 512 x 64 SRAMs, one clock gate per side, the read
+                    pipeline to the lanes
+``fit_lane``        ``LANES`` instances. Four interleaved pixel slots, the
+                    per-bin model, reciprocal and accumulation, the seed sums
+``update_unit``     One divider, one logarithm unit and one exponential unit
+                    shared by every slot, each behind a fixed-priority issue
+                    arbiter
+=================== ==========================================================
+
+3 Fit algorithm
+===============
+
+3.1 Model
+---------
+
+A pixel holds 60 bins of counts :math:`h_b`, a background :math:`B` per bin
+and an IRF shift :math:`k`. The IRF table :math:`I_j` (60 entries) is shared by
+every pixel and is normalized by the host to a unit sum. The model of bin
+:math:`b` is
+
+.. math::
+
+   m_b = A\,c_b + B, \qquad c_b = d\,c_{b-1} + I_{b-k}, \qquad d = e^{-s}
+
+where :math:`s` is the decay rate in nats per bin (the lifetime is
+:math:`\tau = W / s` for a bin width :math:`W`) and :math:`A` the amplitude.
+The derivative of :math:`c_b` with respect to :math:`-s` follows the
+recursion :math:`e_b = d\,(e_{b-1} + c_{b-1})`, so the model and its
+derivative both advance one bin with one multiplication each.
+
+3.2 Newton iteration
+--------------------
+
+The fit maximizes the Poisson log-likelihood in :math:`s`, with the amplitude
+profiled out. For a sum-normalized model the derivative of :math:`m_b` along
+the profile is :math:`A\,\tilde e_b` with
+:math:`\tilde e_b = e_b - \bar e\,c_b` and :math:`\bar e = \sum e_b / \sum c_b`.
+Each pass over the histogram accumulates
+
+.. math::
+
+   g = \sum_b (h_b / m_b - 1)\,\tilde e_b, \qquad
+   F = \sum_b \tilde e_b^{\,2}\, A / m_b, \qquad
+   C = \sum_b c_b, \qquad E = \sum_b e_b
+
+and the update unit then takes the Fisher-scoring step
+:math:`\Delta s = -g / F`, clamps :math:`s` to :math:`[S_{min}, S_{max}]`,
+forms the new decay factor :math:`d = e^{-s}`, and updates the amplitude to
+:math:`A = N' / C` corrected to first order for the step
+(:math:`A \leftarrow A\,(1 + \Delta s\,\bar e)`), where :math:`N'` is the
+background-free count. :math:`\bar e` comes from the same pass and is used in
+the next one. The pass stops when :math:`|\Delta s|` is at or below the
+threshold (converged) or the pass count reaches the iteration limit.
+
+3.3 Seed
+--------
+
+The seed pass sums the early bins (0 to 29) and the late bins (30 to 59). A
+pixel with a zero early or late sum is not iterated and leaves with the no-fit
+status. Otherwise the seed rate is :math:`s_0 = \ln(E_{early}/E_{late}) / 30`,
+or :math:`S_{min}` (the longest lifetime) when the early sum does not exceed
+the late sum. The seed amplitude is :math:`N'(1 - d_0)`, and the seed
+:math:`\bar e` is :math:`d_0 / (1 - d_0)`.
+
+3.4 Fixed-point formats
+-----------------------
+
+The reference model (``model/fit_arith.py``) is the bit-exact definition of
+the arithmetic, and the RTL matches it in every bit. All shifts truncate
+towards minus infinity. The formats are listed below (U is unsigned, S two's
+complement, integer and fraction bits).
+
+============== ========= ===================================================
+Quantity       Format    Note
+============== ========= ===================================================
+h              U16       bin count
+B              U12.4     background per bin
+I              U0.16     IRF entry, zero for :math:`b - k < 0`
+s              U2.16     clamped to [256, 262143], that is 1/256 to 4 nats
+d              U0.18     below one because :math:`s \ge S_{min}`
+A              U16.4     saturating
+c              U1.17     saturating
+e              U6.14     saturating
+ẽ              S6.14
+m              U20.4     clamped to at least one LSB before the reciprocal
+1/m            U1.16     mantissa and exponent, table of 64 and one
+                         Newton-Raphson step
+h/m            U8.12     saturating
+A/m            U12.12    saturating
+g              S36       sum of 60 terms in units of 2^-14
+F              U40       sum of 60 terms in units of 2^-14
+C              U7.17
+E              U12.14
+ē              U4.16     saturating
+N'             U22.4     16 x (early + late) - 60 x B, at least zero
+============== ========= ===================================================
+
+The shared units compute the functions below. Each accepts one operation a
+cycle and has a fixed latency.
+
+================ ============================================= ============
+Unit             Function                                      Latency
+================ ============================================= ============
+divider          min(a / b, 2^20 - 1), 2^20 - 1 for b = 0;       10 cycles
+                 a of 52 bits, b of 40 bits, two quotient bits
+                 a stage
+logarithm        log2 of a 22-bit count in U5.16: leading-one   3 cycles
+                 position and a 64-entry table with linear
+                 interpolation
+exponential      :math:`2^{18} e^{-s}` in U0.18: a multiply by  3 cycles
+                 log2(e), a 64-entry table with linear
+                 interpolation and a shift
+reciprocal       64-entry table and one Newton-Raphson step     3 cycles
+                 (inside each lane)
+================ ============================================= ============
+
+3.5 Result
+----------
+
+The lifetime is :math:`\tau = \min(65535, W \cdot 2^{16} / s)` in ps, with
+:math:`W` the bin width register, and the amplitude is :math:`A` in counts,
+saturated to 16 bits. The status is 0 (converged), 1 (iteration limit
+reached), 2 (clamped: the final rate is :math:`S_{min}` or :math:`S_{max}`)
+or 3 (no-fit). A fit that ends at the clamp reports status 2 even if its last
+step was below the threshold.
+
+The fit was tried on the reference model with a Gaussian IRF and noiseless
+and Poisson histograms. Lifetimes of 5 to 40 bins converged in three to five
+passes to within 1% of the true value, and lifetimes of 2 bins took six to
+eight passes. A lifetime beyond the 60-bin window (100 bins) ends at
+:math:`S_{min}` with status 2.
+
+4 Partition operation
+=====================
+
+4.1 Bank map
+------------
+
+Each side of the ping-pong bank holds 64 pixel records in two macros. A record
+is 16 words of 64 bits: word 0 is the header (pixel index, IRF shift,
+background, sequence tag) and words 1 to 15 hold bins 4(w-1) to 4(w-1)+3, the
+lowest bin in the low half-word. Record r, word w of side s is at address
+{r[4:0], w} of macro (s, r[5]), as the table below gives.
+
+================ ====== ========== ========================
+Macro instance   Side   Records    Read by (LANES = 2)
+================ ====== ========== ========================
+``u_bank_s0_h0``  0     0 to 31    lane 0
+``u_bank_s0_h1``  0     32 to 63   lane 1
+``u_bank_s1_h0``  1     0 to 31    lane 0
+``u_bank_s1_h1``  1     32 to 63   lane 1
+================ ====== ========== ========================
+
+With one lane, the lane reads both macros of the active side in turn. A side
+is filled only while it is free, and read only while it is active, so the
+single-port macros never see a read and a write in one cycle.
+
+4.2 Bank read pipeline
+----------------------
+
+A bank read takes 4 cycles from the address register to the lane operand, the
+limit being 4. The stages are the address register, the macro access, the
+data-out register at the macro's pin edge, the half and side select register,
+and the bin select into the lane's operand register. Nothing but wire lies
+between ``A_DOUT`` and the data-out register, because the macro's
+clock-to-output (6.4 to 6.6 ns at the slow corner) leaves about 1.0 ns of the
+8.474 ns period (section 7.2).
+
+4.3 Lane
+--------
+
+A lane interleaves four pixel slots, one slot a cycle, so each pixel advances
+one bin every four cycles and a pass over 60 bins takes 240 cycles. The
+recursion of :math:`c_b` and :math:`e_b` closes within those four cycles. Each
+slot holds one 64-bit word register, so each bank word is read once a pass and
+three quarters of the read cycles are free. The seed sums of the next group of
+four pixels are read in those free cycles while the current group iterates.
+The first group of a side has a seed pass of its own.
+
+4.4 Update unit and turnaround
+------------------------------
+
+After each pass a slot issues, in order, the step division
+(:math:`|g| \cdot 2^{16} / F`, high priority) and the division
+:math:`2^{36} / C` (low priority) to the divider, then the clamped rate to the
+exponential unit. The Newton turnaround, from a slot's last accumulation to
+its next pass's first bin, is designed for 16 cycles and is limited to 18
+without contention: one cycle to the divider, 10 in the divider, one for the
+add and clamp, three in the exponential unit and one to the lane. The
+amplitude and :math:`\bar e` are needed a few pipeline stages after the first
+bin, so the low-priority division is off the critical path.
+
+Each unit has a fixed-priority issue arbiter, and every slot waits on its own
+ready flag. The four slots of a lane end their passes one cycle apart, so
+their step divisions never collide. With two lanes the worst wait is four
+cycles, which the spare cycles of a pass absorb.
+
+4.5 Pass schedule
+-----------------
+
+The pass schedule of one group of four pixels at six iterations is given in
+the table below for each ``LANES`` value.
+
+=============================================================== ========= =========
+Item                                                            LANES = 1 LANES = 2
+=============================================================== ========= =========
+Six Newton passes, each 240 issue + 12 drain + 18 turnaround +   1,632     1,632
+2 slot alignment
+Seed of the next group, 64 reads in free read cycles             0         0
+Seed pass of a side's first group (about 96 cycles), shared      6         12
+over the side's groups (16 or 8)
+Total per group of four                                          1,638     1,644
+Cycles per pixel, against the limit of 480                       410       411
+=============================================================== ========= =========
+
+A side's fit time is 16 x 1,638 = 26,208 cycles with one lane and
+8 x 1,644 = 13,152 cycles with two. A side of 64 records is 2,048 receive
+beats, which take 20.48 us, or 2,417 core cycles, at the full receive rate,
+so all four free sides fill in 9,667 cycles. The design relies on that fill
+time being shorter than a side's fit time, which holds at both ``LANES``
+values, so a lane never waits for a full side in the sustained workload.
+
+At 410 cycles per pixel, four lanes fit 1.15 million pixels a second, which
+is 17.6 frames a second of 65,536 pixels. The limit of 480 cycles gives
+exactly 15 frames a second.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+The clocks are listed below.
+
+========== ========== ================ =================================
+Clock      Period     Setup uncertainty Use
+========== ========== ================ =================================
+``clk``    8.474 ns   0.25 ns          core, every partition
+``rx_clk`` 10.0 ns    0.30 ns          FIFO write side, receive resets
+========== ========== ================ =================================
+
+Hold uncertainty is 50 ps on both. The clocks are asynchronous. In the
+``shift`` mode both run at 40 ns with ``scan_en`` and ``test_mode`` held at 1;
+in the ``func`` mode both are held at 0.
+
+The core clock enters on the west edge and is built as one tree from the
+top, each partition's clock pin being a sink whose insertion delay comes from
+the partition's timing view. ``rx_clk`` reaches only the FIFO write side and
+the receive-domain synchronizers.
+
+5.2 Clock gates
+---------------
+
+Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
+test enable on ``scan_en``. One gate serves each lane (enabled while the lane
+has a job), and one serves each bank side (its macros' clocks and its address
+and data registers, enabled while the side is filled or read).
+
+5.3 Resets
+----------
+
+Each reset is asserted asynchronously and released synchronously in its own
+domain, and reaches the other domain through a two-stage synchronizer that
+synchronizes its assertion as well as its release. ``test_mode`` bypasses the
+synchronizers so that automatic test pattern generation controls the resets.
+Both sides of ``rx_fifo`` and its pointer synchronizers are held in reset while
+either reset is asserted. The Gray pointers pass three synchronizer stages,
+one more than the reset, so a reader never acts on a pointer cleared by the
+other domain before its own side is in reset. The behaviour seen at the ports
+is given in the interface specification, section 6.
+
+5.4 Scan
+--------
+
+Every flip-flop is a scan flip-flop (``sg13g2_sdfrbp_1``). Chains are kept per
+clock domain and stitched by location, and no chain ends on a synchronizer's
+first stage. Each partition has two chains (``scan_in[1:0]``,
+``scan_out[1:0]``). The top has eleven: chains 0 to 7 run through the
+partitions (two each), chains 8 and 9 through the top's core-clock registers
+and chain 10 through the receive-clock registers.
+
+6 Floorplan
+===========
+
+6.1 Partition
+-------------
+
+Inside a partition, two macros sit side by side along each long edge. The
+north pair is placed at R0 with pins facing down, the south pair at MX with
+pins facing up, and one band of standard cells lies between them. The band
+holds the data-out registers under each macro's pins, the lanes and update
+unit at the centre, and ``part_ctrl``. The two macros of each row are 60 um
+apart, and the partition's pins, all on its south edge, pass through that gap
+into the band. Macros are never rotated by 90 degrees.
+
+The partition width is 2 x 784.48 + 60 um plus margins. The height comes from
+52% utilization, taken as the scan netlist's standard-cell area over the core
+area less the macro footprints, and is computed by the floorplan script from
+the synthesized netlist (section 8).
+
+6.2 Top
+-------
+
+All four partitions face a central horizontal spine that holds the top's
+logic. The north row (``u_part0``, ``u_part1``) is placed at R0 with its pins
+on the south edge, and the south row (``u_part2``, ``u_part3``) at MX with its
+pins on the north edge. The rows are set flush west and 30 um apart, which is
+the widest plain channel between partitions. The 300 x 300 um keep-out for the
+chip's process monitor takes the northeast corner. The die is a rectangle of
+about 1.6:1. The reorder buffer's two macros are stacked at the spine's east
+end, facing each other, with their data-out registers in the channel between
+them and the result output registers next to the east pins.
+
+The receive stream, clocks, resets and test ports are on the west edge, and
+the result stream on the east edge below the keep-out.
+
+6.3 Layers and grid
+-------------------
+
+Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
+horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and
+vertical TopMetal1 straps that are the partition's supply pins. The top routes
+signals up to TopMetal1 in the spine and the east column, never over a
+partition, and its TopMetal2 straps carry power and join the partitions'
+TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% in the
+partition and 1.5% at the top, because the drops of the two levels add.
+
+7 Timing budgets
+================
+
+7.1 Ports
+---------
+
+The top's ports are budgeted as follows, all at the slow corner with 5% OCV.
+
+======================================= ========== ===================
+Ports                                   Clock      Budget
+======================================= ========== ===================
+``rx_tdata``, ``rx_tvalid``,            ``rx_clk`` input delay 4.5 ns
+``rx_tlast``
+``rx_tready``                           ``rx_clk`` output delay 5.0 ns
+``res_tdata``, ``res_tvalid``,          ``clk``    output delay 3.8 ns
+``res_tuser``
+``res_tready``                          ``clk``    input delay 4.2 ns
+======================================= ========== ===================
+
+Every input port is captured and every output port driven by a register next
+to its pin.
+
+7.2 SRAM read
+-------------
+
+The macro read path leaves about 1.0 ns of the period: 8.474 ns less the
+clock-to-output of 6.6 ns derated by 5% (6.93 ns), 0.25 ns of uncertainty and
+about 0.3 ns of scan flip-flop setup. Each data-out register therefore sits
+within about 100 um of its pin, and a data-out net carries no more than about
+300 um of wire (0.064 pF). This holds for the bank and the reorder buffer. The
+64-bit read bus then has a full cycle from the data-out registers to the select
+register, across up to 800 um of band.
+
+7.3 SRAM hold
+-------------
+
+Hold at the macro inputs binds at the slow corner. The data and address hold
+requirement there is about 1.05 ns, against about 0.35 ns of register
+clock-to-output, so each input needs about 0.75 ns more. The macros are
+clocked early by that amount (useful skew), which also lengthens the read
+path's budget; where that is not enough, delay cells go on the per-side write
+and address trunk before it branches. The byte masks are tied high, because
+only whole words are written.

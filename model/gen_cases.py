@@ -1,0 +1,665 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes every test case into tests/cases
+# ============================================================================
+import collections
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fit_arith
+import flim_model as fm
+
+ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+
+BIN_WIDTH_PS = 208
+THRESHOLD    = 16
+ITER_LIMIT   = 6
+TIMEOUT_MAX  = 0xFFFFFF
+
+# ----------------------------------------------------------------------------
+# IRF and synthetic pixels
+# ----------------------------------------------------------------------------
+def gaussian_irf(center, sigma):
+    weights = [math.exp(-0.5 * ((j - center) / sigma) ** 2) for j in range(fm.IRF_ENTRIES)]
+    total = sum(weights)
+    exact = [65536 * w / total for w in weights]
+    table = [int(x) for x in exact]
+
+    # largest remainder, so the entries sum to exactly 1.0 in U0.16
+    order = sorted(range(fm.IRF_ENTRIES), key=lambda j: table[j] - exact[j])
+    for j in order[:65536 - sum(table)]:
+        table[j] += 1
+    return table
+
+
+IRF_MAIN = gaussian_irf(4.0, 1.2)
+IRF_WIDE = gaussian_irf(6.0, 2.5)
+
+
+# Above a mean of 30 the normal approximation is used, to keep generation
+# within seconds for the saturated corner pixels.
+def poisson(rng, mean):
+    if mean < 30:
+        limit = math.exp(-mean)
+        count = 0
+        product = rng.random()
+        while product > limit:
+            count += 1
+            product *= rng.random()
+        return count
+    return max(0, round(rng.gauss(mean, math.sqrt(mean))))
+
+
+Pixel = collections.namedtuple("Pixel", "hist background shift")
+
+
+def decay_shape(tau_ps, shift, irf=IRF_MAIN):
+    decay = math.exp(-BIN_WIDTH_PS / tau_ps)
+    shape = []
+    level = 0.0
+    for b in range(fit_arith.BINS):
+        j = b - shift
+        level = level * decay + (irf[j] / 65536 if j >= 0 else 0.0)
+        shape.append(level)
+    return shape
+
+
+def synth_pixel(rng, tau_ps, counts, background_per_bin, shift):
+    shape = decay_shape(tau_ps, shift)
+    scale = counts / sum(shape)
+    hist = [min(0xFFFF, poisson(rng, scale * level + background_per_bin)) for level in shape]
+    return Pixel(hist, round(background_per_bin * 16), shift)
+
+
+def fit(pixel, threshold=THRESHOLD, limit=ITER_LIMIT, irf=IRF_MAIN):
+    return fit_arith.fit_pixel(pixel.hist, irf, pixel.shift, pixel.background,
+                               limit, threshold, BIN_WIDTH_PS)
+
+
+def log_uniform(rng, low, high):
+    return math.exp(rng.uniform(math.log(low), math.log(high)))
+
+
+def draw(rng, count, sampler, accept):
+    chosen = []
+    while len(chosen) < count:
+        pixel = sampler(rng)
+        if accept(pixel):
+            chosen.append(pixel)
+    return chosen
+
+
+def typical_sampler(rng):
+    return synth_pixel(rng, rng.uniform(1800, 6000), log_uniform(rng, 400, 40000),
+                       rng.uniform(0, 3), rng.randint(0, 8))
+
+
+def typical_pixels(rng, count):
+    return draw(rng, count, typical_sampler, lambda p: fit(p)["status"] != fit_arith.STATUS_NOFIT)
+
+# ----------------------------------------------------------------------------
+# Case builder
+# ----------------------------------------------------------------------------
+class Case:
+
+    def __init__(self, name, purpose):
+        self.name    = name
+        self.purpose = purpose
+        self.items   = []
+        self.notes   = []
+
+    def packet(self, beats):
+        self.items += [("beat", tdata, tlast) for tdata, tlast in beats]
+
+    def pixel(self, index, pixel, **spare):
+        self.packet(fm.pixel_packet(index, pixel.hist, pixel.background, pixel.shift, **spare))
+
+    def pixels(self, first, pixels):
+        for offset, pixel in enumerate(pixels):
+            self.pixel(first + offset, pixel)
+        return first + len(pixels)
+
+    def read(self, address):
+        self.packet(fm.read_packet(address))
+
+    def write(self, address, data):
+        self.packet(fm.config_packet(address, data))
+
+    def irf(self, table=IRF_MAIN):
+        self.packet(fm.irf_packet(table))
+
+    def flush(self):
+        self.packet(fm.flush_packet())
+
+    def gap(self, cycles):
+        self.items.append(("gap", cycles))
+
+    def hold(self, count=None):
+        self.items.append(("hold", count))
+
+    # run the model, resolving holds without a count to every result so far
+    def finish(self):
+        model = fm.FlimModel()
+        results = []
+        resolved = []
+        for item in self.items:
+            if item[0] == "beat":
+                results += model.push(item[1], item[2])
+            elif item[0] == "hold" and item[1] is None:
+                item = ("hold", len(results))
+            resolved.append(item)
+        self.items   = resolved
+        self.results = results
+        self.model   = model
+        return self
+
+# ----------------------------------------------------------------------------
+# Workload and resets
+# ----------------------------------------------------------------------------
+def case_workload():
+    case = Case("workload", "sustained throughput, every fit at the six-pass iteration limit, "
+                            "three bank sides per partition, no gaps")
+    rng = random.Random(1001)
+
+    def sampler(rng):
+        return synth_pixel(rng, rng.uniform(100, 400), log_uniform(rng, 150, 1500),
+                           rng.uniform(0.2, 2.0), rng.randint(0, 6))
+
+    def accept(pixel):
+        result = fit(pixel)
+        return result["iters"] == ITER_LIMIT and result["status"] == fit_arith.STATUS_LIMIT
+
+    case.irf()
+    case.pixels(0, draw(rng, 768, sampler, accept))
+    return case
+
+
+def case_resets():
+    case = Case("resets", "sequence sent after every reset: one pixel, a read of ID, one pixel, "
+                          "then a flush so the run does not wait for the idle timeout")
+    rng = random.Random(1009)
+    first, second = typical_pixels(rng, 2)
+    case.irf()
+    case.pixel(0, first)
+    case.read(fm.REG_ID)
+    case.pixel(1, second)
+    case.flush()
+    return case
+
+# ----------------------------------------------------------------------------
+# Mixed convergence
+# ----------------------------------------------------------------------------
+# lifetime band in ps for each pass count
+PASS_BANDS = {
+    1: (6700, 7700),
+    2: (3000, 3400),
+    3: (1800, 3000),
+    4: (1800, 6000),
+    5: (2000, 6000),
+    6: (300, 8000),
+}
+
+
+def no_fit_pixels():
+    rng = random.Random(1013)
+    early = [rng.randint(0, 40) for _ in range(30)]
+    late = [rng.randint(0, 40) for _ in range(30)]
+    return [
+        Pixel([0] * 60, 0, 0),
+        Pixel([0] * 60, 40, 3),
+        Pixel(early + [0] * 30, 16, 2),
+        Pixel([0] * 30 + late, 8, 5),
+        Pixel([0] * 29 + [7] + [0] * 30, 0, 0),
+        Pixel([0] * 30 + [1] + [0] * 29, 0, 31),
+        Pixel([0xFFFF] * 30 + [0] * 30, 0xFFFF, 1),
+        Pixel([0] * 30 + [0xFFFF] * 30, 0, 0),
+    ]
+
+
+def case_mixed():
+    case = Case("mixed", "fits ending after one to six passes in random order, and no-fit pixels")
+    rng = random.Random(1002)
+    chosen = []
+    for passes, (low, high) in PASS_BANDS.items():
+        def sampler(rng, low=low, high=high):
+            return synth_pixel(rng, rng.uniform(low, high), log_uniform(rng, 300, 80000),
+                               rng.uniform(0, 3), rng.randint(0, 8))
+
+        def accept(pixel, passes=passes):
+            result = fit(pixel)
+            good = result["status"] != fit_arith.STATUS_CLAMPED or passes == ITER_LIMIT
+            return result["iters"] == passes and good
+
+        chosen += draw(rng, 43 if passes <= 4 else 42, sampler, accept)
+
+    rng.shuffle(chosen)
+    for pixel in no_fit_pixels():
+        chosen.insert(rng.randint(0, len(chosen)), pixel)
+
+    case.irf()
+    case.pixels(0, chosen)
+    case.notes.append("tail          the last 8 pixels leave a partly filled side, closed by the idle timeout")
+    return case
+
+# ----------------------------------------------------------------------------
+# Configuration in mid-stream
+# ----------------------------------------------------------------------------
+def threshold_pixels(rng, count, high):
+    def accept(pixel):
+        return fit(pixel)["iters"] != fit(pixel, threshold=high)["iters"]
+
+    def sampler(rng):
+        return synth_pixel(rng, rng.uniform(1800, 3600), log_uniform(rng, 2000, 60000),
+                           rng.uniform(0, 2), rng.randint(0, 6))
+
+    return draw(rng, count, sampler, accept)
+
+
+def limit_pixels(rng, count):
+    def sampler(rng):
+        return synth_pixel(rng, rng.uniform(200, 8000), log_uniform(rng, 200, 3000),
+                           rng.uniform(0, 2), rng.randint(0, 6))
+
+    def accept(pixel):
+        return fit(pixel)["iters"] >= 5 and fit(pixel, limit=7)["iters"] >= 6
+
+    return draw(rng, count, sampler, accept)
+
+
+def case_config():
+    case = Case("config", "THRESHOLD writes after 100, 1, 63, 255 and 257 pixels, register reads, "
+                          "BIN_WIDTH, ITER_LIMIT and IRF changes in mid-stream, ignored writes")
+    rng = random.Random(1003)
+    case.irf()
+
+    # threshold writes between pixels
+    index = 0
+    for before, value in [(100, 2048), (1, 24), (63, 1500), (255, 20), (257, 3000)]:
+        index = case.pixels(index, threshold_pixels(rng, before, 1500))
+        case.write(fm.REG_THRESHOLD, value)
+        index = case.pixels(index, threshold_pixels(rng, 100, 1500))
+        case.read(fm.REG_THRESHOLD)
+
+    # register map
+    for address in [fm.REG_ID, fm.REG_BIN_WIDTH, fm.REG_ITER_LIMIT, fm.REG_IDLE_TIMEOUT,
+                    fm.REG_ERROR_COUNT, fm.REG_STATUS, fm.REG_RESULT_COUNT, 0x08, 0x40, 0xFF]:
+        case.read(address)
+
+    # bin width, iteration limit and masking
+    case.write(fm.REG_THRESHOLD, 0x12340010)
+    case.write(fm.REG_BIN_WIDTH, 250)
+    index = case.pixels(index, typical_pixels(rng, 8))
+    case.read(fm.REG_BIN_WIDTH)
+    case.read(fm.REG_THRESHOLD)
+    for limit in [0, 0xFFFFFFFB, 7, 6]:
+        case.write(fm.REG_ITER_LIMIT, limit)
+        index = case.pixels(index, limit_pixels(rng, 8))
+        case.read(fm.REG_ITER_LIMIT)
+    case.write(fm.REG_IDLE_TIMEOUT, 0xFF001000)
+    case.read(fm.REG_IDLE_TIMEOUT)
+
+    # writes that must be ignored
+    for address in [fm.REG_ID, fm.REG_STATUS, fm.REG_ERROR_COUNT, fm.REG_RESULT_COUNT, 0x40, 0x41, 0x77]:
+        case.write(address, 0x0000FFFF)
+    for address in [fm.REG_ID, fm.REG_ERROR_COUNT, 0x40, 0x41, 0x77]:
+        case.read(address)
+
+    # second IRF table
+    case.irf(IRF_WIDE)
+    index = case.pixels(index, typical_pixels(rng, 8))
+    case.read(fm.REG_ERROR_COUNT)
+    case.notes.append("thresholds    16 -> 2048 -> 24 -> 1500 -> 20 -> 3000, pixels chosen so that "
+                      "the pass count differs between 16 and 1500")
+    case.notes.append("limits        ITER_LIMIT 0 (taken as 1), 3, 7, 6 with 8 pixels each that need at least 6 passes")
+    return case
+
+# ----------------------------------------------------------------------------
+# Frame tail, stopped stream and flush
+# ----------------------------------------------------------------------------
+def case_tail():
+    case = Case("tail", "frame missing its last pixel, stream stopping after 1000 pixels, "
+                        "and 10 pixels closed only by a flush")
+    rng = random.Random(1004)
+    case.irf()
+    case.write(fm.REG_IDLE_TIMEOUT, 256)
+
+    # frame of 256 without its last pixel, leaving one side at 63 records
+    case.pixels(0, typical_pixels(rng, 255))
+    case.read(fm.REG_ERROR_COUNT)
+    case.gap(60000)
+    case.hold()
+
+    case.pixels(0, typical_pixels(rng, 1000))
+    case.gap(60000)
+    case.hold()
+
+    # timeout at its maximum, so that only the flush can close the last side
+    case.write(fm.REG_IDLE_TIMEOUT, TIMEOUT_MAX)
+    case.pixels(0, typical_pixels(rng, 10))
+    case.flush()
+    case.read(fm.REG_IDLE_TIMEOUT)
+    case.notes.append("holds         after each silence the sender waits for every result so far, "
+                      "so only the idle timeout can release them")
+    return case
+
+# ----------------------------------------------------------------------------
+# Malformed packets
+# ----------------------------------------------------------------------------
+def case_errors():
+    case = Case("errors", "cut, overlong and unknown packets, each followed by a good pixel, "
+                          "with a cut IRF table and an overlong THRESHOLD write that change nothing")
+    rng = random.Random(1005)
+    bad = []
+
+    # pixel packets cut after 1 to 31 beats, then overlong ones
+    victims = typical_pixels(rng, 33)
+    for length in range(1, 32):
+        pixel = victims[length - 1]
+        beats = fm.pixel_packet(0x8000 + length, pixel.hist, pixel.background, pixel.shift)
+        bad.append(fm.frame([word for word, _ in beats[:length]]))
+    bad.append("read")
+    for length, pixel in zip([33, 48], victims[31:]):
+        beats = fm.pixel_packet(0x9000 + length, pixel.hist, pixel.background, pixel.shift)
+        extra = [(rng.getrandbits(32), False) for _ in range(length - 32)]
+        bad.append(fm.frame([word for word, _ in beats + extra]))
+
+    # unknown types
+    for kind, length in zip(range(5, 16), [1, 2, 31, 32, 33, 3, 1, 17, 2, 64, 1]):
+        words = [(kind << 28) | rng.getrandbits(28)] + [rng.getrandbits(32) for _ in range(length - 1)]
+        bad.append(fm.frame(words))
+
+    # configuration, read and flush packets of the wrong length
+    bad.append(fm.frame([(fm.PKT_CONFIG << 28) | fm.REG_THRESHOLD, 3000, 3000]))
+    bad.append(fm.frame([(fm.PKT_CONFIG << 28) | fm.REG_ITER_LIMIT]))
+    bad.append(fm.frame([(fm.PKT_READ << 28) | fm.REG_ID, (fm.PKT_READ << 28) | fm.REG_ID]))
+    bad.append(fm.frame([fm.PKT_FLUSH << 28, fm.PKT_FLUSH << 28]))
+
+    # IRF tables cut after 10 entries and one beat too long
+    delta = [0xFFFF] + [0] * 59
+    bad.append(fm.frame([word for word, _ in fm.irf_packet(delta)[:6]]))
+    bad.append(fm.frame([word for word, _ in fm.irf_packet(delta)] + [0]))
+
+    goods = threshold_pixels(rng, sum(1 for entry in bad if entry != "read"), 3000)
+    case.irf()
+    index = 0
+    for entry in bad:
+        if entry == "read":
+            case.read(fm.REG_ERROR_COUNT)
+            continue
+        case.packet(entry)
+        case.pixel(index, goods[index])
+        index += 1
+    case.read(fm.REG_ERROR_COUNT)
+    case.notes.append("good pixels   chosen so that a THRESHOLD of 3000 would change their pass count")
+    return case
+
+# ----------------------------------------------------------------------------
+# Corner pixels
+# ----------------------------------------------------------------------------
+def case_corner():
+    case = Case("corner", "no-fit, flat, rising, saturated and background-dominated pixels, "
+                          "IRF shifts 0 to 31, lifetimes from 50 ps to 60 ns, ignored header bits")
+    rng = random.Random(1006)
+    pixels = []
+
+    pixels += no_fit_pixels()
+    pixels.append(Pixel([100] * 60, 0, 0))
+    pixels.append(Pixel([100] * 60, 1600, 4))
+    pixels.append(Pixel([10 * b for b in range(60)], 0, 2))
+    pixels.append(Pixel([0xFFFF] * 60, 0, 0))
+    pixels.append(Pixel([0xFFFF] * 60, 0xFFFF, 31))
+    pixels.append(Pixel([1] + [0] * 58 + [1], 0, 0))
+    pixels.append(Pixel([0] * 29 + [1, 1] + [0] * 29, 0, 0))
+    pixels.append(Pixel([0xFFFF if b < 30 else 1 for b in range(60)], 0, 0))
+
+    # saturation in the peak bins
+    for tau in [300, 2000, 8000]:
+        pixels.append(synth_pixel(rng, tau, 4000000, 0, 3))
+
+    # background above the counts
+    for background in [64, 1000, 4095.9375]:
+        pixels.append(synth_pixel(rng, 2500, 300, 0, 2)._replace(background=round(background * 16)))
+
+    # IRF shift sweep
+    for shift in [0, 1, 7, 15, 16, 24, 30, 31]:
+        pixels.append(synth_pixel(rng, 2500, 20000, 1.0, shift))
+
+    # lifetime sweep at high and low counts
+    for tau in [50, 100, 200, 500, 1000, 2000, 4000, 8000, 16000, 30000, 60000]:
+        pixels.append(synth_pixel(rng, tau, 50000, 0.5, 2))
+        pixels.append(synth_pixel(rng, tau, 200, 0.5, 2))
+
+    case.irf()
+    for index, pixel in enumerate(pixels):
+        case.pixel(index, pixel)
+
+    # ignored header and background bits, top index
+    pixel = synth_pixel(rng, 2500, 20000, 1.0, 3)
+    case.pixel(0xFFFF, pixel, spare_head=0x7F, spare_background=0xFFFF)
+    case.pixel(0x1234, pixel, spare_head=0x55, spare_background=0xA5A5)
+    case.flush()
+    return case
+
+# ----------------------------------------------------------------------------
+# Credit and reorder slots
+# ----------------------------------------------------------------------------
+def case_credit():
+    case = Case("credit", "1100 reads of ID among 20 pixels, more than the 1024 reorder slots, "
+                          "so tags wrap and the parser waits for credit")
+    rng = random.Random(1007)
+    pixels = typical_pixels(rng, 20)
+    case.irf()
+    for index, pixel in enumerate(pixels):
+        case.pixel(index, pixel)
+        for _ in range(55):
+            case.read(fm.REG_ID)
+    return case
+
+# ----------------------------------------------------------------------------
+# Stalled packets
+# ----------------------------------------------------------------------------
+def case_stall():
+    case = Case("stall", "pixel packets stopping for 200 rx_clk cycles after beat k = 1 to 31, "
+                         "gaps between packets around a 64-cycle idle timeout")
+    rng = random.Random(1008)
+    pixels = typical_pixels(rng, 31)
+    between = [0, 3, 40, 70, 200, 1000]
+    case.irf()
+    case.write(fm.REG_IDLE_TIMEOUT, 64)
+
+    for k in range(1, 32):
+        case.gap(between[k % len(between)])
+        pixel = pixels[k - 1]
+        beats = fm.pixel_packet(k - 1, pixel.hist, pixel.background, pixel.shift)
+        case.packet(beats[:k])
+        case.gap(200)
+        case.packet(beats[k:])
+
+    # configuration write and read stopped between beats
+    beats = fm.config_packet(fm.REG_THRESHOLD, 20)
+    case.packet(beats[:1])
+    case.gap(200)
+    case.packet(beats[1:])
+    case.gap(200)
+    case.read(fm.REG_THRESHOLD)
+    case.read(fm.REG_ERROR_COUNT)
+    return case
+
+# ----------------------------------------------------------------------------
+# Writers
+# ----------------------------------------------------------------------------
+def write_stim(case, path):
+    lines = []
+    for item in case.items:
+        if item[0] == "beat":
+            lines.append(fm.beat_word(item[1], item[2]))
+        elif item[0] == "gap":
+            lines.append(fm.stim_word(fm.STIM_GAP, item[1]))
+        else:
+            lines.append(fm.stim_word(fm.STIM_HOLD, item[1]))
+    lines.append(fm.stim_word(fm.STIM_END, 0))
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(lines)
+
+
+def write_exp(case, path):
+    lines = [fm.exp_word(result) for result in case.results] + [fm.exp_end()]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return len(lines)
+
+
+def case_summary(case):
+    beats = sum(1 for item in case.items if item[0] == "beat")
+    gaps = sum(item[1] for item in case.items if item[0] == "gap")
+    holds = sum(1 for item in case.items if item[0] == "hold")
+    fits = [r.fit for r in case.results if r.fit is not None]
+    reads = [r for r in case.results if r.tuser]
+    passes = collections.Counter(f["iters"] for f in fits)
+    statuses = collections.Counter(f["status"] for f in fits)
+    return dict(beats=beats, gaps=gaps, holds=holds, results=len(case.results),
+                pixels=len(fits), reads=len(reads), timed=sum(r.timed for r in reads),
+                passes=passes, statuses=statuses, errors=case.model.error_count,
+                stim_lines=len(case.items) + 1)
+
+
+STATUS_NAMES = ["converged", "iteration limit", "clamped", "no-fit"]
+
+
+def write_txt(case, summary, path):
+    lines = [
+        "Generated by model/gen_cases.py, do not edit.",
+        f"case          {case.name}",
+        f"exercises     {case.purpose}",
+        f"beats         {summary['beats']}",
+        f"idle cycles   {summary['gaps']} rx_clk",
+        f"holds         {summary['holds']}",
+        f"results       {summary['results']} ({summary['pixels']} pixels, {summary['reads']} reads, "
+        f"{summary['timed']} timing-dependent)",
+        f"errors        {summary['errors']} dropped packets",
+        "passes        " + ", ".join(f"{n}: {summary['passes'][n]}" for n in sorted(summary["passes"])),
+        "status        " + ", ".join(f"{STATUS_NAMES[s]}: {summary['statuses'][s]}"
+                                     for s in sorted(summary["statuses"])),
+    ]
+    lines += case.notes
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+README_HEAD = """\
+==========
+Test cases
+==========
+
+1 Origin
+========
+
+Every file in this directory is written by ``python3 model/gen_cases.py``
+from fixed seeds, and the expected results come from the reference model in
+``model/flim_model.py``. The files must not be edited by hand. Each case
+starts right after reset with the reset register values, and every case
+that fits pixels begins with an IRF table packet holding a normalized
+Gaussian (centre bin 4, sigma 1.2 bins), because the reset IRF is all zero.
+
+2 Stimulus files
+================
+
+A ``.stim`` file holds one 40-bit word a line as 10 hex digits, read with
+``$readmemh``. The kind in bits [39:36] is decoded as follows.
+
+====  ==================  ==========================================================
+kind  meaning             fields
+====  ==================  ==========================================================
+0     beat                tdata = [31:0], tlast = [32], bits [35:33] are 0
+1     idle gap            the sender offers nothing for [31:0] rx_clk cycles
+2     hold                the sender waits until [31:0] result words have been
+                          received since the start of the case
+F     end of stimulus     no further lines are read
+====  ==================  ==========================================================
+
+3 Expected files
+================
+
+A ``.exp`` file holds one 80-bit word a line as 20 hex digits, in the order
+the result words must leave ``res_tdata``. The fields are listed below.
+
+====  =====================  ====================================================
+kind  meaning                compared
+====  =====================  ====================================================
+0     result                 res_tuser = [64] and res_tdata = [63:0]
+1     timed register read    res_tuser and res_tdata[63:32] only, because the
+                             data of STATUS and RESULT_COUNT depends on timing
+F     end of results         nothing
+====  =====================  ====================================================
+
+Bits [75:65] are 0. A ``.txt`` file gives a short summary of each case.
+
+4 Cases
+=======
+
+The sizes of the cases are given in the following table. Beats count the
+words of kind 0, and idle cycles add up every gap of kind 1.
+
+"""
+
+
+def rst_table(header, rows):
+    table = [header] + [[str(value) for value in row] for row in rows]
+    widths = [max(len(row[k]) for row in table) for k in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    lines = [rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(v.ljust(w) for v, w in zip(row, widths)).rstrip() for row in table[1:]]
+    return lines + [rule]
+
+
+def write_readme(rows, purposes, path):
+    sizes = rst_table(["case", "beats", "idle cycles", "results", "pixels", "reads", "errors"], rows)
+    uses = rst_table(["case", "exercises"], purposes)
+    text = README_HEAD + "\n".join(sizes) + "\n\nEach case exercises the following.\n\n" + "\n".join(uses)
+    with open(path, "w") as handle:
+        handle.write(text + "\n")
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+BUILDERS = [
+    case_workload,
+    case_resets,
+    case_mixed,
+    case_config,
+    case_tail,
+    case_errors,
+    case_corner,
+    case_credit,
+    case_stall,
+]
+
+
+def main():
+    cases_dir = sys.argv[1] if len(sys.argv) > 1 else CASES_DIR
+    os.makedirs(cases_dir, exist_ok=True)
+    rows = []
+    purposes = []
+    for builder in BUILDERS:
+        case = builder().finish()
+        base = os.path.join(cases_dir, case.name)
+        write_stim(case, base + ".stim")
+        write_exp(case, base + ".exp")
+        summary = case_summary(case)
+        write_txt(case, summary, base + ".txt")
+        rows.append([case.name, summary["beats"], summary["gaps"], summary["results"],
+                     summary["pixels"], summary["reads"], summary["errors"]])
+        purposes.append([case.name, case.purpose])
+        print(f"{case.name:10s} beats {summary['beats']:6d}  results {summary['results']:5d}  "
+              f"passes {dict(sorted(summary['passes'].items()))}")
+    write_readme(rows, purposes, os.path.join(cases_dir, "README.rst"))
+
+
+if __name__ == "__main__":
+    main()

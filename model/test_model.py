@@ -1,0 +1,255 @@
+#!/usr/bin/env python3
+# ============================================================================
+# test_model.py : self-checks of the reference model and cases
+# ============================================================================
+import filecmp
+import os
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import fit_arith
+import flim_model as fm
+
+ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_DIR = os.path.join(ROOT, "tests", "cases")
+CASES     = ["workload", "mixed", "config", "tail", "errors", "corner", "credit", "stall", "resets"]
+
+GAUSSIAN = [0] * 60
+GAUSSIAN[2:8] = [1000, 9000, 22000, 22000, 9000, 2536]
+
+DECAY = [0, 40, 900, 2100, 2400, 2100, 1800, 1500, 1300, 1100, 950, 800, 690, 590, 500, 430,
+         370, 320, 270, 230, 200, 170, 150, 130, 110, 95, 80, 70, 60, 52, 45, 38, 33, 28, 24,
+         21, 18, 15, 13, 11, 10, 9, 8, 7, 6, 6, 5, 5, 4, 4, 4, 3, 3, 3, 3, 2, 2, 2, 2, 2]
+
+
+def run(*packets):
+    model = fm.FlimModel()
+    return model, model.run([beat for packet in packets for beat in packet])
+
+
+def direct_fit(hist, irf=GAUSSIAN, shift=0, background=0, limit=6, threshold=16, bin_width=208):
+    return fit_arith.fit_pixel(hist, irf, shift, background, limit, threshold, bin_width)
+
+# ----------------------------------------------------------------------------
+# Packet and word layout
+# ----------------------------------------------------------------------------
+def test_pixel_packet_layout():
+    beats = fm.pixel_packet(0x0105, list(range(1, 61)), 0x0123, shift=3)
+    assert len(beats) == 32
+    assert beats[0] == (0x00030105, False)
+    assert beats[1] == (0x00000123, False)
+    assert beats[2] == (0x00020001, False)
+    assert beats[31] == (0x003C003B, True)
+
+
+def test_irf_packet_layout():
+    beats = fm.irf_packet(list(range(60)))
+    assert len(beats) == 31
+    assert beats[0] == (0x40000000, False)
+    assert beats[1] == (0x00010000, False)
+    assert beats[30] == (0x003B003A, True)
+
+
+def test_read_words():
+    _, results = run(fm.read_packet(0x00), fm.read_packet(0x00), fm.read_packet(0x03))
+    assert [r.tuser for r in results] == [1, 1, 1]
+    assert results[0].data == 0x00000000464C0100
+    assert results[1].data == 0x00400000464C0100
+    assert results[2].data == 0x0080000300000006
+
+
+def test_pixel_word():
+    model, results = run(fm.irf_packet(GAUSSIAN), fm.pixel_packet(0x0ABC, DECAY, 8, shift=1))
+    expected = direct_fit(DECAY, shift=1, background=8)
+    word = results[0].data
+    assert results[0].tuser == 0
+    assert word & 0xFFFF == 0x0ABC
+    assert (word >> 16) & 0xFFFF == expected["tau"]
+    assert (word >> 32) & 0xFFFF == expected["amp"]
+    assert (word >> 48) & 0x3 == expected["status"]
+    assert (word >> 50) & 0x1 == 0
+    assert (word >> 51) & 0x7 == expected["iters"]
+    assert word >> 54 == 0
+    assert expected["status"] != fit_arith.STATUS_NOFIT
+    assert direct_fit(DECAY, shift=0, background=8) != expected != direct_fit(DECAY, shift=1, background=0)
+
+
+def test_background_uses_all_bits():
+    _, results = run(fm.irf_packet(GAUSSIAN), fm.pixel_packet(1, DECAY, 0x1008, spare_background=0xFFFF))
+    expected = direct_fit(DECAY, background=0x1008)
+    assert expected != direct_fit(DECAY, background=0x0008)
+    assert (results[0].data >> 16) & 0xFFFFFFFF == (expected["amp"] << 16) | expected["tau"]
+
+
+def test_no_fit_word():
+    late_only = [0] * 30 + [5] * 30
+    _, results = run(fm.read_packet(0x00), fm.pixel_packet(7, late_only, 0))
+    assert results[1].data == (1 << 54) | (3 << 48) | 7
+
+# ----------------------------------------------------------------------------
+# Registers
+# ----------------------------------------------------------------------------
+def test_reset_values_and_unknown_addresses():
+    addresses = [0x00, 0x01, 0x02, 0x03, 0x04, 0x06, 0x08, 0x40, 0xFF]
+    _, results = run(*[fm.read_packet(a) for a in addresses])
+    values = [r.data & 0xFFFFFFFF for r in results]
+    assert values == [0x464C0100, 208, 16, 6, 4096, 0, 0, 0, 0]
+    assert [(r.data >> 32) & 0xFF for r in results] == addresses
+    assert not any(r.timed for r in results)
+
+
+def test_timed_registers():
+    _, results = run(fm.read_packet(0x05), fm.read_packet(0x07), fm.read_packet(0x06))
+    assert [r.timed for r in results] == [True, True, False]
+    assert fm.exp_word(results[0]).startswith("1")
+    assert fm.exp_word(results[2]).startswith("0")
+
+
+def test_write_masks_and_ignored_writes():
+    _, results = run(fm.config_packet(0x02, 0xABCD1234), fm.config_packet(0x03, 0xFFFFFFF8),
+                     fm.config_packet(0x04, 0xFF123456), fm.config_packet(0x00, 0),
+                     fm.config_packet(0x06, 5), fm.config_packet(0x41, 5),
+                     *[fm.read_packet(a) for a in (0x02, 0x03, 0x04, 0x00, 0x06, 0x41)])
+    assert [r.data & 0xFFFFFFFF for r in results] == [0x1234, 0, 0x123456, 0x464C0100, 0, 0]
+
+# ----------------------------------------------------------------------------
+# Stream order
+# ----------------------------------------------------------------------------
+def test_config_applies_in_stream_order():
+    packets = [fm.irf_packet(GAUSSIAN), fm.pixel_packet(0, DECAY, 0),
+               fm.config_packet(0x02, 3000), fm.read_packet(0x02), fm.pixel_packet(1, DECAY, 0),
+               fm.config_packet(0x01, 300), fm.pixel_packet(2, DECAY, 0)]
+    _, results = run(*packets)
+    assert len(results) == 4
+    old = direct_fit(DECAY)
+    new = direct_fit(DECAY, threshold=3000)
+    wide = direct_fit(DECAY, threshold=3000, bin_width=300)
+    assert old["iters"] != new["iters"] and new["tau"] != wide["tau"]
+    assert (results[0].data >> 51) & 0x7 == old["iters"]
+    assert results[1].data & 0xFFFFFFFF == 3000
+    assert (results[2].data >> 51) & 0x7 == new["iters"]
+    assert (results[3].data >> 16) & 0xFFFF == wide["tau"]
+    assert [r.data >> 54 for r in results] == [0, 1, 2, 3]
+
+
+def test_iteration_limit_zero_is_one():
+    _, results = run(fm.irf_packet(GAUSSIAN), fm.config_packet(0x03, 0), fm.pixel_packet(0, DECAY, 0),
+                     fm.read_packet(0x03))
+    expected = direct_fit(DECAY, limit=1)
+    assert (results[0].data >> 51) & 0x7 == 1
+    assert (results[0].data >> 48) & 0x3 == expected["status"] == fit_arith.STATUS_LIMIT
+    assert results[1].data & 0xFFFFFFFF == 0
+
+
+def test_irf_table_and_reset_irf():
+    _, results = run(fm.pixel_packet(0, DECAY, 0), fm.irf_packet(GAUSSIAN), fm.pixel_packet(1, DECAY, 0))
+    zero = direct_fit(DECAY, irf=[0] * 60)
+    loaded = direct_fit(DECAY)
+    assert zero["tau"] != loaded["tau"]
+    assert (results[0].data >> 16) & 0xFFFF == zero["tau"]
+    assert (results[1].data >> 16) & 0xFFFF == loaded["tau"]
+
+
+def test_tags_wrap():
+    _, results = run(*[fm.read_packet(0x00) for _ in range(1030)])
+    assert [r.data >> 54 for r in results[1022:1027]] == [1022, 1023, 0, 1, 2]
+
+# ----------------------------------------------------------------------------
+# Malformed packets
+# ----------------------------------------------------------------------------
+def test_cut_and_overlong_packets():
+    pixel = fm.pixel_packet(3, DECAY, 0)
+    cut = fm.frame([word for word, _ in pixel[:10]])
+    long = fm.frame([word for word, _ in pixel] + [0])
+    irf_cut = fm.frame([word for word, _ in fm.irf_packet([0xFFFF] * 60)[:6]])
+    bad = [cut, long, irf_cut, fm.frame([0x50000000]), fm.frame([0x10000002, 1, 1]),
+           fm.frame([0x20000000, 0]), fm.frame([0x30000000, 0])]
+    model, results = run(fm.irf_packet(GAUSSIAN), *bad, fm.read_packet(0x06), pixel)
+    assert len(results) == 2
+    assert results[0].data == (0x06 << 32) | 7
+    assert results[1].data >> 54 == 1
+    assert (results[1].data >> 16) & 0xFFFF == direct_fit(DECAY)["tau"]
+    assert model.irf == GAUSSIAN
+
+
+def test_error_count_saturates():
+    model = fm.FlimModel()
+    for _ in range(0x10005):
+        model.push(0xF0000000, True)
+    assert model.run(fm.read_packet(0x06))[0].data & 0xFFFFFFFF == 0xFFFF
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+def check_case(name):
+    items = fm.parse_stim(os.path.join(CASES_DIR, name + ".stim"))
+    expected = fm.parse_exp(os.path.join(CASES_DIR, name + ".exp"))
+    model = fm.FlimModel()
+    results = []
+    for item in items:
+        if item[0] == "beat":
+            results += model.push(item[1], item[2])
+        elif item[0] == "hold":
+            assert item[1] <= len(results), f"{name}: hold for {item[1]} results after {len(results)}"
+    assert not model.packet, f"{name}: stimulus ends inside a packet"
+    assert fm.expected_entries(results) == expected, f"{name}: model disagrees with the expected file"
+    assert len(expected) > 0
+    return model, results
+
+
+def test_cases_match_model():
+    for name in CASES:
+        check_case(name)
+
+
+def test_case_contents():
+    _, workload = check_case("workload")
+    assert len(workload) >= 512
+    assert all(r.fit["iters"] == 6 for r in workload)
+    assert [r.fit["index"] for r in workload] == list(range(len(workload)))
+
+    _, mixed = check_case("mixed")
+    passes = {r.fit["iters"] for r in mixed}
+    assert passes == {0, 1, 2, 3, 4, 5, 6}
+
+    model, errors = check_case("errors")
+    assert model.error_count == 50 and errors[-1].data & 0xFFFFFFFF == 50
+
+    _, credit = check_case("credit")
+    assert len(credit) > fm.TAG_SLOTS
+
+    _, resets = check_case("resets")
+    assert [r.tuser for r in resets] == [0, 1, 0]
+
+
+def test_generator_is_deterministic():
+    with tempfile.TemporaryDirectory() as scratch:
+        subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), scratch],
+                       check=True, stdout=subprocess.DEVNULL, timeout=120)
+        names = sorted(os.listdir(scratch))
+        assert names == sorted(os.listdir(CASES_DIR))
+        _, mismatch, errors = filecmp.cmpfiles(scratch, CASES_DIR, names, shallow=False)
+        assert not mismatch and not errors, f"regenerated files differ: {mismatch + errors}"
+
+# ----------------------------------------------------------------------------
+# Plain runner
+# ----------------------------------------------------------------------------
+def main():
+    tests = [(name, value) for name, value in globals().items() if name.startswith("test_")]
+    failed = 0
+    for name, test in tests:
+        try:
+            test()
+            print(f"PASS {name}")
+        except Exception as error:
+            failed += 1
+            print(f"FAIL {name}: {type(error).__name__}: {error}")
+    print(f"{len(tests) - failed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
