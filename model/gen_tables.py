@@ -14,25 +14,29 @@ sys.path.insert(0, MODEL_DIR)
 import fit_arith  # noqa: E402
 
 DEFAULT_OUTPUT = os.path.join(MODEL_DIR, os.pardir, "rtl", "fit_tables_pkg.sv")
-PER_LINE = 8
 RULE = "// " + "-" * 74
 
 
 def table_lines(name, title, values):
     width = max(max(values).bit_length(), 1)
-    column = len(f"{width}'d{max(values)}, ")
-    entries = [f"{width}'d{value}" for value in values]
+    index_bits = (len(values) - 1).bit_length()
+    partial = len(values) < (1 << index_bits)
+    label = len(f"{index_bits}'d{len(values) - 1}:")
+    if partial:
+        label = max(label, len("default:"))
     lines = [
         "  " + RULE,
         f"  // {title}",
         "  " + RULE,
-        f"  localparam logic [{width - 1}:0] {name} [{len(values)}] = '{{",
+        f"  function automatic logic [{width - 1}:0] {name}(input logic [{index_bits - 1}:0] index);",
+        "    case (index)",
     ]
-    for start in range(0, len(entries), PER_LINE):
-        chunk = entries[start:start + PER_LINE]
-        cells = [f"{entry}," if start + n + 1 < len(entries) else entry for n, entry in enumerate(chunk)]
-        lines.append("    " + "".join(cell.ljust(column) for cell in cells).rstrip())
-    lines.append("  };")
+    for index, value in enumerate(values):
+        lines.append(f"      {f'{index_bits}{chr(39)}d{index}:':<{label}} return {width}'d{value};")
+    if partial:
+        lines.append(f"      {'default:':<{label}} return '0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
     lines.append("")
     return lines
 

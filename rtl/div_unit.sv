@@ -1,0 +1,112 @@
+// ============================================================================
+// div_unit.sv : pipelined restoring divider, saturating 20-bit quotient
+// ============================================================================
+
+module div_unit #(
+  parameter int TAG_BITS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                in_valid,
+  input  logic [51:0]         in_num,
+  input  logic [39:0]         in_den,
+  input  logic [TAG_BITS-1:0] in_tag,
+  output logic                out_valid,
+  output logic [19:0]         out_quot,
+  output logic [TAG_BITS-1:0] out_tag
+);
+
+  localparam int STAGES = 10;
+
+  // --------------------------------------------------------------------------
+  // Radix-4 stage
+  // --------------------------------------------------------------------------
+  // The partial word holds the remainder in [59:20] and, below it, the dividend
+  // bits not yet shifted in followed by the quotient bits found. The three trial
+  // subtractions run side by side, and three times the divisor is formed inside
+  // the last one, so that no stage chains two carry paths.
+  function automatic logic [59:0] divide_stage(input logic [59:0] partial, input logic [39:0] den);
+    logic [41:0] shifted;
+    logic [42:0] less_one;
+    logic [42:0] less_two;
+    logic [42:0] less_three;
+
+    shifted    = partial[59:18];
+    less_one   = {1'b0, shifted} - {3'b000, den};
+    less_two   = {1'b0, shifted} - {2'b00, den, 1'b0};
+    less_three = {1'b0, shifted} - {2'b00, den, 1'b0} - {3'b000, den};
+
+    if (!less_three[42]) begin
+      return {less_three[39:0], partial[17:0], 2'd3};
+    end
+
+    if (!less_two[42]) begin
+      return {less_two[39:0], partial[17:0], 2'd2};
+    end
+
+    if (!less_one[42]) begin
+      return {less_one[39:0], partial[17:0], 2'd1};
+    end
+
+    return {shifted[39:0], partial[17:0], 2'd0};
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Valid and tag pipeline
+  // --------------------------------------------------------------------------
+  logic [STAGES-1:0]   valid;
+  logic [TAG_BITS-1:0] tag [STAGES];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= '0;
+      for (int k = 0; k < STAGES; k++) begin
+        tag[k] <= '0;
+      end
+    end else begin
+      valid  <= {valid[STAGES-2:0], in_valid};
+      tag[0] <= in_tag;
+      for (int k = 1; k < STAGES; k++) begin
+        tag[k] <= tag[k-1];
+      end
+    end
+  end
+
+  assign out_valid = valid[STAGES-1];
+  assign out_tag   = tag[STAGES-1];
+
+  // --------------------------------------------------------------------------
+  // Data pipeline
+  // --------------------------------------------------------------------------
+  logic [59:0] partial  [STAGES-1];
+  logic [39:0] divisor  [STAGES-1];
+  logic        overflow [STAGES-1];
+
+  // first two bits and overflow
+  // A zero divisor needs no check of its own: num[51:20] >= 0 always holds, so
+  // it falls into the overflow case and returns 2^20-1.
+  always_ff @(posedge clk) begin
+    partial[0]  <= divide_stage({8'd0, in_num}, in_den);
+    divisor[0]  <= in_den;
+    overflow[0] <= {8'd0, in_num[51:20]} >= in_den;
+  end
+
+  // two bits a stage
+  for (genvar k = 1; k < STAGES - 1; k++) begin : g_stage
+    always_ff @(posedge clk) begin
+      partial[k]  <= divide_stage(partial[k-1], divisor[k-1]);
+      divisor[k]  <= divisor[k-1];
+      overflow[k] <= overflow[k-1];
+    end
+  end
+
+  // last two bits and saturation
+  logic [59:0] final_partial;
+
+  assign final_partial = divide_stage(partial[STAGES-2], divisor[STAGES-2]);
+
+  always_ff @(posedge clk) begin
+    out_quot <= overflow[STAGES-2] ? 20'hFFFFF : final_partial[19:0];
+  end
+
+endmodule
