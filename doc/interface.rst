@@ -79,7 +79,16 @@ or header word is held, and half 1 writes the whole 64-bit word. Half 1 of a
 header commits the record, and the side's record count becomes the record
 number plus one. Records of a side are written in order from 0. A close with
 no committed record is ignored. ``bw_side_free`` falls within three cycles of a
-close. The partition configuration addresses are 0 to 59 for the IRF entries
+close.
+
+Because ``pr_ready`` is registered inside the partition, a result beat is
+offered for one cycle at a time: the partition raises ``pr_valid`` for one
+cycle, learns one cycle later whether ``pr_ready`` was high with it, and
+offers the same beat again in the following cycle if it was not taken. The
+top must therefore take a beat only in a cycle in which ``pr_valid`` and
+``pr_ready`` are both high, and never rely on ``pr_valid`` staying high. A
+result of two beats takes at most five cycles when ``pr_ready`` stays high,
+far more often than the lanes produce results. The partition configuration addresses are 0 to 59 for the IRF entries
 (bits [15:0]), 64 for the bin width, 65 for the threshold and 66 for the
 iteration limit.
 
