@@ -1,0 +1,101 @@
+// ============================================================================
+// res_out.sv : result stream output registers
+// ============================================================================
+
+module res_out (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // reorder buffer read-out
+  input  logic        issue,
+  output logic        space,
+  input  logic        out_valid,
+  input  logic [63:0] out_data,
+
+  // result stream
+  output logic [63:0] res_tdata,
+  output logic        res_tvalid,
+  output logic        res_tuser,
+  input  logic        res_tready,
+
+  // transfers, one cycle after the port edge
+  output logic        result_sent,
+  output logic        pixel_sent
+);
+
+  localparam int DEPTH = 4;
+
+  // --------------------------------------------------------------------------
+  // Output queue
+  // --------------------------------------------------------------------------
+
+  // Every read issued by the reorder buffer holds an entry from the issue on,
+  // because the macro pipeline cannot be stopped.
+  logic [64:0] queue [DEPTH];
+  logic [1:0]  write_ptr;
+  logic [1:0]  read_ptr;
+  logic [2:0]  count;
+  logic [2:0]  reserved;
+  logic        take;
+  logic        pop;
+  logic [64:0] entry;
+
+  assign take  = !res_tvalid || res_tready;
+  assign pop   = take && (count != 0);
+  assign space = (reserved < 3'(DEPTH));
+
+  always_comb begin
+    entry     = {out_data[50], out_data};
+    entry[50] = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_valid) queue[write_ptr] <= entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+      count     <= '0;
+      reserved  <= '0;
+    end else begin
+      if (out_valid) write_ptr <= write_ptr + 1'b1;
+      if (pop)       read_ptr  <= read_ptr + 1'b1;
+      count    <= count + 3'(out_valid) - 3'(pop);
+      reserved <= reserved + 3'(issue) - 3'(pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Port registers
+  // --------------------------------------------------------------------------
+
+  // res_tready goes straight to the load enable of the port registers. The
+  // port data must change on the edge that takes it, and a captured ready
+  // would be one edge late.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      res_tvalid <= 1'b0;
+      res_tuser  <= 1'b0;
+    end else if (take) begin
+      res_tvalid <= (count != 0);
+      if (pop) res_tuser <= queue[read_ptr][64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) res_tdata <= queue[read_ptr][63:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_sent <= 1'b0;
+      pixel_sent  <= 1'b0;
+    end else begin
+      result_sent <= res_tvalid && res_tready;
+      pixel_sent  <= res_tvalid && res_tready && !res_tuser;
+    end
+  end
+
+endmodule
