@@ -240,8 +240,8 @@ alone            synchronizer and drops the parser's open packet, counting one e
 ================ ===================================================================================
 
 No transfer is accepted on the receive port while ``rx_rst_n`` is low, nor
-from the second ``rx_clk`` edge after ``rst_n`` falls until both domains have
-released.
+from the third ``rx_clk`` edge after ``rst_n`` falls until both domains have
+released. Beats taken on the first two edges are discarded with the FIFO.
 
 7.2 Minimum length
 ------------------
