@@ -1,0 +1,89 @@
+# ==============================================================================
+# partition.mk : fit_partition from RTL to placement and views
+# ==============================================================================
+PART_DIR       := $(BUILD)/fit_partition
+PART_JSON      := designs/fit_partition.json
+PART_RTL       ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
+PART_DEFINES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART_JSON)")).get("defines") or []))')
+PART_SDC       ?= flow/sdc/fit_partition_func.sdc
+PART_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
+PART_PERIOD_PS := 8474
+PART_SOURCE    ?= $(PART_DIR)/3_place.odb
+PART_CORNERS   := slow typ fast
+
+PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC)
+
+.PHONY: synth-part floorplan-part place-part abstract-part clean-part
+synth-part:     $(PART_DIR)/1_synth.v
+floorplan-part: $(PART_DIR)/2_floorplan.odb
+place-part:     $(PART_DIR)/3_place.odb
+abstract-part:  $(PART_DIR)/views/fit_partition.lef \
+                $(foreach corner,$(PART_CORNERS),$(PART_DIR)/views/fit_partition_$(corner).lib)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+$(PART_DIR)/stamps/synth.sum: FORCE tech
+	$(STAMP) $@ flow/synth.tcl flow/common.tcl $(KIT)/stamps/tech.sum $(PART_RTL) \
+	  DEFINES="$(PART_DEFINES)" PERIOD_PS=$(PART_PERIOD_PS)
+
+$(PART_DIR)/1_synth.v: $(PART_DIR)/stamps/synth.sum
+	mkdir -p $(PART_DIR)/logs
+	DESIGN=fit_partition OUT_DIR=$(PART_DIR) CLOCK_PERIOD_PS=$(PART_PERIOD_PS) \
+	  RTL_FILES="$(PART_RTL)" RTL_DEFINES="$(PART_DEFINES)" $(PART_ENV) \
+	  $(YOSYS) -c flow/synth.tcl > $(PART_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/1_synth.log; exit 1; }
+	tail -4 $(PART_DIR)/synth_stat.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan and grid
+# ------------------------------------------------------------------------------
+$(PART_DIR)/stamps/floorplan.sum: FORCE $(PART_DIR)/1_synth.v
+	$(STAMP) $@ flow/partition/floorplan.tcl flow/partition/pdn.tcl flow/scan_stitch.tcl \
+	  flow/common.tcl $(KIT)/stamps/tech.sum $(PART_DIR)/1_synth.v
+
+$(PART_DIR)/2_floorplan.odb: $(PART_DIR)/stamps/floorplan.sum
+	$(PART_ENV) $(OPENROAD) flow/partition/floorplan.tcl > $(PART_DIR)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/2_floorplan.log; exit 1; }
+	cat $(PART_DIR)/reports/floorplan_derivation.txt
+
+# ------------------------------------------------------------------------------
+# Placement with scan
+# ------------------------------------------------------------------------------
+$(PART_DIR)/stamps/place.sum: FORCE $(PART_DIR)/2_floorplan.odb
+	$(STAMP) $@ flow/partition/place.tcl flow/scan_stitch.tcl flow/common.tcl \
+	  $(KIT)/stamps/tech.sum $(PART_SDC) $(PART_DIR)/2_floorplan.odb
+
+$(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
+	$(PART_ENV) $(OPENROAD) flow/partition/place.tcl > $(PART_DIR)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/3_place.log; exit 1; }
+	grep -E "^(wns|tns|worst slack)" $(PART_DIR)/reports/3_place_summary.txt || true
+
+# ------------------------------------------------------------------------------
+# Abstract views
+# ------------------------------------------------------------------------------
+# One OpenROAD session per corner, since a session with several corners loaded
+# writes the slow clock-to-output into every view.
+$(PART_DIR)/stamps/abstract.sum: FORCE $(PART_SOURCE)
+	$(STAMP) $@ flow/partition/abstract.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_SOURCE)
+
+define part_abstract
+	mkdir -p $(PART_DIR)/views
+	CORNER=$(1) PART_SOURCE=$(PART_SOURCE) $(PART_ENV) \
+	  $(OPENROAD) flow/partition/abstract.tcl > $(PART_DIR)/logs/4_abstract_$(1).log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/4_abstract_$(1).log; exit 1; }
+endef
+
+$(PART_DIR)/views/fit_partition.lef $(PART_DIR)/views/fit_partition_slow.lib &: \
+    $(PART_DIR)/stamps/abstract.sum
+	$(call part_abstract,slow)
+
+$(PART_DIR)/views/fit_partition_%.lib: $(PART_DIR)/stamps/abstract.sum
+	$(call part_abstract,$*)
+
+.NOTPARALLEL: abstract-part
+
+clean-part:
+	rm -rf $(PART_DIR)/1_synth.v $(PART_DIR)/*.odb $(PART_DIR)/stamps $(PART_DIR)/views \
+	  $(PART_DIR)/reports $(PART_DIR)/logs
