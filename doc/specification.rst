@@ -439,3 +439,86 @@ clocked early by that amount (useful skew), which also lengthens the read
 path's budget; where that is not enough, delay cells go on the per-side write
 and address trunk before it branches. The byte masks are tied high, because
 only whole words are written.
+
+7.4 Partition ports
+-------------------
+
+Every partition port is registered inside the partition in both directions,
+so each path across the boundary runs from a register of one level to a
+register of the other. The period less the setup uncertainty
+(8.474 - 0.25 = 8.224 ns) is split about in half. The partition's SDC gives
+every input and output an external delay of 4.2 ns, which leaves 4.02 ns inside
+the partition for up to 800 um of band wire and the register. The top needs
+about 2.05 ns of its 4.2 ns: 0.45 ns of derated clock-to-output, about 1.3 ns
+of buffered wire from the spine to the farthest pin gap and 0.3 ns of clock
+skew. ``rst_n`` leaves a register of the top's reset synchronizer and has the
+same budget, checked as recovery and removal inside the partition. In the
+``shift`` mode the chain ports take half the 40 ns period. Hold across the
+boundary is closed at the top, where the partition's timing view gives the
+real clock latency.
+
+8 Sizing
+========
+
+8.1 Cell count and LANES
+------------------------
+
+The first synthesis with every unit at its specified size gave the counts
+below (Yosys to the slow-corner library, cells counted without buffers from
+mapping).
+
+================================== ========== ============ =============
+Level                              Cells      Flip-flops   Limit
+================================== ========== ============ =============
+``fit_partition``, LANES = 1        49,361     6,392        36,000
+``flim_fitter`` without partitions  12,988     4,142        24,000
+Whole design, LANES = 1             210,432    29,710
+``fit_partition``, LANES = 2        83,892     not mapped
+================================== ========== ============ =============
+
+The LANES = 2 figure comes from a generic Yosys synthesis without mapping to
+the library, so it is an estimate.
+
+The estimate of 18,000 cells a partition assumed a far smaller datapath than
+the fit arithmetic of section 3 needs. At one bin a cycle a lane holds nine
+multipliers of 17 to 24 bits, each split over two pipeline stages, and the
+update unit's divider alone is about 6,000 cells, because it forms two
+quotient bits a stage within the Newton turnaround. ``LANES`` is therefore
+set to 1, which comes nearest the planned 84,000 cells. The partition exceeds
+its planned 36,000 cells but stays under the size check's bar of 1.5 times
+that (54,000) at synthesis. Reducing the partition towards its plan would need
+narrower arithmetic formats (a change of the reference model) and is open.
+
+8.2 Partition and die size
+--------------------------
+
+The floorplan script derives the partition from the synthesized netlist,
+counting every flip-flop at the scan flip-flop's 68.95 um2:
+
+======================================================= ================
+Item                                                    Value
+======================================================= ================
+Standard-cell area, of which flip-flops 440,711 um2      903,555 um2
+Core area, 903,555 / 0.52 + 4 x 150,102                  2,338,015 um2
+Core width, 2 x 784.48 + 60 um in whole sites            1,629.12 um
+Core height, 380 rows of 3.78 um                         1,436.40 um
+Partition (die)                                          1,639.68 x 1,443.96 um
+======================================================= ================
+
+The partition is taller than the first estimate of 900 um, so the top's die
+is widened to keep 1.6:1 and a spine of about 550 um, as the plan provides.
+The top's floorplan script computes the die from the partition's abstract.
+
+9 Verification
+==============
+
+The reference model (``model/``) defines the result stream for any receive
+stream. The self-checking testbench (``tb/``) drives the cases that the model
+writes into ``tests/cases/`` and compares every result word, and its runs are
+listed in ``tb/README.rst``. Unit benches under ``tests/unit/`` check the
+arithmetic leaves against the model, the bank read pipeline and partition
+control, and the whole partition, where the bank read latency (4 cycles) and
+the Newton turnaround (16 cycles, limit 18) are measured. The sign-off
+configurations in ``signoff/`` hold the specification's limits, and
+``scripts/check_floorplan.py`` holds the placed design to the floorplan and
+scan targets.

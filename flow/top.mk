@@ -1,0 +1,72 @@
+# ==============================================================================
+# top.mk : flim_fitter from RTL to placement
+# ==============================================================================
+TOP_DIR       := $(BUILD)/flim_fitter
+TOP_JSON      := design.json
+TOP_ALL_RTL   := $(shell $(PYTHON) -c 'import glob, json; files = [f for p in json.load(open("$(TOP_JSON)"))["files"] for f in sorted(glob.glob(p))]; print(" ".join(dict.fromkeys(files)))')
+TOP_SHARED    := rtl/flim_pkg.sv rtl/fit_tables_pkg.sv rtl/clock_gate.sv rtl/sram_512x64.sv
+TOP_RTL       ?= $(filter-out $(filter-out $(TOP_SHARED),$(PART_RTL)),$(TOP_ALL_RTL))
+TOP_DEFINES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)")).get("defines") or []))')
+TOP_SDC       ?= flow/sdc/flim_fitter_func.sdc
+TOP_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
+TOP_PERIOD_PS := 8474
+TOP_VIEWS     ?= $(PART_DIR)/views/fit_partition
+
+# save_image needs a Qt platform that works without a display
+TOP_ENV := TOP_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" BLOCKS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
+           QT_QPA_PLATFORM=offscreen
+
+# Messages that mean a constraint named nothing
+UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
+
+.PHONY: synth-top floorplan-top place-top clean-top
+synth-top:     $(TOP_DIR)/1_synth.v
+floorplan-top: $(TOP_DIR)/2_floorplan.odb
+place-top:     $(TOP_DIR)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The partition enters as the black box of its Liberty cell, and its RTL is
+# left out. A black box made from the RTL carries the lane genvar as a
+# parameter, which no netlist reader accepts.
+$(TOP_DIR)/stamps/synth.sum: FORCE tech
+	$(STAMP) $@ flow/synth.tcl flow/common.tcl $(KIT)/stamps/tech.sum $(TOP_RTL) \
+	  $(TOP_VIEWS)_slow.lib DEFINES="$(TOP_DEFINES)" PERIOD_PS=$(TOP_PERIOD_PS)
+
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sum
+	mkdir -p $(TOP_DIR)/logs
+	DESIGN=flim_fitter OUT_DIR=$(TOP_DIR) CLOCK_PERIOD_PS=$(TOP_PERIOD_PS) \
+	  RTL_FILES="$(TOP_RTL)" RTL_DEFINES="$(TOP_DEFINES)" $(TOP_ENV) \
+	  $(YOSYS) -c flow/synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/1_synth.log; exit 1; }
+	tail -4 $(TOP_DIR)/synth_stat.txt
+
+# ------------------------------------------------------------------------------
+# Floorplan and grid
+# ------------------------------------------------------------------------------
+$(TOP_DIR)/stamps/floorplan.sum: FORCE $(TOP_DIR)/1_synth.v
+	$(STAMP) $@ flow/top/floorplan.tcl flow/top/pdn.tcl flow/scan_stitch.tcl flow/common.tcl \
+	  $(KIT)/stamps/tech.sum $(TOP_DIR)/1_synth.v $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
+	$(TOP_ENV) $(OPENROAD) flow/top/floorplan.tcl > $(TOP_DIR)/logs/2_floorplan.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/2_floorplan.log; exit 1; }
+	cat $(TOP_DIR)/reports/floorplan_derivation.txt
+
+# ------------------------------------------------------------------------------
+# Placement with scan
+# ------------------------------------------------------------------------------
+$(TOP_DIR)/stamps/place.sum: FORCE $(TOP_DIR)/2_floorplan.odb
+	$(STAMP) $@ flow/top/place.tcl flow/scan_stitch.tcl flow/common.tcl \
+	  $(KIT)/stamps/tech.sum $(TOP_SDC) $(TOP_DIR)/2_floorplan.odb
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
+	$(TOP_ENV) $(OPENROAD) flow/top/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/3_place.log; exit 1; }
+	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/3_place.log
+	grep -E "^(wns|tns|worst)" $(TOP_DIR)/reports/3_place_summary.txt
+
+clean-top:
+	rm -rf $(TOP_DIR)/1_synth.v $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/stamps \
+	  $(TOP_DIR)/reports $(TOP_DIR)/logs
