@@ -34,19 +34,26 @@ module reorder_buf import flim_pkg::*; (
   logic [SLOTS_TOTAL-1:0] slot_lap;
   logic [TAG_BITS-1:0]    head;
   logic                   head_lap;
-  logic                   head_ready;
 
   logic                   write_valid;
   logic [TAG_BITS-1:0]    write_tag;
   logic [63:0]            write_data;
   logic                   write_lap;
 
-  assign write_valid = answer_valid || store_valid;
-  assign write_data  = answer_valid ? answer_data : store_data;
+  // Writes are registered here first, because the result store arrives late
+  // from the arbiter at the spine and then fans out to every slot mark.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) write_valid <= 1'b0;
+    else        write_valid <= answer_valid || store_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    write_data <= answer_valid ? answer_data : store_data;
+  end
+
   assign write_tag   = write_data[63:64-TAG_BITS];
   assign write_lap   = (write_tag >= head) ? head_lap : !head_lap;
   assign store_ready = !answer_valid;
-  assign head_ready  = (slot_lap[head] == head_lap);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)           slot_lap            <= '1;
@@ -54,18 +61,49 @@ module reorder_buf import flim_pkg::*; (
   end
 
   // --------------------------------------------------------------------------
-  // Head read
+  // Head state
   // --------------------------------------------------------------------------
+
+  // The head and the two slots after it carry registered ready flags, so the
+  // 1024-way mark lookup runs from a register to a register and only for the
+  // slot two ahead. A write in the same cycle overrides the looked-up mark.
+  logic [TAG_BITS-1:0] next_head;
+  logic                next_lap;
+  logic [TAG_BITS-1:0] after_head;
+  logic                after_lap;
+  logic                head_ready;
+  logic                next_ready;
+  logic                after_ready;
+
+  always_comb begin
+    after_ready = (slot_lap[after_head] == after_lap);
+    if (write_valid && (write_tag == after_head)) after_ready = (write_lap == after_lap);
+  end
 
   assign issue = head_ready && space && !(write_valid && (write_tag[0] == head[0]));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head     <= '0;
-      head_lap <= 1'b0;
+      head       <= '0;
+      head_lap   <= 1'b0;
+      next_head  <= TAG_BITS'(1);
+      next_lap   <= 1'b0;
+      after_head <= TAG_BITS'(2);
+      after_lap  <= 1'b0;
+      head_ready <= 1'b0;
+      next_ready <= 1'b0;
     end else if (issue) begin
-      head <= head + 1'b1;
-      if (&head) head_lap <= !head_lap;
+      head       <= next_head;
+      head_lap   <= next_lap;
+      next_head  <= after_head;
+      next_lap   <= after_lap;
+      after_head <= after_head + 1'b1;
+      if (&after_head) after_lap <= !after_lap;
+      head_ready <= (write_valid && (write_tag == next_head)) ? (write_lap == next_lap) : next_ready;
+      next_ready <= after_ready;
+    end else begin
+      if (write_valid && (write_tag == head))      head_ready <= (write_lap == head_lap);
+      if (write_valid && (write_tag == next_head)) next_ready <= (write_lap == next_lap);
     end
   end
 

@@ -8,6 +8,7 @@ set views_dir $::env(PART_DIR)/views
 file mkdir $views_dir
 
 load_views $corner
+set_thread_count 4
 read_db $::env(PART_SOURCE)
 read_sdc $::env(PART_SDC)
 load_layer_rc
@@ -17,10 +18,53 @@ estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-# The top times the clock port from its own tree, and write_timing_model
-# would otherwise fold the SDC's driving cell into every arc.
+# The SDC's driving cell on clk would otherwise be folded into every arc.
 set_drive 0 [get_ports clk]
 
+# ------------------------------------------------------------------------------
+# Ideal clock network
+# ------------------------------------------------------------------------------
+# write_timing_model takes the clock's propagated delays even while the clock
+# is ideal, which on a database without a tree gives tens of nanoseconds of
+# latency. Every clock net and clock gate is assigned zero delay and slew
+# instead. A load other than a register, a macro or the clock gate means the
+# source has a tree, and the view must then come from propagated clocks.
+set block       [ord::get_db_block]
+set clock_net   [get_nets [[[$block findBTerm clk] getNet] getName]]
+set pending     [list [list [get_ports clk] $clock_net]]
+set clock_loads 0
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] driver net
+  set pending [lrange $pending 1 end]
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set_assigned_delay -net -from $driver -to $pin 0
+    set_assigned_transition 0 $pin
+    incr clock_loads
+
+    set cell   [get_cells -of_objects $pin]
+    set master [[sta::sta_to_db_inst $cell] getMaster]
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+      if {[get_property $pin lib_pin_name] ne "CLK"} {
+        continue
+      }
+      set gated [get_pins [get_full_name $cell]/GCLK]
+      set_assigned_delay -cell -from $pin -to $gated 0
+      set_assigned_transition 0 $gated
+      lappend pending [list $gated [get_nets -of_objects $gated]]
+    } elseif {![$master isSequential] && ![$master isBlock]} {
+      error "clock load [get_full_name $pin] is a [get_property $cell ref_name]: the source has a clock tree"
+    }
+  }
+}
+puts "clock loads set ideal: $clock_loads"
+report_clock_latency
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
 write_timing_model -library_name fit_partition_$corner -cell_name fit_partition \
   $views_dir/fit_partition_$corner.lib
 

@@ -93,7 +93,7 @@ stitch_scan_chains {clk {scan_in[8] scan_out[8] scan_in[9] scan_out[9]} rx_clk {
   scan_en $reports/scan_chains.txt
 
 # ------------------------------------------------------------------------------
-# Electrical repair and legalization
+# Electrical repair, legalization and setup repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -103,6 +103,15 @@ repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+
+# Setup repair
+# scan_en takes its functional value again while repairing, because the
+# shift paths run at 40 ns and would only draw repair effort.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
 detailed_placement -incremental
 check_placement -verbose
 global_connect
@@ -160,6 +169,66 @@ if {[llength $problems] > 0} {
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 
+# Reorder read path
+set macro_clocks {}
+set read_outputs {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [$master getName] ne "fit_partition"} {
+    lappend macro_clocks [get_pins [$inst getName]/A_CLK]
+    lappend read_outputs {*}[get_pins [$inst getName]/A_DOUT*]
+  }
+}
+set read_nets [get_nets -of_objects $read_outputs]
+set data_out_registers [get_cells -of_objects [get_pins -of_objects $read_nets -filter "direction == input"]]
+set port_registers [get_fanin -to [get_ports res_tdata*] -startpoints_only -only_cells]
+
+set sram_lib [lindex [liberty_files slow] 1]
+set channel [open $sram_lib]
+set liberty [read $channel]
+regexp -start [string first "bus(A_DOUT)" $liberty] {max_capacitance\s*:\s*([0-9.]+)} $liberty -> dout_limit
+close $channel
+
+set net_loads {}
+foreach net $read_nets {
+  set wire_cap  [expr {[$net wire_capacitance [sta::cmd_scene] max] * 1e12}]
+  set total_cap [expr {[$net capacitance [sta::cmd_scene] max] * 1e12}]
+  lappend net_loads [list [get_full_name $net] $wire_cap $total_cap]
+}
+set net_loads [lsort -real -decreasing -index 2 $net_loads]
+
+proc stage_slack {args} {
+  set path [lindex [find_timing_paths -path_delay max {*}$args] 0]
+  return [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+}
+
+set channel [open $reports/3_place_reorder.txt w]
+puts $channel [format "%-52s %10s" "macro clock to data-out registers, slack ns" \
+  [stage_slack -from $macro_clocks -to $data_out_registers]]
+puts $channel [format "%-52s %10s" "data-out registers onward, slack ns" [stage_slack -from $data_out_registers]]
+puts $channel [format "%-52s %10s" "result queue to res_tdata registers, slack ns" \
+  [stage_slack -from [get_cells u_res_out.queue*] -to $port_registers]]
+puts $channel [format "%-52s %10s" "any start to res_tdata registers, slack ns" [stage_slack -to $port_registers]]
+puts $channel [format "%-52s %10d" "A_DOUT nets" [llength $net_loads]]
+puts $channel [format "%-52s %10.4f" "largest A_DOUT net capacitance, pF" [lindex $net_loads 0 2]]
+puts $channel [format "%-52s %10.4f" "A_DOUT capacitance limit (macro Liberty), pF" $dout_limit]
+puts $channel ""
+puts $channel [format "%-48s %10s %10s" "A_DOUT net" "wire pF" "total pF"]
+foreach load $net_loads {
+  puts $channel [format "%-48s %10.4f %10.4f" {*}$load]
+}
+close $channel
+
+report_checks -path_delay max -from $macro_clocks -to $data_out_registers -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $reports/3_place_reorder.txt
+report_checks -path_delay max -from $data_out_registers -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $reports/3_place_reorder.txt
+report_checks -path_delay max -from [get_cells u_res_out.queue*] -to $port_registers -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $reports/3_place_reorder.txt
+report_checks -path_delay max -to $port_registers -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $reports/3_place_reorder.txt
+
+# Whole design
 report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 > $reports/3_place_setup.txt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/3_place_hold.txt
