@@ -23,9 +23,10 @@ module div_unit #(
   // --------------------------------------------------------------------------
   // The partial word holds the remainder in [59:20] and, below it, the dividend
   // bits not yet shifted in followed by the quotient bits found. The three trial
-  // subtractions run side by side, and three times the divisor is formed inside
-  // the last one, so that no stage chains two carry paths.
-  function automatic logic [59:0] divide_stage(input logic [59:0] partial, input logic [39:0] den);
+  // subtractions run side by side from registered multiples of the divisor, so
+  // that no stage chains two carry paths.
+  function automatic logic [59:0] divide_stage(input logic [59:0] partial, input logic [39:0] den,
+                                               input logic [41:0] den_triple);
     logic [41:0] shifted;
     logic [42:0] less_one;
     logic [42:0] less_two;
@@ -34,7 +35,7 @@ module div_unit #(
     shifted    = partial[59:18];
     less_one   = {1'b0, shifted} - {3'b000, den};
     less_two   = {1'b0, shifted} - {2'b00, den, 1'b0};
-    less_three = {1'b0, shifted} - {2'b00, den, 1'b0} - {3'b000, den};
+    less_three = {1'b0, shifted} - {1'b0, den_triple};
 
     if (!less_three[42]) begin
       return {less_three[39:0], partial[17:0], 2'd3};
@@ -78,32 +79,62 @@ module div_unit #(
   // --------------------------------------------------------------------------
   // Data pipeline
   // --------------------------------------------------------------------------
-  logic [59:0] partial  [STAGES-1];
-  logic [39:0] divisor  [STAGES-1];
-  logic        overflow [STAGES-1];
+  logic [59:0] partial    [STAGES-1];
+  logic [39:0] divisor    [STAGES-1];
+  logic [41:0] den_triple [STAGES-1];
+  logic        overflow   [STAGES-1];
 
   // first two bits and overflow
+  // The first stage forms three times the divisor inside its own trial
+  // subtraction, as one three-input sum, and registers it separately for the
+  // later stages. The two sums differ in width so that synthesis cannot merge
+  // them into one adder feeding the other.
   // A zero divisor needs no check of its own: num[51:20] >= 0 always holds, so
   // it falls into the overflow case and returns 2^20-1.
+  logic [41:0] first_shifted;
+  logic [42:0] first_less_one;
+  logic [42:0] first_less_two;
+  logic [42:0] first_less_three;
+  logic [59:0] first_partial;
+
+  assign first_shifted    = {8'd0, in_num[51:18]};
+  assign first_less_one   = {1'b0, first_shifted} - {3'b000, in_den};
+  assign first_less_two   = {1'b0, first_shifted} - {2'b00, in_den, 1'b0};
+  assign first_less_three = {1'b0, first_shifted} - ({2'b00, in_den, 1'b0} + {3'b000, in_den});
+
+  always_comb begin
+    if (!first_less_three[42]) begin
+      first_partial = {first_less_three[39:0], in_num[17:0], 2'd3};
+    end else if (!first_less_two[42]) begin
+      first_partial = {first_less_two[39:0], in_num[17:0], 2'd2};
+    end else if (!first_less_one[42]) begin
+      first_partial = {first_less_one[39:0], in_num[17:0], 2'd1};
+    end else begin
+      first_partial = {first_shifted[39:0], in_num[17:0], 2'd0};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    partial[0]  <= divide_stage({8'd0, in_num}, in_den);
-    divisor[0]  <= in_den;
-    overflow[0] <= {8'd0, in_num[51:20]} >= in_den;
+    partial[0]    <= first_partial;
+    divisor[0]    <= in_den;
+    den_triple[0] <= {in_den, 1'b0} + {2'b00, in_den};
+    overflow[0]   <= {8'd0, in_num[51:20]} >= in_den;
   end
 
   // two bits a stage
   for (genvar k = 1; k < STAGES - 1; k++) begin : g_stage
     always_ff @(posedge clk) begin
-      partial[k]  <= divide_stage(partial[k-1], divisor[k-1]);
-      divisor[k]  <= divisor[k-1];
-      overflow[k] <= overflow[k-1];
+      partial[k]    <= divide_stage(partial[k-1], divisor[k-1], den_triple[k-1]);
+      divisor[k]    <= divisor[k-1];
+      den_triple[k] <= den_triple[k-1];
+      overflow[k]   <= overflow[k-1];
     end
   end
 
   // last two bits and saturation
   logic [59:0] final_partial;
 
-  assign final_partial = divide_stage(partial[STAGES-2], divisor[STAGES-2]);
+  assign final_partial = divide_stage(partial[STAGES-2], divisor[STAGES-2], den_triple[STAGES-2]);
 
   always_ff @(posedge clk) begin
     out_quot <= overflow[STAGES-2] ? 20'hFFFFF : final_partial[19:0];

@@ -81,7 +81,7 @@ stitch_scan_chains {clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}} scan_en
   $reports/scan_chains.txt
 
 # ------------------------------------------------------------------------------
-# Electrical repair and legalization
+# Electrical repair, legalization and setup repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
@@ -91,6 +91,17 @@ repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0
+detailed_placement -incremental
+
+# Setup repair
+# scan_en goes back to its functional value for repair, since the shift paths
+# run at 40 ns. Rebuffering is skipped: on the divider it built chains of forty
+# and more sg13g2_buf_1 that timed far slower after legalization than repair
+# had estimated.
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+unset_case_analysis [get_ports scan_en]
 detailed_placement -incremental
 check_placement -verbose
 global_connect
