@@ -46,7 +46,9 @@ WRITABLE = {
 }
 
 # STATUS and RESULT_COUNT depend on when the read is parsed, so only the
-# address and tag of their answers are predictable.
+# address and tag of their answers are predictable. RESULT_COUNT becomes
+# exact again after a hold that waits for every earlier result, until the
+# next pixel is parsed.
 TIMED_REGISTERS = {REG_STATUS, REG_RESULT_COUNT}
 
 TAG_SLOTS       = 1024
@@ -120,6 +122,8 @@ class FlimModel:
         self.registers   = {address: value for address, (value, _) in WRITABLE.items()}
         self.irf         = [0] * IRF_ENTRIES
         self.error_count = 0
+        self.pixel_count = 0
+        self.drained     = False
         self.next_tag    = 0
         self.packet      = []
         self.results     = []
@@ -139,6 +143,11 @@ class FlimModel:
         produced = self.take(kind, packet)
         self.results.extend(produced)
         return produced
+
+    # the sender waits until `count` results have left the port
+    def hold(self, count):
+        if count >= len(self.results):
+            self.drained = True
 
     def run(self, beats):
         produced = []
@@ -177,6 +186,8 @@ class FlimModel:
         result = fit_arith.fit_pixel(hist, self.irf, shift, background, limit,
                                      self.registers[REG_THRESHOLD],
                                      self.registers[REG_BIN_WIDTH])
+        self.pixel_count += 1
+        self.drained = False
         tag = self.allocate_tag()
         data = pack_pixel_result(index, result["tau"], result["amp"], result["status"],
                                  result["iters"], tag)
@@ -185,6 +196,8 @@ class FlimModel:
 
     def read(self, address):
         tag = self.allocate_tag()
+        if address == REG_RESULT_COUNT and self.drained:
+            return Result(tuser=1, data=pack_read_result(self.pixel_count, address, tag), address=address)
         if address in TIMED_REGISTERS:
             return Result(tuser=1, data=pack_read_result(0, address, tag), timed=True, address=address)
         return Result(tuser=1, data=pack_read_result(self.register_value(address), address, tag),

@@ -24,8 +24,8 @@ TIMEOUT_MAX  = 0xFFFFFF
 # ----------------------------------------------------------------------------
 # IRF and synthetic pixels
 # ----------------------------------------------------------------------------
-def gaussian_irf(center, sigma):
-    weights = [math.exp(-0.5 * ((j - center) / sigma) ** 2) for j in range(fm.IRF_ENTRIES)]
+def gaussian_irf(center, sigma, floor=0.0):
+    weights = [math.exp(-0.5 * ((j - center) / sigma) ** 2) + floor for j in range(fm.IRF_ENTRIES)]
     total = sum(weights)
     exact = [65536 * w / total for w in weights]
     table = [int(x) for x in exact]
@@ -39,6 +39,14 @@ def gaussian_irf(center, sigma):
 
 IRF_MAIN = gaussian_irf(4.0, 1.2)
 IRF_WIDE = gaussian_irf(6.0, 2.5)
+
+# A partition that misses the write of one IRF entry keeps the old value, so
+# the configuration case uses two tables with no zero entry that differ in
+# every entry.
+IRF_FLOOR_MAIN = gaussian_irf(4.0, 1.2, floor=0.004)
+IRF_FLOOR_WIDE = gaussian_irf(6.0, 2.5, floor=0.011)
+assert min(IRF_FLOOR_MAIN + IRF_FLOOR_WIDE) > 0
+assert all(a != b for a, b in zip(IRF_FLOOR_MAIN, IRF_FLOOR_WIDE))
 
 
 # Above a mean of 30 the normal approximation is used, to keep generation
@@ -99,8 +107,8 @@ def typical_sampler(rng):
                        rng.uniform(0, 3), rng.randint(0, 8))
 
 
-def typical_pixels(rng, count):
-    return draw(rng, count, typical_sampler, lambda p: fit(p)["status"] != fit_arith.STATUS_NOFIT)
+def typical_pixels(rng, count, irf=IRF_MAIN):
+    return draw(rng, count, typical_sampler, lambda p: fit(p, irf=irf)["status"] != fit_arith.STATUS_NOFIT)
 
 # ----------------------------------------------------------------------------
 # Case builder
@@ -122,6 +130,15 @@ class Case:
     def pixels(self, first, pixels):
         for offset, pixel in enumerate(pixels):
             self.pixel(first + offset, pixel)
+        return first + len(pixels)
+
+    # A flush closes the side being filled, so the next pixel goes to the
+    # next free side, which after reset or a drain is in another partition.
+    def spread(self, first, pixels, group):
+        for offset, pixel in enumerate(pixels):
+            self.pixel(first + offset, pixel)
+            if offset % group == group - 1 or offset == len(pixels) - 1:
+                self.flush()
         return first + len(pixels)
 
     def read(self, address):
@@ -150,8 +167,10 @@ class Case:
         for item in self.items:
             if item[0] == "beat":
                 results += model.push(item[1], item[2])
-            elif item[0] == "hold" and item[1] is None:
-                item = ("hold", len(results))
+            elif item[0] == "hold":
+                if item[1] is None:
+                    item = ("hold", len(results))
+                model.hold(item[1])
             resolved.append(item)
         self.items   = resolved
         self.results = results
@@ -180,15 +199,16 @@ def case_workload():
 
 
 def case_resets():
-    case = Case("resets", "sequence sent after every reset: one pixel, a read of ID, one pixel, "
-                          "then a flush so the run does not wait for the idle timeout")
+    case = Case("resets", "sequence sent after every reset: eight pixels in pairs closed by flushes, "
+                          "so every partition holds work when a reset comes, and a read of ID")
     rng = random.Random(1009)
-    first, second = typical_pixels(rng, 2)
+    pixels = typical_pixels(rng, 8)
     case.irf()
-    case.pixel(0, first)
+    case.pixel(0, pixels[0])
     case.read(fm.REG_ID)
-    case.pixel(1, second)
+    case.pixel(1, pixels[1])
     case.flush()
+    case.spread(2, pixels[2:], 2)
     return case
 
 # ----------------------------------------------------------------------------
@@ -249,9 +269,9 @@ def case_mixed():
 # ----------------------------------------------------------------------------
 # Configuration in mid-stream
 # ----------------------------------------------------------------------------
-def threshold_pixels(rng, count, high):
+def threshold_pixels(rng, count, high, irf=IRF_MAIN):
     def accept(pixel):
-        return fit(pixel)["iters"] != fit(pixel, threshold=high)["iters"]
+        return fit(pixel, irf=irf)["iters"] != fit(pixel, threshold=high, irf=irf)["iters"]
 
     def sampler(rng):
         return synth_pixel(rng, rng.uniform(1800, 3600), log_uniform(rng, 2000, 60000),
@@ -260,13 +280,13 @@ def threshold_pixels(rng, count, high):
     return draw(rng, count, sampler, accept)
 
 
-def limit_pixels(rng, count):
+def limit_pixels(rng, count, irf=IRF_MAIN):
     def sampler(rng):
         return synth_pixel(rng, rng.uniform(200, 8000), log_uniform(rng, 200, 3000),
                            rng.uniform(0, 2), rng.randint(0, 6))
 
     def accept(pixel):
-        return fit(pixel)["iters"] >= 5 and fit(pixel, limit=7)["iters"] >= 6
+        return fit(pixel, irf=irf)["iters"] >= 5 and fit(pixel, limit=7, irf=irf)["iters"] >= 6
 
     return draw(rng, count, sampler, accept)
 
@@ -275,15 +295,19 @@ def case_config():
     case = Case("config", "THRESHOLD writes after 100, 1, 63, 255 and 257 pixels, register reads, "
                           "BIN_WIDTH, ITER_LIMIT and IRF changes in mid-stream, ignored writes")
     rng = random.Random(1003)
-    case.irf()
+    case.irf(IRF_FLOOR_MAIN)
 
     # threshold writes between pixels
     index = 0
     for before, value in [(100, 2048), (1, 24), (63, 1500), (255, 20), (257, 3000)]:
-        index = case.pixels(index, threshold_pixels(rng, before, 1500))
+        index = case.pixels(index, threshold_pixels(rng, before, 1500, IRF_FLOOR_MAIN))
         case.write(fm.REG_THRESHOLD, value)
-        index = case.pixels(index, threshold_pixels(rng, 100, 1500))
+        index = case.spread(index, threshold_pixels(rng, 100, 1500, IRF_FLOOR_MAIN), 13)
         case.read(fm.REG_THRESHOLD)
+
+    # result count once every result has left
+    case.hold()
+    case.read(fm.REG_RESULT_COUNT)
 
     # register map
     for address in [fm.REG_ID, fm.REG_BIN_WIDTH, fm.REG_ITER_LIMIT, fm.REG_IDLE_TIMEOUT,
@@ -293,12 +317,12 @@ def case_config():
     # bin width, iteration limit and masking
     case.write(fm.REG_THRESHOLD, 0x12340010)
     case.write(fm.REG_BIN_WIDTH, 250)
-    index = case.pixels(index, typical_pixels(rng, 8))
+    index = case.spread(index, typical_pixels(rng, 16, IRF_FLOOR_MAIN), 2)
     case.read(fm.REG_BIN_WIDTH)
     case.read(fm.REG_THRESHOLD)
     for limit in [0, 0xFFFFFFFB, 7, 6]:
         case.write(fm.REG_ITER_LIMIT, limit)
-        index = case.pixels(index, limit_pixels(rng, 8))
+        index = case.spread(index, limit_pixels(rng, 8, IRF_FLOOR_MAIN), 1)
         case.read(fm.REG_ITER_LIMIT)
     case.write(fm.REG_IDLE_TIMEOUT, 0xFF001000)
     case.read(fm.REG_IDLE_TIMEOUT)
@@ -310,9 +334,14 @@ def case_config():
         case.read(address)
 
     # second IRF table
-    case.irf(IRF_WIDE)
-    index = case.pixels(index, typical_pixels(rng, 8))
+    case.irf(IRF_FLOOR_WIDE)
+    index = case.spread(index, typical_pixels(rng, 16, IRF_FLOOR_WIDE), 2)
     case.read(fm.REG_ERROR_COUNT)
+    case.hold()
+    case.read(fm.REG_RESULT_COUNT)
+    case.notes.append("IRF tables    Gaussians on a floor, no zero entry, the two tables differ in every entry")
+    case.notes.append("partitions    after every write the pixels are closed into sides by flushes, "
+                      "so every partition fits some of them")
     case.notes.append("thresholds    16 -> 2048 -> 24 -> 1500 -> 20 -> 3000, pixels chosen so that "
                       "the pass count differs between 16 and 1500")
     case.notes.append("limits        ITER_LIMIT 0 (taken as 1), 3, 7, 6 with 8 pixels each that need at least 6 passes")
@@ -333,10 +362,12 @@ def case_tail():
     case.read(fm.REG_ERROR_COUNT)
     case.gap(60000)
     case.hold()
+    case.read(fm.REG_RESULT_COUNT)
 
     case.pixels(0, typical_pixels(rng, 1000))
     case.gap(60000)
     case.hold()
+    case.read(fm.REG_RESULT_COUNT)
 
     # timeout at its maximum, so that only the flush can close the last side
     case.write(fm.REG_IDLE_TIMEOUT, TIMEOUT_MAX)
@@ -393,9 +424,12 @@ def case_errors():
             continue
         case.packet(entry)
         case.pixel(index, goods[index])
+        if index % 3 == 2:
+            case.flush()
         index += 1
     case.read(fm.REG_ERROR_COUNT)
-    case.notes.append("good pixels   chosen so that a THRESHOLD of 3000 would change their pass count")
+    case.notes.append("good pixels   chosen so that a THRESHOLD of 3000 would change their pass count, "
+                      "a flush after every third one")
     return case
 
 # ----------------------------------------------------------------------------
@@ -434,9 +468,14 @@ def case_corner():
         pixels.append(synth_pixel(rng, tau, 50000, 0.5, 2))
         pixels.append(synth_pixel(rng, tau, 200, 0.5, 2))
 
+    # Four rounds in sides of four records. A round takes an odd number of
+    # sides, so while the free sides come round in partition order each
+    # round lands one partition further on.
+    assert len(pixels) % 8 == 4
     case.irf()
-    for index, pixel in enumerate(pixels):
-        case.pixel(index, pixel)
+    index = 0
+    for _ in range(4):
+        index = case.spread(index, pixels, 4)
 
     # ignored header and background bits, top index
     pixel = synth_pixel(rng, 2500, 20000, 1.0, 3)
@@ -448,16 +487,55 @@ def case_corner():
 # ----------------------------------------------------------------------------
 # Credit and reorder slots
 # ----------------------------------------------------------------------------
+# passes of the five pixels that open each partition's first side
+QUEUE_OPENING_PASSES = [
+    [7, 7, 7, 7, 7],
+    [7, 7, 7, 7, 6],
+    [7, 7, 7, 7, 5],
+    [7, 7, 7, 7, 5],
+]
+QUEUE_NOFIT_PIXELS = 21
+QUEUE_READS        = 1000
+
+
+def pass_pixels(rng, passes, limit):
+    def sampler(rng):
+        return synth_pixel(rng, rng.uniform(300, 8000), log_uniform(rng, 200, 3000),
+                           rng.uniform(0, 2), rng.randint(0, 6))
+
+    return draw(rng, 1, sampler, lambda pixel: fit(pixel, limit=limit)["iters"] == passes)[0]
+
+
 def case_credit():
-    case = Case("credit", "1100 reads of ID among 20 pixels, more than the 1024 reorder slots, "
+    case = Case("credit", "full partition result queues under a burst of reads, then "
+                          "1100 reads of ID among 20 pixels, more than the 1024 reorder slots, "
                           "so tags wrap and the parser waits for credit")
     rng = random.Random(1007)
-    pixels = typical_pixels(rng, 20)
     case.irf()
-    for index, pixel in enumerate(pixels):
-        case.pixel(index, pixel)
+
+    # Result queues filled
+    # The fifth pixel of each first side starts only when one of the first
+    # four ends, so every second side waits for about two fits. Fewer passes
+    # on the later partitions' fifth pixel line up the four second sides,
+    # whose no-fit pixels then leave every lane in quick succession while
+    # read answers take most cycles of the reorder buffer's write port.
+    case.write(fm.REG_ITER_LIMIT, 7)
+    index = 0
+    for passes in QUEUE_OPENING_PASSES:
+        index = case.spread(index, [pass_pixels(rng, n, 7) for n in passes], len(passes))
+    nofit = Pixel([0] * 60, 0, 0)
+    index = case.spread(index, [nofit] * (4 * QUEUE_NOFIT_PIXELS), QUEUE_NOFIT_PIXELS)
+    for _ in range(QUEUE_READS):
+        case.read(fm.REG_ID)
+    case.write(fm.REG_ITER_LIMIT, ITER_LIMIT)
+
+    # Credit
+    for pixel in typical_pixels(rng, 20):
+        index = case.pixels(index, [pixel])
         for _ in range(55):
             case.read(fm.REG_ID)
+    case.notes.append("queues        five pixels at ITER_LIMIT 7 in each partition's first side, then "
+                      f"{QUEUE_NOFIT_PIXELS} no-fit pixels in each second side and {QUEUE_READS} reads")
     return case
 
 # ----------------------------------------------------------------------------
@@ -564,8 +642,16 @@ Every file in this directory is written by ``python3 model/gen_cases.py``
 from fixed seeds, and the expected results come from the reference model in
 ``model/flim_model.py``. The files must not be edited by hand. Each case
 starts right after reset with the reset register values, and every case
-that fits pixels begins with an IRF table packet holding a normalized
-Gaussian (centre bin 4, sigma 1.2 bins), because the reset IRF is all zero.
+that fits pixels begins with an IRF table packet, because the reset IRF is
+all zero. The table is a normalized Gaussian (centre bin 4, sigma 1.2 bins),
+except in the config case, whose two tables are Gaussians on a small floor
+so that no entry is zero and the tables differ in every entry.
+
+The config, corner, credit, errors and resets cases close sides with flush
+packets after a few pixels. The next pixel then goes to the next free side,
+which after reset or a configuration drain belongs to another partition, so
+these short cases reach all four partitions and not only the first side of
+partition 0.
 
 2 Stimulus files
 ================
@@ -598,7 +684,9 @@ kind  meaning                compared
 F     end of results         nothing
 ====  =====================  ====================================================
 
-Bits [75:65] are 0. A ``.txt`` file gives a short summary of each case.
+Bits [75:65] are 0. A read of RESULT_COUNT that follows a hold for every
+earlier result, with no pixel between them, is written as kind 0 with the
+exact count. A ``.txt`` file gives a short summary of each case.
 
 4 Cases
 =======

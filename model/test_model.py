@@ -108,6 +108,18 @@ def test_timed_registers():
     assert fm.exp_word(results[2]).startswith("0")
 
 
+def test_result_count_after_hold():
+    model = fm.FlimModel()
+    model.run(fm.irf_packet(GAUSSIAN) + fm.pixel_packet(1, DECAY, 8) + fm.read_packet(0x00))
+    assert model.run(fm.read_packet(0x07))[0].timed
+    model.hold(len(model.results))
+    exact = model.run(fm.read_packet(0x07) + fm.read_packet(0x07))
+    assert [r.timed for r in exact] == [False, False]
+    assert [r.data & 0xFFFFFFFF for r in exact] == [1, 1]
+    model.run(fm.pixel_packet(2, DECAY, 8))
+    assert model.run(fm.read_packet(0x07))[0].timed
+
+
 def test_write_masks_and_ignored_writes():
     _, results = run(fm.config_packet(0x02, 0xABCD1234), fm.config_packet(0x03, 0xFFFFFFF8),
                      fm.config_packet(0x04, 0xFF123456), fm.config_packet(0x00, 0),
@@ -194,6 +206,7 @@ def check_case(name):
             results += model.push(item[1], item[2])
         elif item[0] == "hold":
             assert item[1] <= len(results), f"{name}: hold for {item[1]} results after {len(results)}"
+            model.hold(item[1])
     assert not model.packet, f"{name}: stimulus ends inside a packet"
     assert fm.expected_entries(results) == expected, f"{name}: model disagrees with the expected file"
     assert len(expected) > 0
@@ -218,11 +231,15 @@ def test_case_contents():
     model, errors = check_case("errors")
     assert model.error_count == 50 and errors[-1].data & 0xFFFFFFFF == 50
 
+    _, tail = check_case("tail")
+    counts = [r.data & 0xFFFFFFFF for r in tail if r.address == fm.REG_RESULT_COUNT and not r.timed]
+    assert counts == [255, 1255]
+
     _, credit = check_case("credit")
     assert len(credit) > fm.TAG_SLOTS
 
     _, resets = check_case("resets")
-    assert [r.tuser for r in resets] == [0, 1, 0]
+    assert [r.tuser for r in resets] == [0, 1] + [0] * 7
 
 
 def test_generator_is_deterministic():
@@ -230,7 +247,9 @@ def test_generator_is_deterministic():
         subprocess.run([sys.executable, os.path.join(ROOT, "model", "gen_cases.py"), scratch],
                        check=True, stdout=subprocess.DEVNULL, timeout=120)
         names = sorted(os.listdir(scratch))
-        assert names == sorted(os.listdir(CASES_DIR))
+        committed = sorted(name for name in os.listdir(CASES_DIR)
+                           if os.path.isfile(os.path.join(CASES_DIR, name)))
+        assert names == committed, f"generated {names}, committed {committed}"
         _, mismatch, errors = filecmp.cmpfiles(scratch, CASES_DIR, names, shallow=False)
         assert not mismatch and not errors, f"regenerated files differ: {mismatch + errors}"
 

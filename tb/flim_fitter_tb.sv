@@ -15,6 +15,7 @@ module flim_fitter_tb;
   localparam realtime SWEEP_STEP_NS = 1.875;
   localparam int      BLOCK         = 64;
   localparam int      RESULT_QUIET  = 3000;
+  localparam realtime TEST_HOLD_NS  = 60.0;
 
   // --------------------------------------------------------------------------
   // Run settings
@@ -49,6 +50,7 @@ module flim_fitter_tb;
   logic        res_tuser;
   logic        res_tready;
   logic [10:0] scan_out;
+  logic        test_mode = 1'b0;
 
   flim_fitter dut (
     .clk        (clk),
@@ -64,7 +66,7 @@ module flim_fitter_tb;
     .res_tuser  (res_tuser),
     .res_tready (res_tready),
     .scan_en    (1'b0),
-    .test_mode  (1'b0),
+    .test_mode  (test_mode),
     .scan_in    (11'b0),
     .scan_out   (scan_out)
   );
@@ -290,11 +292,12 @@ module flim_fitter_tb;
   realtime released_at = 0.0;
 
   // Kind 1 rst_n, 2 rx_rst_n, 3 both
-  task automatic pulse_reset(input int kind, input realtime skew);
+  task automatic pulse_reset(input int kind, input realtime skew, input logic bypass = 1'b0);
     realtime core_fall;
     realtime rx_fall;
     step_off_clock_edges();
     u_checker.note_reset(kind != 2);
+    test_mode = bypass;
 
     if (kind == 1) begin
       // Core reset alone
@@ -332,6 +335,14 @@ module flim_fitter_tb;
       wait_until(core_fall + RESET_NS);
       rst_n     = 1'b1;
     end
+
+    // test_mode stays high until both reset synchronizers have released
+    // too, because dropping it earlier would assert the internal resets a
+    // second time.
+    if (bypass) begin
+      wait_until($realtime + TEST_HOLD_NS);
+      test_mode = 1'b0;
+    end
   endtask
 
   // Checking starts only once rst_n has fallen, because outputs before the
@@ -362,6 +373,7 @@ module flim_fitter_tb;
     realtime delay;
     realtime skew;
     string   where;
+    logic    bypass;
 
     if (iteration % 4 == 3) begin
       // Idle stream
@@ -387,9 +399,14 @@ module flim_fitter_tb;
       #(delay);
     end
 
-    skew = (iteration % 2 == 1) ? ($urandom_range(16000) / 1000.0) - 8.0 : 0.0;
+    // Every fourth reset of both domains is taken with test_mode high, so
+    // that the ports drive the internal resets directly as under ATPG.
+    skew   = (iteration % 2 == 1) ? ($urandom_range(16000) / 1000.0) - 8.0 : 0.0;
+    bypass = (reset_kind == 3 && iteration % 4 == 2);
+    if (bypass)
+      where = {where, ", test_mode high"};
     $display("reset %0d (%s) at %0t, %s", iteration, test_name, $realtime, where);
-    pulse_reset(reset_kind, skew);
+    pulse_reset(reset_kind, skew, bypass);
 
     // Settle on one new pass
     pause_request = 1'b1;

@@ -44,21 +44,23 @@ PERIOD_NS=8.474
 RUN_SECONDS=300
 JOBS=4
 LANES_LIST="1 2"
+BUILD=build/tb
 SELECT=()
 
 while [ $# -gt 0 ]; do
   case "$1" in
     -j) JOBS="$2"; shift 2 ;;
     -l) LANES_LIST="$2"; shift 2 ;;
+    -o) BUILD="$2"; shift 2 ;;
     -h|--help)
-      echo "usage: tb/run_bench.sh [-j JOBS] [-l LANES] [TEST ...]"
+      echo "usage: tb/run_bench.sh [-j JOBS] [-l LANES] [-o BUILD_DIR] [TEST ...]"
       echo "TEST selects runs by +test name; with none every run is made."
+      echo "BUILD_DIR defaults to build/tb."
       exit 0 ;;
     *) SELECT+=("$1"); shift ;;
   esac
 done
 
-BUILD=build/tb
 mkdir -p "$BUILD"
 
 # ----------------------------------------------------------------------------
