@@ -75,7 +75,9 @@ module tb_port_monitor (
         fail("bench sender changed a beat that was not accepted");
     end
 
-    rx_hold       = rx_tvalid && !rx_tready && rx_rst_n;
+    // A held beat is recorded only once armed, because the random inputs
+    // before the first reset change at every edge whatever rx_tready does.
+    rx_hold       = armed && rx_tvalid && !rx_tready && rx_rst_n;
     rx_held       = {rx_tlast, rx_tdata};
     rx_reset_seen = !rx_rst_n;
   end
@@ -113,7 +115,7 @@ module tb_port_monitor (
       end
     end
 
-    res_hold        = res_tvalid === 1'b1 && res_tready === 1'b0 && rst_n;
+    res_hold        = armed && res_tvalid === 1'b1 && res_tready === 1'b0 && rst_n;
     res_held        = {res_tuser, res_tdata};
     core_reset_seen = !rst_n;
   end

@@ -44,6 +44,7 @@ module tb_stream_sender (
   localparam int CUT_MARGIN  = 12;
 
   typedef enum logic [2:0] {
+    S_POWER_UP,
     S_RESET,
     S_SEND,
     S_BUBBLE,
@@ -57,7 +58,7 @@ module tb_stream_sender (
   int          stim_length        = 0;
   realtime     slot_time [0:SLOT_DEPTH-1];
 
-  state_t      state              = S_RESET;
+  state_t      state              = S_POWER_UP;
   int          ptr                = 0;
   int          gap_left           = 0;
   int          hold_target        = 0;
@@ -265,6 +266,15 @@ module tb_stream_sender (
       bubble_taken = 1'b1;
       rx_tvalid    <= 1'b0;
       rx_tlast     <= 1'b0;
+    end else if (state == S_POWER_UP) begin
+      // Random inputs before the first reset. Once random_start falls, the
+      // last beat stays on the port until rx_rst_n falls, because rst_n can
+      // fall up to 8 ns earlier and the monitor checks held beats from then.
+      if (random_start && rx_clk) begin
+        rx_tvalid <= 1'($urandom_range(1));
+        rx_tlast  <= 1'($urandom_range(1));
+        rx_tdata  <= $urandom;
+      end
     end else if (state == S_RESET) begin
       // Start after reset
       if (stream_enable) begin
@@ -272,11 +282,6 @@ module tb_stream_sender (
         beats_since_reset = 0;
         start_stream();
         fetch();
-      // Random inputs before the first reset
-      end else if (random_start && rx_clk) begin
-        rx_tvalid <= 1'($urandom_range(1));
-        rx_tlast  <= 1'($urandom_range(1));
-        rx_tdata  <= $urandom;
       end
     end else if (rx_clk) begin
       if (!rst_n)
