@@ -25,6 +25,18 @@ module div_unit #(
   // bits not yet shifted in followed by the quotient bits found. The three trial
   // subtractions run side by side from registered multiples of the divisor, so
   // that no stage chains two carry paths.
+  // The trial results fall in order (less_three <= less_two <= less_one), so
+  // the sign of less_two picks the half and the other two signs pick within
+  // it. This puts two mux levels after the signs rather than a priority chain
+  // of three.
+  function automatic logic [39:0] select_remainder(input logic [41:0] shifted, input logic [42:0] less_one,
+                                                   input logic [42:0] less_two, input logic [42:0] less_three);
+    if (!less_two[42]) begin
+      return less_three[42] ? less_two[39:0] : less_three[39:0];
+    end
+    return less_one[42] ? shifted[39:0] : less_one[39:0];
+  endfunction
+
   function automatic logic [59:0] divide_stage(input logic [59:0] partial, input logic [39:0] den,
                                                input logic [41:0] den_triple);
     logic [41:0] shifted;
@@ -37,19 +49,8 @@ module div_unit #(
     less_two   = {1'b0, shifted} - {2'b00, den, 1'b0};
     less_three = {1'b0, shifted} - {1'b0, den_triple};
 
-    if (!less_three[42]) begin
-      return {less_three[39:0], partial[17:0], 2'd3};
-    end
-
-    if (!less_two[42]) begin
-      return {less_two[39:0], partial[17:0], 2'd2};
-    end
-
-    if (!less_one[42]) begin
-      return {less_one[39:0], partial[17:0], 2'd1};
-    end
-
-    return {shifted[39:0], partial[17:0], 2'd0};
+    return {select_remainder(shifted, less_one, less_two, less_three), partial[17:0],
+            !less_two[42], less_two[42] ? !less_one[42] : !less_three[42]};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -102,17 +103,9 @@ module div_unit #(
   assign first_less_two   = {1'b0, first_shifted} - {2'b00, in_den, 1'b0};
   assign first_less_three = {1'b0, first_shifted} - ({2'b00, in_den, 1'b0} + {3'b000, in_den});
 
-  always_comb begin
-    if (!first_less_three[42]) begin
-      first_partial = {first_less_three[39:0], in_num[17:0], 2'd3};
-    end else if (!first_less_two[42]) begin
-      first_partial = {first_less_two[39:0], in_num[17:0], 2'd2};
-    end else if (!first_less_one[42]) begin
-      first_partial = {first_less_one[39:0], in_num[17:0], 2'd1};
-    end else begin
-      first_partial = {first_shifted[39:0], in_num[17:0], 2'd0};
-    end
-  end
+  assign first_partial = {select_remainder(first_shifted, first_less_one, first_less_two, first_less_three),
+                          in_num[17:0], !first_less_two[42],
+                          first_less_two[42] ? !first_less_one[42] : !first_less_three[42]};
 
   always_ff @(posedge clk) begin
     partial[0]    <= first_partial;

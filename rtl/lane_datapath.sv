@@ -516,8 +516,10 @@ module lane_datapath import flim_pkg::*; (
     g[3] <= valid[10] ? g_sum[36:1] : g[2];
 
     // fisher at stage 12
+    // The two partials are added to the sum directly rather than through
+    // f_term, so that one carry chain follows the carry-save step.
     fisher[0] <= fisher[3];
-    fisher[1] <= valid[12] ? (first[12] ? 40'd0 : fisher[0]) + 40'(f_term) : fisher[0];
+    fisher[1] <= valid[12] ? (first[12] ? 40'd0 : fisher[0]) + 40'(f_high_s12) + 40'(f_low_s12) : fisher[0];
     fisher[2] <= fisher[1];
     fisher[3] <= fisher[2];
   end

@@ -80,23 +80,26 @@ module recip_unit import fit_tables_pkg::*; #(
   logic [25:0]        error_product;
   logic [4:0]         p_s2;
   logic [15:0]        seed_s2;
-  logic signed [10:0] error_s2;
+  logic signed [10:0] error_inverse_s2;
 
   assign error_product = {1'b1, mantissa_s1} * seed_s1;
 
   always_ff @(posedge clk) begin
-    p_s2     <= p_s1;
-    seed_s2  <= seed_s1;
-    error_s2 <= error_product[25:15];
+    p_s2             <= p_s1;
+    seed_s2          <= seed_s1;
+    error_inverse_s2 <= ~error_product[25:15];
   end
 
   // --------------------------------------------------------------------------
   // Stage 3: Newton step
   // --------------------------------------------------------------------------
-  // r0 * (2^17 - t) as r0 * 2^16 - r0 * (t - 2^16)
+  // r0 * (2^17 - t) is formed as r0 * (2^16 + 1) + r0 * ~(t - 2^16), with
+  // r0 * (2^16 + 1) written as {r0, r0}. The product and the addend then share
+  // one carry-save tree and one final adder instead of a subtractor behind the
+  // multiplier's own carry chain.
   logic signed [33:0] refined;
 
-  assign refined = $signed({2'b00, seed_s2, 16'd0}) - $signed({1'b0, seed_s2}) * error_s2;
+  assign refined = $signed({2'b00, seed_s2, seed_s2}) + $signed({1'b0, seed_s2}) * error_inverse_s2;
 
   always_ff @(posedge clk) begin
     out_p <= p_s2;
