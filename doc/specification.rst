@@ -464,17 +464,18 @@ real clock latency.
 ------------------------
 
 The first synthesis with every unit at its specified size gave the counts
-below (Yosys to the slow-corner library, cells counted without buffers from
-mapping).
+below at commit ``73fab16`` (Yosys to the slow-corner library, cells counted
+without buffers from mapping). The partition's count after the timing work of
+commit ``484f572`` is given beside it.
 
-================================== ========== ============ =============
-Level                              Cells      Flip-flops   Limit
-================================== ========== ============ =============
-``fit_partition``, LANES = 1        49,361     6,392        36,000
-``flim_fitter`` without partitions  12,988     4,142        24,000
-Whole design, LANES = 1             210,432    29,710
-``fit_partition``, LANES = 2        83,892     not mapped
-================================== ========== ============ =============
+================================== =========== =========== ============ =========
+Level                              Cells,      Cells,      Flip-flops,  Limit
+                                   73fab16     484f572     484f572
+================================== =========== =========== ============ =========
+``fit_partition``, LANES = 1        49,361      53,436      6,761        36,000
+``flim_fitter`` without partitions  12,988      13,115      4,231        24,000
+``fit_partition``, LANES = 2        83,892
+================================== =========== =========== ============ =========
 
 The LANES = 2 figure comes from a generic Yosys synthesis without mapping to
 the library, so it is an estimate.
@@ -484,30 +485,33 @@ the fit arithmetic of section 3 needs. At one bin a cycle a lane holds nine
 multipliers of 17 to 24 bits, each split over two pipeline stages, and the
 update unit's divider alone is about 6,000 cells, because it forms two
 quotient bits a stage within the Newton turnaround. ``LANES`` is therefore
-set to 1, which comes nearest the planned 84,000 cells. The partition exceeds
-its planned 36,000 cells but stays under the size check's bar of 1.5 times
-that (54,000) at synthesis. Reducing the partition towards its plan would need
-narrower arithmetic formats (a change of the reference model) and is open.
+set to 1, which comes nearest the planned 84,000 cells (the whole design has
+about 226,000). The partition exceeds its planned 36,000 cells but stays under
+the size check's bar of 1.5 times that (54,000) at synthesis, with 564 cells
+to spare. Reducing the partition towards its plan would need narrower
+arithmetic formats (a change of the reference model) and is open.
 
 8.2 Partition and die size
 --------------------------
 
-The floorplan script derives the partition from the synthesized netlist,
-counting every flip-flop at the scan flip-flop's 68.95 um2:
+The floorplan script derives the partition from the synthesized netlist of
+commit ``484f572``, counting every flip-flop at the scan flip-flop's
+68.95 um2:
 
-======================================================= ================
+======================================================= =====================
 Item                                                    Value
-======================================================= ================
-Standard-cell area, of which flip-flops 440,711 um2      903,555 um2
-Core area, 903,555 / 0.52 + 4 x 150,102                  2,338,015 um2
+======================================================= =====================
+Standard-cell area, of which flip-flops 466,152 um2      957,785 um2
+Core area, 957,785 / 0.52 + 4 x 150,102                  2,442,305 um2
 Core width, 2 x 784.48 + 60 um in whole sites            1,629.12 um
-Core height, 380 rows of 3.78 um                         1,436.40 um
-Partition (die)                                          1,639.68 x 1,443.96 um
-======================================================= ================
+Core height, 397 rows of 3.78 um                         1,500.66 um
+Partition (die)                                          1,639.68 x 1,508.22 um
+======================================================= =====================
 
 The partition is taller than the first estimate of 900 um, so the top's die
 is widened to keep 1.6:1 and a spine of about 550 um, as the plan provides.
-The top's floorplan script computes the die from the partition's abstract.
+The top's floorplan script computes the die from the partition's abstract
+(5,742.72 x 3,591.00 um at commit ``484f572``, 1.599:1).
 
 9 Verification
 ==============

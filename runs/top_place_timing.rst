@@ -13,7 +13,7 @@ The top's placement (``make place-top`` on the partition's abstract) went
 from WNS -6.722 ns to -0.041 ns at the slow corner, with 5% OCV, 0.25 ns of
 setup uncertainty and ideal clocks. The runs were made at commit ``6e32aef``
 with the partition database placed at ``73fab16`` (partition WNS -0.730 ns).
-The final state is commit ``e19dbd8``.
+The state of run tF is the commit that follows ``484f572``.
 
 ===== ================================================= ======== =========== ========== ===============================
 Run   Change                                            WNS ns   TNS ns      Hold ns    Worst endpoint
@@ -23,6 +23,9 @@ tA    partition views with ideal clocks                 -5.714   -4811.956   -0.
 tB    tA + registered reorder head lookup               -4.779   -4427.166   -0.634     ``u_reorder_buf.slot_lap[552]``
 tC    tB + registered reorder write port                -3.237   -706.628    -0.651     ``u_reorder_buf.next_ready``
 tD    tC + setup repair after legalization              -0.041   -0.041      -0.651     ``u_reorder_buf.next_ready``
+tE    partition and top resynthesized at ``484f572``    -0.473   -0.473      -0.635     ``u_reorder_buf.next_ready``
+      (multipliers as adder trees)
+tF    tE + a second setup repair after legalization     +0.071   0.000       -0.635     none
 ===== ================================================= ======== =========== ========== ===============================
 
 2 Causes and fixes
@@ -50,6 +53,13 @@ result stream is unchanged (``bench_cycles`` 87,825 before, 87,826 after).
 
 The remaining misses were fanout trees of ``sg13g2_buf_1`` left by
 ``repair_design``, which a setup repair after legalization fixed with 12 cells.
+
+After the partition's timing work changed the shared synthesis script, the
+top was resynthesized and the lookup of the slot two ahead of the head came
+back at -0.473 ns, most of it in the select's fan-out buffers (``after_head[0]``
+to the mux took 3.3 ns). A second repair pass against the legalized positions
+of the first met it (tF, commit after ``484f572``). The lookup has little
+margin, and a two-stage lookup is the next step if the clock tree costs more.
 
 3 Reorder read path (design review R9)
 ======================================

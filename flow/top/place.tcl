@@ -111,6 +111,11 @@ detailed_placement -incremental
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+detailed_placement -incremental
+
+# A second pass sizes against the legalized positions of the first one.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 detailed_placement -incremental
 check_placement -verbose

@@ -1,0 +1,9 @@
+run,date,commit,level,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cells,area_um2,record
+p1,2026-12-22,before 73fab16,fit_partition,placement,-4.039,-1279.095,-0.656,,,37816,627176,partition_place_timing.rst
+p2,2026-12-22,73fab16,fit_partition,placement,-0.730,-125.950,-0.659,,,62082,1000674,partition_place_timing.rst
+p3,2026-12-22,1a53e29,fit_partition,placement,-0.466,-17.607,-0.656,,,62625,,partition_place_timing.rst
+p4,2026-12-22,484f572,fit_partition,placement,-0.170,-2.840,-0.663,,,65831,,partition_place_timing.rst
+t0,2026-12-22,6e32aef,flim_fitter,placement,-6.722,-5214.362,-7.521,,,19349,453785,top_place_timing.rst
+tD,2026-12-22,e19dbd8,flim_fitter,placement,-0.041,-0.041,-0.651,,,19372,459477,top_place_timing.rst
+tE,2026-12-22,484f572,flim_fitter,placement,-0.473,-0.473,-0.635,,,19479,460448,top_place_timing.rst
+tF,2026-12-22,after 484f572,flim_fitter,placement,0.071,0.000,-0.635,,,19479,460542,top_place_timing.rst
