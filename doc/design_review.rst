@@ -51,7 +51,10 @@ The first review found the faults below.
      - minor
      - Fill time (2,417 cycles a side) stated with the condition that it is
        shorter than a side's fit time.
-     - ``workload`` counts cycles in which a lane waits for a full side.
+     - ``workload`` measures 407 lane cycles per pixel, against 402 in the
+       partition unit bench, whose lane is never short of a side. A direct
+       count of the cycles in which a lane waits for a full side is not yet
+       in any bench (open).
    * - R4
      - A configuration write in mid-frame waited for partly filled sides that
        never closed, and the block stopped accepting.

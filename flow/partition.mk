@@ -1,5 +1,5 @@
 # ==============================================================================
-# partition.mk : fit_partition from RTL to placement and views
+# partition.mk : fit_partition from RTL to GDS and views
 # ==============================================================================
 PART_DIR       := $(BUILD)/fit_partition
 PART_JSON      := designs/fit_partition.json
@@ -10,13 +10,17 @@ PART_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
 PART_PERIOD_PS := 8474
 PART_SOURCE    ?= $(PART_DIR)/3_place.odb
 PART_CORNERS   := slow typ fast
+PART_THREADS   ?= 4
 
 PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC)
 
-.PHONY: synth-part floorplan-part place-part abstract-part clean-part
+.PHONY: synth-part floorplan-part place-part cts-part route-part finish-part abstract-part clean-part
 synth-part:     $(PART_DIR)/1_synth.v
 floorplan-part: $(PART_DIR)/2_floorplan.odb
 place-part:     $(PART_DIR)/3_place.odb
+cts-part:       $(PART_DIR)/4_cts.odb
+route-part:     $(PART_DIR)/5_route.odb
+finish-part:    $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 abstract-part:  $(PART_DIR)/views/fit_partition.lef \
                 $(foreach corner,$(PART_CORNERS),$(PART_DIR)/views/fit_partition_$(corner).lib)
 
@@ -60,6 +64,42 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
 	grep -E "^(wns|tns|worst slack)" $(PART_DIR)/reports/3_place_summary.txt || true
 
 # ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+$(PART_DIR)/stamps/cts.sum: FORCE $(PART_DIR)/3_place.odb
+	$(STAMP) $@ flow/partition/cts.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_DIR)/3_place.odb
+
+$(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
+	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/cts.tcl > $(PART_DIR)/logs/4_cts.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/4_cts.log; exit 1; }
+	cat $(PART_DIR)/reports/4_cts_summary.txt $(PART_DIR)/reports/4_cts_macro_clock.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+$(PART_DIR)/stamps/route.sum: FORCE $(PART_DIR)/4_cts.odb
+	$(STAMP) $@ flow/partition/route.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_DIR)/4_cts.odb
+
+$(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
+	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/route.tcl > $(PART_DIR)/logs/5_route.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/5_route.log; exit 1; }
+	cat $(PART_DIR)/reports/5_route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ------------------------------------------------------------------------------
+$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_route.odb
+	$(STAMP) $@ flow/partition/finish.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_DIR)/5_route.odb
+
+$(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
+	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/finish.tcl > $(PART_DIR)/logs/6_finish.log 2>&1 \
+	  || { tail -20 $(PART_DIR)/logs/6_finish.log; exit 1; }
+	cat $(PART_DIR)/reports/6_final_summary.txt
+
+# ------------------------------------------------------------------------------
 # Abstract views
 # ------------------------------------------------------------------------------
 # One OpenROAD session per corner, since a session with several corners loaded
@@ -85,5 +125,5 @@ $(PART_DIR)/views/fit_partition_%.lib: $(PART_DIR)/stamps/abstract.sum
 .NOTPARALLEL: abstract-part
 
 clean-part:
-	rm -rf $(PART_DIR)/1_synth.v $(PART_DIR)/*.odb $(PART_DIR)/stamps $(PART_DIR)/views \
-	  $(PART_DIR)/reports $(PART_DIR)/logs
+	rm -rf $(PART_DIR)/1_synth.v $(PART_DIR)/*.odb $(PART_DIR)/6_final.* $(PART_DIR)/stamps \
+	  $(PART_DIR)/views $(PART_DIR)/reports $(PART_DIR)/logs

@@ -73,3 +73,15 @@ synthesized netlist has 53,436 cells, 564 under the size check's bar.
 
 Only the slow corner with estimated wires; no clock tree or extraction. The
 cell count far exceeds the plan's 18,000 estimate (specification, section 8).
+The bank read path and the SRAM input hold of run p4 were read in a separate
+session on the placed database (slow corner, ideal clock, estimated wires)::
+
+    A_DOUT nets 256, largest capacitance 0.0077 pF        (limit 0.064 pF)
+    u_bank_s1_h0.u_macro -> g_side_regs[1].g_half_regs[0].dout_q[59]    1.128   slack (MET)
+    u_bank_s1_h0.u_macro/A_DIN[8]     hold required 0.98  actual 0.32   -0.66 (VIOLATED)
+    u_bank_s0_h1.u_macro/A_ADDR[3]    hold required 0.77  actual 0.58   -0.19 (VIOLATED)
+
+The read path keeps 1.13 ns after the macro's clock-to-output (design review
+R9), and the data-out registers sit a mean of 20 um and at most 29 um from
+their pins. The SRAM input hold misses by up to 0.66 ns with ideal clocks, as
+design review R10 expects; the clock tree is to clock the macros early.

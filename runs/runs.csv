@@ -7,3 +7,5 @@ t0,2026-12-22,6e32aef,flim_fitter,placement,-6.722,-5214.362,-7.521,,,19349,4537
 tD,2026-12-22,e19dbd8,flim_fitter,placement,-0.041,-0.041,-0.651,,,19372,459477,top_place_timing.rst
 tE,2026-12-22,484f572,flim_fitter,placement,-0.473,-0.473,-0.635,,,19479,460448,top_place_timing.rst
 tF,2026-12-22,after 484f572,flim_fitter,placement,0.071,0.000,-0.635,,,19479,460542,top_place_timing.rst
+c4,2026-12-22,1a53e29 (p3 netlist),fit_partition,clock tree,-0.497,-19.0,0.050,,,,,partition_cts_route_trial.rst
+r3,2026-12-22,1a53e29 (p3 netlist),fit_partition,detailed route (stopped),,,,0,7996,,,partition_cts_route_trial.rst

@@ -1,0 +1,100 @@
+# ==============================================================================
+# route.tcl : fit_partition global and detailed routing
+# ==============================================================================
+source flow/common.tcl
+
+set part_dir $::env(PART_DIR)
+set reports  $part_dir/reports
+file mkdir $reports
+
+read_db $part_dir/4_cts.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(PART_SDC)
+load_layer_rc
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+# Metal1 holds the rails and the cell pins and is reached by vias only. Metal5
+# shares its tracks with the macro grid straps.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# With 0.65 on Metal2 and 0.5 on Metal3 the router kept its overflow through
+# 30 extra iterations, so every layer takes the same 0.3.
+set_global_routing_layer_adjustment Metal2-Metal5 0.3
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Plain fill only, placed ahead of detailed routing. The decap cells break
+# Metal1 spacing (M1.b) next to some neighbours.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -output_maze $part_dir/5_maze.log \
+  -droute_end_iter 40 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antenna rounds
+# Each round reruns the router's first passes, so two rounds at most.
+foreach round {1 2} {
+  if {![check_antennas]} {
+    break
+  }
+  if {![repair_antennas sg13g2_antennanp -iterations 1]} {
+    break
+  }
+  detailed_route {*}$route_arguments
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+check_antennas -report_file $reports/5_route_antennas.txt
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set drc_report [open $reports/5_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
+  close $drc_report
+}
+
+estimate_parasitics -global_routing
+set summary [open $reports/5_route_summary.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%-28s %10.3f ns" "setup wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  puts $summary [format "%-28s %10.3f ns" "hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $summary [format "%-28s %10.3f ns" "setup tns" [sta::total_negative_slack -max]]
+puts $summary [format "%-28s %10d" "router markers" $markers]
+puts $summary [format "%-28s %10s" "routed" [expr {[design_is_routed] ? "yes" : "no"}]]
+close $summary
+
+report_design_area
+write_db $part_dir/5_route.odb
