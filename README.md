@@ -14,7 +14,11 @@ a reorder buffer of two more SRAMs.
 ![fit_partition after placement](doc/images/fit_partition_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and
-placed; the clock tree, routing, GDS and the sign-off runs on them are open.
+placed within the placement timing goal. A first clock tree of the partition
+is built, but its detailed routing does not converge yet, so there is no GDS
+and the layout, timing and deck checks of the sign-off have not run. Every
+open check stands in `signoff/pending` with its reason. The figures below come
+from commit `484f572` and the top run that follows it (`runs/runs.csv`).
 
 ## Targets
 
@@ -42,6 +46,21 @@ and estimated wires; no level has a clock tree, routing or extraction yet.
 | Mutants | 85% of 30, 70% of 20 in control | top 27/30, 19/20; partition 26/30, 15/20 | `signoff --only mutants` |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | `signoff --only coverage` |
 | Sign-off | SIGNOFF PASS at both levels | not run beyond lock, design, bench, mutants, coverage, gatesim (synthesized netlist) and `--early`; every open check is listed in `signoff/pending` | |
+
+## Open items
+
+- Routing of the partition (7,996 Metal2 markers after three detailed-route
+  passes, `runs/partition_cts_route_trial.rst`), then the top's clock tree,
+  routing, GDS and the whole sign-off at both levels.
+- The partition holds 53,436 cells against a plan of 18,000 and a limit of
+  36,000 (size bar 54,000), and the die is 5.7 x 3.6 mm instead of about
+  3.6 x 2.3 mm, because the fit arithmetic needs nine multipliers a lane and a
+  two-bit-a-stage divider (specification, section 8).
+- The partition's placed WNS is -0.170 ns (36 divider endpoints).
+- The macros are clocked 0.5 ns early, short of the 0.75 ns planned for SRAM
+  input hold, which the hold repair covers with 409 cells.
+- No bench counts the cycles in which a lane waits for a full side (design
+  review R3).
 
 ## Layout of the repository
 
