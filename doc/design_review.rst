@@ -51,10 +51,11 @@ The first review found the faults below.
      - minor
      - Fill time (2,417 cycles a side) stated with the condition that it is
        shorter than a side's fit time.
-     - ``workload`` measures 407 lane cycles per pixel, against 402 in the
-       partition unit bench, whose lane is never short of a side. A direct
-       count of the cycles in which a lane waits for a full side is not yet
-       in any bench (open).
+     - ``tests/unit/run_side_wait.sh`` binds a monitor into every partition
+       during ``workload`` and counts the cycles in which a lane is idle
+       between jobs while neither side is closed or active: 0 at
+       ``LANES`` = 1 and 2. The same count on ``tail``, whose stream stops,
+       is not zero, and CI checks that it fails there.
    * - R4
      - A configuration write in mid-frame waited for partly filled sides that
        never closed, and the block stopped accepting.

@@ -32,6 +32,7 @@ and estimated wires; no level has a clock tree, routing or extraction yet.
 | Receive clock | 100 MHz, 0.30 ns uncertainty | no failing rx_clk path at top placement | `runs/top_place_timing.rst` |
 | Hold, 50 ps uncertainty, fast corner too | >= 0 | not judged before the clock tree (placement: -0.66 ns at SRAM inputs, design review R10) | open |
 | Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1), 410 (LANES = 2) | bench `+test=workload`, `signoff --only bench` |
+| Lane waits for a full side (design review R3) | none in the sustained workload | 0 cycles at LANES = 1 and 2 | `tests/unit/run_side_wait.sh` |
 | Bank read latency, address register to operand | <= 4 cycles | 4 | `tests/unit/run_partition.sh`, `tests/unit/run_bank.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
 | Partition utilization | 52% at floorplan | 51.9% derived, 57.2% after placement | `build/fit_partition/reports/floorplan_derivation.txt` |
@@ -59,8 +60,6 @@ and estimated wires; no level has a clock tree, routing or extraction yet.
 - The partition's placed WNS is -0.170 ns (36 divider endpoints).
 - The macros are clocked 0.5 ns early, short of the 0.75 ns planned for SRAM
   input hold, which the hold repair covers with 409 cells.
-- No bench counts the cycles in which a lane waits for a full side (design
-  review R3).
 
 ## Layout of the repository
 
