@@ -133,6 +133,12 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 set north_gap [list [expr {$west_x + $macro_width}] $north_y $east_x [expr {$margin_y + $core_height}]]
 create_blockage -region $north_gap
 
+# Every signal pin enters through the south gap. With logic placed in it, global
+# routing overflowed in the gap and at its mouth (37 edges), so the global
+# placer keeps out of it and only the port buffers are legalized there.
+set south_gap [list [expr {$west_x + $macro_width}] $margin_y $east_x [expr {$south_y + $macro_height + $halo}]]
+create_blockage -region $south_gap -soft
+
 # ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------

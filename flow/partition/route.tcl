@@ -28,9 +28,13 @@ set block [ord::get_db_block]
 # shares its tracks with the macro grid straps.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
-# With 0.65 on Metal2 and 0.5 on Metal3 the router kept its overflow through
-# 30 extra iterations, so every layer takes the same 0.3.
-set_global_routing_layer_adjustment Metal2-Metal5 0.3
+# Strong adjustments on the lower layers move about a third of the Metal2
+# demand onto Metal4 and Metal5, which a flat 0.3 left under 14% full. They
+# overflowed only while the south pin gap held logic.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
 
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
@@ -57,8 +61,11 @@ global_connect
 # ------------------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------------------
-set route_arguments [list -output_drc $reports/5_route_drc.rpt -output_maze $part_dir/5_maze.log \
-  -droute_end_iter 40 -verbose 1]
+write_db $part_dir/5_1_grt.odb
+
+# Markers are written after every pass, so that a run can be judged while it goes.
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
 
 # Antenna rounds
