@@ -8,7 +8,7 @@ PART_DEFINES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 PART_SDC       ?= flow/sdc/fit_partition_func.sdc
 PART_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
 PART_PERIOD_PS := 8474
-PART_SOURCE    ?= $(PART_DIR)/3_place.odb
+PART_SOURCE    ?= $(PART_DIR)/6_final.odb
 PART_CORNERS   := slow typ fast
 PART_THREADS   ?= 4
 
@@ -104,9 +104,12 @@ $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 # ------------------------------------------------------------------------------
 # One OpenROAD session per corner, since a session with several corners loaded
 # writes the slow clock-to-output into every view.
+# The views of a routed source read the parasitics extracted next to it.
+PART_SOURCE_SPEF = $(wildcard $(basename $(PART_SOURCE)).spef)
+
 $(PART_DIR)/stamps/abstract.sum: FORCE $(PART_SOURCE)
 	$(STAMP) $@ flow/partition/abstract.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_SOURCE)
+	  $(PART_SDC) $(PART_SOURCE) $(PART_SOURCE_SPEF)
 
 define part_abstract
 	mkdir -p $(PART_DIR)/views
