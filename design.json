@@ -1,6 +1,6 @@
 {
   "top": "flim_fitter",
-  "files": ["rtl/flim_pkg.sv", "rtl/*.sv"],
+  "files": ["rtl/flim_pkg.sv", "rtl/fit_tables_pkg.sv", "rtl/*.sv"],
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 8.474, "target_ns": 8.474},
