@@ -34,5 +34,21 @@ $(KIT)/stamps/tech.sum: FORCE
 include flow/partition.mk
 -include flow/top.mk
 
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+# Each level is built to GDS and judged whole, the partition first, since the
+# top's run reads the partition's. signoff exits 0 while every miss stands in
+# signoff/pending, so the project's own checks run after both.
+.PHONY: signoff signoff-part signoff-top
+signoff: signoff-part signoff-top
+	scripts/own_checks.sh
+
+signoff-part: finish-part
+	signoff run signoff/fit_partition.toml
+
+signoff-top: finish-top abstract-part signoff-part
+	signoff run signoff/flim_fitter.toml
+
 .PHONY: FORCE
 FORCE:

@@ -67,16 +67,21 @@ write_db $part_dir/5_1_grt.odb
 set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
+write_db $part_dir/5_2_droute.odb
 
 # Antenna rounds
-# Each round reruns the router's first passes, so two rounds at most.
+# The diodes need free sites, so the fill leaves for each round and returns
+# ahead of routing. Each round reruns the router's first passes, so two at most.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 foreach round {1 2} {
   if {![check_antennas]} {
     break
   }
-  if {![repair_antennas sg13g2_antennanp -iterations 1]} {
-    break
-  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement $fill_cells
+  check_placement
+  global_connect
   detailed_route {*}$route_arguments
 }
 

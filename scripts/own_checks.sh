@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# own_checks.sh : project checks of the finished levels
+# ==============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+part=${PART_DIR:-build/fit_partition}
+top=${TOP_DIR:-build/flim_fitter}
+logs=build/own_checks
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+check() {
+  local name=$1
+  shift
+  if "$@" > "$logs/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "PASS  $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name (see $logs/$name.log)"
+    grep -E "^(FAIL|ERROR)" "$logs/$name.log" | head -n 5 | sed 's/^/      /'
+  fi
+}
+
+# Inputs
+for file in "$part/2_floorplan.odb" "$part/6_final.odb" "$part/6_final.v" \
+            "$top/6_final.odb" "$top/6_final.v"; do
+  [ -f "$file" ] || { echo "FAIL  $file is missing: run make finish-part finish-top first"; exit 1; }
+done
+
+# Function
+check bank_latency_turnaround bash tests/unit/run_partition.sh
+check reset_x_partition       bash tests/reset/run_reset_x.sh partition
+check reset_x_top             bash tests/reset/run_reset_x.sh top
+
+# Scan
+check scan_shift_partition bash tests/scan/run_scan_shift.sh partition "$part/6_final.odb"
+check scan_shift_top       bash tests/scan/run_scan_shift.sh top "$top/6_final.odb" "$part/6_final.odb"
+
+# Floorplan and layout targets
+check sizing_partition      python3 scripts/check_targets.py utilization partition "$part/2_floorplan.odb"
+check utilization_partition python3 scripts/check_targets.py utilization partition "$part/6_final.odb"
+check utilization_top       python3 scripts/check_targets.py utilization top "$top/6_final.odb"
+check floorplan_partition   python3 scripts/check_floorplan.py partition "$part/6_final.odb"
+check floorplan_top         python3 scripts/check_floorplan.py top "$top/6_final.odb"
+check layers_partition      python3 scripts/check_targets.py layers partition "$part/6_final.odb"
+check layers_top            python3 scripts/check_targets.py layers top "$top/6_final.odb"
+check withdrawn             python3 scripts/check_targets.py withdrawn "$part/6_final.v" "$top/6_final.v"
+
+# Clocks
+check clock_partition python3 scripts/check_targets.py clock partition "$part/6_final.odb"
+check clock_top       python3 scripts/check_targets.py clock top "$top/6_final.odb" --partition "$part/6_final.odb"
+
+# Flat timing, both modes at both corners
+for mode in func shift; do
+  for corner in slow fast; do
+    check "flat_${mode}_$corner" scripts/flat_timing.sh --mode "$mode" --corner "$corner" \
+      --out "$logs/flat_${mode}_$corner"
+  done
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
