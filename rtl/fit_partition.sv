@@ -22,9 +22,28 @@ module fit_partition import flim_pkg::*; (
   input  logic                   pr_ready
 );
 
-  // The flow stitches the chains and drives scan_out. test_mode has no use
-  // here, because the reset arrives already synchronized from the top.
+  // The flow stitches the chains and drives scan_out.
   assign scan_out = '0;
+
+  // ==========================================================================
+  // Local reset
+  // ==========================================================================
+  // The top's synchronized reset is registered once more, so that its release
+  // reaches the partition's 6,800 registers from a register of their own with
+  // a whole cycle for the tree. Assertion stays asynchronous. In test mode the
+  // port drives every reset pin directly, as the top's bypass expects.
+  logic part_rst_q;
+  logic part_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      part_rst_q <= 1'b0;
+    end else begin
+      part_rst_q <= 1'b1;
+    end
+  end
+
+  assign part_rst_n = test_mode ? rst_n : part_rst_q;
 
   // ==========================================================================
   // Partition control
@@ -51,7 +70,7 @@ module fit_partition import flim_pkg::*; (
 
   part_ctrl u_part_ctrl (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (part_rst_n),
     .bw_valid     (bw_valid),
     .bw_op        (bw_op),
     .bw_addr      (bw_addr),
@@ -93,7 +112,7 @@ module fit_partition import flim_pkg::*; (
 
   bank_ctrl u_bank_ctrl (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (part_rst_n),
     .scan_en     (scan_en),
     .wr_valid    (wr_valid),
     .wr_side     (wr_side),
@@ -152,7 +171,7 @@ module fit_partition import flim_pkg::*; (
 
   update_unit u_update (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (part_rst_n),
     .div_request       (div_request),
     .div_slot          (div_slot),
     .div_kind          (div_kind),
@@ -208,7 +227,7 @@ module fit_partition import flim_pkg::*; (
 
     fit_lane u_lane (
       .clk               (lane_clk[l]),
-      .rst_n             (rst_n),
+      .rst_n             (part_rst_n),
       .job_valid         (job_valid[l]),
       .job_side          (job_side),
       .job_first         (job_first[l]),

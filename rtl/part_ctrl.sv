@@ -194,13 +194,17 @@ module part_ctrl import flim_pkg::*; (
     end
   end
 
+  logic [1:0] side_free_q;
+
+  assign bw_side_free = side_free_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
         side_state[s]   <= SIDE_FREE;
         record_count[s] <= '0;
       end
-      bw_side_free <= 2'b11;
+      side_free_q <= 2'b11;
     end else begin
       for (int s = 0; s < 2; s++) begin
         side_state[s] <= side_next[s];
@@ -209,7 +213,7 @@ module part_ctrl import flim_pkg::*; (
         end else if (commit && bw_side == 1'(s)) begin
           record_count[s] <= 7'(bw_record) + 7'd1;
         end
-        bw_side_free[s] <= (side_next[s] == SIDE_FREE);
+        side_free_q[s] <= (side_next[s] == SIDE_FREE);
       end
     end
   end
@@ -358,35 +362,45 @@ module part_ctrl import flim_pkg::*; (
   // pr_ready reaches this logic one cycle late through its input register, so
   // a beat is shown for one cycle and withheld in the next until its outcome
   // is known. A beat that was not taken is shown again unchanged.
-  logic pr_ready_q;
-  logic beat_shown;
-  logic beat_taken;
+  logic        pr_ready_q;
+  logic        pr_valid_q;
+  logic [31:0] pr_data_q;
+  logic        pr_last_q;
+  logic        beat_shown;
+  logic        beat_taken;
+
+  // Output registers carry names of their own, so that no register is named
+  // like a port (extracted parasitics of the port net would be read as pins
+  // of that register).
+  assign pr_valid = pr_valid_q;
+  assign pr_data  = pr_data_q;
+  assign pr_last  = pr_last_q;
 
   assign beat_taken = beat_shown && pr_ready_q;
-  assign queue_pop  = beat_taken && pr_last;
+  assign queue_pop  = beat_taken && pr_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pr_ready_q <= 1'b0;
       beat_shown <= 1'b0;
-      pr_valid   <= 1'b0;
-      pr_data    <= '0;
-      pr_last    <= 1'b0;
+      pr_valid_q   <= 1'b0;
+      pr_data_q    <= '0;
+      pr_last_q    <= 1'b0;
     end else begin
       pr_ready_q <= pr_ready;
-      beat_shown <= pr_valid;
-      pr_valid   <= 1'b0;
+      beat_shown <= pr_valid_q;
+      pr_valid_q   <= 1'b0;
 
       if (beat_shown && !pr_ready_q) begin
-        pr_valid <= 1'b1;
-      end else if (beat_taken && !pr_last) begin
-        pr_valid <= 1'b1;
-        pr_data  <= queue_data[queue_head][63:32];
-        pr_last  <= 1'b1;
-      end else if (!pr_valid && !beat_shown && queue_count != '0) begin
-        pr_valid <= 1'b1;
-        pr_data  <= queue_data[queue_head][31:0];
-        pr_last  <= 1'b0;
+        pr_valid_q <= 1'b1;
+      end else if (beat_taken && !pr_last_q) begin
+        pr_valid_q <= 1'b1;
+        pr_data_q  <= queue_data[queue_head][63:32];
+        pr_last_q  <= 1'b1;
+      end else if (!pr_valid_q && !beat_shown && queue_count != '0) begin
+        pr_valid_q <= 1'b1;
+        pr_data_q  <= queue_data[queue_head][31:0];
+        pr_last_q  <= 1'b0;
       end
     end
   end

@@ -96,10 +96,13 @@ module recip_unit import fit_tables_pkg::*; #(
   // r0 * (2^17 - t) is formed as r0 * (2^16 + 1) + r0 * ~(t - 2^16), with
   // r0 * (2^16 + 1) written as {r0, r0}. The product and the addend then share
   // one carry-save tree and one final adder instead of a subtractor behind the
-  // multiplier's own carry chain.
-  logic signed [33:0] refined;
+  // multiplier's own carry chain. The signed factor is taken as its unsigned
+  // bits less 2^11 when negative, because Yosys's arithmetic tree added 2^28
+  // to the signed form (a formal check of this unit against its RTL failed).
+  logic [33:0] refined;
 
-  assign refined = $signed({2'b00, seed_s2, seed_s2}) + $signed({1'b0, seed_s2}) * error_inverse_s2;
+  assign refined = {2'b00, seed_s2, seed_s2} + seed_s2 * error_inverse_s2[10:0]
+                 - (error_inverse_s2[10] ? {7'b0, seed_s2, 11'b0} : 34'd0);
 
   always_ff @(posedge clk) begin
     out_p <= p_s2;

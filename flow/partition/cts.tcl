@@ -247,14 +247,21 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # Setup in functional mode. Rebuffering is skipped for the same reason as at
 # placement: long sg13g2_buf_1 chains on the divider that legalize badly.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+# The margins cover what routing and sign-off's extraction take away: on the
+# first routed database, setup fell by 0.26 ns and hold by 0.06 ns from the
+# estimates here.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 
 # Hold with scan_en free, so that the shift paths are repaired too
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 30
+repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# The delay cells that hold repair puts ahead of the bank macros gave them
+# slews over the macros' 0.595 ns limit, so the slews are repaired once more.
+repair_design -slew_margin 20 -cap_margin 10
 
 detailed_placement
 check_placement -verbose

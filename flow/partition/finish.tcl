@@ -34,22 +34,26 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fi
 # KLayout reads the LEF paths of the technology file relative to the DEF, so
 # the file is written next to the DEF. Without that the signal vias are lost
 # with only a warning.
+# KLayout runs from the DEF's folder, so every path it reads is absolute.
+set kit_path  [file normalize $platform_dir]
 set macro_gds {}
 set macro_lef {}
 foreach macro $macros {
-  lappend macro_gds [require_file $sram_dir/gds/$macro.gds]
-  lappend macro_lef [require_file $sram_dir/lef/$macro.lef]
+  lappend macro_gds [file normalize [require_file $sram_dir/gds/$macro.gds]]
+  lappend macro_lef [file normalize [require_file $sram_dir/lef/$macro.lef]]
 }
 exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
-  --template $platform_dir/sg13g2.lyt --output $part_dir/6_final.lyt --reference-dir $part_dir \
-  --lef-files $tech_lef $cell_lef {*}$macro_lef --map-files $platform_dir/sg13g2.map
+  --template $kit_path/sg13g2.lyt --output $part_dir/6_final.lyt --reference-dir $part_dir \
+  --lef-files [file normalize $tech_lef] [file normalize $cell_lef] {*}$macro_lef \
+  --map-files $kit_path/sg13g2.map
 
 # The SRAM views hold bit-cell kit cells with no shapes of their own.
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-exec klayout -zz -rd design_name=fit_partition -rd in_def=$part_dir/6_final.def \
-  -rd in_files=[join [list $platform_dir/gds/sg13g2_stdcell.gds {*}$macro_gds]] \
-  -rd seal_file= -rd out_file=$part_dir/6_final.gds -rd tech_file=$part_dir/6_final.lyt \
-  -rd layer_map=$platform_dir/sg13g2.map -r $::env(FLOW_HOME)/util/def2stream.py \
+exec klayout -zz -rd design_name=fit_partition -rd in_def=[file normalize $part_dir/6_final.def] \
+  -rd in_files=[join [list $kit_path/gds/sg13g2_stdcell.gds {*}$macro_gds]] \
+  -rd seal_file= -rd out_file=[file normalize $part_dir/6_final.gds] \
+  -rd tech_file=[file normalize $part_dir/6_final.lyt] -rd layer_map=$kit_path/sg13g2.map \
+  -r $::env(FLOW_HOME)/util/def2stream.py \
   > $part_dir/logs/6_stream.log 2>@1
 
 # ------------------------------------------------------------------------------

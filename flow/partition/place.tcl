@@ -28,15 +28,6 @@ set density 0.75
 global_placement -density $density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
 
 # ------------------------------------------------------------------------------
-# Port buffers
-# ------------------------------------------------------------------------------
-# Every switching port gets a buffer of its own at the pin. The test ports are
-# freed from case analysis first, since buffer_ports skips held inputs.
-unset_case_analysis [get_ports test_mode]
-buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
-set_case_analysis 0 [get_ports test_mode]
-
-# ------------------------------------------------------------------------------
 # Data-out registers
 # ------------------------------------------------------------------------------
 # Each macro's read data has about 1 ns left after its clock-to-output, so every
@@ -88,6 +79,16 @@ foreach macro [$block getInsts] {
 # ------------------------------------------------------------------------------
 stitch_scan_chains {clk {scan_in[0] scan_out[0] scan_in[1] scan_out[1]}} scan_en \
   $reports/scan_chains.txt
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every switching port gets a buffer of its own at the pin, the chain ends too,
+# so this follows the stitching. The test ports are freed from case analysis
+# first, since buffer_ports skips held inputs.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 [get_ports test_mode]
 
 # ------------------------------------------------------------------------------
 # Electrical repair, legalization and setup repair
