@@ -23,6 +23,18 @@ module res_out (
   output logic        pixel_sent
 );
 
+  // Output registers carry names of their own, so that no register is named
+  // like a port (extracted parasitics of the port net would be read as pins
+  // of that register).
+  logic [63:0] res_tdata_q;
+  logic        res_tvalid_q;
+  logic        res_tuser_q;
+
+  assign res_tdata  = res_tdata_q;
+  assign res_tvalid = res_tvalid_q;
+  assign res_tuser  = res_tuser_q;
+
+
   localparam int DEPTH = 4;
 
   // --------------------------------------------------------------------------
@@ -40,7 +52,7 @@ module res_out (
   logic        pop;
   logic [64:0] entry;
 
-  assign take  = !res_tvalid || res_tready;
+  assign take  = !res_tvalid_q || res_tready;
   assign pop   = take && (count != 0);
   assign space = (reserved < 3'(DEPTH));
 
@@ -76,16 +88,16 @@ module res_out (
   // would be one edge late.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      res_tvalid <= 1'b0;
-      res_tuser  <= 1'b0;
+      res_tvalid_q <= 1'b0;
+      res_tuser_q  <= 1'b0;
     end else if (take) begin
-      res_tvalid <= (count != 0);
-      if (pop) res_tuser <= queue[read_ptr][64];
+      res_tvalid_q <= (count != 0);
+      if (pop) res_tuser_q <= queue[read_ptr][64];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) res_tdata <= queue[read_ptr][63:0];
+    if (pop) res_tdata_q <= queue[read_ptr][63:0];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -93,8 +105,8 @@ module res_out (
       result_sent <= 1'b0;
       pixel_sent  <= 1'b0;
     end else begin
-      result_sent <= res_tvalid && res_tready;
-      pixel_sent  <= res_tvalid && res_tready && !res_tuser;
+      result_sent <= res_tvalid_q && res_tready;
+      pixel_sent  <= res_tvalid_q && res_tready && !res_tuser_q;
     end
   end
 

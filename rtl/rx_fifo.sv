@@ -23,6 +23,13 @@ module rx_fifo (
   output logic        empty
 );
 
+  // The ready register is named apart from the port, so that extracted
+  // parasitics of the port net are not read as pins of the register.
+  logic tready_q;
+
+  assign rx_tready = tready_q;
+
+
   localparam int DEPTH    = 16;
   localparam int PTR_BITS = 5;
 
@@ -71,7 +78,7 @@ module rx_fifo (
       ready_seen <= 1'b0;
     end else begin
       in_valid   <= rx_tvalid;
-      ready_seen <= rx_tready;
+      ready_seen <= tready_q;
     end
   end
 
@@ -142,11 +149,11 @@ module rx_fifo (
   logic [PTR_BITS:0]   committed;
 
   assign used      = wr_bin - to_binary(rd_gray_seen);
-  assign committed = used + accepted + rx_tready;
+  assign committed = used + accepted + tready_q;
 
   always_ff @(posedge rx_clk or negedge wr_rst_n) begin
-    if (!wr_rst_n) rx_tready <= 1'b0;
-    else           rx_tready <= peer_alive && (committed <= (PTR_BITS+1)'(DEPTH - 1));
+    if (!wr_rst_n) tready_q <= 1'b0;
+    else           tready_q <= peer_alive && (committed <= (PTR_BITS+1)'(DEPTH - 1));
   end
 
   // --------------------------------------------------------------------------

@@ -9,3 +9,9 @@ tE,2026-12-22,484f572,flim_fitter,placement,-0.473,-0.473,-0.635,,,19479,460448,
 tF,2026-12-22,after 484f572,flim_fitter,placement,0.071,0.000,-0.635,,,19479,460542,top_place_timing.rst
 c4,2026-12-22,1a53e29 (p3 netlist),fit_partition,clock tree,-0.497,-19.0,0.050,,,,,partition_cts_route_trial.rst
 r3,2026-12-22,1a53e29 (p3 netlist),fit_partition,detailed route (stopped),,,,0,7996,,,partition_cts_route_trial.rst
+r4,2026-12-23,7bd2bc1,fit_partition,global route (failed),,,,37,,67605,,partition_route.rst
+p5,2026-12-23,9852759,fit_partition,placement,-0.082,-0.149,,,,,,partition_route.rst
+c5,2026-12-23,9852759,fit_partition,clock tree,-0.106,-0.804,0.050,,,67672,,partition_route.rst
+r5,2026-12-23,cd56b30,fit_partition,detailed route,,,,0,0,,,partition_route.rst
+f5,2026-12-23,cd56b30,fit_partition,GDS (flow extraction),-0.147,-1.566,-0.047,0,0,,1722796,partition_route.rst
+s5,2026-12-23,cd56b30,fit_partition,signoff (first whole run),-0.367,-15.67,-0.016,0,0,,,partition_route.rst

@@ -93,6 +93,16 @@ stitch_scan_chains {clk {scan_in[8] scan_out[8] scan_in[9] scan_out[9]} rx_clk {
   scan_en $reports/scan_chains.txt
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every switching port gets a buffer of its own at the pin, the chain ends too,
+# so this follows the stitching. The test ports are freed from case analysis
+# first, since buffer_ports skips held inputs.
+unset_case_analysis [get_ports test_mode]
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_4
+set_case_analysis 0 [get_ports test_mode]
+
+# ------------------------------------------------------------------------------
 # Electrical repair, legalization and setup repair
 # ------------------------------------------------------------------------------
 estimate_parasitics -placement
