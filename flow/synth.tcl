@@ -46,6 +46,25 @@ opt_clean -purge
 splitnets
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 
+# Registers named like an output port
+# A register that drives a port takes the port bit's name, and OpenSTA then
+# reads the SPEF node pr_data[8]:10 of the port net as a pin of that register,
+# leaving the net partly annotated. Such registers get a _reg suffix.
+set outputs {}
+foreach line [split [tee -q -s result.string select -list o:*] "\n"] {
+  if {[string first / $line] > 0} {
+    lappend outputs [string range $line [expr {[string first / $line] + 1}] end]
+  }
+}
+yosys cd $top
+foreach line [split [tee -q -s result.string select -list {t:$_*DFF*}] "\n"] {
+  set cell [string range $line [expr {[string first / $line] + 1}] end]
+  if {[regexp {^(.*)\[([0-9]+)\]$} $cell -> base bit] && $base in $outputs} {
+    yosys rename "\\$cell" "\\${base}_reg\[$bit\]"
+  }
+}
+yosys cd ..
+
 # Flip-flops
 set dff_dont_use {}
 foreach cell $dont_use_cells {
