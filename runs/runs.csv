@@ -15,3 +15,7 @@ c5,2026-12-23,9852759,fit_partition,clock tree,-0.106,-0.804,0.050,,,67672,,part
 r5,2026-12-23,cd56b30,fit_partition,detailed route,,,,0,0,,,partition_route.rst
 f5,2026-12-23,cd56b30,fit_partition,GDS (flow extraction),-0.147,-1.566,-0.047,0,0,,1722796,partition_route.rst
 s5,2026-12-23,cd56b30,fit_partition,signoff (first whole run),-0.367,-15.67,-0.016,0,0,,,partition_route.rst
+p6,2026-12-23,43e9880,fit_partition,placement,-0.328,-1.144,,,,,,partition_route.rst
+c6,2026-12-23,43e9880,fit_partition,clock tree,-0.387,-1.636,0.095,,,,,partition_route.rst
+f6,2026-12-23,43e9880,fit_partition,GDS (flow extraction),-0.050,-0.087,0.028,0,0,,,partition_route.rst
+s6,2026-12-23,43e9880,fit_partition,signoff (whole run),-0.371,-1.977,0.000,0,0,,,partition_route.rst
