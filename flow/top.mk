@@ -1,5 +1,5 @@
 # ==============================================================================
-# top.mk : flim_fitter from RTL to placement
+# top.mk : flim_fitter from RTL to GDS
 # ==============================================================================
 TOP_DIR       := $(BUILD)/flim_fitter
 TOP_JSON      := design.json
@@ -11,6 +11,8 @@ TOP_SDC       ?= flow/sdc/flim_fitter_func.sdc
 TOP_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_PERIOD_PS := 8474
 TOP_VIEWS     ?= $(PART_DIR)/views/fit_partition
+TOP_PART_GDS  ?= $(PART_DIR)/6_final.gds
+TOP_THREADS   ?= 4
 
 # save_image needs a Qt platform that works without a display
 TOP_ENV := TOP_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" BLOCKS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
@@ -19,10 +21,16 @@ TOP_ENV := TOP_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" BLOCKS=$(TOP_VIEWS) TOP_SDC
 # Messages that mean a constraint named nothing
 UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
 
-.PHONY: synth-top floorplan-top place-top clean-top
+# Views that the stages from the clock tree on are timed with
+TOP_LIBS := $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_fast.lib
+
+.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top clean-top
 synth-top:     $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top:     $(TOP_DIR)/3_place.odb
+cts-top:       $(TOP_DIR)/4_cts.odb
+route-top:     $(TOP_DIR)/5_route.odb
+finish-top:    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -30,7 +38,8 @@ place-top:     $(TOP_DIR)/3_place.odb
 # The partition enters as the black box of its Liberty cell, and its RTL is
 # left out. A black box made from the RTL carries the lane genvar as a
 # parameter, which no netlist reader accepts.
-$(TOP_DIR)/stamps/synth.sum: FORCE tech
+# The top is synthesized against the partition's views, which are built first.
+$(TOP_DIR)/stamps/synth.sum: FORCE tech abstract-part
 	$(STAMP) $@ flow/synth.tcl flow/common.tcl $(KIT)/stamps/tech.sum $(TOP_RTL) \
 	  $(TOP_VIEWS)_slow.lib DEFINES="$(TOP_DEFINES)" PERIOD_PS=$(TOP_PERIOD_PS)
 
@@ -67,6 +76,49 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
 	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/3_place.log
 	grep -E "^(wns|tns|worst)" $(TOP_DIR)/reports/3_place_summary.txt
 
+# ------------------------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------------------------
+# Two sessions: the tree is balanced with the slow corner alone, and repair
+# then runs with both corners.
+$(TOP_DIR)/stamps/cts.sum: FORCE $(TOP_DIR)/3_place.odb
+	$(STAMP) $@ flow/top/cts.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(TOP_SDC) $(TOP_DIR)/3_place.odb $(TOP_LIBS)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
+	CTS_STEP=tree THREADS=$(TOP_THREADS) $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/logs/4_1_cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/4_1_cts.log; exit 1; }
+	CTS_STEP=repair THREADS=$(TOP_THREADS) $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/logs/4_cts.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/4_cts.log; exit 1; }
+	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/4_1_cts.log $(TOP_DIR)/logs/4_cts.log
+	cat $(TOP_DIR)/reports/4_cts_summary.txt $(TOP_DIR)/reports/4_cts_balance.txt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+$(TOP_DIR)/stamps/route.sum: FORCE $(TOP_DIR)/4_cts.odb
+	$(STAMP) $@ flow/top/route.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(TOP_SDC) $(TOP_DIR)/4_cts.odb $(TOP_LIBS)
+
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
+	THREADS=$(TOP_THREADS) $(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(TOP_DIR)/logs/5_route.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/logs/5_route.log; exit 1; }
+	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/5_route.log
+	cat $(TOP_DIR)/reports/5_1_grt_summary.txt $(TOP_DIR)/reports/5_route_summary.txt
+
+# ------------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ------------------------------------------------------------------------------
+$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_route.odb
+	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
+	$(STAMP) $@ flow/top/finish.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/stamps/finish.sum
+	THREADS=$(TOP_THREADS) PART_GDS=$(TOP_PART_GDS) $(TOP_ENV) $(OPENROAD) flow/top/finish.tcl \
+	  > $(TOP_DIR)/logs/6_finish.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_finish.log; exit 1; }
+	cat $(TOP_DIR)/reports/6_final_summary.txt
+
 clean-top:
-	rm -rf $(TOP_DIR)/1_synth.v $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/stamps \
-	  $(TOP_DIR)/reports $(TOP_DIR)/logs
+	rm -rf $(TOP_DIR)/1_synth.v $(TOP_DIR)/*.odb $(TOP_DIR)/*.def $(TOP_DIR)/6_* \
+	  $(TOP_DIR)/stamps $(TOP_DIR)/reports $(TOP_DIR)/logs

@@ -1,0 +1,248 @@
+# ==============================================================================
+# route.tcl : flim_fitter global and detailed routing
+# ==============================================================================
+source flow/common.tcl
+
+set top_dir $::env(TOP_DIR)
+set reports $top_dir/reports
+file mkdir $reports
+
+# The port budgets count from the register nearest the mean clock arrival,
+# which is chosen when the SDC is read, so the wires are estimated first, with
+# the clock wire of the tree stage.
+read_db $top_dir/4_cts.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+read_sdc $::env(TOP_SDC)
+load_layer_rc
+set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.0e-4
+set_thread_count $::env(THREADS)
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+
+proc timing_summary {path extra} {
+  set summary [open $path w]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-28s %10.3f ns" "setup wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-28s %10.3f ns" "hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts $summary [format "%-28s %10.3f ns" "setup tns" [sta::total_negative_slack -max]]
+  puts $summary [format "%-28s %10.3f ns" "hold tns" [sta::total_negative_slack -min]]
+  foreach {label value} $extra {
+    puts $summary [format "%-28s %10s" $label $value]
+  }
+  close $summary
+}
+
+# ------------------------------------------------------------------------------
+# Partition antenna diodes
+# ------------------------------------------------------------------------------
+# The partition's abstract carries no antenna values, so check_antennas cannot
+# see the gates inside it nor the drivers behind its outputs. A diode goes
+# beside each partition input, in the spine just off the pin, and beside each
+# top gate that a partition output drives.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc add_diode {net x y} {
+  global block diode_master diode_count
+  set diode [odb::dbInst_create $block $diode_master partition_diode_$diode_count]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diode_count
+}
+
+set diode_height [$diode_master getHeight]
+set pin_clearance [$block micronsToDbu 8.0]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fit_partition"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+        add_diode $net $pin_x [expr {[$box yMin] - $pin_clearance - $diode_height}]
+      } else {
+        add_diode $net $pin_x [expr {[$box yMax] + $pin_clearance}]
+      }
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        set gate [$load getInst]
+        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+          lassign [$gate getLocation] gate_x gate_y
+          add_diode $net $gate_x $gate_y
+        }
+      }
+    }
+  }
+}
+puts "partition antenna diodes: $diode_count"
+
+global_connect
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+# Metal1 holds the rails and the cell pins and is reached by vias only.
+# TopMetal1 is used in the spine and the east column, and the grid's
+# obstruction keeps it off the partitions.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# The west mouth of the reorder channel overflows horizontally in the first
+# pass, and the extra iterations take 3 to 6 minutes to clear it. The layers
+# above Metal4 keep more of their tracks to shorten that.
+set_global_routing_layer_adjustment Metal2-Metal4 0.3
+set_global_routing_layer_adjustment Metal5-TopMetal1 0.15
+
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# ------------------------------------------------------------------------------
+# Repair with routed wires
+# ------------------------------------------------------------------------------
+# Routed wires load the partition outputs more than the placement estimate
+# did, so slew and setup are repaired once more, and only the nets of moved
+# cells are routed again. Hold is left to the tree stage. The kit's layer
+# values read the register tree about 0.9 ns slower than extraction did on a
+# trial, so they show false hold misses from the partitions, and repairing
+# those inserted 113 buffers that the incremental router could not fit
+# (GRT-0232).
+#
+# Extraction gives long signal nets up to twice the capacitance that global
+# routing estimates. With margins of 10% a trial ended with ten slew and three
+# capacitance misses, so the margins here are 50%.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 50 -cap_margin 50
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
+
+# Long nets read faster here than after extraction, the reorder write enable
+# that fans out to every slot by up to 0.36 ns, so setup is repaired to 0.2 ns.
+estimate_parasitics -global_routing
+set cells_before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Plain fill only, placed ahead of detailed routing. The decap cells break
+# Metal1 spacing (M1.b) next to some neighbours.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Global route figures
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+foreach corner {slow fast} {
+  report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/5_1_grt_setup_$corner.txt
+  report_checks -path_delay min -scenes $corner -group_path_count 10 -digits 3 \
+    > $reports/5_1_grt_hold_$corner.txt
+}
+# Clock arrivals against those of the tree stage
+set register_arrivals {}
+foreach pin [sta::all_registers -clock_pins -clock clk] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set clock_figures [list \
+  "register latency min" [format "%.3f ns" [tcl::mathfunc::min {*}$register_arrivals]] \
+  "register latency mean" [format "%.3f ns" [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]] \
+  "register latency max" [format "%.3f ns" [tcl::mathfunc::max {*}$register_arrivals]]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set pin [expr {[$master getName] eq "fit_partition" ? "clk" : "A_CLK"}]
+    set label [lindex [split [$inst getName] .] [expr {$pin eq "clk" ? 0 : 1}]]
+    lappend clock_figures "$label clock" \
+      [format "%.3f ns" [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]]
+  }
+}
+timing_summary $reports/5_1_grt_summary.txt [list "partition diodes" $diode_count \
+  "cells added by repair" $repair_cells {*}$clock_figures]
+write_db $top_dir/5_1_grt.odb
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+# Markers are written after every pass, so that a run can be judged while it goes.
+set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 64 -verbose 1]
+detailed_route {*}$route_arguments
+
+# Antenna rounds
+# Each round reruns the router's first passes, so two rounds at most. The fill
+# is taken out while diodes are placed, since the legalizer finds no free site
+# beside it (DPL-0036), and put back before routing.
+foreach round {1 2} {
+  if {![check_antennas]} {
+    break
+  }
+  remove_fillers
+  set repaired [repair_antennas sg13g2_antennanp -iterations 1]
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  if {!$repaired} {
+    break
+  }
+  detailed_route {*}$route_arguments
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+check_antennas -report_file $reports/5_route_antennas.txt
+set markers 0
+if {[file exists $reports/5_route_drc.rpt]} {
+  set drc_report [open $reports/5_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
+  close $drc_report
+}
+
+estimate_parasitics -global_routing
+timing_summary $reports/5_route_summary.txt [list "router markers" $markers \
+  "routed" [expr {[design_is_routed] ? "yes" : "no"}]]
+
+report_design_area
+write_db $top_dir/5_route.odb
