@@ -88,9 +88,11 @@ proc split_gap {tag index} {
   lassign $load load_pin load_length
   lassign [lindex $branch $index] driver_pin driver_length
   set length [expr {($driver_length + $load_length) / 2.0}]
+  # Buffers and nets take prefixes of their own: the tool numbers both from one
+  # counter, and a buffer named like a net stops every netlist reader.
   insert_buffer -load_pins [list $load_pin] -buffer_cell $branch_buffer \
     -location [path_point $::branch_path($tag) $length] \
-    -buffer_name clock_branch_$tag -net_name clock_branch_$tag
+    -buffer_name clock_branch_buf_$tag -net_name clock_branch_net_$tag
 
   # The tool numbers the new buffer, so it is found as the load's driver.
   set driver [get_pins -of_objects [get_nets -of_objects [get_pins $load_pin]] -filter "direction == output"]
@@ -244,7 +246,7 @@ if {$step eq "tree"} {
   estimate_parasitics -placement
   set start_x [expr {$core_x + 4.0}]
   insert_buffer -load_pins $macro_pins -buffer_cell $branch_buffer -location [list $start_x $port_y] \
-    -buffer_name clock_branch_root -net_name clock_branch_root
+    -buffer_name clock_branch_buf_root -net_name clock_branch_net_root
 
   foreach tag $branch_tags {
     set pin $branch_pin($tag)
