@@ -19,3 +19,4 @@ p6,2026-12-23,43e9880,fit_partition,placement,-0.328,-1.144,,,,,,partition_route
 c6,2026-12-23,43e9880,fit_partition,clock tree,-0.387,-1.636,0.095,,,,,partition_route.rst
 f6,2026-12-23,43e9880,fit_partition,GDS (flow extraction),-0.050,-0.087,0.028,0,0,,,partition_route.rst
 s6,2026-12-23,43e9880,fit_partition,signoff (whole run),-0.371,-1.977,0.000,0,0,,,partition_route.rst
+s7,2026-12-23,d1cb32d,fit_partition,signoff (whole run),-0.601,-25.86,-0.038,0,0,55705,1129900,partition_route.rst
