@@ -14,14 +14,19 @@ a reorder buffer of two more SRAMs.
 ![fit_partition routed](doc/images/fit_partition_route.png)
 
 The design is **not signed off**. Both levels are built from RTL to GDS by
-`make`, and the sign-off has been run whole on the partition. The partition
-routes with no DRC marker and passes the kit's DRC deck and LVS, equivalence,
-the gate-level bench, the netlist-against-RTL proof, crossings, clocks,
-electrical and constraint checks; its setup misses by 0.371 ns on 20 divider
-endpoints. Every open check stands in `signoff/pending` with its reason. The
-partition figures below come from its sign-off run at commit `43e9880` (run
-s6 in `runs/runs.csv`, record `runs/partition_route.rst`); earlier figures
-name their own run.
+`make`, and the sign-off has been run whole at both levels. The partition's
+run at commit `d1cb32d` ends SIGNOFF OPEN: 27 checks pass, among them DRC
+(no marker), LVS, equivalence, the gate-level bench, the netlist-against-RTL
+proof, crossings, clocks, electrical, power and IR drop, and only slack is
+open (setup -0.601 ns on the divider). The top routes clean and passes LVS at
+its own level, but misses setup by 0.798 ns inside the reorder buffer, and
+its first run could not read its final netlist (a name clash fixed in
+`c468617`). Every open check stands in `signoff/pending` with its reason. The
+partition figures come from run s7 and the top's from run T1 in
+`runs/runs.csv` (records `runs/partition_route.rst`, `runs/top_route.rst`);
+earlier figures name their own run.
+
+![flim_fitter routed](doc/images/flim_fitter_route.png)
 
 ## Targets
 
@@ -30,24 +35,26 @@ measured figure and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition WNS -0.371 ns, TNS -1.98 ns (20 divider endpoints) | signoff slack, run s6 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | top only; see the top's run | open |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition met at slow, typical and fast | signoff slack, run s6 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition -0.601 ns (121 divider endpoints); top -0.798 ns (56 reorder-buffer endpoints) | signoff slack, runs s7 and T1 |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T1 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition -0.038 ns at one bank macro input; top met | signoff slack, runs s7 and T1 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1), 410 (LANES = 2) | bench `+test=workload` |
 | Lane waits for a full side (design review R3) | none in the sustained workload | 0 cycles at LANES = 1 and 2 | `tests/unit/run_side_wait.sh` |
 | Bank read latency, address register to operand | <= 4 cycles | 4 | `tests/unit/run_partition.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Partition utilization | 52% at floorplan | 51.9% at floorplan, 61% after the clock tree | `scripts/check_targets.py utilization` |
+| Partition utilization | 52% at floorplan | 51.9% at floorplan, 61.7% routed (fill aside) | `scripts/check_targets.py utilization` |
+| Partition clock | skew and insertion reported | skew 0.204 ns, insertion 1.67 to 1.87 ns, bank macros 1.23 to 1.28 ns (routed, run f6) | `scripts/check_targets.py clock` |
 | Outline | about 1.6:1 | 5,743 x 3,591 um (1.599:1), partition 1,640 x 1,508 um | `scripts/check_floorplan.py top` |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified at placement | `scripts/check_floorplan.py top` |
-| Routing layers | partition Metal2-Metal5, top to TopMetal1, TopMetal2 power | partition routed on Metal2-Metal5, supply pins on TopMetal1 | `scripts/check_targets.py layers` |
-| DRC and LVS | no marker, no waiver | partition: 0 markers over 862 rules, LVS clean | signoff drc, lvs, run s6 |
-| Static IR drop | <= 1.5% a level | not computed yet (power waits for the naming fix of `d1cb32d`) | open |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,389 at synthesis, 67,700 after repair | signoff size, run s6 |
+| Routing layers | partition Metal2-Metal5, top to TopMetal1, TopMetal2 power | partition Metal2-Metal5 with TopMetal1 supply pins; top joined to each partition by 1,375 to 1,430 TopMetal2 vias a net | `scripts/check_targets.py layers`, top finishing report |
+| DRC and LVS | no marker, no waiver | partition: 0 markers, LVS clean; top: LVS clean at its level | signoff drc, lvs, runs s7 and T1 |
+| Power | reported | partition 88.3 mW on the workload (typical) | signoff power, run s7 |
+| Static IR drop | <= 1.5% a level | partition 0.046% VDD, 0.043% VSS | signoff ir, run s7 |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,389 at synthesis without buffers and ties (55,705 in all), 68,400 routed | signoff size, run s7 |
 | Withdrawn 1024x64 macro | in no netlist | none | `scripts/check_targets.py withdrawn` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20 | signoff mutants, run s6 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20 | signoff mutants, run s7 |
 | Coverage | 90% of lines and branches | 100% lines, 99.8% branches | signoff coverage |
-| Sign-off | SIGNOFF PASS at both levels | partition: every check passes except setup slack, parasitics, power and IR drop | `signoff/pending` |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top open | `signoff/pending` |
 
 ## Own checks
 
@@ -66,20 +73,25 @@ is shown a bad input in CI and must fail on it.
 
 ## Open items
 
-- Partition setup: 20 divider endpoints miss by up to 0.371 ns. The clock-tree
-  repair does not reach them, and a repair stage on the routed database
-  (sizing and hold cells at sign-off's parasitics) has not converged yet.
-- The naming fix of `d1cb32d` (registers that drive an output port take a
-  `_reg` suffix) has not been through a sign-off run. Until it has, the 33
-  partly annotated port nets stop power and IR drop.
-- The top's clock tree, routing and GDS are built, and its sign-off run is
-  recorded in `runs/`; it is judged against partition views from the run at
-  `43e9880`.
+- Partition setup: the divider's stages miss by up to 0.601 ns, and the
+  figure moved from -0.371 ns to -0.601 ns between two routed builds of
+  nearly the same netlist. A repair stage on the routed database at sign-off's
+  parasitics (`flow/partition/eco.tcl`) is being brought up and is not part of
+  the flow yet.
+- Top setup: the reorder buffer's write enable reaches 1,024 `slot_lap`
+  registers through chains of weak buffers (-0.798 ns at sign-off, -0.167 ns
+  at the flow's own extraction), and two electrical limits are exceeded.
+- The top's second run, with the clock-tree name clash fixed and against the
+  partition of `d1cb32d`, has not been judged yet. The top's `levels` check
+  waits for a partition run that passes.
+- The east pair of partitions is clocked 0.58 to 0.69 ns late against its
+  neighbours on the clock-tree estimate; this has not been traced.
+- Flat timing across the levels has been run on the placed netlists only.
 - The partition holds 53,389 cells against a plan of 18,000 and a limit of
   36,000 (size bar 54,000), and the die is 5.7 x 3.6 mm instead of about
   3.6 x 2.3 mm, because the fit arithmetic needs nine multipliers a lane and a
   two-bit-a-stage divider (specification, section 8).
-- The bank macros are clocked about 0.5 ns early, short of the 0.75 ns
+- The bank macros are clocked about 0.55 ns early, short of the 0.75 ns
   planned for SRAM input hold, and hold repair covers the rest.
 - RTL freeze is not declared.
 
