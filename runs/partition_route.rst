@@ -105,7 +105,26 @@ longer had anything under them.
 4 Not checked
 =============
 
-The top level was not run against these views. The ECO stage
-(``flow/partition/eco.tcl``) failed in its first trial with ``GRT-0232`` at
-the end of incremental global routing, and had read the extracted parasitics
-into no corner, so its slack of +1.36 ns was void.
+A repair stage on the routed database was tried three times and is not in
+the flow. The first trial read the extracted parasitics into no corner (its
+slack of +1.36 ns was void) and stopped with ``GRT-0232`` at the end of the
+incremental global route. The second, started inside an incremental global
+route, stopped with ``RSZ-0074``, as it looked for global routes that a fresh
+session does not have. The third extracted with the nominal rules, scaled the
+capacitance by 1.12 and 0.88 with ``adjust_rc`` and read the two SPEF files as
+the slow and fast corners. It read setup -0.601 ns over 138 endpoints on the
+build of ``d1cb32d``, where sign-off read -0.601 ns over 121, and then
+``repair_timing`` stopped with a segmentation fault in its first iteration.
+
+5 Second build
+==============
+
+The build of ``d1cb32d`` (run s7) differs from that of ``43e9880`` only by the
+names of 34 registers. Its sign-off ends SIGNOFF OPEN with 27 checks passed,
+among them parasitics, power (88.3 mW on the workload at typical) and IR drop
+(0.046% on VDD, 0.043% on VSS), and slack open: setup -0.601 ns over 121
+divider endpoints (``u_update.u_div.partial[0][200]`` to ``partial[0][289]``)
+and hold -0.038 ns at ``A_DIN[23]`` of one bank macro. The clock-tree stage
+read -0.387 and -0.399 ns on the two builds, the routed results -0.371 and
+-0.601 ns, so the divider's stages are within the tools' noise of the period
+and need either a repair on the routed database or a shorter stage.

@@ -75,9 +75,10 @@ is shown a bad input in CI and must fail on it.
 
 - Partition setup: the divider's stages miss by up to 0.601 ns, and the
   figure moved from -0.371 ns to -0.601 ns between two routed builds of
-  nearly the same netlist. A repair stage on the routed database at sign-off's
-  parasitics (`flow/partition/eco.tcl`) is being brought up and is not part of
-  the flow yet.
+  nearly the same netlist. A repair stage on the routed database is not part
+  of the flow yet: a trial that read sign-off's parasitics (the nominal
+  extraction scaled by 1.12 and 0.88) matched sign-off's slack to the
+  picosecond, but `repair_timing` then stopped with a segmentation fault.
 - Top setup: the reorder buffer's write enable reaches 1,024 `slot_lap`
   registers through chains of weak buffers (-0.798 ns at sign-off, -0.167 ns
   at the flow's own extraction), and two electrical limits are exceeded.
