@@ -20,3 +20,5 @@ c6,2026-12-23,43e9880,fit_partition,clock tree,-0.387,-1.636,0.095,,,,,partition
 f6,2026-12-23,43e9880,fit_partition,GDS (flow extraction),-0.050,-0.087,0.028,0,0,,,partition_route.rst
 s6,2026-12-23,43e9880,fit_partition,signoff (whole run),-0.371,-1.977,0.000,0,0,,,partition_route.rst
 s7,2026-12-23,d1cb32d,fit_partition,signoff (whole run),-0.601,-25.86,-0.038,0,0,55705,1129900,partition_route.rst
+T1,2026-12-23,8999ec8 (netlist d1cb32d; partition views 43e9880),flim_fitter,signoff (whole run),-0.798,-18.28,0.000,0,,20554,,top_route.rst
+T2,2026-12-23,c468617 (partition d1cb32d),flim_fitter,GDS (flow extraction),0.095,0.000,-0.218,0,0,,,top_route.rst

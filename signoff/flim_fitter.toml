@@ -5,13 +5,15 @@
 include = "signoff/flim_fitter.limits.toml"
 design  = "design.json"
 
+# Trial build folders may be judged with -D build=FOLDER -D part=FOLDER.
 [vars]
-views = "build/fit_partition/views"
+build = "build/flim_fitter"
+part  = "build/fit_partition"
 
 [files]
-synth = "build/flim_fitter/1_synth.v"
-odb   = "build/flim_fitter/6_final.odb"
-gds   = "build/flim_fitter/6_final.gds"
+synth = "$build/1_synth.v"
+odb   = "$build/6_final.odb"
+gds   = "$build/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -22,9 +24,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "fit_partition"
-lef  = "$views/fit_partition.lef"
-gds  = "build/fit_partition/6_final.gds"
-lib  = { slow = "$views/fit_partition_slow.lib", typical = "$views/fit_partition_typ.lib", fast = "$views/fit_partition_fast.lib" }
+lef  = "$part/views/fit_partition.lef"
+gds  = "$part/6_final.gds"
+lib  = { slow = "$part/views/fit_partition_slow.lib", typical = "$part/views/fit_partition_typ.lib", fast = "$part/views/fit_partition_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Modes
