@@ -22,3 +22,4 @@ s6,2026-12-23,43e9880,fit_partition,signoff (whole run),-0.371,-1.977,0.000,0,0,
 s7,2026-12-23,d1cb32d,fit_partition,signoff (whole run),-0.601,-25.86,-0.038,0,0,55705,1129900,partition_route.rst
 T1,2026-12-23,8999ec8 (netlist d1cb32d; partition views 43e9880),flim_fitter,signoff (whole run),-0.798,-18.28,0.000,0,,20554,,top_route.rst
 T2,2026-12-23,c468617 (partition d1cb32d),flim_fitter,GDS (flow extraction),0.095,0.000,-0.218,0,0,,,top_route.rst
+T2,2026-12-23,c468617 (partition d1cb32d),flim_fitter,signoff (without drc and mutants),-0.470,-19.62,-0.187,0,,,,top_route.rst

@@ -77,12 +77,40 @@ met at every corner at sign-off, but the imbalance has not been traced.
   not count it as clean.
 
 Placement, grid, macros, routing, antennas, clocks, corners, constraints,
-exceptions, SDC, bench, coverage and mutants passed at the top; the DRC deck
-result is given in section 4.
+exceptions, SDC, bench, coverage and mutants passed at the top.
 
-4 Not checked
+4 Second run
+============
+
+Run T2 rebuilt the top from its clock tree with the fixed buffer names,
+against the partition built at ``d1cb32d``, and was judged without the DRC
+deck and the mutants, for time. The flow's own extraction read setup
++0.095 ns and hold -0.218 ns at the fast corner. Sign-off:
+
+.. code-block:: text
+
+   slack       setup/func/slow: -0.46971 ns, u_reorder_buf.write_valid/Q to
+               u_reorder_buf.slot_lap[892]/D; 116 of 8818 endpoints miss
+               hold/func/fast: -0.18707 ns, u_res_out.queue[0][29]/Q to
+               u_res_out.queue[2][29]/SCD; 13 of 8801 endpoints miss
+   rtl         outputs: 1 of 67 outputs differ from the RTL: res_tdata[50]
+               registers: 70 of 4255 registers' next states differ from the
+               RTL: u_res_out.queue[0][50], ...
+   antenna     pr_data[93] on Metal2 at _16162_/A0 (ratio 285.98, at most 200.00)
+   clocks      slew/typ: 190.63 ps (at most 150), u_reorder_buf.data_out[40]/CLK
+   electrical  capacitance: u_reorder_buf.write_data[29]/Q 334.9 fF (at most 300)
+
+Gatesim, equivalence, crossings, parasitics, LVS, power (395.8 mW on the
+workload at typical) and IR drop (0.33% on VDD, 0.085% on VSS) passed. Bit 50
+of the result word is zero by the interface specification, and the netlist
+ties it, so it is listed as a constant output. The register differences
+found by the netlist-against-RTL check have not been diagnosed; the bench
+passes on both netlists, so they may lie in states that no run reaches, but
+that is not shown.
+
+5 Not checked
 =============
 
-This run's DRC result and the second top run, on the fixed clock tree and the
-partition built at ``d1cb32d``, are entered in ``runs/runs.csv`` when they end.
-Flat timing across the levels has been run on the placed netlists only.
+No DRC deck has finished on a top GDS: run T1 was still in it when this
+record was written. Flat timing across the levels has run on the placed
+netlists only, and ``scripts/own_checks.sh`` has not run end to end.

@@ -117,3 +117,12 @@ ports  = ["scan_in*", "scan_out*"]
 hold   = { scan_en = 0, test_mode = 0 }
 stage  = "layout"
 reason = "scan flip-flops replace the plain ones and the chains are stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["res_tdata[50]"]
+reason = "bit 50 of the result word is zero in pixel and register results alike (interface specification, section 5.1)"

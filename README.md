@@ -18,13 +18,14 @@ The design is **not signed off**. Both levels are built from RTL to GDS by
 run at commit `d1cb32d` ends SIGNOFF OPEN: 27 checks pass, among them DRC
 (no marker), LVS, equivalence, the gate-level bench, the netlist-against-RTL
 proof, crossings, clocks, electrical, power and IR drop, and only slack is
-open (setup -0.601 ns on the divider). The top routes clean and passes LVS at
-its own level, but misses setup by 0.798 ns inside the reorder buffer, and
-its first run could not read its final netlist (a name clash fixed in
-`c468617`). Every open check stands in `signoff/pending` with its reason. The
-partition figures come from run s7 and the top's from run T1 in
-`runs/runs.csv` (records `runs/partition_route.rst`, `runs/top_route.rst`);
-earlier figures name their own run.
+open (setup -0.601 ns on the divider). The top routes clean and passes LVS,
+equivalence, the gate-level bench, power and IR drop, but misses setup by
+0.470 ns inside the reorder buffer and hold by 0.187 ns on scan data inputs,
+and no DRC deck has finished on its GDS yet. Every open check stands in
+`signoff/pending` with its reason. The partition figures come from run s7
+and the top's from run T2 (commit `c468617`) in `runs/runs.csv` (records
+`runs/partition_route.rst`, `runs/top_route.rst`); earlier figures name their
+own run.
 
 ![flim_fitter routed](doc/images/flim_fitter_route.png)
 
@@ -35,9 +36,9 @@ measured figure and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition -0.601 ns (121 divider endpoints); top -0.798 ns (56 reorder-buffer endpoints) | signoff slack, runs s7 and T1 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T1 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition -0.038 ns at one bank macro input; top met | signoff slack, runs s7 and T1 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition -0.601 ns (121 divider endpoints); top -0.470 ns (116 reorder-buffer endpoints) | signoff slack, runs s7 and T2 |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T2 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition -0.038 ns at one bank macro input; top -0.187 ns at the fast corner on scan data inputs of the result queue | signoff slack, runs s7 and T2 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1), 410 (LANES = 2) | bench `+test=workload` |
 | Lane waits for a full side (design review R3) | none in the sustained workload | 0 cycles at LANES = 1 and 2 | `tests/unit/run_side_wait.sh` |
 | Bank read latency, address register to operand | <= 4 cycles | 4 | `tests/unit/run_partition.sh` |
@@ -47,9 +48,9 @@ measured figure and the run that gave it.
 | Outline | about 1.6:1 | 5,743 x 3,591 um (1.599:1), partition 1,640 x 1,508 um | `scripts/check_floorplan.py top` |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified at placement | `scripts/check_floorplan.py top` |
 | Routing layers | partition Metal2-Metal5, top to TopMetal1, TopMetal2 power | partition Metal2-Metal5 with TopMetal1 supply pins; top joined to each partition by 1,375 to 1,430 TopMetal2 vias a net | `scripts/check_targets.py layers`, top finishing report |
-| DRC and LVS | no marker, no waiver | partition: 0 markers, LVS clean; top: LVS clean at its level | signoff drc, lvs, runs s7 and T1 |
-| Power | reported | partition 88.3 mW on the workload (typical) | signoff power, run s7 |
-| Static IR drop | <= 1.5% a level | partition 0.046% VDD, 0.043% VSS | signoff ir, run s7 |
+| DRC and LVS | no marker, no waiver | partition: 0 markers, LVS clean; top: LVS clean, DRC not finished | signoff drc, lvs, runs s7 and T2 |
+| Power | reported | partition 88.3 mW, top 395.8 mW on the workload (typical) | signoff power, runs s7 and T2 |
+| Static IR drop | <= 1.5% a level | partition 0.046% VDD, 0.043% VSS; top 0.33% VDD, 0.085% VSS | signoff ir, runs s7 and T2 |
 | Cells | partition 36,000 planned (size bar 54,000) | partition 53,389 at synthesis without buffers and ties (55,705 in all), 68,400 routed | signoff size, run s7 |
 | Withdrawn 1024x64 macro | in no netlist | none | `scripts/check_targets.py withdrawn` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20 | signoff mutants, run s7 |
@@ -80,11 +81,15 @@ is shown a bad input in CI and must fail on it.
   extraction scaled by 1.12 and 0.88) matched sign-off's slack to the
   picosecond, but `repair_timing` then stopped with a segmentation fault.
 - Top setup: the reorder buffer's write enable reaches 1,024 `slot_lap`
-  registers through chains of weak buffers (-0.798 ns at sign-off, -0.167 ns
-  at the flow's own extraction), and two electrical limits are exceeded.
-- The top's second run, with the clock-tree name clash fixed and against the
-  partition of `d1cb32d`, has not been judged yet. The top's `levels` check
-  waits for a partition run that passes.
+  registers through chains of weak buffers (-0.470 ns at sign-off), hold
+  misses by 0.187 ns on scan data inputs of the result queue, one antenna
+  ratio (286 against 200) and one clock slew at the typical corner (191 ps
+  against 150) are over, and five register outputs exceed 300 fF.
+- The netlist-against-RTL check finds 70 registers of the result queue and
+  output bit 50 of the result word off the RTL at the top. The bench passes
+  on both netlists and equivalence holds; the cause has not been found.
+- No DRC deck has finished on the top's GDS. The top's `levels` check waits
+  for a partition run that passes.
 - The east pair of partitions is clocked 0.58 to 0.69 ns late against its
   neighbours on the clock-tree estimate; this has not been traced.
 - Flat timing across the levels has been run on the placed netlists only.
