@@ -12,7 +12,8 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCAN_FLOP = "sg13g2_sdfrbp_1"
-FLOP_PATTERN = re.compile(r"^sg13g2_(s?df\w*|dl\w*)$")
+# Latches are dl[lh]*; the delay cells (dlygate*) that hold repair adds are not.
+FLOP_PATTERN = re.compile(r"^sg13g2_(s?df\w*|dl[lh]\w*)$")
 CLOCK_GATE_PATTERN = re.compile(r"^sg13g2_s?lgcp_\d+$")
 MANUFACTURING_GRID_UM = 0.005
 ASPECT_TOLERANCE = 0.05

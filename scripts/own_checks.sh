@@ -29,7 +29,7 @@ check() {
 }
 
 # Inputs
-for file in "$part/2_floorplan.odb" "$part/6_final.odb" "$part/6_final.v" \
+for file in "$part/2_floorplan.odb" "$part/3_place.odb" "$top/3_place.odb" "$part/6_final.odb" "$part/6_final.v" \
             "$top/6_final.odb" "$top/6_final.v"; do
   [ -f "$file" ] || { echo "FAIL  $file is missing: run make finish-part finish-top first"; exit 1; }
 done
@@ -47,8 +47,9 @@ check scan_shift_top       bash tests/scan/run_scan_shift.sh top "$top/6_final.o
 check sizing_partition      python3 scripts/check_targets.py utilization partition "$part/2_floorplan.odb"
 check utilization_partition python3 scripts/check_targets.py utilization partition "$part/6_final.odb"
 check utilization_top       python3 scripts/check_targets.py utilization top "$top/6_final.odb"
-check floorplan_partition   python3 scripts/check_floorplan.py partition "$part/6_final.odb"
-check floorplan_top         python3 scripts/check_floorplan.py top "$top/6_final.odb"
+# The floorplan check reads the placed layouts, before fill and repair.
+check floorplan_partition   python3 scripts/check_floorplan.py partition "$part/3_place.odb"
+check floorplan_top         python3 scripts/check_floorplan.py top "$top/3_place.odb"
 check layers_partition      python3 scripts/check_targets.py layers partition "$part/6_final.odb"
 check layers_top            python3 scripts/check_targets.py layers top "$top/6_final.odb"
 check withdrawn             python3 scripts/check_targets.py withdrawn "$part/6_final.v" "$top/6_final.v"
@@ -61,7 +62,7 @@ check clock_top       python3 scripts/check_targets.py clock top "$top/6_final.o
 for mode in func shift; do
   for corner in slow fast; do
     check "flat_${mode}_$corner" scripts/flat_timing.sh --mode "$mode" --corner "$corner" \
-      --out "$logs/flat_${mode}_$corner"
+      --top-db "$top/6_final.odb" --partition-db "$part/6_final.odb" --out "$logs/flat_${mode}_$corner"
   done
 done
 
