@@ -112,5 +112,11 @@ that is not shown.
 =============
 
 No DRC deck has finished on a top GDS: run T1 was still in it when this
-record was written. Flat timing across the levels has run on the placed
-netlists only, and ``scripts/own_checks.sh`` has not run end to end.
+record was written. ``scripts/own_checks.sh`` ran on the builds of runs s7
+and T2. Scan shift through every chain, the reset simulations, bank latency
+and turnaround, utilization, floorplan, layers, the withdrawn macro and the
+partition's clock passed. The top's clock check failed (top register skew
+0.910 ns, ``u_part1`` and ``u_part3`` registers +0.60 and +0.50 ns from the
+top's mean), and flat timing at the slow corner read setup -0.294 ns and hold
+-0.092 ns, all inside a level, with every path across a partition boundary
+met.

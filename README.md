@@ -88,11 +88,16 @@ is shown a bad input in CI and must fail on it.
 - The netlist-against-RTL check finds 70 registers of the result queue and
   output bit 50 of the result word off the RTL at the top. The bench passes
   on both netlists and equivalence holds; the cause has not been found.
+- `scripts/own_checks.sh` on the builds of runs s7 and T2: every check passes
+  but the top's clock check (top register skew 0.910 ns, the east partitions
+  +0.50 and +0.60 ns from the top's mean, and an rx_clk finding not traced)
+  and flat timing (slow corner: setup -0.294 ns, hold -0.092 ns, all inside a
+  level, on the flow's own extraction). These stand in `signoff/pending`
+  under keys without a colon.
 - No DRC deck has finished on the top's GDS. The top's `levels` check waits
   for a partition run that passes.
 - The east pair of partitions is clocked 0.58 to 0.69 ns late against its
   neighbours on the clock-tree estimate; this has not been traced.
-- Flat timing across the levels has been run on the placed netlists only.
 - The partition holds 53,389 cells against a plan of 18,000 and a limit of
   36,000 (size bar 54,000), and the die is 5.7 x 3.6 mm instead of about
   3.6 x 2.3 mm, because the fit arithmetic needs nine multipliers a lane and a
