@@ -91,8 +91,9 @@ is shown a bad input in CI and must fail on it.
 - `scripts/own_checks.sh` on the builds of runs s7 and T2: every check passes
   but the top's clock check (top register skew 0.910 ns, the east partitions
   +0.50 and +0.60 ns from the top's mean, and an rx_clk finding not traced)
-  and flat timing (slow corner: setup -0.294 ns, hold -0.092 ns, all inside a
-  level, on the flow's own extraction). These stand in `signoff/pending`
+  and flat timing in functional mode (slow corner: setup -0.294 ns, hold
+  -0.092 ns; fast corner: hold -0.218 ns; all inside a level, on the flow's
+  own extraction). These stand in `signoff/pending`
   under keys without a colon.
 - No DRC deck has finished on the top's GDS. The top's `levels` check waits
   for a partition run that passes.
