@@ -39,7 +39,22 @@ hierarchy -check -top $top
 # Products go to arith_tree instead of Booth encoding, so that a product and
 # the sum behind it share one carry-save tree and one final adder. This costs
 # about 3,500 cells in the partition.
-synth -top $top -flatten -arith_tree -noabc -extra-map +/choices/kogge-stone.v
+#
+# The divider is the exception. Its radix-4 stages chain a 43-bit trial
+# subtraction into the remainder select, and ABC's default script turned their
+# Kogge-Stone carries into ripple chains of about 25 single-drive complex gates
+# (6.3 ns of the 8.47 ns period before placement, and -0.60 ns of setup at
+# sign-off in run s7). Its cells, and the cells without a source attribute
+# within four levels of them (the compressor cells of its first stage), are
+# mapped to gates ahead of the rest, with the default Brent-Kung carries, and
+# marked. ABC's delay mapper (map -D) then maps only them: 4.1 ns for the same
+# stages, with no more cells in the partition (53,357 against 53,538 without
+# buffers). No other cell is a gate yet when they are marked.
+synth -top $top -flatten -arith_tree -noabc -run :fine
+select -assert-none {t:$_*}
+techmap {a:src=*div_unit*} {a:src=*div_unit*} %ci8 a:src %d %u
+setattr -set divider_map 1 {t:$_*}
+synth -top $top -flatten -arith_tree -noabc -extra-map +/choices/kogge-stone.v -run fine:
 opt_clean -purge
 
 # Register names
@@ -80,7 +95,8 @@ puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 0.006"
 close $channel
 setundef -zero
-abc -D $period_ps -liberty $cell_lib {*}$dff_dont_use -constr $constraints
+abc -script flow/abc_divider.script -liberty $cell_lib {*}$dff_dont_use -constr $constraints a:divider_map
+abc -D $period_ps -liberty $cell_lib {*}$dff_dont_use -constr $constraints a:divider_map %n
 
 # Netlist clean-up
 splitnets
