@@ -253,10 +253,21 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 
 # Hold with scan_en free, so that the shift paths are repaired too
+# The bank macros' data inputs lost up to 0.14 ns of hold from this estimate to
+# sign-off in run s7 (A_DIN[23] of u_bank_s0_h0: +0.100 here, -0.038 at the
+# slow corner and -0.023 at the fast one), more than other endpoints did, since
+# their nets cross the macro channel on long wires. For this repair only, their
+# clock pins carry 0.10 ns of hold uncertainty over the SDC's 0.05 ns.
+set macro_clock_pins {}
+foreach macro $macros {
+  lappend macro_clock_pins [get_pins [pin_name [macro_clock_pin $macro]]]
+}
+set_clock_uncertainty -hold 0.15 $macro_clock_pins
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
+unset_clock_uncertainty -hold $macro_clock_pins
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 # The delay cells that hold repair puts ahead of the bank macros gave them
