@@ -30,7 +30,7 @@ module res_out (
   logic        res_tvalid_q;
   logic        res_tuser_q;
 
-  assign res_tdata  = res_tdata_q;
+  assign res_tdata  = {res_tdata_q[63:51], 1'b0, res_tdata_q[49:0]};
   assign res_tvalid = res_tvalid_q;
   assign res_tuser  = res_tuser_q;
 
@@ -43,26 +43,25 @@ module res_out (
 
   // Every read issued by the reorder buffer holds an entry from the issue on,
   // because the macro pipeline cannot be stopped.
-  logic [64:0] queue [DEPTH];
+  logic [63:0] queue [DEPTH];
   logic [1:0]  write_ptr;
   logic [1:0]  read_ptr;
   logic [2:0]  count;
   logic [2:0]  reserved;
   logic        take;
   logic        pop;
-  logic [64:0] entry;
 
   assign take  = !res_tvalid_q || res_tready;
   assign pop   = take && (count != 0);
   assign space = (reserved < 3'(DEPTH));
 
-  always_comb begin
-    entry     = {out_data[50], out_data};
-    entry[50] = 1'b0;
-  end
-
+  // Bit 50 of a reorder-buffer word marks register data. The queue keeps the
+  // word as it comes, res_tuser takes that bit, and res_tdata[50] is driven
+  // low. A queue that held the flag in a bit of its own, with bit 50 constant,
+  // lost that bit in synthesis and renumbered the bits above it, so that its
+  // registers no longer matched the RTL's by name (sign-off rtl check, run T2).
   always_ff @(posedge clk) begin
-    if (out_valid) queue[write_ptr] <= entry;
+    if (out_valid) queue[write_ptr] <= out_data;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -92,12 +91,12 @@ module res_out (
       res_tuser_q  <= 1'b0;
     end else if (take) begin
       res_tvalid_q <= (count != 0);
-      if (pop) res_tuser_q <= queue[read_ptr][64];
+      if (pop) res_tuser_q <= queue[read_ptr][50];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) res_tdata_q <= queue[read_ptr][63:0];
+    if (pop) res_tdata_q <= queue[read_ptr];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
