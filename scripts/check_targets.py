@@ -161,11 +161,14 @@ foreach clock [all_clocks] {
     puts "$kind $name [get_full_name $pin] [arrival $pin]"
   }
 
-  # Partition clock pins
+  # Partition clock pins that this clock reaches
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "fit_partition"} {
       set pin [get_pins [$inst getName]/clk]
-      puts "BLOCK_PIN $name [$inst getName] [arrival $pin]"
+      set reaching [lmap reached [get_property $pin clocks] {get_property $reached name}]
+      if {$name in $reaching} {
+        puts "BLOCK_PIN $name [$inst getName] [arrival $pin]"
+      }
     }
   }
 }
