@@ -397,21 +397,21 @@ module update_unit import flim_pkg::*; (
   // --------------------------------------------------------------------------
   // Seed s from the two logarithms
   // --------------------------------------------------------------------------
-  logic        seed_valid;
-  logic        seed_lane;
-  logic [1:0]  seed_slot;
+  logic        product_valid;
+  logic        product_lane;
+  logic [1:0]  product_slot;
   logic [20:0] seed_difference;
   logic [35:0] seed_product;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      seed_valid <= 1'b0;
-      seed_lane  <= 1'b0;
-      seed_slot  <= '0;
+      product_valid <= 1'b0;
+      product_lane  <= 1'b0;
+      product_slot  <= '0;
     end else begin
-      seed_valid <= log_out_valid && log_out_tag[0];
-      seed_lane  <= log_out_tag[3];
-      seed_slot  <= log_out_tag[2:1];
+      product_valid <= log_out_valid && log_out_tag[0];
+      product_lane  <= log_out_tag[3];
+      product_slot  <= log_out_tag[2:1];
     end
   end
 
@@ -421,15 +421,57 @@ module update_unit import flim_pkg::*; (
 
   assign seed_product = 36'(seed_difference) * K_SEED;
 
+  // The product and its clamp end in a register of their own: with the lane's
+  // select behind them in one cycle, they missed setup by 0.217 ns on the
+  // routed layout of run f8 (commit 237f77a), extracted at the slow corner
+  // with sign-off's factors. A seed must meet its slot at position 2 of the
+  // lane's four-slot ring, so it is held for four cycles in all, one whole
+  // turn of the ring. The slot travels with it; no logic reads it.
+  localparam int SEED_DELAY = 4;
+
+  logic [SEED_DELAY-1:0] held_valid;
+  logic [SEED_DELAY-1:0] held_lane;
+  logic [1:0]            held_slot [SEED_DELAY];
+  logic [17:0]           held_seed [SEED_DELAY];
+  logic                  seed_valid;
+  logic                  seed_lane;
+  logic [1:0]            seed_slot;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= '0;
+      held_lane  <= '0;
+      for (int k = 0; k < SEED_DELAY; k++) begin
+        held_slot[k] <= '0;
+      end
+    end else begin
+      held_valid   <= {held_valid[SEED_DELAY-2:0], product_valid};
+      held_lane    <= {held_lane[SEED_DELAY-2:0], product_lane};
+      held_slot[0] <= product_slot;
+      for (int k = 1; k < SEED_DELAY; k++) begin
+        held_slot[k] <= held_slot[k-1];
+      end
+    end
+  end
+
+  // The product stays below 2^36, so only the S_MIN side of the clamp acts.
+  always_ff @(posedge clk) begin
+    held_seed[0] <= (seed_product[35:28] == '0) ? S_MIN : 18'(seed_product[35:20]);
+    for (int k = 1; k < SEED_DELAY; k++) begin
+      held_seed[k] <= held_seed[k-1];
+    end
+  end
+
+  assign seed_valid = held_valid[SEED_DELAY-1];
+  assign seed_lane  = held_lane[SEED_DELAY-1];
+  assign seed_slot  = held_slot[SEED_DELAY-1];
+
   always_comb begin
     result_seed_valid = '0;
     for (int l = 0; l < LANES; l++) begin
       result_seed_valid[l] = seed_valid && seed_lane == 1'(l);
     end
-
-    // The product stays below 2^36, so only the S_MIN side of the clamp acts.
-    result_seed = (seed_product[35:28] == '0) ? S_MIN : 18'(seed_product[35:20]);
+    result_seed = held_seed[SEED_DELAY-1];
   end
-
 
 endmodule
