@@ -55,7 +55,7 @@ $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/stamps/floorplan.sum
 # Placement with scan
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/place.sum: FORCE $(PART_DIR)/2_floorplan.odb
-	$(STAMP) $@ flow/partition/place.tcl flow/scan_stitch.tcl flow/common.tcl \
+	$(STAMP) $@ flow/partition/place.tcl flow/corner_rc.tcl flow/scan_stitch.tcl flow/common.tcl \
 	  $(KIT)/stamps/tech.sum $(PART_SDC) $(PART_DIR)/2_floorplan.odb
 
 $(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
@@ -67,7 +67,7 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/cts.sum: FORCE $(PART_DIR)/3_place.odb
-	$(STAMP) $@ flow/partition/cts.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/cts.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/3_place.odb
 
 $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
@@ -79,7 +79,7 @@ $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
 # Routing
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/route.sum: FORCE $(PART_DIR)/4_cts.odb
-	$(STAMP) $@ flow/partition/route.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/route.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/4_cts.odb
 
 $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
@@ -91,7 +91,7 @@ $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_route.odb
-	$(STAMP) $@ flow/partition/finish.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/finish.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/5_route.odb
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
@@ -105,7 +105,7 @@ $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 # One OpenROAD session per corner, since a session with several corners loaded
 # writes the slow clock-to-output into every view.
 # The views of a routed source read the parasitics extracted next to it.
-PART_SOURCE_SPEF = $(wildcard $(basename $(PART_SOURCE)).spef)
+PART_SOURCE_SPEF = $(wildcard $(basename $(PART_SOURCE)).spef $(basename $(PART_SOURCE))_*.spef)
 
 $(PART_DIR)/stamps/abstract.sum: FORCE $(PART_SOURCE)
 	$(STAMP) $@ flow/partition/abstract.tcl flow/common.tcl $(KIT)/stamps/tech.sum \

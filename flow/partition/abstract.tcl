@@ -71,7 +71,12 @@ foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
 }
 
 if {$has_tree} {
-  set spef [file rootname $::env(PART_SOURCE)].spef
+  # The slow and fast views read the parasitics at sign-off's corner factors
+  # where the finishing stage wrote them (flow/corner_rc.tcl).
+  set spef [file rootname $::env(PART_SOURCE)]_$corner.spef
+  if {![file exists $spef]} {
+    set spef [file rootname $::env(PART_SOURCE)].spef
+  }
   if {[file exists $spef]} {
     read_spef $spef
   } elseif {[design_is_routed]} {

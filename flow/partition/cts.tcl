@@ -2,6 +2,7 @@
 # cts.tcl : fit_partition clock tree, macro clock offset and repair
 # ==============================================================================
 source flow/common.tcl
+source flow/corner_rc.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -16,9 +17,10 @@ foreach corner {slow fast} {
   }
 }
 read_sdc $::env(PART_SDC)
-load_layer_rc
+load_corner_rc {slow fast}
 set_thread_count $::env(THREADS)
-set_dont_use $dont_use_cells
+# sg13g2_buf_1 is kept out of repair, as at the top (flow/top/place.tcl).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
@@ -245,12 +247,14 @@ close $offsets
 # ------------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup in functional mode. Rebuffering is skipped for the same reason as at
-# placement: long sg13g2_buf_1 chains on the divider that legalize badly.
+# Setup in functional mode. Placement skips rebuffering, which had built long
+# sg13g2_buf_1 chains on the divider; here it may buffer, without that cell.
+# Sizing alone left the reciprocal's last stage at -0.204 ns, since most of
+# its gates come in one drive strength only.
 # The margins cover what routing and sign-off's extraction take away: on the
 # first routed database, setup fell by 0.26 ns and hold by 0.06 ns from the
 # estimates here.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 
 # Hold with scan_en free, so that the shift paths are repaired too
 # The bank macros' data inputs lost up to 0.14 ns of hold from this estimate to

@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/common.tcl
 source flow/scan_stitch.tcl
+source flow/corner_rc.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -11,14 +12,15 @@ file mkdir $reports
 load_views slow
 read_db $part_dir/2_floorplan.odb
 read_sdc $::env(PART_SDC)
-load_layer_rc
+load_corner_rc {}
 set block [ord::get_db_block]
 
 # The functional SDC holds scan_en at 0. It is freed here so that repair sees
 # the enable net and its fanout, and the shift paths are timed as well.
 unset_case_analysis [get_ports scan_en]
 
-set_dont_use $dont_use_cells
+# sg13g2_buf_1 is kept out of repair, as at the top (flow/top/place.tcl).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ------------------------------------------------------------------------------

@@ -2,6 +2,7 @@
 # route.tcl : fit_partition global and detailed routing
 # ==============================================================================
 source flow/common.tcl
+source flow/corner_rc.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -16,9 +17,10 @@ foreach corner {slow fast} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
-load_layer_rc
+load_corner_rc {slow fast}
 set_thread_count $::env(THREADS)
-set_dont_use $dont_use_cells
+# sg13g2_buf_1 is kept out of repair, as at the top (flow/top/place.tcl).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
