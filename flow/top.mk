@@ -40,7 +40,7 @@ finish-top:    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 # parameter, which no netlist reader accepts.
 # The top is synthesized against the partition's views, which are built first.
 $(TOP_DIR)/stamps/synth.sum: FORCE tech abstract-part
-	$(STAMP) $@ flow/synth.tcl flow/common.tcl $(KIT)/stamps/tech.sum $(TOP_RTL) \
+	$(STAMP) $@ flow/synth.tcl flow/abc_divider.script flow/common.tcl $(KIT)/stamps/tech.sum $(TOP_RTL) \
 	  $(TOP_VIEWS)_slow.lib DEFINES="$(TOP_DEFINES)" PERIOD_PS=$(TOP_PERIOD_PS)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sum
@@ -67,7 +67,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
 # Placement with scan
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/place.sum: FORCE $(TOP_DIR)/2_floorplan.odb
-	$(STAMP) $@ flow/top/place.tcl flow/scan_stitch.tcl flow/common.tcl \
+	$(STAMP) $@ flow/top/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/corner_rc.tcl \
 	  $(KIT)/stamps/tech.sum $(TOP_SDC) $(TOP_DIR)/2_floorplan.odb
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
@@ -82,7 +82,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
 # Two sessions: the tree is balanced with the slow corner alone, and repair
 # then runs with both corners.
 $(TOP_DIR)/stamps/cts.sum: FORCE $(TOP_DIR)/3_place.odb
-	$(STAMP) $@ flow/top/cts.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/top/cts.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/3_place.odb $(TOP_LIBS)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
@@ -97,7 +97,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
 # Routing
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/route.sum: FORCE $(TOP_DIR)/4_cts.odb
-	$(STAMP) $@ flow/top/route.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/top/route.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/4_cts.odb $(TOP_LIBS)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
@@ -111,7 +111,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_route.odb
 	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
-	$(STAMP) $@ flow/top/finish.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/top/finish.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/stamps/finish.sum

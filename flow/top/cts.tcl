@@ -2,6 +2,7 @@
 # cts.tcl : flim_fitter clock trees, early macro branches and repair
 # ==============================================================================
 source flow/common.tcl
+source flow/corner_rc.tcl
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -149,14 +150,14 @@ if {$step eq "tree"} {
     read_liberty $lib
   }
   read_sdc $::env(TOP_SDC)
-  load_layer_rc
+  load_corner_rc {}
   set_thread_count $::env(THREADS)
 
   # Clock wires are estimated at 1.0 ohm and 0.10 fF a micron. On a routed
   # and extracted trial this gave the register and partition clock arrivals
   # within 0.1 ns, where the kit's clock wire read the registers 1.1 ns late
   # and so clocked the partitions 0.4 to 0.8 ns after them.
-  set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.0e-4
+  clock_wire_rc 1.0e-3 1.0e-4 {}
   set_dont_use $dont_use_cells
   set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
   set block [ord::get_db_block]
@@ -265,6 +266,50 @@ if {$step eq "tree"} {
   }
   estimate_parasitics -placement
 
+  # ----------------------------------------------------------------------------
+  # Register tree delay
+  # ----------------------------------------------------------------------------
+  # The east partitions lie about 3.5 mm from the clock port, and their
+  # shortest chains arrived 0.60 and 0.68 ns after their targets on run T2,
+  # where the balancing below can only add delay. The register tree is
+  # therefore started later, through buffers beside the port, until every
+  # branch can reach its target; the other branches are then lengthened to
+  # match.
+  set root_buffer   sg13g2_buf_16
+  set root_spacing  20.0
+  set root_buffers  0
+  proc branch_lateness {} {
+    global branch_tags branch_pin
+    set worst -1e9
+    foreach tag $branch_tags {
+      set worst [expr {max($worst, [clock_arrival $branch_pin($tag)] - [branch_target $tag])}]
+    }
+    return $worst
+  }
+  set lateness [branch_lateness]
+  while {$lateness > 0.0 && $root_buffers < 16} {
+    # The tool numbers the buffers that it inserts, so the branch root is
+    # told apart by its prefix.
+    set root_loads {}
+    foreach iterm [[$clock_port getNet] getITerms] {
+      if {[$iterm isInputSignal] && ![string match clock_branch_buf_root* [[$iterm getInst] getName]]} {
+        lappend root_loads [pin_name $iterm]
+      }
+    }
+    if {[llength $root_loads] != 1} {
+      error "the clock port drives [llength $root_loads] loads besides the branch root: $root_loads"
+    }
+    # Each new buffer goes between the port and the last, nearer the port.
+    insert_buffer -load_pins $root_loads -buffer_cell $root_buffer \
+      -location [list [expr {$start_x + (16 - $root_buffers) * $root_spacing}] $port_y] \
+      -buffer_name clock_root_delay_buf -net_name clock_root_delay_net
+    incr root_buffers
+    estimate_parasitics -placement
+    set lateness [branch_lateness]
+  }
+  puts [format "register tree delayed by %d buffers, latest branch %.3f ns from its target" \
+    $root_buffers $lateness]
+
   for {set round 0} {$round < 12} {incr round} {
     set added 0
     foreach tag $branch_tags {
@@ -342,10 +387,13 @@ foreach corner {slow fast} {
   }
 }
 read_sdc $::env(TOP_SDC)
-load_layer_rc
-set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.0e-4
+load_corner_rc {slow fast}
+clock_wire_rc 1.0e-3 1.0e-4 {slow fast}
 set_thread_count $::env(THREADS)
-set_dont_use $dont_use_cells
+# sg13g2_buf_1 is kept out of repair at this level. On run T2, electrical
+# repair buffered the reorder write enable's 1,024 loads with it at 40 to
+# 130 fF, with slews up to 1.3 ns at sign-off's slow corner.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]

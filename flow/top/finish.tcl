@@ -144,8 +144,17 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $top_dir/6_final.spef
 file delete flim_fitter.totCap
+
+# The reports read the capacitance at sign-off's corner factors (flow/
+# corner_rc.tcl); 6_final.spef stays nominal.
+source flow/corner_rc.tcl
+adjust_rc -cc_factor $corner_cap_factor(slow) -gndc_factor $corner_cap_factor(slow)
+write_spef $top_dir/6_final_slow.spef
+set factor [expr {$corner_cap_factor(fast) / $corner_cap_factor(slow)}]
+adjust_rc -cc_factor $factor -gndc_factor $factor
+write_spef $top_dir/6_final_fast.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/6_final.spef
+  read_spef -corner $corner $top_dir/6_final_$corner.spef
 }
 
 # The SDC is read once the extracted wires are in, since the port budgets

@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/common.tcl
 source flow/scan_stitch.tcl
+source flow/corner_rc.tcl
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -12,14 +13,17 @@ load_views slow
 set_thread_count 4
 read_db $top_dir/2_floorplan.odb
 read_sdc $::env(TOP_SDC)
-load_layer_rc
+load_corner_rc {}
 set block [ord::get_db_block]
 
 # The functional SDC holds scan_en at 0. It is freed here so that repair sees
 # the enable net and its fanout, and the shift paths are timed as well.
 unset_case_analysis [get_ports scan_en]
 
-set_dont_use $dont_use_cells
+# sg13g2_buf_1 is kept out of repair at this level. On run T2, electrical
+# repair buffered the reorder write enable's 1,024 loads with it at 40 to
+# 130 fF, with slews up to 1.3 ns at sign-off's slow corner.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # ------------------------------------------------------------------------------

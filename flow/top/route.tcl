@@ -2,6 +2,7 @@
 # route.tcl : flim_fitter global and detailed routing
 # ==============================================================================
 source flow/common.tcl
+source flow/corner_rc.tcl
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -18,10 +19,13 @@ foreach corner {slow fast} {
   }
 }
 read_sdc $::env(TOP_SDC)
-load_layer_rc
-set_wire_rc -clock -resistance 1.0e-3 -capacitance 1.0e-4
+load_corner_rc {slow fast}
+clock_wire_rc 1.0e-3 1.0e-4 {slow fast}
 set_thread_count $::env(THREADS)
-set_dont_use $dont_use_cells
+# sg13g2_buf_1 is kept out of repair at this level. On run T2, electrical
+# repair buffered the reorder write enable's 1,024 loads with it at 40 to
+# 130 fF, with slews up to 1.3 ns at sign-off's slow corner.
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -64,27 +68,55 @@ proc add_diode {net x y} {
 
 set diode_height [$diode_master getHeight]
 set pin_clearance [$block micronsToDbu 8.0]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fit_partition"} {
-    continue
+
+# A gate counts as covered when a diode on its net sits within 10 um of it.
+proc has_near_diode {net gate} {
+  global block
+  set reach [$block micronsToDbu 10.0]
+  lassign [$gate getLocation] gate_x gate_y
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
+      lassign [$other getLocation] x y
+      if {abs($x - $gate_x) <= $reach && abs($y - $gate_y) <= $reach} {
+        return 1
+      }
+    }
   }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+  return 0
+}
+
+# only_missing: add diodes only beside gates that have none near them, after
+# repair has put new gates on the partitions' nets
+proc place_partition_diodes {only_missing} {
+  global block diode_height pin_clearance
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fit_partition"} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      lassign [$iterm getAvgXY] found pin_x pin_y
-      if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
-        add_diode $net $pin_x [expr {[$box yMin] - $pin_clearance - $diode_height}]
-      } else {
-        add_diode $net $pin_x [expr {[$box yMax] + $pin_clearance}]
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
       }
-    } elseif {[$iterm isOutputSignal]} {
-      foreach load [$net getITerms] {
-        set gate [$load getInst]
-        if {[$load isInputSignal] && ![[$gate getMaster] isBlock]} {
+      if {[$iterm isInputSignal] && !$only_missing} {
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
+          add_diode $net $pin_x [expr {[$box yMin] - $pin_clearance - $diode_height}]
+        } else {
+          add_diode $net $pin_x [expr {[$box yMax] + $pin_clearance}]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set gate [$load getInst]
+          if {![$load isInputSignal] || [[$gate getMaster] isBlock]
+              || [[$gate getMaster] getName] eq "sg13g2_antennanp"} {
+            continue
+          }
+          if {$only_missing && [has_near_diode $net $gate]} {
+            continue
+          }
           lassign [$gate getLocation] gate_x gate_y
           add_diode $net $gate_x $gate_y
         }
@@ -92,6 +124,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+place_partition_diodes 0
 puts "partition antenna diodes: $diode_count"
 
 global_connect
@@ -125,15 +158,20 @@ report_worst_slack -min
 # ------------------------------------------------------------------------------
 # Routed wires load the partition outputs more than the placement estimate
 # did, so slew and setup are repaired once more, and only the nets of moved
-# cells are routed again. Hold is left to the tree stage. The kit's layer
-# values read the register tree about 0.9 ns slower than extraction did on a
-# trial, so they show false hold misses from the partitions, and repairing
-# those inserted 113 buffers that the incremental router could not fit
-# (GRT-0232).
+# cells are routed again. The kit's layer values read the register tree about
+# 0.9 ns slower than extraction did on a trial, so they show false hold misses
+# from the partitions, and repairing those inserted 113 buffers that the
+# incremental router could not fit (GRT-0232). Hold is therefore repaired
+# here only on paths inside the top level.
 #
 # Extraction gives long signal nets up to twice the capacitance that global
 # routing estimates. With margins of 10% a trial ended with ten slew and three
 # capacitance misses, so the margins here are 50%.
+#
+# Antenna repair and the diodes beside partition gates come later and load a
+# net with up to two more inputs, which broke the fanout limit of 8 on three
+# nets of run T3, so electrical repair holds fanout to 6 here.
+set_max_fanout 6 [current_design]
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 50 -cap_margin 50
 set_case_analysis 0 [get_ports {scan_en test_mode}]
@@ -146,7 +184,46 @@ global_route -end_incremental -congestion_report_file $reports/5_congestion_repa
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
 repair_timing -setup -setup_margin 0.2 -repair_tns 100
+
+# Hold inside the top level. On run T2 the result queue's scan hops read
+# -0.205 ns here at the fast corner and -0.187 ns at sign-off, where the tree
+# stage had left +0.10 ns: launch and capture hang on branches whose routed
+# wires differ by 0.43 ns. Paths from and to the partitions are left out of
+# this repair only, for their misses here are false (above); the tree stage
+# repaired them.
+#
+# The reorder macros' data inputs lost 0.22 ns of hold or more from here to the
+# extracted layout on run T3 (+0.05 ns here, -0.168 ns at A_DIN[2] of
+# u_rob_even at the slow corner), as their branches and the registers that
+# feed them are estimated apart. For this repair only, their clock pins carry
+# 0.30 ns of hold uncertainty over the SDC's 0.05 ns.
+set partition_clocks [get_pins u_part*/clk]
+set partition_inputs [get_pins -of_objects [get_cells u_part*] -filter "direction == input"]
+set rob_clocks [get_pins u_reorder_buf.u_rob_*.u_macro/A_CLK]
+if {[llength $rob_clocks] != 2} {
+  error "found [llength $rob_clocks] reorder macro clock pins, not 2"
+}
+set_false_path -hold -from $partition_clocks
+set_false_path -hold -to $partition_inputs
+set_clock_uncertainty -hold 0.35 $rob_clocks
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+unset_clock_uncertainty -hold $rob_clocks
+unset_path_exceptions -hold -from $partition_clocks
+unset_path_exceptions -hold -to $partition_inputs
+
+# Hold buffers load their drivers, so slew and capacitance are repaired again.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 50 -cap_margin 50
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
+
+# Repair put new gates on some partition nets, and those get diodes too.
+set diodes_before $diode_count
+place_partition_diodes 1
+puts "partition antenna diodes after repair: [expr {$diode_count - $diodes_before}]"
+global_connect
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_timing.rpt
