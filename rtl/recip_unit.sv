@@ -93,16 +93,50 @@ module recip_unit import fit_tables_pkg::*; #(
   // --------------------------------------------------------------------------
   // Stage 3: Newton step
   // --------------------------------------------------------------------------
-  // r0 * (2^17 - t) is formed as r0 * (2^16 + 1) + r0 * ~(t - 2^16), with
-  // r0 * (2^16 + 1) written as {r0, r0}. The product and the addend then share
-  // one carry-save tree and one final adder instead of a subtractor behind the
-  // multiplier's own carry chain. The signed factor is taken as its unsigned
-  // bits less 2^11 when negative, because Yosys's arithmetic tree added 2^28
-  // to the signed form (a formal check of this unit against its RTL failed).
+  // r0 * (2^17 - t) is r0 * (2^16 + 1) + r0 * e, where e is the signed 11-bit
+  // error_inverse_s2, and r0 * (2^16 + 1) is written as {r0, r0}. The product
+  // r0 * e is formed from six radix-4 Booth digits of e, each selecting 0, r0
+  // or 2 r0, inverted when the digit is negative, with the digit's +1 added
+  // as a row of its own. With the eleven rows of a plain product the
+  // carry-save tree was fourteen XOR levels deep, and this stage missed setup
+  // by 0.410 ns at the tree stage of run f9; the eight rows here need about
+  // half that. Every row is summed modulo 2^34 in one carry-save tree and one
+  // final adder, and the result equals the plain product's.
+  localparam int DIGITS = 6;
+
+  logic [12:0] booth_bits;
+  logic [33:0] booth_row [DIGITS];
+  logic [33:0] booth_carry;
   logic [33:0] refined;
 
-  assign refined = {2'b00, seed_s2, seed_s2} + seed_s2 * error_inverse_s2[10:0]
-                 - (error_inverse_s2[10] ? {7'b0, seed_s2, 11'b0} : 34'd0);
+  // Digit i reads bits 2i+2 to 2i: e with its sign bit repeated above and a
+  // zero below.
+  assign booth_bits = {error_inverse_s2[10], error_inverse_s2, 1'b0};
+
+  always_comb begin
+    booth_carry = '0;
+    for (int i = 0; i < DIGITS; i++) begin
+      logic        high;
+      logic        middle;
+      logic        low;
+      logic        one;
+      logic        two;
+      logic [16:0] magnitude;
+
+      high   = booth_bits[2 * i + 2];
+      middle = booth_bits[2 * i + 1];
+      low    = booth_bits[2 * i];
+      one    = middle ^ low;
+      two    = (high & !middle & !low) | (!high & middle & low);
+
+      magnitude = two ? {seed_s2, 1'b0} : (one ? {1'b0, seed_s2} : 17'd0);
+      booth_row[i]       = (high ? ~{17'd0, magnitude} : {17'd0, magnitude}) << (2 * i);
+      booth_carry[2 * i] = high;
+    end
+  end
+
+  assign refined = {2'b00, seed_s2, seed_s2} + booth_row[0] + booth_row[1] + booth_row[2]
+                 + booth_row[3] + booth_row[4] + booth_row[5] + booth_carry;
 
   always_ff @(posedge clk) begin
     out_p <= p_s2;
