@@ -247,14 +247,15 @@ close $offsets
 # ------------------------------------------------------------------------------
 repair_design -slew_margin 10 -cap_margin 10
 
-# Setup in functional mode. Placement skips rebuffering, which had built long
-# sg13g2_buf_1 chains on the divider; here it may buffer, without that cell.
-# Sizing alone left the reciprocal's last stage at -0.204 ns, since most of
-# its gates come in one drive strength only.
+# Setup in functional mode, by sizing and pin swaps alone. Rebuffering built
+# long sg13g2_buf_1 chains on the divider at placement, and on run f9, allowed
+# here without that cell, it strung 25 to 40 sg13g2_buf_2 in series on the
+# worst paths of the seed product, the reciprocal and stage 8 (setup -0.488 ns
+# extracted, against -0.217 ns on run f8 without it).
 # The margins cover what routing and sign-off's extraction take away: on the
 # first routed database, setup fell by 0.26 ns and hold by 0.06 ns from the
 # estimates here.
-repair_timing -setup -setup_margin 0.3 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 
 # Hold with scan_en free, so that the shift paths are repaired too
 # The bank macros' data inputs lost up to 0.14 ns of hold from this estimate to
