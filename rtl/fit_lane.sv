@@ -311,29 +311,34 @@ module fit_lane import flim_pkg::*; (
   // --------------------------------------------------------------------------
   // Seed sums and net counts from returning words
   // --------------------------------------------------------------------------
-  logic [16:0] low_pair;
-  logic [16:0] high_pair;
-  logic [17:0] word_sum;
-  logic [17:0] early_add;
-  logic [17:0] late_add;
+  // A word before word 8 counts wholly to the early sum, word 8 gives its
+  // first two counts to the early sum and its last two to the late one, and a
+  // later word counts wholly to the late sum. Each seed sum adds its counts of
+  // the word to the slot's sum as one five-operand sum, which synthesis forms
+  // with one carry-save tree and one carry chain. Summed first in pairs and
+  // then added, three carry chains in series missed setup by 0.225 ns on run
+  // f10.
+  logic        early_low;
+  logic        early_high;
+  logic        late_low;
+  logic        late_high;
+  logic [21:0] early_sum;
+  logic [21:0] late_sum;
   logic [27:0] net_counts;
 
-  assign low_pair  = 17'(rd_data[15:0])  + 17'(rd_data[31:16]);
-  assign high_pair = 17'(rd_data[47:32]) + 17'(rd_data[63:48]);
-  assign word_sum  = 18'(low_pair) + 18'(high_pair);
+  assign early_low  = (arrive_word <= 4'd8);
+  assign early_high = (arrive_word <= 4'd7);
+  assign late_low   = (arrive_word >= 4'd9);
+  assign late_high  = (arrive_word >= 4'd8);
 
-  always_comb begin
-    if (arrive_word <= 4'd7) begin
-      early_add = word_sum;
-      late_add  = 18'd0;
-    end else if (arrive_word == 4'd8) begin
-      early_add = 18'(low_pair);
-      late_add  = 18'(high_pair);
-    end else begin
-      early_add = 18'd0;
-      late_add  = word_sum;
-    end
-  end
+  assign early_sum = early[0] + 22'(early_low ? rd_data[15:0] : 16'd0)
+                   + 22'(early_low ? rd_data[31:16] : 16'd0)
+                   + 22'(early_high ? rd_data[47:32] : 16'd0)
+                   + 22'(early_high ? rd_data[63:48] : 16'd0);
+  assign late_sum  = late[0] + 22'(late_low ? rd_data[15:0] : 16'd0)
+                   + 22'(late_low ? rd_data[31:16] : 16'd0)
+                   + 22'(late_high ? rd_data[47:32] : 16'd0)
+                   + 22'(late_high ? rd_data[63:48] : 16'd0);
 
   // nnet = 16 (early + late) - 60 bg, the sum waiting in nnet since the switch
   assign net_counts = {2'b00, nnet[0][21:0], 4'd0} - {6'd0, rd_data[47:32], 6'd0}
@@ -421,8 +426,8 @@ module fit_lane import flim_pkg::*; (
           pixel_state_p0 = nofit[0] ? PIXEL_RESULT : PIXEL_SEED;
         end
         default: begin
-          early_p0 = early[0] + 22'(early_add);
-          late_p0  = late[0] + 22'(late_add);
+          early_p0 = early_sum;
+          late_p0  = late_sum;
           if (arrive_word == 4'd15) begin
             seed_state_p0 = SEED_EVAL;
           end
