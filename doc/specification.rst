@@ -261,6 +261,12 @@ add and clamp, three in the exponential unit and one to the lane. The
 amplitude and :math:`\bar e` are needed a few pipeline stages after the first
 bin, so the low-priority division is off the critical path.
 
+The seed rate of a slot leaves the update unit four cycles after its product
+with the constant ln 2 / 30 is formed: the product and its clamp end in a
+register of their own, and three more registers complete one turn of the
+lane's ring, so that the rate meets its slot at ring position 2 as the lane
+expects. The seed is off the turnaround.
+
 Each unit has a fixed-priority issue arbiter, and every slot waits on its own
 ready flag. The four slots of a lane end their passes one cycle apart, so
 their step divisions never collide. With two lanes the worst wait is four
@@ -318,6 +324,16 @@ The core clock enters on the west edge and is built as one tree from the
 top, each partition's clock pin being a sink whose insertion delay comes from
 the partition's timing view. ``rx_clk`` reaches only the FIFO write side and
 the receive-domain synchronizers.
+
+At the top, the four partition pins and the two reorder macros each take a
+chain of their own from a root buffer beside the clock port, with a buffer at
+least every 400 um, and the register tree is built from the port without
+them. A partition's pin is due its view's insertion delay before the mean
+arrival of the top registers that talk to it, and a reorder macro 1.20 ns
+before the registers that feed it (section 7.3). The east partitions lie
+about 3.5 mm from the port, and their shortest chains arrive after that
+target, so the register tree starts behind buffers beside the port until
+every chain can reach its target.
 
 5.2 Clock gates
 ---------------
@@ -437,7 +453,10 @@ requirement there is about 1.05 ns, against about 0.35 ns of register
 clock-to-output, so each input needs about 0.75 ns more. The macros are
 clocked early by that amount (useful skew), which also lengthens the read
 path's budget; where that is not enough, delay cells go on the per-side write
-and address trunk before it branches. The byte masks are tied high, because
+and address trunk before it branches. At the top, the reorder macros lead the
+registers that feed them by 1.20 ns at the tree stage: on the extracted
+layouts of runs T3 and T4 those registers arrived 0.35 to 0.45 ns earlier than
+the tree stage's estimate, while the macro chains held to it. The byte masks are tied high, because
 only whole words are written.
 
 7.4 Partition ports

@@ -1,0 +1,153 @@
+.. ===========================================================================
+.. closure.rst : timing closure runs after the first full pass
+.. ===========================================================================
+
+=========================================
+FLIM Lifetime Fitter: Timing Closure Runs
+=========================================
+
+The runs below follow the first full pass (runs s7 and T2). Each names the
+commit whose scripts and RTL it ran. Figures at "sign-off's factors" come
+from the flow's nominal extraction with its capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one, as sign-off does; figures from the
+sign-off command itself say so.
+
+1 Partition run f8 (commit 237f77a)
+===================================
+
+Changes against run s7: the divider is mapped by ABC's delay mapper ahead of
+the rest of the netlist, and the bank macros' data inputs are repaired at the
+tree stage against 0.10 ns more hold uncertainty.
+
+=========================================== ==================================
+Figure                                      Value
+=========================================== ==================================
+Cells without buffers at synthesis          53,357 (53,538 in run s7)
+Divider stage, slow, no wires               4.07 ns (6.30 ns in run s7)
+Tree stage setup, slow (estimate)           -0.204 ns, recip_r[10]
+Tree stage hold, fast (estimate)            +0.095 ns; 707 hold cells
+Detailed routing                            0 markers
+Flow extraction, nominal, setup             -0.011 ns, 2 endpoints
+Extraction at sign-off's factors, setup     -0.217 ns over 14 endpoints
+Extraction at sign-off's factors, hold      +0.180 ns slow, +0.023 ns fast
+=========================================== ==================================
+
+The divider left the list of misses. The worst path at sign-off's factors
+ran from ``u_update.seed_difference[4]`` through the seed's constant product
+(ten XOR levels of its compressor tree), a carry chain, the clamp and the
+lane's select into ``g_lane[0].u_lane.late[3][4]``, with its capture clock
+0.19 ns ahead of its launch. Next at nominal extraction came the reciprocal's
+last stage (+0.124 ns), the count products of the bin pipeline (+0.202 ns)
+and ``rho_s9`` to ``v_high_s10`` (+0.241 ns). The seed path was given a
+pipeline stage of its own (commit 0843a69). Sign-off was not run on f8.
+
+2 Top run T3 (commit c23c265 less its last route changes, partition d1cb32d)
+============================================================================
+
+Changes against run T2: the register tree starts behind delay buffers
+beside the clock port, wire estimates at sign-off's factors, no
+``sg13g2_buf_1`` in repair, and hold repair at global route inside the top
+level.
+
+=========================================== ==================================
+Figure                                      Value
+=========================================== ==================================
+Register tree delay buffers                 8 (sg13g2_buf_16)
+Macro branches at the tree stage            0.004 to 0.032 ns from target
+Top registers at the tree stage             3.260 to 3.716 ns
+Partition clock pins, final                 1.439 to 1.528 ns (target about
+                                            1.48 ns: register mean 3.370 ns
+                                            less the views' 1.894 ns)
+Setup, slow, final at sign-off's factors    +0.008 ns
+Hold, final at sign-off's factors           -0.168 ns slow, -0.048 ns fast,
+                                            all at reorder macro data inputs
+Electrical, final                           8 misses: fanout 9 to 11 on
+                                            five nets, slew 2.61 ns on one
+                                            net, 0.31 pF on write_data[38]
+=========================================== ==================================
+
+The east partitions, 0.60 and 0.68 ns late on run T2, came within 0.05 ns
+of their targets. The reorder macros' lead over the registers that feed them
+fell from 0.72 ns at the tree stage to 0.29 ns on the extracted layout
+(``A_DIN[2]`` of ``u_rob_even``). The fanout misses come from diodes placed
+after electrical repair. Both led to the last route changes of c23c265.
+
+3 Top run T4 (route changes of commit c23c265, from run T3's tree)
+===================================================================
+
+Run T4 repeated T3's routing and finishing on T3's tree database with the
+macro hold uncertainty, the fanout hold of 6 and the second electrical
+repair. Setup at sign-off's factors read -0.068 ns at the slow corner, in
+the lookup of the slot two ahead (``u_reorder_buf.after_head[1]`` to
+``next_ready``) through ten ``sg13g2_buf_2`` fanout buffers in series, where
+global routing had read +0.216 ns. Hold still missed by 0.136 ns at the
+reorder macros' data inputs (slow corner): at global routing the clock tree
+reads about 1.2 ns slower than extracted, so the repair there saw no miss
+even with 0.30 ns more uncertainty. Of the flow's three fanout misses, the
+worst net carried ten antenna diodes, which sign-off leaves out of fanout;
+the fanout hold of 6 was dropped again. One register output still drove
+0.31 pF (limit 0.30 pF).
+
+4 Partition run f9 (commit c23c265)
+===================================
+
+Run f9 added the seed's pipeline stage, wire estimates at sign-off's factors,
+no ``sg13g2_buf_1`` in repair, and rebuffering in the tree stage's setup
+repair. Before placement the netlist had 53,443 cells without buffers. The
+tree stage read -0.410 ns (estimate at sign-off's factors) and the flow's
+scaled extraction:
+
+=========================================== ==================================
+Endpoint                                    Setup, slow, sign-off's factors
+=========================================== ==================================
+``rho_low_s8[4]`` to ``rho_s9[0]``          -0.488 ns
+``u_recip.seed_s2[1]`` to ``recip_r[15]``   -0.375 ns
+``seed_difference[4]`` to ``held_seed[0]``  -0.262 ns
+``v_s11[15]`` to ``f_high_s12[8]``          -0.259 ns
+All endpoints, total                        -4.010 ns
+Hold, fast                                  +0.025 ns
+=========================================== ==================================
+
+The paths of the first, third and fourth rows each held 25 to 40
+``sg13g2_buf_2`` in series, strung by the tree stage's rebuffering; the
+reciprocal's held eight. Rebuffering was taken out of that stage again
+(commit after cb87970), and the reciprocal's last stage was rebuilt from
+radix-4 Booth digits (commit cb87970): 5.86 ns before placement, against
+6.41 ns.
+
+5 Partition run f10 (commit 48c8799)
+====================================
+
+Run f10 took the Booth reciprocal and set the tree stage's setup repair back
+to sizing alone. The tree stage read -0.106 ns (estimate at sign-off's
+factors) and the routed layout, extracted at sign-off's factors, -0.225 ns on
+two endpoints (TNS -0.322 ns), both in the lane's seed sums
+(``rd_data[17]`` to ``late[1][21]`` and ``late[1][20]``); hold +0.044 ns at
+the fast corner. A sign-off run on it passed every check that had finished
+within 40 minutes but slack, which read -0.22495 ns on the same path: the
+flow's scaled extraction and sign-off agree to the picosecond. The seed sums
+were rewritten as one carry-save sum each (commit 9422c6f).
+
+6 Top run T5 (commit 48c8799, partition run f9's views)
+=======================================================
+
+Run T5 was the first top run with every change of the top flow: the
+register tree behind eight delay buffers, the reorder macros led by 1.20 ns,
+hold repair at global route inside the top, and long nets buffered at
+1.5 mm.
+
+=========================================== ==================================
+Figure                                      Value
+=========================================== ==================================
+Macro branches at the tree stage            -0.028 to +0.005 ns from target
+Top registers at the tree stage             3.323 to 3.705 ns
+Setup, slow, final at sign-off's factors    +0.558 ns
+Hold, final at sign-off's factors           +0.206 ns slow, +0.056 ns fast
+=========================================== ==================================
+
+Sign-off without drc, coverage and mutants, against run f9's views and GDS:
+rtl, antenna, slack, clocks and electrical all passed, and failed only
+because their rows in ``signoff/pending`` had nothing left under them; lvs
+passed every item but the partition's inside (no run of the partition had
+judged run f9's GDS), and levels stayed open. Setup slack +0.558 ns, hold
++0.060 ns, 43.2 mW at the top level alone.
