@@ -151,3 +151,35 @@ because their rows in ``signoff/pending`` had nothing left under them; lvs
 passed every item but the partition's inside (no run of the partition had
 judged run f9's GDS), and levels stayed open. Setup slack +0.558 ns, hold
 +0.060 ns, 43.2 mW at the top level alone.
+
+7 Partition run f11 and top run T6 (commit 9422c6f)
+===================================================
+
+Run f11 took the seed sums as one carry-save sum each. Its floorplan has 399
+rows (1,639.68 x 1,515.78 um, 51.85% at floorplan); each build of this
+session moved the height by a row or two with its netlist, so the top was
+rebuilt against f11's views (run T6) rather than finished with them.
+
+The partition's whole sign-off run ends SIGNOFF OPEN with 27 checks passed,
+DRC (2,018 s) and LVS among them, and slack open: setup -0.046 ns at one
+endpoint, from ``g_lane[0].u_lane.result_s_kind[0]`` into ``_105238_``, a
+register that synthesis made from the exponential unit's table read. Its
+capture clock arrives 0.315 ns before the launch's; the register has 1.84 ns
+of setup slack on its own outputs (to ``u_update.u_exp.step_s2``) and 2.46 ns
+of hold at its input at the slow corner, read from the flow's scaled
+extraction. Hold +0.080 ns, 92.7 mW, IR drop 0.043% and 0.057%, 53,680 cells.
+Its figures are recorded in ``runs/signoff.csv``.
+
+Run T6, the top with every change of the top flow: tree-stage branches
+-0.051 to +0.029 ns from target; final setup +0.186 ns and hold +0.046 ns at
+sign-off's factors. Sign-off without drc: 28 checks pass, among them LVS
+(the partition judged by run f11), rtl, antenna, clocks, electrical and
+slack (setup +0.186 ns, hold +0.042 ns), power 414.1 mW and IR drop 0.076%
+and 0.073%; levels waits for the partition, record for a whole run. The drc
+deck was started on T6's GDS and had not ended at landing.
+
+``scripts/own_checks.sh`` on f11 and T6: 15 of 19 pass. The top's register
+skew is 0.350 ns (0.910 ns on run T2), with every partition's registers
+within 0.30 ns of the top's mean; flat timing reads the partition's
+-0.046 ns and 0.042 ns of hold miss at ``beat_data[4]/SCD`` at the fast
+corner in both modes.

@@ -14,18 +14,14 @@ a reorder buffer of two more SRAMs.
 ![fit_partition routed](doc/images/fit_partition_route.png)
 
 The design is **not signed off**. Both levels are built from RTL to GDS by
-`make`, and the sign-off has been run whole at both levels. The partition's
-run at commit `d1cb32d` ends SIGNOFF OPEN: 27 checks pass, among them DRC
-(no marker), LVS, equivalence, the gate-level bench, the netlist-against-RTL
-proof, crossings, clocks, electrical, power and IR drop, and only slack is
-open (setup -0.601 ns on the divider). The top routes clean and passes LVS,
-equivalence, the gate-level bench, power and IR drop, but misses setup by
-0.470 ns inside the reorder buffer and hold by 0.187 ns on scan data inputs,
-and no DRC deck has finished on its GDS yet. Every open check stands in
-`signoff/pending` with its reason. The partition figures come from run s7
-and the top's from run T2 (commit `c468617`) in `runs/runs.csv` (records
-`runs/partition_route.rst`, `runs/top_route.rst`); earlier figures name their
-own run.
+`make`, and the sign-off has been run at both levels. The partition's whole
+run at commit `9422c6f` (run f11) ends SIGNOFF OPEN: every check passes but
+slack, which misses setup by 0.046 ns at one of 13,966 endpoints (hold is
+met at every corner). The top's run T6 at the same commit, against run f11's
+views and GDS, passes 28 checks without drc; levels and record stay open. Every open check stands
+in `signoff/pending` with its reason. Figures name their run in
+`runs/runs.csv`; the records of this closure work are in `runs/closure.rst`,
+the earlier ones in `runs/partition_route.rst` and `runs/top_route.rst`.
 
 ![flim_fitter routed](doc/images/flim_fitter_route.png)
 
@@ -36,26 +32,26 @@ measured figure and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition -0.601 ns (121 divider endpoints); top -0.470 ns (116 reorder-buffer endpoints) | signoff slack, runs s7 and T2 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T2 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition -0.038 ns at one bank macro input; top -0.187 ns at the fast corner on scan data inputs of the result queue | signoff slack, runs s7 and T2 |
-| Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1), 410 (LANES = 2) | bench `+test=workload` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition -0.046 ns (1 endpoint of 13,966); top +0.186 ns | signoff slack, runs f11 and T6 |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T6 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.080 ns; top +0.042 ns | signoff slack, runs f11 and T6 |
+| Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1) | bench `+test=workload`, runs f11 and T6 |
 | Lane waits for a full side (design review R3) | none in the sustained workload | 0 cycles at LANES = 1 and 2 | `tests/unit/run_side_wait.sh` |
 | Bank read latency, address register to operand | <= 4 cycles | 4 | `tests/unit/run_partition.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Partition utilization | 52% at floorplan | 51.9% at floorplan, 61.7% routed (fill aside) | `scripts/check_targets.py utilization` |
-| Partition clock | skew and insertion reported | skew 0.204 ns, insertion 1.67 to 1.87 ns, bank macros 1.23 to 1.28 ns (routed, run f6) | `scripts/check_targets.py clock` |
-| Outline | about 1.6:1 | 5,743 x 3,591 um (1.599:1), partition 1,640 x 1,508 um | `scripts/check_floorplan.py top` |
-| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified at placement | `scripts/check_floorplan.py top` |
-| Routing layers | partition Metal2-Metal5, top to TopMetal1, TopMetal2 power | partition Metal2-Metal5 with TopMetal1 supply pins; top joined to each partition by 1,375 to 1,430 TopMetal2 vias a net | `scripts/check_targets.py layers`, top finishing report |
-| DRC and LVS | no marker, no waiver | partition: 0 markers, LVS clean; top: LVS clean, DRC not finished | signoff drc, lvs, runs s7 and T2 |
-| Power | reported | partition 88.3 mW, top 395.8 mW on the workload (typical) | signoff power, runs s7 and T2 |
-| Static IR drop | <= 1.5% a level | partition 0.046% VDD, 0.043% VSS; top 0.33% VDD, 0.085% VSS | signoff ir, runs s7 and T2 |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,389 at synthesis without buffers and ties (55,705 in all), 68,400 routed | signoff size, run s7 |
+| Partition utilization | 52% at floorplan | 51.85% at floorplan (run f11) | `scripts/check_targets.py utilization` |
+| Clock skew across the levels | 0.30 ns (specification, section 7.4) | partition met; top registers 0.350 ns, every partition within the budget of the top's mean | `scripts/check_targets.py clock`, runs f11 and T6 |
+| Outline | about 1.6:1 | top 5,767.20 x 3,606.12 um (1.599:1, run T6), partition 1,639.68 x 1,515.78 um (run f11) | `scripts/check_floorplan.py top` |
+| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T6 |
+| Routing layers | partition Metal2-Metal5, top to TopMetal1, TopMetal2 power | as specified; top joined to each partition by 1,375 TopMetal2 vias a net | `scripts/check_targets.py layers`, top finishing report |
+| DRC and LVS | no marker, no waiver | partition: DRC and LVS pass (run f11); top: LVS passes (run T6), DRC not finished (see open items) | signoff drc, lvs |
+| Power | reported | partition 92.7 mW, top 414.1 mW on the workload (typical) | signoff power, runs f11 and T6 |
+| Static IR drop | <= 1.5% a level | partition 0.043% VDD, 0.057% VSS; top 0.076% VDD, 0.073% VSS | signoff ir, runs f11 and T6 |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size, runs f11 and T6 |
 | Withdrawn 1024x64 macro | in no netlist | none | `scripts/check_targets.py withdrawn` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20 | signoff mutants, run s7 |
-| Coverage | 90% of lines and branches | 100% lines, 99.8% branches | signoff coverage |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top open | `signoff/pending` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 | signoff mutants, runs f11 and T6 |
+| Coverage | 90% of lines and branches | partition 100% / 99.7%, top 100% / 99.8% | signoff coverage |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top 28 checks pass without drc, levels and record open | `signoff/pending` |
 
 ## Own checks
 
@@ -74,38 +70,37 @@ is shown a bad input in CI and must fail on it.
 
 ## Open items
 
-- Partition setup: the divider's stages miss by up to 0.601 ns, and the
-  figure moved from -0.371 ns to -0.601 ns between two routed builds of
-  nearly the same netlist. A repair stage on the routed database is not part
-  of the flow yet: a trial that read sign-off's parasitics (the nominal
-  extraction scaled by 1.12 and 0.88) matched sign-off's slack to the
-  picosecond, but `repair_timing` then stopped with a segmentation fault.
-- Top setup: the reorder buffer's write enable reaches 1,024 `slot_lap`
-  registers through chains of weak buffers (-0.470 ns at sign-off), hold
-  misses by 0.187 ns on scan data inputs of the result queue, one antenna
-  ratio (286 against 200) and one clock slew at the typical corner (191 ps
-  against 150) are over, and five register outputs exceed 300 fF.
-- The netlist-against-RTL check finds 70 registers of the result queue and
-  output bit 50 of the result word off the RTL at the top. The bench passes
-  on both netlists and equivalence holds; the cause has not been found.
-- `scripts/own_checks.sh` on the builds of runs s7 and T2: every check passes
-  but the top's clock check (top register skew 0.910 ns, the east partitions
-  +0.50 and +0.60 ns from the top's mean, and an rx_clk finding not traced)
-  and flat timing in functional mode (slow corner: setup -0.294 ns, hold
-  -0.092 ns; fast corner: hold -0.218 ns; all inside a level, on the flow's
-  own extraction). These stand in `signoff/pending`
-  under keys without a colon.
-- No DRC deck has finished on the top's GDS. The top's `levels` check waits
-  for a partition run that passes.
-- The east pair of partitions is clocked 0.58 to 0.69 ns late against its
-  neighbours on the clock-tree estimate; this has not been traced.
-- The partition holds 53,389 cells against a plan of 18,000 and a limit of
-  36,000 (size bar 54,000), and the die is 5.7 x 3.6 mm instead of about
-  3.6 x 2.3 mm, because the fit arithmetic needs nine multipliers a lane and a
-  two-bit-a-stage divider (specification, section 8).
-- The bank macros are clocked about 0.55 ns early, short of the 0.75 ns
-  planned for SRAM input hold, and hold repair covers the rest.
-- RTL freeze is not declared.
+- Partition setup misses by 0.046 ns at one endpoint, from
+  `g_lane[0].u_lane.result_s_kind[0]` into a register that synthesis made
+  from the exponential unit's table read (`_105238_`), whose clock arrives
+  0.315 ns before the launch's. That register has 1.84 ns of setup slack on
+  its own outputs and 2.46 ns of hold on its input, so a clock buffer ahead
+  of it would close the miss; no repair stage on the routed database exists
+  yet: `repair_timing` there stopped with `RSZ-0074` or a segmentation
+  fault in every trial (`runs/closure.rst`).
+- The top's DRC has not finished on any top GDS. On run T3's GDS, eight of
+  the deck's nine runs ended with no marker after up to 73 minutes, and the
+  ninth had not ended after two hours. The top's `levels` check waits for a
+  partition that passes, and its `record` for a whole run.
+- Own checks on runs f11 and T6 (`scripts/own_checks.sh`): 15 pass. The top
+  register skew is 0.350 ns against 0.30 ns; flat timing reads the
+  partition's own -0.046 ns and a hold miss of 0.042 ns at the fast corner
+  at `beat_data[4]/SCD`, which sign-off with the partition views passes
+  (+0.042 ns worst hold). These stand in `signoff/pending` under keys
+  without a colon.
+- The flow's own reports still count antenna diodes as fanout, which
+  sign-off leaves out (five such nets on run T6).
+- The finishing stages of both levels share a block that writes the scaled
+  SPEF; it is not yet one procedure.
+- The surviving mutants (4 of 30 and 5 of 20 in control logic at the
+  partition, 2 and 2 at the top) have no test of their own yet.
+- The partition holds 53,680 cells against a plan of 36,000 (size bar
+  54,000) with 320 to spare, and the die is 5.7 x 3.6 mm instead of about
+  3.6 x 2.3 mm, because the fit arithmetic needs nine multipliers a lane and
+  a two-bit-a-stage divider (specification, section 8). The partition's
+  height follows its netlist (396 to 399 rows on this session's builds).
+- RTL freeze is not declared: the partition's last miss may still call for
+  an RTL change.
 
 ## Layout of the repository
 
