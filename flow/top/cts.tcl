@@ -200,9 +200,13 @@ if {$step eq "tree"} {
   # Macro branch targets
   # ----------------------------------------------------------------------------
   # A partition's registers must be clocked with the top registers that talk to
-  # it, so its pin is due the view's insertion delay earlier. A reorder macro is
-  # due 0.75 ns ahead of the registers that feed it, for hold on its inputs.
-  set sram_offset   0.75
+  # it, so its pin is due the view's insertion delay earlier. A reorder macro
+  # needs to lead the registers that feed it by about 0.75 ns for hold on its
+  # inputs (specification, section 7.3). On runs T3 and T4 those registers
+  # arrived 0.35 to 0.45 ns earlier on the extracted layout than this estimate
+  # gave, while the macro branches held to it within 0.03 ns, and hold missed
+  # by 0.136 to 0.168 ns at the slow corner; the lead is therefore 1.20 ns.
+  set sram_offset   1.20
   set partition_insertion [view_insertion [lindex [liberty_files slow] end]]
 
   foreach pin $macro_pins {

@@ -168,22 +168,23 @@ report_worst_slack -min
 # routing estimates. With margins of 10% a trial ended with ten slew and three
 # capacitance misses, so the margins here are 50%.
 #
-# Antenna repair and the diodes beside partition gates come later and load a
-# net with up to two more inputs, which broke the fanout limit of 8 on three
-# nets of run T3, so electrical repair holds fanout to 6 here.
-set_max_fanout 6 [current_design]
+# Nets longer than 1.5 mm are buffered as well: on runs T2 and T4 registers of
+# the reorder buffer drove 0.31 to 0.34 pF of wire (limit 0.30 pF) that this
+# repair had estimated under half that.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 50 -cap_margin 50
+repair_design -slew_margin 50 -cap_margin 50 -max_wire_length 1500
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_congestion_repair_design.rpt
 
-# Long nets read faster here than after extraction, the reorder write enable
-# that fans out to every slot by up to 0.36 ns, so setup is repaired to 0.2 ns.
+# Long nets read faster here than after extraction: the reorder write enable
+# by up to 0.36 ns on run T2, and the lookup of the slot two ahead by 0.28 ns
+# on run T4 (+0.216 ns here, -0.068 ns extracted), so setup is repaired to
+# 0.4 ns.
 estimate_parasitics -global_routing
 set cells_before [llength [$block getInsts]]
-repair_timing -setup -setup_margin 0.2 -repair_tns 100
+repair_timing -setup -setup_margin 0.4 -repair_tns 100
 
 # Hold inside the top level. On run T2 the result queue's scan hops read
 # -0.205 ns here at the fast corner and -0.187 ns at sign-off, where the tree
@@ -215,7 +216,7 @@ unset_path_exceptions -hold -to $partition_inputs
 
 # Hold buffers load their drivers, so slew and capacitance are repaired again.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 50 -cap_margin 50
+repair_design -slew_margin 50 -cap_margin 50 -max_wire_length 1500
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
