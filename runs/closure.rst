@@ -73,7 +73,7 @@ fell from 0.72 ns at the tree stage to 0.29 ns on the extracted layout
 after electrical repair. Both led to the last route changes of c23c265.
 
 3 Top run T4 (route changes of commit c23c265, from run T3's tree)
-===================================================================
+==================================================================
 
 Run T4 repeated T3's routing and finishing on T3's tree database with the
 macro hold uncertainty, the fanout hold of 6 and the second electrical
@@ -128,8 +128,8 @@ within 40 minutes but slack, which read -0.22495 ns on the same path: the
 flow's scaled extraction and sign-off agree to the picosecond. The seed sums
 were rewritten as one carry-save sum each (commit 9422c6f).
 
-6 Top run T5 (commit 48c8799, partition run f9's views)
-=======================================================
+6 Top run T5 (top scripts of commit df44782, partition run f9's views)
+======================================================================
 
 Run T5 was the first top run with every change of the top flow: the
 register tree behind eight delay buffers, the reorder macros led by 1.20 ns,
@@ -152,8 +152,8 @@ passed every item but the partition's inside (no run of the partition had
 judged run f9's GDS), and levels stayed open. Setup slack +0.558 ns, hold
 +0.060 ns, 43.2 mW at the top level alone.
 
-7 Partition run f11 and top run T6 (commit 9422c6f)
-===================================================
+7 Partition run f11 (commit 9422c6f) and top run T6 (commit df44782)
+====================================================================
 
 Run f11 took the seed sums as one carry-save sum each. Its floorplan has 399
 rows (1,639.68 x 1,515.78 um, 51.85% at floorplan); each build of this

@@ -28,6 +28,6 @@ T3,2026-12-23,c23c265 less its last route changes (partition d1cb32d),flim_fitte
 T4,2026-12-23,c23c265 (partition d1cb32d; T3's tree),flim_fitter,GDS (flow extraction at sign-off's factors),-0.068,-0.068,-0.136,0,0,,,closure.rst
 f9,2026-12-23,c23c265,fit_partition,GDS (flow extraction at sign-off's factors),-0.488,-4.010,0.025,0,0,53443,,closure.rst
 f10,2026-12-23,48c8799,fit_partition,signoff (without drc),-0.225,-0.322,0.044,0,0,53571,,closure.rst
-T5,2026-12-23,48c8799 (partition f9 views),flim_fitter,signoff (without drc coverage mutants),0.558,0.000,0.060,0,,,,closure.rst
+T5,2026-12-23,df44782 top scripts (partition f9 views),flim_fitter,signoff (without drc coverage mutants),0.558,0.000,0.060,0,,,,closure.rst
 f11,2026-12-23,9422c6f,fit_partition,signoff (whole run),-0.046,-0.046,0.080,0,0,53680,,closure.rst
-T6,2026-12-23,9422c6f (partition f11),flim_fitter,signoff (without drc),0.186,0.000,0.042,0,,13033,,closure.rst
+T6,2026-12-23,df44782 (partition f11),flim_fitter,signoff (without drc),0.186,0.000,0.042,0,,13033,,closure.rst

@@ -16,12 +16,13 @@ a reorder buffer of two more SRAMs.
 The design is **not signed off**. Both levels are built from RTL to GDS by
 `make`, and the sign-off has been run at both levels. The partition's whole
 run at commit `9422c6f` (run f11) ends SIGNOFF OPEN: every check passes but
-slack, which misses setup by 0.046 ns at one of 13,966 endpoints (hold is
-met at every corner). The top's run T6 at the same commit, against run f11's
-views and GDS, passes 28 checks without drc; levels and record stay open. Every open check stands
-in `signoff/pending` with its reason. Figures name their run in
-`runs/runs.csv`; the records of this closure work are in `runs/closure.rst`,
-the earlier ones in `runs/partition_route.rst` and `runs/top_route.rst`.
+slack, which misses setup by 0.046 ns at one of 13,966 endpoints (hold is met
+at every corner). The top's run T6 (its scripts at commit `df44782`), against
+run f11's views and GDS, passes 28 checks without drc; levels and record stay
+open. Every open check stands in `signoff/pending` with its reason. Figures
+name their run in `runs/runs.csv`; the records of this closure work are in
+`runs/closure.rst`, the earlier ones in `runs/partition_route.rst` and
+`runs/top_route.rst`.
 
 ![flim_fitter routed](doc/images/flim_fitter_route.png)
 
