@@ -10,16 +10,17 @@ PART_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
 PART_PERIOD_PS := 8474
 PART_SOURCE    ?= $(PART_DIR)/6_final.odb
 PART_CORNERS   := slow typ fast
-PART_THREADS   ?= 4
+PART_THREADS   ?= 8
 
 PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC)
 
-.PHONY: synth-part floorplan-part place-part cts-part route-part finish-part abstract-part clean-part
+.PHONY: synth-part floorplan-part place-part cts-part route-part eco-part finish-part abstract-part clean-part
 synth-part:     $(PART_DIR)/1_synth.v
 floorplan-part: $(PART_DIR)/2_floorplan.odb
 place-part:     $(PART_DIR)/3_place.odb
 cts-part:       $(PART_DIR)/4_cts.odb
 route-part:     $(PART_DIR)/5_route.odb
+eco-part:       $(PART_DIR)/5_eco.odb
 finish-part:    $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 abstract-part:  $(PART_DIR)/views/fit_partition.lef \
                 $(foreach corner,$(PART_CORNERS),$(PART_DIR)/views/fit_partition_$(corner).lib)
@@ -88,11 +89,27 @@ $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
 	cat $(PART_DIR)/reports/5_route_summary.txt
 
 # ------------------------------------------------------------------------------
+# Clock-skew ECO on the routed database
+# ------------------------------------------------------------------------------
+# Extraction runs in a session of its own (flow/eco.tcl).
+$(PART_DIR)/stamps/eco.sum: FORCE $(PART_DIR)/5_route.odb
+	$(STAMP) $@ flow/eco.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_DIR)/5_route.odb
+
+$(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
+	for step in extract edit; do \
+	  ECO_STEP=$$step ECO_DIR=$(PART_DIR) ECO_SDC=$(PART_SDC) THREADS=$(PART_THREADS) $(PART_ENV) \
+	    $(OPENROAD) flow/eco.tcl > $(PART_DIR)/logs/5_eco_$$step.log 2>&1 \
+	    || { tail -20 $(PART_DIR)/logs/5_eco_$$step.log; exit 1; }; \
+	done
+	cat $(PART_DIR)/reports/5_eco_summary.txt
+
+# ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_route.odb
+$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco.odb
 	$(STAMP) $@ flow/partition/finish.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_route.odb
+	  $(PART_SDC) $(PART_DIR)/5_eco.odb
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/finish.tcl > $(PART_DIR)/logs/6_finish.log 2>&1 \

@@ -12,7 +12,7 @@ TOP_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_PERIOD_PS := 8474
 TOP_VIEWS     ?= $(PART_DIR)/views/fit_partition
 TOP_PART_GDS  ?= $(PART_DIR)/6_final.gds
-TOP_THREADS   ?= 4
+TOP_THREADS   ?= 8
 
 # save_image needs a Qt platform that works without a display
 TOP_ENV := TOP_DIR=$(TOP_DIR) MACROS="$(TOP_MACROS)" BLOCKS=$(TOP_VIEWS) TOP_SDC=$(TOP_SDC) \
@@ -24,12 +24,13 @@ UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|no valid objects)
 # Views that the stages from the clock tree on are timed with
 TOP_LIBS := $(TOP_VIEWS)_slow.lib $(TOP_VIEWS)_fast.lib
 
-.PHONY: synth-top floorplan-top place-top cts-top route-top finish-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top finish-top clean-top
 synth-top:     $(TOP_DIR)/1_synth.v
 floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top:     $(TOP_DIR)/3_place.odb
 cts-top:       $(TOP_DIR)/4_cts.odb
 route-top:     $(TOP_DIR)/5_route.odb
+eco-top:       $(TOP_DIR)/5_eco.odb
 finish-top:    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -109,10 +110,27 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_route.odb
+$(TOP_DIR)/stamps/eco.sum: FORCE $(TOP_DIR)/5_route.odb
+	$(STAMP) $@ flow/eco.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) HOLD_PORTS="$(TOP_HOLD_PORTS)"
+
+# Core-clock inputs whose hold counts from the mean register arrival
+TOP_HOLD_PORTS := res_tready $(foreach chain,0 1 2 3 4 5 6 7 8 9,scan_in[$(chain)])
+
+$(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sum
+	for step in extract edit; do \
+	  ECO_STEP=$$step ECO_DIR=$(TOP_DIR) ECO_SDC=$(TOP_SDC) ECO_HOLD_PORTS="$(TOP_HOLD_PORTS)" \
+	    THREADS=$(TOP_THREADS) $(TOP_ENV) \
+	    $(OPENROAD) flow/eco.tcl > $(TOP_DIR)/logs/5_eco_$$step.log 2>&1 \
+	    || { tail -20 $(TOP_DIR)/logs/5_eco_$$step.log; exit 1; }; \
+	done
+	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/5_eco_edit.log
+	cat $(TOP_DIR)/reports/5_eco_summary.txt
+
+$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco.odb
 	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
 	$(STAMP) $@ flow/top/finish.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
+	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/stamps/finish.sum
 	THREADS=$(TOP_THREADS) PART_GDS=$(TOP_PART_GDS) $(TOP_ENV) $(OPENROAD) flow/top/finish.tcl \

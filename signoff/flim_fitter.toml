@@ -5,6 +5,9 @@
 include = "signoff/flim_fitter.limits.toml"
 design  = "design.json"
 
+# The drc deck's flat maximal rule set took 2 h 13 min on run T3's GDS.
+patience = 2
+
 # Trial build folders may be judged with -D build=FOLDER -D part=FOLDER.
 [vars]
 build = "build/flim_fitter"

@@ -419,10 +419,22 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # Hold with scan_en free, so that the shift paths are repaired too. This is
 # the last hold repair, and extracted wires are faster than the estimate, so
 # the margin is 0.1 ns.
+#
+# Input hold counts from the register nearest the mean clock arrival. Across
+# the hierarchy that mean takes in the partitions' registers too, and it came
+# 0.08 ns earlier at the fast corner than with the partition views (flat
+# timing of runs f11 and T6, -0.042 ns at beat_data[4]/SCD from scan_in[8]).
+# For this repair only, the core-clock inputs carry 0.15 ns more.
+source /opt/signoff/sdc.tcl
+set core_inputs [get_ports {res_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+                            scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_reference [at_mean_arrival clk]
+set_input_delay {*}$core_reference -min -0.15 $core_inputs
 set cells_before [llength [$block getInsts]]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.1 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$core_reference -min 0.0 $core_inputs
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
 detailed_placement

@@ -1,0 +1,318 @@
+# ==============================================================================
+# eco.tcl : clock-skew ECO on a routed database, either level
+# ==============================================================================
+source flow/common.tcl
+source flow/corner_rc.tcl
+
+set level_dir $::env(ECO_DIR)
+set reports   $level_dir/reports
+file mkdir $reports
+
+read_db $level_dir/5_route.odb
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib [liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+}
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+load_corner_rc {slow fast}
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+set block  [ord::get_db_block]
+set design [$block getName]
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+# A register gets a buffer ahead of its clock pin where it misses setup as a
+# capture register, or where its clock arrives more than the skew budget ahead
+# of the level's latest register, provided that what it launches and what it
+# captures for hold can give up the delay. The buffer adds about 0.12 ns at the
+# slow corner and 0.05 ns at the fast one.
+set skew_buffer    sg13g2_buf_2
+set setup_target   0.030
+set skew_target    0.270
+set buffer_delay   0.150
+set launch_reserve 0.250
+set hold_reserve   0.200
+set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Input ports named in ECO_HOLD_PORTS get a delay cell ahead of each endpoint
+# whose hold from the port is under 0.15 ns. At the top, a port's hold counts
+# from the register nearest the mean clock arrival, which flat timing across
+# the hierarchy finds about 0.08 ns earlier than sign-off with the views.
+set hold_ports       [expr {[info exists ::env(ECO_HOLD_PORTS)] ? $::env(ECO_HOLD_PORTS) : ""}]
+set port_hold_target 0.150
+set hold_delay_cell  sg13g2_dlygate4sd3_1
+set setup_reserve    1.000
+
+# ------------------------------------------------------------------------------
+# Extracted slack
+# ------------------------------------------------------------------------------
+# Extraction with the kit's nominal rules, scaled by sign-off's corner factors
+# (flow/corner_rc.tcl). It rewrites wires that the router then cannot read
+# (DRT-1010, non-orthogonal wire), so the routed database is extracted in a
+# session of its own, and after the edits only once it has been written.
+proc extract_corners {label} {
+  global platform_dir corner_cap_factor level_dir design
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  adjust_rc -cc_factor $corner_cap_factor(slow) -gndc_factor $corner_cap_factor(slow)
+  write_spef $level_dir/5_eco_${label}_slow.spef
+  set factor [expr {$corner_cap_factor(fast) / $corner_cap_factor(slow)}]
+  adjust_rc -cc_factor $factor -gndc_factor $factor
+  write_spef $level_dir/5_eco_${label}_fast.spef
+  file delete $design.totCap
+}
+
+proc read_corners {label} {
+  global level_dir
+  foreach corner {slow fast} {
+    read_spef -corner $corner $level_dir/5_eco_${label}_$corner.spef
+  }
+}
+
+proc worst_slack {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
+# Clock arrivals of the level's own registers on clk, at the slow corner
+proc register_arrivals {} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins -clock clk] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      lappend arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    }
+  }
+  return $arrivals
+}
+
+proc figure_lines {label} {
+  set lines {}
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    lappend lines [format "%-32s %10.3f ns" "$label setup wns $corner" \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    lappend lines [format "%-32s %10.3f ns" "$label hold wns $corner" \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  set values [dict values [register_arrivals]]
+  lappend lines [format "%-32s %10.3f ns" "$label register clock min" [tcl::mathfunc::min {*}$values]]
+  lappend lines [format "%-32s %10.3f ns" "$label register clock max" [tcl::mathfunc::max {*}$values]]
+  return $lines
+}
+
+if {$::env(ECO_STEP) eq "extract"} {
+  extract_corners before
+  exit
+}
+read_corners before
+set summary_lines [figure_lines before]
+
+# ------------------------------------------------------------------------------
+# Candidates
+# ------------------------------------------------------------------------------
+set wanted {}
+foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max $setup_target] {
+  set pin [$path pin]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[llength [get_pins -quiet $name/CLK]] == 1} {
+    dict set wanted $name [format "setup %.3f ns" [sta::time_sta_ui [$path slack]]]
+  }
+}
+set arrivals [register_arrivals]
+set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
+dict for {pin arrival} $arrivals {
+  if {$arrival < $latest - $skew_target} {
+    dict set wanted [file dirname $pin] [format "clock %.3f ns against %.3f ns" $arrival $latest]
+  }
+}
+
+# Hold is judged with scan_en free, so that the shift paths into the register
+# keep their margin too.
+set groups  {}
+set refused {}
+dict for {name reason} $wanted {
+  set launch [worst_slack -path_delay max -scenes slow -from [get_cells $name]]
+  unset_case_analysis [get_ports scan_en]
+  set hold [expr {min([worst_slack -path_delay min -scenes fast -to [get_cells $name]],
+                      [worst_slack -path_delay min -scenes slow -to [get_cells $name]])}]
+  set_case_analysis 0 [get_ports scan_en]
+  set line [format "%s: %s, launch %.3f, hold %.3f ns" $name $reason $launch $hold]
+  if {$launch < $buffer_delay + $launch_reserve || $hold < $hold_reserve} {
+    lappend refused $line
+    continue
+  }
+  puts "eco: $line"
+  dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name
+}
+
+# Port hold, with scan_en free for the chain inputs
+set hold_pins {}
+if {[llength $hold_ports] > 0} {
+  unset_case_analysis [get_ports scan_en]
+  # A path found by one search is gone once the next search runs, so the
+  # endpoints are listed first.
+  set port_misses {}
+  foreach path [find_timing_paths -path_delay min -scenes fast -from [get_ports $hold_ports] \
+                  -group_path_count 100 -endpoint_path_count 1 -slack_max $port_hold_target] {
+    lappend port_misses [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+  }
+  foreach {pin slack} $port_misses {
+    set setup [worst_slack -path_delay max -scenes slow -to [get_pins $pin]]
+    set line  [format "%s: hold %.3f ns from a port, setup %.3f ns" $pin $slack $setup]
+    if {$setup < $setup_reserve || [dict exists $hold_pins $pin]} {
+      lappend refused $line
+      continue
+    }
+    puts "eco: $line"
+    dict set hold_pins $pin $line
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+if {$design eq "fit_partition"} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+} else {
+  set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+  set_global_routing_layer_adjustment Metal2-Metal4 0.3
+  set_global_routing_layer_adjustment Metal5-TopMetal1 0.15
+}
+remove_fillers
+global_route -start_incremental
+
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed $inst
+  }
+}
+
+# Each group of registers on one clock net gets one buffer at its centre.
+set inserted {}
+set touched_nets {}
+set index 0
+set micron [$block getDbUnitsPerMicron]
+dict for {clock_net registers} $groups {
+  set load_pins [lmap name $registers {get_pins $name/CLK}]
+  set xs [lmap name $registers {lindex [[sta::sta_to_db_inst [get_cells $name]] getLocation] 0}]
+  set ys [lmap name $registers {lindex [[sta::sta_to_db_inst [get_cells $name]] getLocation] 1}]
+  set x  [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}]
+  set y  [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $micron}]
+  insert_buffer -buffer_cell $skew_buffer -net $clock_net -load_pins $load_pins \
+    -location [list $x $y] -buffer_name eco_skew_buf_$index -net_name eco_skew_clk_$index
+  set new_net [get_nets -of_objects [lindex $load_pins 0]]
+  lappend inserted [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]]
+  lappend touched_nets $clock_net [get_full_name $new_net]
+  incr index
+}
+
+# A delay cell goes beside each port-hold endpoint.
+dict for {pin line} $hold_pins {
+  set net_name [get_full_name [get_nets -of_objects [get_pins $pin]]]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]] getLocation] x y
+  insert_buffer -buffer_cell $hold_delay_cell -net $net_name -load_pins [list [get_pins $pin]] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_hold_buf_$index -net_name eco_hold_net_$index
+  set new_net [get_nets -of_objects [get_pins $pin]]
+  lappend inserted [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]]
+  lappend touched_nets $net_name [get_full_name $new_net]
+  incr index
+}
+
+# Only the new buffers move: the rest is locked while they are legalized.
+foreach inst $placed {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
+
+foreach name [lsort -unique $touched_nets] {
+  set wire [[sta::sta_to_db_net [get_nets $name]] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -allow_congestion
+
+filler_placement $fill_cells
+check_placement
+global_connect
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+set route_arguments [list -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 1 \
+  -droute_end_iter 64 -verbose 1]
+if {[llength $inserted] > 0} {
+  detailed_route {*}$route_arguments
+}
+foreach round {1 2} {
+  if {![check_antennas]} {
+    break
+  }
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+  filler_placement $fill_cells
+  check_placement
+  global_connect
+  detailed_route {*}$route_arguments
+}
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+check_antennas -report_file $reports/5_eco_antennas.txt
+set markers 0
+if {[file exists $reports/5_eco_drc.rpt]} {
+  set drc_report [open $reports/5_eco_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
+  close $drc_report
+}
+write_db $level_dir/5_eco.odb
+
+extract_corners after
+read_corners after
+foreach label {before after} {
+  foreach corner {slow fast} {
+    file delete $level_dir/5_eco_${label}_$corner.spef
+  }
+}
+set summary [open $reports/5_eco_summary.txt w]
+foreach line [concat $summary_lines [figure_lines after]] {
+  puts $summary $line
+}
+puts $summary [format "%-32s %10d" "skew buffers" [dict size $groups]]
+puts $summary [format "%-32s %10d" "port hold cells" [dict size $hold_pins]]
+puts $summary [format "%-32s %10d" "router markers" $markers]
+dict for {clock_net registers} $groups {
+  puts $summary "buffered on $clock_net: $registers"
+}
+dict for {pin line} $hold_pins {
+  puts $summary "delayed $line"
+}
+foreach line $refused {
+  puts $summary "refused $line"
+}
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 > $reports/5_eco_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $reports/5_eco_hold.txt
