@@ -335,6 +335,14 @@ about 3.5 mm from the port, and their shortest chains arrive after that
 target, so the register tree starts behind buffers beside the port until
 every chain can reach its target.
 
+After routing, each level runs one clock ECO on its extracted layout. A
+register gets a buffer (``sg13g2_buf_2``, about 0.12 ns at the slow corner)
+ahead of its clock pin where it misses setup as a capture register, or where
+its clock arrives more than 0.27 ns before the level's latest register, so
+that the skew stays within 0.30 ns. The buffer goes in only where the paths
+that the register launches keep 0.25 ns and the hold paths into it keep
+0.20 ns, both after the delay.
+
 5.2 Clock gates
 ---------------
 
@@ -513,24 +521,41 @@ arithmetic formats (a change of the reference model) and is open.
 8.2 Partition and die size
 --------------------------
 
-The floorplan script derives the partition from the synthesized netlist of
-commit ``484f572``, counting every flip-flop at the scan flip-flop's
-68.95 um2:
+The floorplan script derives the partition from the synthesized netlist,
+counting every flip-flop at the scan flip-flop's 68.95 um2. The figures below
+are those of the frozen RTL (section 8.3).
 
 ======================================================= =====================
 Item                                                    Value
 ======================================================= =====================
-Standard-cell area, of which flip-flops 466,152 um2      957,785 um2
-Core area, 957,785 / 0.52 + 4 x 150,102                  2,442,305 um2
+Standard-cell area, of which flip-flops 470,909 um2      962,730 um2
+Core area, 962,730 / 0.52 + 4 x 150,102                  2,451,813 um2
 Core width, 2 x 784.48 + 60 um in whole sites            1,629.12 um
-Core height, 397 rows of 3.78 um                         1,500.66 um
-Partition (die)                                          1,639.68 x 1,508.22 um
+Core height, 399 rows of 3.78 um                         1,508.22 um
+Partition (die)                                          1,639.68 x 1,515.78 um
+Utilization reached at floorplan                         51.85%
 ======================================================= =====================
 
 The partition is taller than the first estimate of 900 um, so the top's die
 is widened to keep 1.6:1 and a spine of about 550 um, as the plan provides.
-The top's floorplan script computes the die from the partition's abstract
-(5,742.72 x 3,591.00 um at commit ``484f572``, 1.599:1).
+The top's floorplan script computes the die from the partition's abstract.
+
+8.3 RTL freeze
+--------------
+
+The RTL is frozen at commit ``9422c6f``. The outline below was built from it
+in partition run f12 and top run T7, and a later build of the frozen RTL
+gives the same.
+
+=================== ============================ ============ ==============
+Level               Die                          Area         Aspect ratio
+=================== ============================ ============ ==============
+``fit_partition``   1,639.68 x 1,515.78 um        2.485 mm2   1.08:1
+``flim_fitter``     5,767.20 x 3,606.12 um       20.797 mm2   1.599:1
+=================== ============================ ============ ==============
+
+A later RTL change names the report, review finding or failing test that
+calls for it.
 
 9 Verification
 ==============

@@ -183,3 +183,95 @@ skew is 0.350 ns (0.910 ns on run T2), with every partition's registers
 within 0.30 ns of the top's mean; flat timing reads the partition's
 -0.046 ns and 0.042 ns of hold miss at ``beat_data[4]/SCD`` at the fast
 corner in both modes.
+
+8 Partition run f12 and top run T7 (clock ECO stage)
+====================================================
+
+Both levels gained a clock ECO stage between routing and finishing
+(``flow/eco.tcl``). It extracts the routed database at sign-off's factors in
+a session of its own, since extraction rewrites wires that the detailed
+router then rejects (``DRT-1010``, non-orthogonal wire, seen on the first
+trial). A second session reads that extraction, buffers the clock pin of
+every register that misses setup as a capture register or whose clock
+arrives more than 0.27 ns before the level's latest register, provided its
+launch and hold paths can give up the delay, and routes only the changed
+nets again. The same stage puts a delay cell ahead of each top endpoint
+whose hold from a core-clock input is under 0.15 ns. The incremental route
+took about six minutes at either level.
+
+Run f12 is run f11's routed partition (commit 9422c6f) with the stage added.
+One buffer went ahead of ``_105238_``, the register of section 7, on its
+leaf ``clknet_7_44__leaf_clk_regs``.
+
+=========================================== ============== ==============
+Figure, extraction at sign-off's factors    Before ECO     After ECO
+=========================================== ============== ==============
+Setup, slow                                 -0.046 ns      +0.031 ns
+Hold, slow                                  +0.274 ns      +0.266 ns
+Hold, fast                                  +0.069 ns      +0.071 ns
+Register clock, slow                        1.783-1.976 ns 1.782-1.983 ns
+Router markers                                             0
+=========================================== ============== ==============
+
+The whole sign-off run on run f12 ends **SIGNOFF PASS** with 28 checks
+passed (frozen, rebuilt, levels, goals, faults and record not applicable):
+setup +0.0307 ns, hold +0.0708 ns, 92.69 mW on the workload, IR drop
+0.0565% at most, DRC clean in 1,867 s, LVS clean, 53,680 cells. The figures
+are recorded in ``runs/signoff.csv``. Running the stage a second time on the
+same routed database, with the same eight threads, gave a byte-identical
+database.
+
+Run T7 is the top rebuilt against run f12's views, with the tree stage's
+hold repair given 0.15 ns more at the core-clock inputs. That repair found
+the same 34 hold endpoints as run T6: the tree stage's wire estimate showed
+no miss at the inputs, so the change did nothing there, and the miss at
+``beat_data[4]/SCD`` was left to the ECO stage. There, four buffers moved
+five registers of the result queue and the receive FIFO's read side later,
+and one delay cell went ahead of ``beat_data[4]/SCD``.
+
+=========================================== ============== ==============
+Figure, extraction at sign-off's factors    Before ECO     After ECO
+=========================================== ============== ==============
+Setup, slow                                 +0.486 ns      +0.486 ns
+Hold, fast (all clocks)                     +0.018 ns      +0.045 ns
+Hold at ``beat_data[4]/SCD``, fast          +0.018 ns      above 0.064 ns
+Register clock, slow, with 5% late derate   3.282-3.651 ns 3.384-3.649 ns
+Router markers                                             0
+=========================================== ============== ==============
+
+The worst fast hold after the stage is ``rx_tdata[23]`` into the receive
+FIFO (+0.045 ns), on the receive clock, whose port budget counts from the
+top's own registers alone.
+
+With run T7, ``scripts/own_checks.sh`` passes all 19 checks on runs f12 and
+T7. The top's register skew is 0.252 ns (3.223 to 3.475 ns, against 0.350 ns
+on run T6), and every partition's registers lie within 0.062 ns of the top's
+mean. Flat timing across the hierarchy, with every partition copy on its own
+extracted parasitics, reads setup +0.031 ns (the partition's own worst path)
+and hold +0.046 ns at the fast corner in both modes, where run T6 read
+-0.042 ns at ``beat_data[4]/SCD``.
+
+The drc run that was started on run T3's GDS in the previous pass did end:
+the deck's 862 rules in 8,386 s with no marker, the longest of its nine runs
+(the flat maximal set) taking 2 h 13 min. The check failed then only on its
+pending row, which said the deck had not ended.
+
+The whole sign-off run on run T7, against run f12's views and GDS, ends
+**SIGNOFF PASS** with 30 checks passed (frozen, rebuilt, faults and record
+not applicable): setup +0.486 ns, hold +0.042 ns (``rx_tdata[23]``, fast
+corner), 414.1 mW on the workload, IR drop 0.076%, LVS clean with the
+partition judged by run f12, and DRC clean in 7,504 s with the extra rules,
+the flat maximal set again the longest. The figures are recorded in
+``runs/signoff.csv``. With both levels passing, ``signoff/pending`` is
+empty.
+
+=========================================== ==================================
+Figure (sign-off, run T7)                   Value
+=========================================== ==================================
+Setup, slow                                 +0.486 ns (+0.186 ns on run T6)
+Hold, fast                                  +0.042 ns
+Power, typical, workload                    414.1 mW
+IR drop                                     0.076%
+DRC                                         0 markers, 862 rules
+Cells (top level, without buffers and ties) 13,033
+=========================================== ==================================

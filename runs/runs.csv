@@ -32,3 +32,4 @@ T5,2026-12-23,df44782 top scripts (partition f9 views),flim_fitter,signoff (with
 f11,2026-12-23,9422c6f,fit_partition,signoff (whole run),-0.046,-0.046,0.080,0,0,53680,,closure.rst
 T6,2026-12-23,df44782 (partition f11),flim_fitter,signoff (without drc),0.186,0.000,0.042,0,,13033,,closure.rst
 f12,2026-12-23,a3fcf14 (RTL 9422c6f),fit_partition,signoff PASS (whole run),0.031,0.000,0.071,0,0,53680,,closure.rst
+T7,2026-12-23,a3fcf14 (RTL 9422c6f; partition f12),flim_fitter,signoff PASS (whole run),0.486,0.000,0.042,0,0,13033,,closure.rst

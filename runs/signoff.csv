@@ -17,3 +17,22 @@ fit_partition,setup_slack_ns,0.030675
 fit_partition,synth_cells,56576
 fit_partition,timed_endpoints,32122
 fit_partition,wire_length_um,3.07478e+06
+flim_fitter,bench_cycles,87838
+flim_fitter,bench_lane_cycles_per_pixel,407
+flim_fitter,bench_power_from_ns,82872
+flim_fitter,bench_power_to_ns,744470
+flim_fitter,bench_rx_wait_cycles,7756
+flim_fitter,bench_side_fit_cycles,26049
+flim_fitter,cell_area_um2,523703
+flim_fitter,core_area_um2,2.05942e+07
+flim_fitter,die_area_um2,2.07972e+07
+flim_fitter,excepted_endpoints,3040
+flim_fitter,exceptions,24
+flim_fitter,hold_slack_ns,0.041797
+flim_fitter,max_delays_ns,48.474
+flim_fitter,period_ns,8.474
+flim_fitter,power_mw,414.105
+flim_fitter,setup_slack_ns,0.486123
+flim_fitter,synth_cells,14071
+flim_fitter,timed_endpoints,20614
+flim_fitter,wire_length_um,1.946e+06

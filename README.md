@@ -13,16 +13,16 @@ a reorder buffer of two more SRAMs.
 
 ![fit_partition routed](doc/images/fit_partition_route.png)
 
-The design is **not signed off**. Both levels are built from RTL to GDS by
-`make`, and the sign-off has been run at both levels. The partition's whole
-run at commit `9422c6f` (run f11) ends SIGNOFF OPEN: every check passes but
-slack, which misses setup by 0.046 ns at one of 13,966 endpoints (hold is met
-at every corner). The top's run T6 (its scripts at commit `df44782`), against
-run f11's views and GDS, passes 28 checks without drc; levels and record stay
-open. Every open check stands in `signoff/pending` with its reason. Figures
-name their run in `runs/runs.csv`; the records of this closure work are in
-`runs/closure.rst`, the earlier ones in `runs/partition_route.rst` and
-`runs/top_route.rst`.
+Both levels are signed off. The partition's whole sign-off run on run f12
+ends **SIGNOFF PASS** (28 checks), and so does the top's whole run on run T7
+against run f12's views and GDS (30 checks, DRC with the extra rules clean in
+125 minutes). Both runs built the RTL of commit `9422c6f` with the scripts of
+commit `a3fcf14`. The project's own checks (`scripts/own_checks.sh`) pass all
+19 on the same runs, and `signoff/pending` is empty. The RTL is frozen at
+commit `9422c6f` (specification, section 8.3). Figures name their run in
+`runs/runs.csv`; the records of the closure work are in `runs/closure.rst`,
+the earlier ones in `runs/partition_route.rst` and `runs/top_route.rst`. The
+pictures show runs f12 (above) and T7 (below).
 
 ![flim_fitter routed](doc/images/flim_fitter_route.png)
 
@@ -33,32 +33,34 @@ measured figure and the run that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition -0.046 ns (1 endpoint of 13,966); top +0.186 ns | signoff slack, runs f11 and T6 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T6 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.080 ns; top +0.042 ns | signoff slack, runs f11 and T6 |
-| Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1) | bench `+test=workload`, runs f11 and T6 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 at sign-off | partition +0.031 ns; top +0.486 ns | signoff slack, runs f12 and T7 |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T7 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.071 ns; top +0.042 ns | signoff slack, runs f12 and T7 |
+| Flat timing across the hierarchy, both modes | setup and hold >= 0 | setup +0.031 ns, hold +0.046 ns (fast) | `scripts/flat_timing.sh`, runs f12 and T7 |
+| Throughput, lane cycles per pixel | <= 480 | 407 (LANES = 1) | bench `+test=workload`, runs f12 and T7 |
 | Lane waits for a full side (design review R3) | none in the sustained workload | 0 cycles at LANES = 1 and 2 | `tests/unit/run_side_wait.sh` |
 | Bank read latency, address register to operand | <= 4 cycles | 4 | `tests/unit/run_partition.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Partition utilization | 52% at floorplan | 51.85% at floorplan (run f11) | `scripts/check_targets.py utilization` |
-| Clock skew across the levels | 0.30 ns (specification, section 7.4) | partition met; top registers 0.350 ns, every partition within the budget of the top's mean | `scripts/check_targets.py clock`, runs f11 and T6 |
-| Outline | about 1.6:1 | top 5,767.20 x 3,606.12 um (1.599:1, run T6), partition 1,639.68 x 1,515.78 um (run f11) | `scripts/check_floorplan.py top` |
-| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T6 |
+| Partition utilization | 52% at floorplan | 51.85% at floorplan (run f12) | `scripts/check_targets.py utilization` |
+| Clock skew across the levels | 0.30 ns (specification, section 7.4) | partition 0.191 ns; top registers 0.252 ns; every partition within 0.062 ns of the top's mean | signoff clocks, `scripts/check_targets.py clock`, runs f12 and T7 |
+| Outline (frozen) | about 1.6:1 | top 5,767.20 x 3,606.12 um (20.797 mm2, 1.599:1), partition 1,639.68 x 1,515.78 um (2.485 mm2) | `scripts/check_floorplan.py top`, runs f12 and T7 |
+| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T7 |
 | Routing layers | partition Metal2-Metal5, top to TopMetal1, TopMetal2 power | as specified; top joined to each partition by 1,375 TopMetal2 vias a net | `scripts/check_targets.py layers`, top finishing report |
-| DRC and LVS | no marker, no waiver | partition: DRC and LVS pass (run f11); top: LVS passes (run T6), DRC not finished (see open items) | signoff drc, lvs |
-| Power | reported | partition 92.7 mW, top 414.1 mW on the workload (typical) | signoff power, runs f11 and T6 |
-| Static IR drop | <= 1.5% a level | partition 0.043% VDD, 0.057% VSS; top 0.076% VDD, 0.073% VSS | signoff ir, runs f11 and T6 |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size, runs f11 and T6 |
+| DRC and LVS | no marker, no waiver | clean at both levels (partition 31 minutes, top 125 minutes with the extra rules) | signoff drc, lvs, runs f12 and T7 |
+| Power | reported | partition 92.7 mW, top 414.1 mW on the workload (typical) | signoff power, runs f12 and T7 |
+| Static IR drop | <= 1.5% a level | partition 0.057%; top 0.076% | signoff ir, runs f12 and T7 |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size, runs f12 and T7 |
 | Withdrawn 1024x64 macro | in no netlist | none | `scripts/check_targets.py withdrawn` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 | signoff mutants, runs f11 and T6 |
-| Coverage | 90% of lines and branches | partition 100% / 99.7%, top 100% / 99.8% | signoff coverage |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN (slack); top 28 checks pass without drc, levels and record open | `signoff/pending` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 | signoff mutants, runs f12 and T7 |
+| Coverage | 90% of lines and branches | partition 100% / 99.7%, top 100% / 99.8% | signoff coverage, in CI |
+| Sign-off | SIGNOFF PASS at both levels | partition PASS (run f12), top PASS (run T7) | `signoff/pending` is empty |
 
 ## Own checks
 
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
-is shown a bad input in CI and must fail on it.
+is shown a bad input in CI and must fail on it. All 19 pass on runs f12 and
+T7.
 
 | Check | Script |
 |---|---|
@@ -71,37 +73,23 @@ is shown a bad input in CI and must fail on it.
 
 ## Open items
 
-- Partition setup misses by 0.046 ns at one endpoint, from
-  `g_lane[0].u_lane.result_s_kind[0]` into a register that synthesis made
-  from the exponential unit's table read (`_105238_`), whose clock arrives
-  0.315 ns before the launch's. That register has 1.84 ns of setup slack on
-  its own outputs and 2.46 ns of hold on its input, so a clock buffer ahead
-  of it would close the miss; no repair stage on the routed database exists
-  yet: `repair_timing` there stopped with `RSZ-0074` or a segmentation
-  fault in every trial (`runs/closure.rst`).
-- The top's DRC has not finished on any top GDS. On run T3's GDS, eight of
-  the deck's nine runs ended with no marker after up to 73 minutes, and the
-  ninth had not ended after two hours. The top's `levels` check waits for a
-  partition that passes, and its `record` for a whole run.
-- Own checks on runs f11 and T6 (`scripts/own_checks.sh`): 15 pass. The top
-  register skew is 0.350 ns against 0.30 ns; flat timing reads the
-  partition's own -0.046 ns and a hold miss of 0.042 ns at the fast corner
-  at `beat_data[4]/SCD`, which sign-off with the partition views passes
-  (+0.042 ns worst hold). These stand in `signoff/pending` under keys
-  without a colon.
-- The flow's own reports still count antenna diodes as fanout, which
-  sign-off leaves out (five such nets on run T6).
-- The finishing stages of both levels share a block that writes the scaled
-  SPEF; it is not yet one procedure.
-- The surviving mutants (4 of 30 and 5 of 20 in control logic at the
-  partition, 2 and 2 at the top) have no test of their own yet.
+- The surviving mutants (4 of 30, and 5 of 20 in control logic, at the
+  partition; 2 and 2 at the top) have no test of their own yet. Both levels
+  are above the bars.
 - The partition holds 53,680 cells against a plan of 36,000 (size bar
-  54,000) with 320 to spare, and the die is 5.7 x 3.6 mm instead of about
-  3.6 x 2.3 mm, because the fit arithmetic needs nine multipliers a lane and
-  a two-bit-a-stage divider (specification, section 8). The partition's
-  height follows its netlist (396 to 399 rows on this session's builds).
-- RTL freeze is not declared: the partition's last miss may still call for
-  an RTL change.
+  54,000), and the die is 5.8 x 3.6 mm instead of about 3.6 x 2.3 mm,
+  because the fit arithmetic needs nine multipliers a lane and a
+  two-bit-a-stage divider (specification, section 8).
+- The flow's own electrical reports count antenna diodes as fanout, which
+  sign-off leaves out, so the top's finishing summary lists five fanout
+  misses that sign-off does not have.
+- Some flow code is repeated: both finishing stages write the scaled SPEF in
+  the same lines, and the ECO stage repeats the routing stages' antenna
+  rounds and marker count. A change there reruns every finishing stage, so
+  it waits for the next change of the layouts.
+- The tree stage's hold repair gives the top's core-clock inputs 0.15 ns
+  more, but at its wire estimates it saw no miss there; the input hold at
+  `beat_data[4]/SCD` was closed by the ECO stage on the extracted layout.
 
 ## Layout of the repository
 
@@ -130,11 +118,13 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make tech                 # build/kit: the kit's views without the withdrawn 1024x64 macro
     make place-part           # fit_partition: synthesis, floorplan and grid, placement with scan
     make abstract-part        # its LEF and one timing view per corner
-    make finish-part          # fit_partition on to clock tree, routing, GDS and extraction
-    make finish-top           # flim_fitter on to GDS, against the partition's views
+    make finish-part          # fit_partition on to clock tree, routing, clock ECO, GDS and extraction
+    make finish-top           # flim_fitter on to routing, clock ECO and GDS, against the partition's views
     make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
     python3 model/gen_cases.py  # regenerate tests/cases/
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
-to a cache folder; every result is rebuilt from the committed files.
+to a cache folder; every result is rebuilt from the committed files. The
+routing and ECO stages run at eight threads (`PART_THREADS`, `TOP_THREADS`),
+as the recorded runs did; the router's result depends on that count.
