@@ -11,8 +11,9 @@ PART_PERIOD_PS := 8474
 PART_SOURCE    ?= $(PART_DIR)/6_final.odb
 PART_CORNERS   := slow typ fast
 PART_THREADS   ?= 8
+MACRO_ARRANGEMENT ?= centred
 
-PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC)
+PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)
 
 .PHONY: synth-part floorplan-part place-part cts-part route-part eco-part finish-part abstract-part clean-part
 synth-part:     $(PART_DIR)/1_synth.v
@@ -44,8 +45,8 @@ $(PART_DIR)/1_synth.v: $(PART_DIR)/stamps/synth.sum
 # Floorplan and grid
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/floorplan.sum: FORCE $(PART_DIR)/1_synth.v
-	$(STAMP) $@ flow/partition/floorplan.tcl flow/partition/pdn.tcl flow/scan_stitch.tcl \
-	  flow/common.tcl $(KIT)/stamps/tech.sum $(PART_DIR)/1_synth.v
+	$(STAMP) $@ flow/partition/floorplan.tcl flow/partition/pdn.tcl flow/outline.tcl flow/scan_stitch.tcl \
+	  flow/common.tcl $(KIT)/stamps/tech.sum $(PART_DIR)/1_synth.v MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)
 
 $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/stamps/floorplan.sum
 	$(PART_ENV) $(OPENROAD) flow/partition/floorplan.tcl > $(PART_DIR)/logs/2_floorplan.log 2>&1 \
@@ -68,7 +69,7 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
 # Clock tree and repair
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/cts.sum: FORCE $(PART_DIR)/3_place.odb
-	$(STAMP) $@ flow/partition/cts.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/cts.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/3_place.odb
 
 $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
@@ -80,7 +81,7 @@ $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
 # Routing
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/route.sum: FORCE $(PART_DIR)/4_cts.odb
-	$(STAMP) $@ flow/partition/route.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/route.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/4_cts.odb
 
 $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
@@ -93,7 +94,7 @@ $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
 # ------------------------------------------------------------------------------
 # Extraction runs in a session of its own (flow/eco.tcl).
 $(PART_DIR)/stamps/eco.sum: FORCE $(PART_DIR)/5_route.odb
-	$(STAMP) $@ flow/eco.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/5_route.odb
 
 $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
@@ -108,7 +109,7 @@ $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco.odb
-	$(STAMP) $@ flow/partition/finish.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/5_eco.odb
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum

@@ -56,7 +56,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sum
 # Floorplan and grid
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/floorplan.sum: FORCE $(TOP_DIR)/1_synth.v
-	$(STAMP) $@ flow/top/floorplan.tcl flow/top/pdn.tcl flow/scan_stitch.tcl flow/common.tcl \
+	$(STAMP) $@ flow/top/floorplan.tcl flow/top/pdn.tcl flow/outline.tcl flow/scan_stitch.tcl flow/common.tcl \
 	  $(KIT)/stamps/tech.sum $(TOP_DIR)/1_synth.v $(TOP_VIEWS).lef $(TOP_VIEWS)_slow.lib
 
 $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
@@ -98,7 +98,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
 # Routing
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/route.sum: FORCE $(TOP_DIR)/4_cts.odb
-	$(STAMP) $@ flow/top/route.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/top/route.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/4_cts.odb $(TOP_LIBS)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
@@ -111,7 +111,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/eco.sum: FORCE $(TOP_DIR)/5_route.odb
-	$(STAMP) $@ flow/eco.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) HOLD_PORTS="$(TOP_HOLD_PORTS)"
 
 # Core-clock inputs whose hold counts from the mean register arrival
@@ -129,7 +129,7 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sum
 
 $(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco.odb
 	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
-	$(STAMP) $@ flow/top/finish.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/top/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/stamps/finish.sum

@@ -2,7 +2,7 @@
 # fit_partition.toml : sign-off configuration of the partition
 # ============================================================================
 
-include = "signoff/fit_partition.limits.toml"
+include = ["signoff/fit_partition.limits.toml", "signoff/fit_partition_feed.toml"]
 design  = "designs/fit_partition.json"
 
 # A trial build folder may be judged with -D build=FOLDER.

@@ -60,3 +60,7 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_lane_cycles_per_pixel"
 max = 480
+
+[[goal]]
+figure = "die_area_um2"
+max = 14000000

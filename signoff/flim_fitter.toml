@@ -2,7 +2,7 @@
 # flim_fitter.toml : sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/flim_fitter.limits.toml"
+include = ["signoff/flim_fitter.limits.toml", "signoff/flim_fitter_feed.toml"]
 design  = "design.json"
 
 # The drc deck's flat maximal rule set took 2 h 13 min on run T3's GDS.

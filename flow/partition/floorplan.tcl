@@ -21,16 +21,15 @@ scan_replace_flops
 # ------------------------------------------------------------------------------
 # Outline from utilization
 # ------------------------------------------------------------------------------
+source flow/outline.tcl
 set target_utilization 0.52
 set macro_gap          60.0
 set row_height         3.78
 set site_width         0.48
+set margin_x           $outline(part_margin_x)
+set margin_y           $outline(part_margin_y)
 set scan_flop          [[ord::get_db] findMaster $scan_flop_master]
 set flop_area          [expr {[$block dbuToMicrons [$scan_flop getWidth]] * [$block dbuToMicrons [$scan_flop getHeight]]}]
-
-# The core's lower edge must sit on the row grid, so the margin below is one row.
-set margin_x           5.28
-set margin_y           3.78
 
 set macros_found {}
 set cell_area 0.0
@@ -56,13 +55,22 @@ set macro_width  [$block dbuToMicrons [$macro_master getWidth]]
 set macro_height [$block dbuToMicrons [$macro_master getHeight]]
 set macro_area   [expr {$macro_width * $macro_height}]
 
-set row_width     [expr {2 * $macro_width + $macro_gap}]
-set core_width    [expr {ceil($row_width / $site_width) * $site_width}]
+# The partition takes the shape that lets four copies, the spine, the channel
+# and the east column fill the top's 1.6:1 die. Whole rows set the height, and
+# the width is then the least number of sites that holds the needed area.
 set needed_area   [expr {$cell_area / $target_utilization + 4 * $macro_area}]
-set rows          [expr {int(ceil($needed_area / $core_width / $row_height))}]
+lassign [partition_outline $needed_area] solved_width solved_height
+set rows          [expr {int(ceil(($solved_height - 2 * $margin_y) / $row_height))}]
 set core_height   [expr {$rows * $row_height}]
+set core_width    [expr {ceil($needed_area / $core_height / $site_width) * $site_width}]
+set row_width     [expr {2 * $macro_width + $macro_gap}]
+if {$core_width < $row_width} {
+  error "core width [format %.2f $core_width] um cannot hold a macro row of [format %.2f $row_width] um"
+}
 set band_height   [expr {$core_height - 2 * $macro_height}]
 set utilization   [expr {$cell_area / ($core_width * $core_height - 4 * $macro_area)}]
+set die_width     [expr {$core_width + 2 * $margin_x}]
+set die_height    [expr {$core_height + 2 * $margin_y}]
 
 set derivation [open $part_dir/reports/floorplan_derivation.txt w]
 foreach {label value} [list \
@@ -71,22 +79,21 @@ foreach {label value} [list \
     "  of which flip-flops at [format %.2f $flop_area] um2" [format %.0f [expr {$flop_count * $flop_area}]] \
     "target utilization"                 $target_utilization \
     "macro footprint, um2 (x4)"          [format %.1f $macro_area] \
-    "macro row = 2 x $macro_width + $macro_gap, um" [format %.2f $row_width] \
-    "core width, whole sites, um"        [format %.2f $core_width] \
     "core area needed, um2"              [format %.0f $needed_area] \
+    "solved partition for the top plan, um" [format "%.2f x %.2f" $solved_width $solved_height] \
     "core height, rows of $row_height um" $rows \
-    "core height, um"                    [format %.2f $core_height] \
-    "standard-cell band, um"             [format %.2f $band_height] \
+    "core, um"                           [format "%.2f x %.2f" $core_width $core_height] \
+    "macro row = 2 x $macro_width + $macro_gap, um" [format %.2f $row_width] \
+    "standard-cell band between rows, um" [format %.2f $band_height] \
     "utilization reached"                [format %.4f $utilization] \
-    "die, um"                            [format "%.2f x %.2f" [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]]] {
+    "die, um"                            [format "%.2f x %.2f" $die_width $die_height] \
+    "die area, um2"                      [format %.0f [expr {$die_width * $die_height}]]] {
   set line [format "%-48s %s" $label $value]
   puts $line
   puts $derivation $line
 }
 close $derivation
 
-set die_width  [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area  [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
@@ -105,9 +112,23 @@ make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 # ------------------------------------------------------------------------------
 # Side 0 forms the north row at R0 with its pins facing down into the band,
 # side 1 the south row at MX with its pins facing up. Half 0 sits west, so with
-# two lanes each lane reads the macros of its own half of the partition.
-set west_x   $margin_x
-set east_x   [expr {$margin_x + $macro_width + $macro_gap}]
+# two lanes each lane reads the macros of its own half of the partition. The
+# pair of each row stands either centred around the pin gap or at the corners.
+set arrangement [expr {[info exists ::env(MACRO_ARRANGEMENT)] ? $::env(MACRO_ARRANGEMENT) : "centred"}]
+set core_center [expr {$margin_x + $core_width / 2}]
+switch $arrangement {
+  centred {
+    set west_x [expr {round(($core_center - $macro_gap / 2 - $macro_width) / $site_width) * $site_width}]
+    set east_x [expr {$west_x + $macro_width + $macro_gap}]
+  }
+  corners {
+    set west_x $margin_x
+    set east_x [expr {floor(($margin_x + $core_width - $macro_width) / $site_width) * $site_width}]
+  }
+  default {
+    error "unknown macro arrangement $arrangement"
+  }
+}
 set south_y  $margin_y
 set north_y  [expr {$margin_y + $core_height - $macro_height}]
 
@@ -129,15 +150,17 @@ foreach inst $macros_found {
 set halo 6.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The north gap is a dead end for routing, so it gets no logic.
-set north_gap [list [expr {$west_x + $macro_width}] $north_y $east_x [expr {$margin_y + $core_height}]]
-create_blockage -region $north_gap
-
-# Every signal pin enters through the south gap. With logic placed in it, global
-# routing overflowed in the gap and at its mouth (37 edges), so the global
-# placer keeps out of it and only the port buffers are legalized there.
-set south_gap [list [expr {$west_x + $macro_width}] $margin_y $east_x [expr {$south_y + $macro_height + $halo}]]
-create_blockage -region $south_gap -soft
+# Gaps of the centred pair
+# The north gap is a dead end for routing, so it gets no logic. Every signal
+# pin enters through the south gap. With logic placed in it, global routing
+# overflowed in the gap and at its mouth (37 edges), so the global placer keeps
+# out of it and only the port buffers are legalized there.
+if {$arrangement eq "centred"} {
+  set north_gap [list [expr {$west_x + $macro_width}] $north_y $east_x [expr {$margin_y + $core_height}]]
+  create_blockage -region $north_gap
+  set south_gap [list [expr {$west_x + $macro_width}] $margin_y $east_x [expr {$south_y + $macro_height + $halo}]]
+  create_blockage -region $south_gap -soft
+}
 
 # ------------------------------------------------------------------------------
 # Pins
@@ -169,7 +192,7 @@ if {$signal_count != [llength $pin_order]} {
 }
 
 set track       0.48
-set gap_center  [expr {$west_x + $macro_width + $macro_gap / 2}]
+set gap_center  [expr {($west_x + $macro_width + $east_x) / 2}]
 set first_track [expr {round(($gap_center - ([llength $pin_order] - 1) * $track / 2) / $track)}]
 set index 0
 foreach pin $pin_order {

@@ -24,7 +24,7 @@ add_pdn_stripe  -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 7.5 \
   -spacing 12.8 -extend_to_boundary
 
 # One more VDD strap stands at each end of the core, because the regular
-# pattern leaves the VDD rails 22 um (west) and 17 um (east) past their last strap.
+# pattern leaves the ends of the VDD rails about 20 um past their last strap.
 set core_width [$block dbuToMicrons [[$block getCoreArea] dx]]
 add_pdn_stripe  -grid core -layer TopMetal1 -width 2.2 -pitch 30.0 -offset 1.1 \
   -number_of_straps 1 -nets VDD -extend_to_boundary

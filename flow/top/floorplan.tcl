@@ -43,26 +43,18 @@ proc master_size {inst} {
 lassign [master_size [lindex $partitions 0]] part_width part_height
 lassign [master_size [lindex $reorder_macros 0]] macro_width macro_height
 
-set margin_x      10.08
-set margin_y      11.34
-set row_channel   30.0
-set keepout_size  300.0
-set spine_height  550.0
-set aspect        1.6
+source flow/outline.tcl
+set margin_x      $outline(top_margin_x)
+set margin_y      $outline(top_margin_y)
+set row_channel   $outline(row_channel)
+set keepout_size  $outline(east_column)
+set spine_height  $outline(spine)
 
-# The spine keeps its height and the die widens to hold 1.6:1 once the
-# partitions are taller than the first estimate of about 850 um.
+# The partition's outline was solved for this plan, so the die follows from
+# it. The width is rounded up to whole sites, in the east column.
+set plan_width [expr {$margin_x + 2 * $part_width + $row_channel + $keepout_size}]
+set die_width  [expr {ceil($plan_width / 0.48 - 1e-6) * 0.48}]
 set die_height [expr {2 * $part_height + $spine_height + 2 * $margin_y}]
-set die_width  [expr {$aspect * $die_height}]
-set least_width [expr {$margin_x + 2 * $part_width + $row_channel + $keepout_size}]
-if {$die_width < $least_width} {
-  set die_width   $least_width
-  set die_height  [expr {$die_width / $aspect}]
-  set spine_height [expr {$die_height - 2 * $part_height - 2 * $margin_y}]
-}
-set die_width  [expr {ceil($die_width / 0.48) * 0.48}]
-set die_height [expr {ceil($die_height / 3.78) * 3.78}]
-set spine_height [expr {$die_height - 2 * $part_height - 2 * $margin_y}]
 
 set derivation [open $top_dir/reports/floorplan_derivation.txt w]
 foreach {label value} [list \
@@ -70,8 +62,9 @@ foreach {label value} [list \
     "reorder macro, um"                  [format "%.2f x %.2f" $macro_width $macro_height] \
     "row channel, um"                    $row_channel \
     "keep-out, um"                       "$keepout_size x $keepout_size" \
-    "least width = margin + 2 x partition + channel + keep-out, um" [format %.2f $least_width] \
+    "width = margin + 2 x partition + channel + east column, um" [format %.2f $plan_width] \
     "die, um"                            [format "%.2f x %.2f" $die_width $die_height] \
+    "die area, um2"                      [format %.0f [expr {$die_width * $die_height}]] \
     "aspect ratio"                       [format %.3f [expr {$die_width / $die_height}]] \
     "spine height, um"                   [format %.2f $spine_height] \
     "east column width, um"              [format %.2f [expr {$die_width - $margin_x - 2 * $part_width - $row_channel}]]] {

@@ -39,8 +39,20 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins
 add_pdn_stripe  -grid core -layer TopMetal1 -width 2.40 -pitch 60.0 -offset 15.0 \
   -spacing 27.6
-add_pdn_stripe  -grid core -layer TopMetal2 -width 4.00 -pitch 60.0 -offset 20.0 \
-  -spacing 26.0 -extend_to_boundary
+
+# TopMetal2 straps are fed at both ends by a ring at the die edge, so their
+# width sets most of the top's drop. Each VDD strap crosses every partition at
+# partition y = feed_offset + k x feed_pitch, where the partition's feed points
+# lie, and each VSS strap half a pitch from it. An offset places a strap's
+# centre above the core's edge.
+set feed_width  $outline(feed_width)
+set feed_pitch  $outline(feed_pitch)
+set feed_vdd    [expr {fmod($north_y + $outline(feed_offset) - $margin_y, $feed_pitch)}]
+set feed_vss    [expr {fmod($feed_vdd + $feed_pitch / 2, $feed_pitch)}]
+add_pdn_stripe  -grid core -layer TopMetal2 -width $feed_width -pitch $feed_pitch -offset $feed_vdd \
+  -nets VDD -extend_to_boundary
+add_pdn_stripe  -grid core -layer TopMetal2 -width $feed_width -pitch $feed_pitch -offset $feed_vss \
+  -nets VSS -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
