@@ -2,7 +2,7 @@
 # eco.tcl : clock-skew ECO on a routed database, either level
 # ==============================================================================
 source flow/common.tcl
-source flow/corner_rc.tcl
+source flow/layout_procs.tcl
 
 set level_dir $::env(ECO_DIR)
 set reports   $level_dir/reports
@@ -51,37 +51,6 @@ set setup_reserve    1.000
 # ------------------------------------------------------------------------------
 # Extracted slack
 # ------------------------------------------------------------------------------
-# Extraction with the kit's nominal rules, scaled by sign-off's corner factors
-# (flow/corner_rc.tcl). It rewrites wires that the router then cannot read
-# (DRT-1010, non-orthogonal wire), so the routed database is extracted in a
-# session of its own, and after the edits only once it has been written.
-proc extract_corners {label} {
-  global platform_dir corner_cap_factor level_dir design
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  adjust_rc -cc_factor $corner_cap_factor(slow) -gndc_factor $corner_cap_factor(slow)
-  write_spef $level_dir/5_eco_${label}_slow.spef
-  set factor [expr {$corner_cap_factor(fast) / $corner_cap_factor(slow)}]
-  adjust_rc -cc_factor $factor -gndc_factor $factor
-  write_spef $level_dir/5_eco_${label}_fast.spef
-  file delete $design.totCap
-}
-
-proc read_corners {label} {
-  global level_dir
-  foreach corner {slow fast} {
-    read_spef -corner $corner $level_dir/5_eco_${label}_$corner.spef
-  }
-}
-
-proc worst_slack {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e9
-  }
-  return [sta::time_sta_ui [[lindex $paths 0] slack]]
-}
-
 # Clock arrivals of the level's own registers on clk, at the slow corner
 proc register_arrivals {} {
   set arrivals {}
@@ -108,28 +77,20 @@ proc figure_lines {label} {
   return $lines
 }
 
+# The routed database is extracted in a session of its own, since extraction
+# rewrites wires that the router then cannot read (DRT-1010, non-orthogonal
+# wire). After the edits it is extracted only once it has been written.
 if {$::env(ECO_STEP) eq "extract"} {
-  extract_corners before
+  write_corner_spef $level_dir/5_eco_before
   exit
 }
-read_corners before
+read_corner_spef $level_dir/5_eco_before
 set summary_lines [figure_lines before]
 
 # ------------------------------------------------------------------------------
 # Candidates
 # ------------------------------------------------------------------------------
-set wanted {}
-foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 \
-                -endpoint_path_count 1 -slack_max $setup_target] {
-  set pin [$path pin]
-  if {[get_property $pin is_port]} {
-    continue
-  }
-  set name [get_full_name [get_cells -of_objects $pin]]
-  if {[llength [get_pins -quiet $name/CLK]] == 1} {
-    dict set wanted $name [format "setup %.3f ns" [sta::time_sta_ui [$path slack]]]
-  }
-}
+set wanted [setup_capture_registers $setup_target]
 set arrivals [register_arrivals]
 set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
 dict for {pin arrival} $arrivals {
@@ -138,24 +99,8 @@ dict for {pin arrival} $arrivals {
   }
 }
 
-# Hold is judged with scan_en free, so that the shift paths into the register
-# keep their margin too.
-set groups  {}
 set refused {}
-dict for {name reason} $wanted {
-  set launch [worst_slack -path_delay max -scenes slow -from [get_cells $name]]
-  unset_case_analysis [get_ports scan_en]
-  set hold [expr {min([worst_slack -path_delay min -scenes fast -to [get_cells $name]],
-                      [worst_slack -path_delay min -scenes slow -to [get_cells $name]])}]
-  set_case_analysis 0 [get_ports scan_en]
-  set line [format "%s: %s, launch %.3f, hold %.3f ns" $name $reason $launch $hold]
-  if {$launch < $buffer_delay + $launch_reserve || $hold < $hold_reserve} {
-    lappend refused $line
-    continue
-  }
-  puts "eco: $line"
-  dict lappend groups [get_full_name [get_nets -of_objects [get_pins $name/CLK]]] $name
-}
+set groups [skew_groups $wanted $buffer_delay $launch_reserve $hold_reserve refused]
 
 # Port hold, with scan_en free for the chain inputs
 set hold_pins {}
@@ -205,24 +150,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Each group of registers on one clock net gets one buffer at its centre.
-set inserted {}
-set touched_nets {}
-set index 0
+lassign [insert_skew_buffers $groups $skew_buffer eco_skew] inserted touched_nets
+set index [llength $inserted]
 set micron [$block getDbUnitsPerMicron]
-dict for {clock_net registers} $groups {
-  set load_pins [lmap name $registers {get_pins $name/CLK}]
-  set xs [lmap name $registers {lindex [[sta::sta_to_db_inst [get_cells $name]] getLocation] 0}]
-  set ys [lmap name $registers {lindex [[sta::sta_to_db_inst [get_cells $name]] getLocation] 1}]
-  set x  [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $micron}]
-  set y  [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $micron}]
-  insert_buffer -buffer_cell $skew_buffer -net $clock_net -load_pins $load_pins \
-    -location [list $x $y] -buffer_name eco_skew_buf_$index -net_name eco_skew_clk_$index
-  set new_net [get_nets -of_objects [lindex $load_pins 0]]
-  lappend inserted [get_full_name [get_cells -of_objects [get_pins -of_objects $new_net -filter "direction==output"]]]
-  lappend touched_nets $clock_net [get_full_name $new_net]
-  incr index
-}
 
 # A delay cell goes beside each port-hold endpoint.
 dict for {pin line} $hold_pins {
@@ -266,17 +196,7 @@ set route_arguments [list -output_drc $reports/5_eco_drc.rpt -drc_report_iter_st
 if {[llength $inserted] > 0} {
   detailed_route {*}$route_arguments
 }
-foreach round {1 2} {
-  if {![check_antennas]} {
-    break
-  }
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  detailed_route {*}$route_arguments
-}
+antenna_rounds $route_arguments $fill_cells {-iterations 5 -ratio_margin 30}
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -290,8 +210,8 @@ if {[file exists $reports/5_eco_drc.rpt]} {
 }
 write_db $level_dir/5_eco.odb
 
-extract_corners after
-read_corners after
+write_corner_spef $level_dir/5_eco_after
+read_corner_spef $level_dir/5_eco_after
 foreach label {before after} {
   foreach corner {slow fast} {
     file delete $level_dir/5_eco_${label}_$corner.spef

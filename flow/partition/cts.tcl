@@ -2,7 +2,7 @@
 # cts.tcl : fit_partition clock tree, macro clock offset and repair
 # ==============================================================================
 source flow/common.tcl
-source flow/corner_rc.tcl
+source flow/layout_procs.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -136,6 +136,66 @@ proc mean_arrival {iterms} {
   return [expr {$total / [llength $iterms]}]
 }
 
+# Register balance
+# The tree builder balances the side-gated bank registers against the lanes
+# only coarsely, and in the wide partition of run f13 they came 0.3 to 0.45 ns
+# ahead of the rest (skew 0.57 ns against 0.30). The registers of a clock net
+# that arrive over 0.08 ns before the mean get a buffer ahead of them, for up
+# to three rounds. The later clock also helps the bank's read and write paths.
+set balance_buffer sg13g2_buf_4
+set balance_margin 0.08
+set balance_index  0
+
+proc register_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match *lgcp* [$master getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins $iterm
+        break
+      }
+    }
+  }
+  return $pins
+}
+
+foreach round {1 2 3} {
+  set register_pins [register_clock_pins]
+  set mean [mean_arrival $register_pins]
+  array unset early
+  foreach iterm $register_pins {
+    if {[clock_arrival $iterm] < $mean - $balance_margin} {
+      lappend early([[$iterm getNet] getName]) $iterm
+    }
+  }
+  puts "register balance round $round: mean [format %.3f $mean] ns, [array size early] nets with early registers"
+  if {[array size early] == 0} {
+    break
+  }
+  foreach {name loads} [array get early] {
+    set load_pins {}
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lappend load_pins [pin_name $iterm]
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      incr x $pin_x
+      incr y $pin_y
+    }
+    set count [llength $loads]
+    insert_buffer -net $name -load_pins $load_pins -buffer_cell $balance_buffer \
+      -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+      -buffer_name register_balance_$balance_index -net_name register_balance
+    incr balance_index
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 set macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -255,6 +315,38 @@ repair_design -slew_margin 10 -cap_margin 10
 # The margins cover what routing and sign-off's extraction take away: on the
 # first routed database, setup fell by 0.26 ns and hold by 0.06 ns from the
 # estimates here.
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
+
+# Useful skew
+# The update unit's table registers end the deepest paths of the partition,
+# about 40 gates from the lane's result registers, and sizing alone left them
+# 0.1 to 0.3 ns short on the wide outline. Each capture register still under
+# 0.10 ns gets a clock buffer where what it launches keeps 0.25 ns beyond the
+# buffer's 0.15 ns, its hold keeps 0.20 ns, and its clock stays within 0.28 ns
+# of the earliest register's. The ECO stage applies the same rule to what is
+# left after routing.
+set skew_target 0.10
+set skew_budget 0.28
+set earliest 1e9
+foreach iterm [register_clock_pins] {
+  set earliest [expr {min($earliest, [clock_arrival $iterm])}]
+}
+set refused {}
+set skew_groups [skew_groups [setup_capture_registers $skew_target] 0.150 0.250 0.200 refused \
+  [expr {$earliest + $skew_budget}]]
+lassign [insert_skew_buffers $skew_groups sg13g2_buf_2 cts_skew] skew_buffers skew_nets
+detailed_placement
+estimate_parasitics -placement
+set skew_report [open $reports/4_cts_useful_skew.txt w]
+puts $skew_report "clock buffers: [llength $skew_buffers]"
+dict for {net registers} $skew_groups {
+  puts $skew_report "  $net: $registers"
+}
+puts $skew_report "refused: [llength $refused]"
+foreach line $refused {
+  puts $skew_report "  $line"
+}
+close $skew_report
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 
 # Hold with scan_en free, so that the shift paths are repaired too

@@ -2,6 +2,7 @@
 # finish.tcl : fit_partition final database, netlist and GDS
 # ==============================================================================
 source flow/common.tcl
+source flow/layout_procs.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -59,22 +60,10 @@ exec klayout -zz -rd design_name=fit_partition -rd in_def=[file normalize $part_
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $part_dir/6_final.spef
-file delete fit_partition.totCap
-
-# The reports read the capacitance at sign-off's corner factors (flow/
-# corner_rc.tcl); 6_final.spef stays nominal.
-source flow/corner_rc.tcl
-adjust_rc -cc_factor $corner_cap_factor(slow) -gndc_factor $corner_cap_factor(slow)
-write_spef $part_dir/6_final_slow.spef
-set factor [expr {$corner_cap_factor(fast) / $corner_cap_factor(slow)}]
-adjust_rc -cc_factor $factor -gndc_factor $factor
-write_spef $part_dir/6_final_fast.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $part_dir/6_final_$corner.spef
-}
+# The reports read the capacitance at sign-off's corner factors, and
+# 6_final.spef stays nominal.
+write_corner_spef $part_dir/6_final 1
+read_corner_spef $part_dir/6_final
 
 foreach corner {slow fast} {
   report_checks -path_delay max -scenes $corner -group_path_count 10 -format full_clock_expanded \
@@ -83,7 +72,7 @@ foreach corner {slow fast} {
     > $reports/6_final_hold_$corner.txt
   report_clock_skew -scenes $corner -digits 3 > $reports/6_final_skew_$corner.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_electrical $reports/6_final_electrical.txt
 
 set summary [open $reports/6_final_summary.txt w]
 foreach corner {slow fast} {

@@ -2,7 +2,7 @@
 # route.tcl : fit_partition global and detailed routing
 # ==============================================================================
 source flow/common.tcl
-source flow/corner_rc.tcl
+source flow/layout_procs.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -72,20 +72,8 @@ detailed_route {*}$route_arguments
 write_db $part_dir/5_2_droute.odb
 
 # Antenna rounds
-# The diodes need free sites, so the fill leaves for each round and returns
-# ahead of routing. Each round reruns the router's first passes, so two at most.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-foreach round {1 2} {
-  if {![check_antennas]} {
-    break
-  }
-  remove_fillers
-  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  detailed_route {*}$route_arguments
-}
+antenna_rounds $route_arguments $fill_cells {-iterations 5 -ratio_margin 30}
 
 # ------------------------------------------------------------------------------
 # Reports

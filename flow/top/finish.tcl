@@ -2,6 +2,7 @@
 # finish.tcl : flim_fitter final database, netlist, GDS and extraction
 # ==============================================================================
 source flow/common.tcl
+source flow/layout_procs.tcl
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -140,22 +141,10 @@ exec klayout -zz -rd design_name=flim_fitter -rd in_def=[file normalize $top_dir
 # ------------------------------------------------------------------------------
 # Extracted timing
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $top_dir/6_final.spef
-file delete flim_fitter.totCap
-
-# The reports read the capacitance at sign-off's corner factors (flow/
-# corner_rc.tcl); 6_final.spef stays nominal.
-source flow/corner_rc.tcl
-adjust_rc -cc_factor $corner_cap_factor(slow) -gndc_factor $corner_cap_factor(slow)
-write_spef $top_dir/6_final_slow.spef
-set factor [expr {$corner_cap_factor(fast) / $corner_cap_factor(slow)}]
-adjust_rc -cc_factor $factor -gndc_factor $factor
-write_spef $top_dir/6_final_fast.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $top_dir/6_final_$corner.spef
-}
+# The reports read the capacitance at sign-off's corner factors, and
+# 6_final.spef stays nominal.
+write_corner_spef $top_dir/6_final 1
+read_corner_spef $top_dir/6_final
 
 # The SDC is read once the extracted wires are in, since the port budgets
 # count from the register nearest the mean clock arrival.
@@ -170,7 +159,7 @@ foreach corner {slow fast} {
     > $reports/6_final_hold_$corner.txt
   report_clock_latency -scenes $corner -digits 3 > $reports/6_final_latency_$corner.txt
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.txt
+report_electrical $reports/6_final_electrical.txt
 
 set summary [open $reports/6_final_summary.txt w]
 foreach corner {slow fast} {

@@ -2,7 +2,7 @@
 # route.tcl : flim_fitter global and detailed routing
 # ==============================================================================
 source flow/common.tcl
-source flow/corner_rc.tcl
+source flow/layout_procs.tcl
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -289,23 +289,7 @@ set route_arguments [list -output_drc $reports/5_route_drc.rpt -drc_report_iter_
 detailed_route {*}$route_arguments
 
 # Antenna rounds
-# Each round reruns the router's first passes, so two rounds at most. The fill
-# is taken out while diodes are placed, since the legalizer finds no free site
-# beside it (DPL-0036), and put back before routing.
-foreach round {1 2} {
-  if {![check_antennas]} {
-    break
-  }
-  remove_fillers
-  set repaired [repair_antennas sg13g2_antennanp -iterations 1]
-  filler_placement $fill_cells
-  check_placement
-  global_connect
-  if {!$repaired} {
-    break
-  }
-  detailed_route {*}$route_arguments
-}
+antenna_rounds $route_arguments $fill_cells {-iterations 1}
 
 # ------------------------------------------------------------------------------
 # Reports
