@@ -33,6 +33,8 @@ $(KIT)/stamps/tech.sum: FORCE
 # ------------------------------------------------------------------------------
 include flow/partition.mk
 -include flow/top.mk
+-include flow/workload.mk
+-include flow/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off

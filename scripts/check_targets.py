@@ -653,32 +653,49 @@ KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "a
             "always", "initial", "generate", "endgenerate"}
 
 
+INSTANCE = re.compile(r"(?:^|;)\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(",
+                      re.S)
+
+
+def netlist_cells(netlist):
+    text = netlist.read_text(errors="replace")
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    modules = re.findall(r"\bmodule\s+(\\\S+|\w+)", text)
+    cells = {}
+    instances = []
+    for module in re.split(r"\bendmodule\b", text):
+        header = re.search(r"\bmodule\b.*?;", module, re.S)
+        body = module[header.end():] if header else ""
+        for match in INSTANCE.finditer(body):
+            if match.group(1) not in KEYWORDS:
+                cells[match.group(1)] = cells.get(match.group(1), 0) + 1
+            if match.group(1) == WITHDRAWN_MACRO:
+                instances.append(match.group(2))
+    return modules, cells, instances
+
+
+def check_netlist_withdrawn(report, netlist):
+    name = f"withdrawn macro in {netlist}"
+    if not netlist.is_file():
+        report.check(name, [f"input readable: {netlist} is missing"])
+        return
+    modules, cells, instances = netlist_cells(netlist)
+    if not modules or not cells:
+        report.check(name, [f"input readable: {netlist} holds {len(modules)} modules and {sum(cells.values())} instances"])
+        return
+    problems = []
+    if instances:
+        problems.append(f"{len(instances)} instances of {WITHDRAWN_MACRO}, such as {instances[0]}")
+    if WITHDRAWN_MACRO in modules:
+        problems.append(f"a module named {WITHDRAWN_MACRO}")
+    report.check(name, problems,
+                 f"none among {sum(cells.values()):,} instances of {len(cells)} cells in {len(modules)} modules")
+
+
 def check_withdrawn(report, arguments):
-    pattern = re.compile(r"(?:^|;)\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$\[\]]*)\s*\(",
-                         re.S)
     for netlist in arguments.netlists:
-        text = require(netlist).read_text(errors="replace")
-        text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
-        text = re.sub(r"//[^\n]*", " ", text)
-        modules = re.findall(r"\bmodule\s+(\\\S+|\w+)", text)
-        cells = {}
-        instances = []
-        for module in re.split(r"\bendmodule\b", text):
-            header = re.search(r"\bmodule\b.*?;", module, re.S)
-            body = module[header.end():] if header else ""
-            for match in pattern.finditer(body):
-                if match.group(1) not in KEYWORDS:
-                    cells[match.group(1)] = cells.get(match.group(1), 0) + 1
-                if match.group(1) == WITHDRAWN_MACRO:
-                    instances.append(match.group(2))
-        if not modules or not cells:
-            report.check(f"withdrawn macro in {netlist}",
-                         [f"input readable: {netlist} holds {len(modules)} modules and {sum(cells.values())} instances"])
-            continue
-        found = cells.get(WITHDRAWN_MACRO, 0)
-        problems = [f"{found} instances of {WITHDRAWN_MACRO}, such as {instances[0]}"] if found else []
-        report.check(f"withdrawn macro in {netlist}", problems,
-                     f"none among {sum(cells.values()):,} instances of {len(cells)} cells in {len(modules)} modules")
+        check_netlist_withdrawn(report, netlist)
 
 
 # ------------------------------------------------------------------------------

@@ -53,6 +53,7 @@ check floorplan_top         python3 scripts/check_floorplan.py top "$top/3_place
 check layers_partition      python3 scripts/check_targets.py layers partition "$part/6_final.odb"
 check layers_top            python3 scripts/check_targets.py layers top "$top/6_final.odb"
 check withdrawn             python3 scripts/check_targets.py withdrawn "$part/6_final.v" "$top/6_final.v"
+check withdrawn_all_inputs  python3 scripts/check_withdrawn.py --part-dir "$part" --top-dir "$top"
 
 # Clocks
 check clock_partition python3 scripts/check_targets.py clock partition "$part/6_final.odb"
