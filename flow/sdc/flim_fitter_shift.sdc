@@ -120,8 +120,9 @@ set_false_path -hold -from [get_clocks clk] -to $read_pointer_sync
 set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to $read_release_sync
 set_false_path -hold -from [get_clocks clk] -to $read_release_sync
 
-# A FIFO word is written an rx_clk cycle before its pointer moves, and the
-# pointer then passes three core stages, so the word is steady long before the
-# core side loads it. The bound keeps the word path inside that window.
+# A FIFO word is written on the rx_clk edge that moves its pointer, and the
+# pointer then passes three core stages, so the word is steady for over three
+# core periods before the core side loads it. The bound keeps the word path
+# inside that window.
 set_max_delay 8.474 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
 set_false_path -hold -from $fifo_words -to [get_clocks clk]
