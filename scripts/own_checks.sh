@@ -55,6 +55,11 @@ check layers_top            python3 scripts/check_targets.py layers top "$top/6_
 check withdrawn             python3 scripts/check_targets.py withdrawn "$part/6_final.v" "$top/6_final.v"
 check withdrawn_all_inputs  python3 scripts/check_withdrawn.py --part-dir "$part" --top-dir "$top"
 
+# Supply feed points and the drop of each rail, from sign-off's ir reports
+check feed_points_partition scripts/feed_points.sh partition "$part/6_final.odb" signoff/fit_partition_feed.toml --check
+check feed_points_top       scripts/feed_points.sh top "$top/6_final.odb" signoff/flim_fitter_feed.toml --check
+check ir_rails              python3 scripts/ir_rails.py
+
 # Clocks
 check clock_partition python3 scripts/check_targets.py clock partition "$part/6_final.odb"
 check clock_top       python3 scripts/check_targets.py clock top "$top/6_final.odb" --partition "$part/6_final.odb"
