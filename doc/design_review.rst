@@ -180,3 +180,62 @@ model.
        decay rate is clamped to ``[S_MIN, S_MAX]`` so the decay factor stays
        below one, and a fit that ends at a clamp has status 2 (clamped).
      - ``corner``: early equal to and below late, background-only pixels.
+
+4 Layout review
+===============
+
+The signed-off layouts of runs f12 and T7 were read as a hand-off. The
+findings below were settled on the frozen RTL, in the flow and the sign-off
+configurations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The die was 55% larger than the partitions at 52% utilization need
+       (20.8 mm2), because the floorplan widened the die to 1.6:1 around the
+       partitions' shape, leaving a column about 2.4 mm wide of filler.
+     - serious
+     - The partition's shape is solved from the top's plan (specification,
+       section 8.2): 2,137.44 x 1,160.46 um, and a die of 4,615.20 x
+       2,895.48 um (13.36 mm2).
+     - The ``die_area_um2`` goals of both levels (at most 2.53 and 14.0 mm2)
+       in the sign-off runs of the new outline.
+   * - C2
+     - IR drop was analysed with every strap of the top supply layer as a
+       source, so the check could not fail.
+     - serious
+     - The feed of each level is stated (specification, section 6.3): the
+       top from a ring at the die edge on TopMetal2, the partition at the
+       top's vias onto its TopMetal1 pins. The top's straps are 10 um wide.
+     - The sign-off ``ir`` item with the feed points of
+       ``signoff/*_feed.toml``, and ``scripts/ir_rails.py`` for each rail and
+       the sum of the levels.
+   * - C3
+     - Surviving mutants had no test of their own.
+     - minor
+     - Each survivor was reproduced and its reason checked on an instrumented
+       copy of the RTL. None changes an output that any run can judge
+       (testbench description, section 8), so no test was added.
+     - The mutant check at both levels; the README lists each survivor.
+   * - C4
+     - The top's exceptions were counted (24 over 3,040 endpoints) but not
+       tied to their endpoints.
+     - minor
+     - Each exception is listed with its endpoints and reason (specification,
+       section 7.5).
+     - ``scripts/exception_report.sh``, which fails where an exception of
+       the ``func`` mode covers a same-clock register-to-register path.
+   * - C5
+     - The partition signed off with +0.031 ns of setup after a clock-skew
+       buffer on one register.
+     - minor
+     - Register balance and useful skew at the clock-tree stage
+       (specification, section 5.1), with the ECO stage last.
+     - The slack item of the sign-off runs of the new outline.

@@ -335,6 +335,22 @@ about 3.5 mm from the port, and their shortest chains arrive after that
 target, so the register tree starts behind buffers beside the port until
 every chain can reach its target.
 
+In the partition, the tree builder balances the side-gated bank registers
+against the lanes only coarsely. Once the tree is built, the registers of a
+clock net that arrive more than 0.08 ns before the mean get a buffer ahead of
+them, for up to three rounds, which holds the partition's register skew to
+about 0.22 ns. Capture registers with under 0.10 ns of setup slack then get a
+clock buffer (``sg13g2_buf_2``) under the rule given below for the ECO, in up
+to two rounds. These are mainly the update unit's table registers, which end
+paths of about 40 gates from the lane's result registers.
+
+The skew budget of 0.30 ns (section 7.4) holds for the balanced registers of
+each level. Two groups are late or early on purpose and stand apart from it:
+the SRAM macros, clocked early for hold (section 7.3), and the registers
+behind a useful-skew buffer (named ``*skew_buf*``), whose launch and hold
+paths keep the reserves of the rule below. ``scripts/check_targets.py``
+reports both groups separately.
+
 After routing, each level runs one clock ECO on its extracted layout. A
 register gets a buffer (``sg13g2_buf_2``, about 0.12 ns at the slow corner)
 ahead of its clock pin where it misses setup as a capture register, or where
@@ -380,18 +396,26 @@ and chain 10 through the receive-clock registers.
 6.1 Partition
 -------------
 
-Inside a partition, two macros sit side by side along each long edge. The
-north pair is placed at R0 with pins facing down, the south pair at MX with
-pins facing up, and one band of standard cells lies between them. The band
-holds the data-out registers under each macro's pins, the lanes and update
-unit at the centre, and ``part_ctrl``. The two macros of each row are 60 um
-apart, and the partition's pins, all on its south edge, pass through that gap
-into the band. Macros are never rotated by 90 degrees.
+Inside a partition, two macros sit side by side along each long edge, centred
+on the partition's width. The north pair is placed at R0 with pins facing
+down, the south pair at MX with pins facing up, and one band of standard cells
+lies between them and in the columns beside them. The band holds the data-out
+registers under each macro's pins, the lanes and update unit at the centre,
+and ``part_ctrl``. The two macros of each row are 60 um apart, and the
+partition's pins, all on its south edge, pass through that gap into the band.
+Macros are never rotated by 90 degrees.
 
-The partition width is 2 x 784.48 + 60 um plus margins. The height comes from
-52% utilization, taken as the scan netlist's standard-cell area over the core
-area less the macro footprints, and is computed by the floorplan script from
-the synthesized netlist (section 8).
+The core area comes from 52% utilization, taken as the scan netlist's
+standard-cell area over the core area less the macro footprints. Its width and
+height are solved so that four partitions fill the top's die (section 8.2),
+and the floorplan script computes both from the synthesized netlist.
+
+With the pair centred, the farthest read-bus bit lies about 1,200 um from the
+select register at the band's centre. Macros at the four corners of the core
+were also placed (run f13, placement only): the read bus then reaches about
+1,450 um, and the worst setup slack after placement was -0.506 ns against
+-0.138 ns for the centred pair, on the same update-unit path. The centred pair
+is used.
 
 6.2 Top
 -------
@@ -400,11 +424,21 @@ All four partitions face a central horizontal spine that holds the top's
 logic. The north row (``u_part0``, ``u_part1``) is placed at R0 with its pins
 on the south edge, and the south row (``u_part2``, ``u_part3``) at MX with its
 pins on the north edge. The rows are set flush west and 30 um apart, which is
-the widest plain channel between partitions. The 300 x 300 um keep-out for the
-chip's process monitor takes the northeast corner. The die is a rectangle of
-about 1.6:1. The reorder buffer's two macros are stacked at the spine's east
-end, facing each other, with their data-out registers in the channel between
-them and the result output registers next to the east pins.
+the widest plain channel between partitions. A column 300 um wide east of the
+partitions holds the 300 x 300 um keep-out for the chip's process monitor in
+the northeast corner. The die is a rectangle of about 1.6:1. The reorder
+buffer's two macros are stacked at the spine's east end, reaching into the
+east column below the keep-out, facing each other, with their data-out
+registers in the channel between them and the result output registers next to
+the east pins. The pin gaps of ``u_part1`` and ``u_part3`` lie at partition x
+of about 1,070 um, west of the stack, which starts at partition x 1,602 um.
+
+The spine is 146 rows (551.88 um) high, so that the top's core stays on the
+row grid with the partitions flush to it. It holds the top's 13,000 cells and
+the 64-bit result and write buses of four partitions. Its height was not
+lowered: the reorder stack with its channel and halos needs about 454 um, and
+each 100 um of spine adds about 0.5 mm2 of die, which the goal of 14 mm2
+allows.
 
 The receive stream, clocks, resets and test ports are on the west edge, and
 the result stream on the east edge below the keep-out.
@@ -413,12 +447,32 @@ the result stream on the east edge below the keep-out.
 -------------------
 
 Partitions route signals on Metal1 to Metal5. Their grid is Metal1 rails,
-horizontal Metal5 straps that also cross the macros' Metal4 supply pins, and
-vertical TopMetal1 straps that are the partition's supply pins. The top routes
-signals up to TopMetal1 in the spine and the east column, never over a
-partition, and its TopMetal2 straps carry power and join the partitions'
-TopMetal1 pins. The 3% static IR-drop limit is shared as 1.5% in the
-partition and 1.5% at the top, because the drops of the two levels add.
+Metal5 straps over the macros that cross their Metal4 supply pins, and
+vertical TopMetal1 straps (2.2 um, one of each net every 30 um) that are the
+partition's supply pins. The top routes signals up to TopMetal1 in the spine
+and the east column, never over a partition. Its TopMetal2 straps carry power
+and join the partitions' TopMetal1 pins.
+
+The 3% static IR-drop limit is shared as 1.5% in the partition and 1.5% at the
+top, because the drops of the two levels add. Each level's drop is analysed
+from the points through which the level above feeds it, never from every
+strap at once:
+
+* The top is fed by a supply ring of the chip at the die edge on TopMetal2.
+  Its horizontal TopMetal2 straps (10 um wide, one of each net every 60 um)
+  run from the west to the east edge, and each is fed at both ends, or at its
+  west end only where the keep-out cuts it. The feed points are the strap
+  ends.
+* A partition is fed where the top's TopMetal2 straps cross its TopMetal1
+  pins, through the top's vias. The VDD straps cross every partition at
+  partition y = 24.06 + 60k um and the VSS straps 30 um above, in both
+  orientations, because the spine (551.88 um) plus twice that offset is a
+  whole number of strap pitches. The feed points are the crossings.
+
+The feed points are written by ``scripts/feed_points.sh`` from each level's
+database into ``signoff/fit_partition_feed.toml`` and
+``signoff/flim_fitter_feed.toml``, which the sign-off configurations include,
+and the project's own checks compare them with the final databases.
 
 7 Timing budgets
 ================
@@ -484,6 +538,110 @@ same budget, checked as recovery and removal inside the partition. In the
 boundary is closed at the top, where the partition's timing view gives the
 real clock latency.
 
+7.5 Timing exceptions
+---------------------
+
+Each mode of the top is set by two case analyses and has ten path exceptions
+on its asynchronous paths. The path exceptions come in pairs over the same
+paths. ``set_max_delay -ignore_clock_latency`` gives the paths a setup bound
+that neither clock tree enters, and ``set_false_path -hold`` removes their hold
+check. The partition's constraints contain case analysis only.
+
+The pairs are listed below with the endpoints that they cover on run T7. Both
+exceptions of a pair cover the same endpoints. The shift mode has the same
+pairs, and only the bound of pair 1 differs (40 ns).
+
+==== ======================== ========================================== ======== ====== =======
+Pair From                     To                                         Bound    Func   Shift
+==== ======================== ========================================== ======== ====== =======
+1    ``rst_n``, ``rx_rst_n``  any endpoint                               8.474 ns      6   1,418
+2    ``rx_clk``               ``u_rx_fifo.g_wr_sync*.u_sync.stage[0]``   8.474 ns      5       5
+3    ``clk``                  ``u_rx_fifo.g_rd_sync*.u_sync.stage[0]``   8.474 ns      5       5
+4    ``clk``                  ``u_rx_fifo.u_peer_sync.stage[0]``         8.474 ns      1       1
+5    ``u_rx_fifo.storage*``   ``clk``                                    8.474 ns     33      33
+==== ======================== ========================================== ======== ====== =======
+
+Pair 1 covers the raw resets, which are asynchronous to both clocks. In the
+func mode each reaches only the reset pins of its own synchronizer
+(``u_core_reset``, ``u_rx_reset``) and the first stage of the synchronizer
+that carries it into the other domain (``u_core_reset_seen``,
+``u_rx_reset_seen``), because ``test_mode`` = 0 stops it at the bypass
+(section 5.3). In the shift mode ``test_mode`` = 1 passes both resets to 1,412
+flip-flop reset pins and the ``rst_n`` pins of the four partitions as well.
+The tester holds them steady through shift, so they are bounded at the shift
+period.
+
+Pairs 2 and 3 cover the FIFO pointers, which cross in Gray code. Because only
+one bit changes per step, only the spread between the bits matters, and the
+bound keeps it within one core period. Each bit runs from its Gray register
+straight into the first of three synchronizer stages.
+
+Pair 4 covers ``u_rx_fifo.rd_alive``, which rises once after the core side of
+the FIFO leaves reset. It is a single level into the two-stage
+``u_peer_sync``, which holds ``rx_tready`` low until the core side runs.
+
+Pair 5 covers the FIFO words (16 words of 33 bits), read into ``beat_data``
+and ``beat_last``. A word is written on the same ``rx_clk`` edge that moves the
+write pointer, and the core side loads it only after the pointer has passed
+the three synchronizer stages, at the earliest on the fourth core edge after
+the write. The word is then steady for more than three core periods
+(25.4 ns), and the bound keeps its path well inside that window.
+
+The case analyses set the mode and cut no functional path. In the func mode
+``scan_en`` = 0 removes the checks on the scan enable pins (``SCE`` of the
+4,231 flip-flops and ``scan_en`` of the four partitions), while the scan data
+paths stay timed. ``test_mode`` = 0 removes the raw reset paths through the
+bypass into the 1,412 reset pins behind it, and the checks on the partitions'
+``test_mode`` pins. In the shift mode ``test_mode`` = 1 removes the
+synchronized reset paths into the same 1,412 pins instead. These are paths
+between registers on one clock, and they are timed in the func mode.
+
+Over both modes the path exceptions cover 3,024 endpoints (100 in the func
+mode and 2,924 in the shift mode). The paths of pair 1 also end at 16 pins
+without a check, counted once for each exception. These are the inputs of the
+bypass multiplexers and gates in the func mode and four antenna diodes on the
+reset net in the shift mode. The 3,040 pins in all agree with the excepted
+endpoints that the sign-off records for run T7, over 24 exceptions (12 in each
+mode).
+
+``scripts/exception_report.sh`` lists every exception of a mode with its
+written reason, the endpoints that it covers and any path that it covers
+between two registers on the same clock. A path exception is matched against
+the mode without any path exception, and a case analysis against the mode
+before it is applied. The script fails if an exception of the func mode covers
+such a path, or if the report cannot be made. In the shift mode it runs with
+``--list``, because ``test_mode`` = 1 cuts the synchronized reset paths on
+purpose. An excerpt of its report on run T7 (``6_final.v``, func mode) is
+given below.
+
+.. code-block:: text
+
+   exception report, mode func
+     constraints  flow/sdc/flim_fitter_func.sdc
+     clocks       clk 8.474 ns (3641 registers), rx_clk 10.000 ns (596 registers)
+
+   [11] set_max_delay 8.474 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
+       source       flow/sdc/flim_fitter_func.sdc:124
+       endpoints    33
+       kind         register on rx_clk to register on clk                    33
+       example      u_rx_fifo.storage[0][18]/Q -> beat_data[18]/D
+       same clock   none
+
+   summary
+     [1]   set_case_analysis    flim_fitter_func.sdc:37                4235 endpoints  same clock: none
+     [2]   set_case_analysis    flim_fitter_func.sdc:38                1416 endpoints  same clock: none
+     [3]   set_max_delay        flim_fitter_func.sdc:98                   6 endpoints  same clock: none
+     [4]   set_false_path       flim_fitter_func.sdc:99                   6 endpoints  same clock: none
+     [5]   set_max_delay        flim_fitter_func.sdc:112                  5 endpoints  same clock: none
+     [6]   set_false_path       flim_fitter_func.sdc:113                  5 endpoints  same clock: none
+     [7]   set_max_delay        flim_fitter_func.sdc:114                  5 endpoints  same clock: none
+     [8]   set_false_path       flim_fitter_func.sdc:115                  5 endpoints  same clock: none
+     [9]   set_max_delay        flim_fitter_func.sdc:118                  1 endpoint   same clock: none
+     [10]  set_false_path       flim_fitter_func.sdc:119                  1 endpoint   same clock: none
+     [11]  set_max_delay        flim_fitter_func.sdc:124                 33 endpoints  same clock: none
+     [12]  set_false_path       flim_fitter_func.sdc:125                 33 endpoints  same clock: none
+   result: 12 exceptions, 0 cover a same-clock register path
+
 8 Sizing
 ========
 
@@ -522,36 +680,46 @@ arithmetic formats (a change of the reference model) and is open.
 --------------------------
 
 The floorplan script derives the partition from the synthesized netlist,
-counting every flip-flop at the scan flip-flop's 68.95 um2. The figures below
-are those of the frozen RTL (section 8.3).
+counting every flip-flop at the scan flip-flop's 68.95 um2, and solves its
+shape for the top's plan. The top's die is 10.08 um of margin, two partitions,
+the 30 um channel and the 300 um east column wide, and two partitions, the
+spine and 2 x 11.34 um of margin high, at 1.6:1. With the partition's core
+area fixed, that gives one partition height, found by bisection, which is
+then rounded up to whole rows, and the core width is the least number of sites
+that holds the core area. The figures below are those of the frozen RTL
+(section 8.3), from ``reports/floorplan_derivation.txt`` of run f13.
 
 ======================================================= =====================
 Item                                                    Value
 ======================================================= =====================
 Standard-cell area, of which flip-flops 470,909 um2      962,730 um2
 Core area, 962,730 / 0.52 + 4 x 150,102                  2,451,813 um2
-Core width, 2 x 784.48 + 60 um in whole sites            1,629.12 um
-Core height, 399 rows of 3.78 um                         1,508.22 um
-Partition (die)                                          1,639.68 x 1,515.78 um
-Utilization reached at floorplan                         51.85%
+Partition solved for the top's plan                      2,142.11 x 1,157.81 um
+Core height, 305 rows of 3.78 um                         1,152.90 um
+Core width, in whole sites                               2,126.88 um
+Band between the macro rows                              770.22 um
+Partition (die)                                          2,137.44 x 1,160.46 um
+Utilization reached at floorplan                         51.99%
+Top die                                                  4,615.20 x 2,895.48 um
 ======================================================= =====================
 
-The partition is taller than the first estimate of 900 um, so the top's die
-is widened to keep 1.6:1 and a spine of about 550 um, as the plan provides.
-The top's floorplan script computes the die from the partition's abstract.
+The top's floorplan script computes the die from the partition's abstract and
+rounds its width up to whole sites in the east column. The first full pass
+kept the partition at the width of its macro rows (1,639.68 x 1,515.78 um) and
+widened the die to 1.6:1 around it, which gave 5,767.20 x 3,606.12 um, 55%
+more than the partitions need.
 
 8.3 RTL freeze
 --------------
 
 The RTL is frozen at commit ``9422c6f``. The outline below was built from it
-in partition run f12 and top run T7, and a later build of the frozen RTL
-gives the same.
+in partition run f13 and top run T8.
 
 =================== ============================ ============ ==============
 Level               Die                          Area         Aspect ratio
 =================== ============================ ============ ==============
-``fit_partition``   1,639.68 x 1,515.78 um        2.485 mm2   1.08:1
-``flim_fitter``     5,767.20 x 3,606.12 um       20.797 mm2   1.599:1
+``fit_partition``   2,137.44 x 1,160.46 um        2.480 mm2   1.84:1
+``flim_fitter``     4,615.20 x 2,895.48 um       13.363 mm2   1.594:1
 =================== ============================ ============ ==============
 
 A later RTL change names the report, review finding or failing test that

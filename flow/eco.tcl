@@ -51,13 +51,22 @@ set setup_reserve    1.000
 # ------------------------------------------------------------------------------
 # Extracted slack
 # ------------------------------------------------------------------------------
-# Clock arrivals of the level's own registers on clk, at the slow corner
-proc register_arrivals {} {
+# Clock arrivals of the level's own registers on clk, at the slow corner.
+# Registers behind a useful-skew buffer are late on purpose, and are left out
+# with balanced_only.
+proc register_arrivals {{balanced_only 0}} {
   set arrivals {}
   foreach pin [sta::all_registers -clock_pins -clock clk] {
-    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      lappend arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+      continue
     }
+    if {$balanced_only} {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] && [string match *skew_buf* [get_full_name [get_cells -of_objects $driver]]]} {
+        continue
+      }
+    }
+    lappend arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
   return $arrivals
 }
@@ -91,7 +100,7 @@ set summary_lines [figure_lines before]
 # Candidates
 # ------------------------------------------------------------------------------
 set wanted [setup_capture_registers $setup_target]
-set arrivals [register_arrivals]
+set arrivals [register_arrivals 1]
 set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
 dict for {pin arrival} $arrivals {
   if {$arrival < $latest - $skew_target} {

@@ -109,18 +109,12 @@ proc setup_capture_registers {setup_target} {
 
 # Registers whose launch and hold paths can give up a clock delay, grouped by
 # clock net. Hold is judged with scan_en free, so that the shift paths into the
-# register keep their margin too. A register whose delayed clock would pass
-# latest_clock is left alone. Refused registers are appended to the list named
-# by refused_name.
-proc skew_groups {wanted buffer_delay launch_reserve hold_reserve refused_name {latest_clock 1e9}} {
+# register keep their margin too. Refused registers are appended to the list
+# named by refused_name.
+proc skew_groups {wanted buffer_delay launch_reserve hold_reserve refused_name} {
   upvar 1 $refused_name refused
   set groups {}
   dict for {name reason} $wanted {
-    set clock [get_property [get_pins $name/CLK] arrival_max_rise]
-    if {$clock + $buffer_delay > $latest_clock} {
-      lappend refused [format "%s: %s, clock %.3f ns, past the skew budget" $name $reason $clock]
-      continue
-    }
     set launch [worst_slack -path_delay max -scenes slow -from [get_cells $name]]
     unset_case_analysis [get_ports scan_en]
     set hold [expr {min([worst_slack -path_delay min -scenes fast -to [get_cells $name]],

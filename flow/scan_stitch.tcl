@@ -180,8 +180,12 @@ proc inst_location {inst} {
 }
 
 # Splits the segments west to east into chains of equal length, then runs each
-# chain through columns that alternate between north and south.
-proc order_chains {segments chain_count} {
+# chain through columns that alternate between north and south. Each chain
+# ends in its column nearest its scan output pin, running towards the pin, so
+# that the last flop drives a short net to the port. On the wide partition of
+# run f13 a chain that ended beside the far macro row missed its port budget
+# by 0.32 ns. ends: the scan output pin's location for each chain.
+proc order_chains {segments chain_count ends} {
   global column_width
   set placed {}
   set total 0
@@ -208,17 +212,33 @@ proc order_chains {segments chain_count} {
   lappend chains $current
 
   set ordered {}
-  foreach chain $chains {
-    set keyed {}
+  foreach chain $chains end $ends {
+    lassign $end end_x end_y
+    set columns {}
+    set y_sum 0.0
     foreach item $chain {
       lassign $item x y segment
-      set column [expr {int(floor($x / $column_width))}]
-      set key [expr {$column % 2 == 0 ? $y : -$y}]
-      lappend keyed [list $column $key $segment]
+      dict lappend columns [expr {int(floor($x / $column_width))}] [list $y $segment]
+      set y_sum [expr {$y_sum + $y}]
     }
+    set order [lsort -integer [dict keys $columns]]
+    set centre_of {apply {{column} {expr {($column + 0.5) * $::column_width}}}}
+    if {abs([{*}$centre_of [lindex $order 0]] - $end_x) < abs([{*}$centre_of [lindex $order end]] - $end_x)} {
+      set order [lreverse $order]
+    }
+    set last_up [expr {$end_y > $y_sum / [llength $chain]}]
     set flops {}
-    foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-      lappend flops {*}[lindex $item 2]
+    set index 0
+    foreach column $order {
+      set up [expr {([llength $order] - 1 - $index) % 2 == 0 ? $last_up : !$last_up}]
+      set items [lsort -real -index 0 [dict get $columns $column]]
+      if {!$up} {
+        set items [lreverse $items]
+      }
+      foreach item $items {
+        lappend flops {*}[lindex $item 1]
+      }
+      incr index
     }
     lappend ordered $flops
   }
@@ -250,7 +270,13 @@ proc stitch_scan_chains {domains scan_enable report} {
   set channel [open $report w]
   dict for {clock ports} $domains {
     set flops [expr {[dict exists $by_clock $clock] ? [dict get $by_clock $clock] : {}}]
-    set chains [order_chains [scan_segments $flops] [expr {[llength $ports] / 2}]]
+    set ends {}
+    foreach {scan_in scan_out} $ports {
+      set box [[$block findBTerm $scan_out] getBBox]
+      lappend ends [list [$block dbuToMicrons [expr {([$box xMin] + [$box xMax]) / 2}]] \
+                         [$block dbuToMicrons [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+    set chains [order_chains [scan_segments $flops] [expr {[llength $ports] / 2}] $ends]
     foreach chain $chains {scan_in scan_out} $ports {
       set previous [port_net $scan_in]
       foreach flop $chain {

@@ -22,6 +22,9 @@ OPENROAD_TIMEOUT = 1800
 
 # Clock skew between the registers at either end of a path, section 7.4 of the
 # specification. It binds the partition's own tree and the top's balance.
+# Macros, clocked early on purpose, and registers behind the flow's useful-skew
+# buffers (named *skew_buf*), delayed on purpose, are reported apart from it
+# (specification, section 5.1).
 SKEW_LIMIT_NS = 0.30
 
 # Metal1 carries the rails and cell pins and is reached by vias only.
@@ -158,6 +161,13 @@ foreach clock [all_clocks] {
       continue
     }
     set kind [expr {$cell in $block_masters ? "MACRO" : "REGISTER"}]
+    if {$kind eq "REGISTER"} {
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        if {[string match *skew_buf* [get_full_name [get_cells -of_objects $driver]]]} {
+          set kind "SKEWED"
+        }
+      }
+    }
     puts "$kind $name [get_full_name $pin] [arrival $pin]"
   }
 
@@ -325,9 +335,9 @@ def measure_clocks(level, layout, sdc, scratch):
         if words[0] == "PARASITICS":
             parasitics = " ".join(words[1:])
             continue
-        if words[0] not in ("ROOT", "REGISTER", "MACRO", "BLOCK_PIN"):
+        if words[0] not in ("ROOT", "REGISTER", "SKEWED", "MACRO", "BLOCK_PIN"):
             continue
-        clock = clocks.setdefault(words[1], {"roots": [], "registers": [], "macros": [], "blocks": {}})
+        clock = clocks.setdefault(words[1], {"roots": [], "registers": [], "skewed": [], "macros": [], "blocks": {}})
         if words[0] == "ROOT":
             clock["roots"].append((words[2], int(words[3])))
             continue
@@ -337,6 +347,8 @@ def measure_clocks(level, layout, sdc, scratch):
             raise RuntimeError(f"no clock arrival at {words[2]} ({words[3]})") from None
         if words[0] == "REGISTER":
             clock["registers"].append((value, words[2]))
+        elif words[0] == "SKEWED":
+            clock["skewed"].append((value, words[2]))
         elif words[0] == "MACRO":
             clock["macros"].append(value)
         else:
@@ -389,6 +401,10 @@ def check_clock(report, arguments):
         detail = f"insertion {low:.3f} to {high:.3f} ns, mean {mean:.3f} ns"
         if clock["macros"]:
             detail += f", macros {min(clock['macros']):.3f} to {max(clock['macros']):.3f} ns"
+        if clock["skewed"]:
+            skewed = [value for value, _ in clock["skewed"]]
+            detail += (f", {len(skewed)} registers behind useful-skew buffers {min(skewed):.3f} "
+                       f"to {max(skewed):.3f} ns, outside the budget")
         problems = []
         if high - low > skew_limit:
             problems.append(f"skew {high - low:.3f} ns above {skew_limit:.2f} ns, "

@@ -319,24 +319,27 @@ repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 
 # Useful skew
 # The update unit's table registers end the deepest paths of the partition,
-# about 40 gates from the lane's result registers, and sizing alone left them
-# 0.1 to 0.3 ns short on the wide outline. Each capture register still under
-# 0.10 ns gets a clock buffer where what it launches keeps 0.25 ns beyond the
-# buffer's 0.15 ns, its hold keeps 0.20 ns, and its clock stays within 0.28 ns
-# of the earliest register's. The ECO stage applies the same rule to what is
+# about 40 gates from the lane's result registers and, on the wide outline,
+# 800 um across the band, and sizing alone left them 0.1 to 0.3 ns short.
+# Each capture register still under 0.10 ns gets a clock buffer where what it
+# launches keeps 0.25 ns beyond the buffer's 0.15 ns and its hold keeps
+# 0.20 ns, in up to two rounds. The ECO stage applies the same rule to what is
 # left after routing.
 set skew_target 0.10
-set skew_budget 0.28
-set earliest 1e9
-foreach iterm [register_clock_pins] {
-  set earliest [expr {min($earliest, [clock_arrival $iterm])}]
-}
 set refused {}
-set skew_groups [skew_groups [setup_capture_registers $skew_target] 0.150 0.250 0.200 refused \
-  [expr {$earliest + $skew_budget}]]
-lassign [insert_skew_buffers $skew_groups sg13g2_buf_2 cts_skew] skew_buffers skew_nets
-detailed_placement
-estimate_parasitics -placement
+set skew_groups {}
+set skew_buffers {}
+foreach round {1 2} {
+  set groups [skew_groups [setup_capture_registers $skew_target] 0.150 0.250 0.200 refused]
+  if {[dict size $groups] == 0} {
+    break
+  }
+  lassign [insert_skew_buffers $groups sg13g2_buf_2 cts${round}_skew] buffers nets
+  lappend skew_buffers {*}$buffers
+  set skew_groups [dict merge $skew_groups $groups]
+  detailed_placement
+  estimate_parasitics -placement
+}
 set skew_report [open $reports/4_cts_useful_skew.txt w]
 puts $skew_report "clock buffers: [llength $skew_buffers]"
 dict for {net registers} $skew_groups {
