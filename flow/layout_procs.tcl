@@ -113,15 +113,22 @@ proc setup_capture_registers {setup_target} {
 # named by refused_name.
 proc skew_groups {wanted buffer_delay launch_reserve hold_reserve refused_name} {
   upvar 1 $refused_name refused
+  set launch {}
+  dict for {name reason} $wanted {
+    dict set launch $name [worst_slack -path_delay max -scenes slow -from [get_cells $name]]
+  }
+  # Freeing scan_en retimes the design, so every hold is read in one pass.
+  unset_case_analysis [get_ports scan_en]
+  set hold {}
+  dict for {name reason} $wanted {
+    dict set hold $name [expr {min([worst_slack -path_delay min -scenes fast -to [get_cells $name]],
+                                   [worst_slack -path_delay min -scenes slow -to [get_cells $name]])}]
+  }
+  set_case_analysis 0 [get_ports scan_en]
   set groups {}
   dict for {name reason} $wanted {
-    set launch [worst_slack -path_delay max -scenes slow -from [get_cells $name]]
-    unset_case_analysis [get_ports scan_en]
-    set hold [expr {min([worst_slack -path_delay min -scenes fast -to [get_cells $name]],
-                        [worst_slack -path_delay min -scenes slow -to [get_cells $name]])}]
-    set_case_analysis 0 [get_ports scan_en]
-    set line [format "%s: %s, launch %.3f, hold %.3f ns" $name $reason $launch $hold]
-    if {$launch < $buffer_delay + $launch_reserve || $hold < $hold_reserve} {
+    set line [format "%s: %s, launch %.3f, hold %.3f ns" $name $reason [dict get $launch $name] [dict get $hold $name]]
+    if {[dict get $launch $name] < $buffer_delay + $launch_reserve || [dict get $hold $name] < $hold_reserve} {
       lappend refused $line
       continue
     }

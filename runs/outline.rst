@@ -1,0 +1,84 @@
+.. ===========================================================================
+.. outline.rst : runs of the sized outline
+.. ===========================================================================
+
+=============================================
+FLIM Lifetime Fitter: Runs of the Sized Outline
+=============================================
+
+The runs below build the frozen RTL (commit ``9422c6f``) on the outline of
+the specification, section 8.2, in which the partition's shape is solved
+from the top's plan. Figures at "sign-off's factors" come from the flow's
+nominal extraction with its capacitance scaled by 1.12 at the slow corner and
+0.88 at the fast one, as sign-off does. Figures from the sign-off command
+itself say so.
+
+1 Partition run f13: macro arrangement (placement)
+==================================================
+
+The floorplan script solved the partition to 2,137.44 x 1,160.46 um (305
+rows, 51.99% at floorplan), and the top's die to 4,615.20 x 2,895.48 um.
+Both macro arrangements were placed from the same floorplan.
+
+=========================================== ============= =============
+Figure after placement                      Centred pair  Corners
+=========================================== ============= =============
+Setup WNS, slow (estimate)                  -0.138 ns     -0.506 ns
+Setup TNS                                   -1.173 ns     -4.786 ns
+Longest data-out net, register to pin       29.9 um       33.4 um
+Farthest read-bus bit from the band centre  about 1,200 um about 1,450 um
+=========================================== ============= =============
+
+Both worst paths run from ``g_lane[0].u_lane.result_s_valid`` to the
+update unit's table registers (``_105238_`` and its neighbours), about 40
+gates. With the macros at the corners the band's logic spread into the
+middle of both macro rows and the path lengthened. The centred pair was
+kept. Its placement picture showed no crowding at the south pin gap, which
+stays under its soft blockage.
+
+2 Partition run f13: clock tree
+===============================
+
+The first tree of the wide partition clocked the side-gated bank registers
+0.3 to 0.45 ns ahead of the lanes (``check_targets.py clock``: skew 0.569 ns,
+``u_bank_ctrl.g_side_regs[0].g_half_regs[1].wdata_q[38]`` at 1.528 ns against
+2.097 ns). A first balance step that buffered only leaf nets holding nothing
+but registers left it unchanged, because the early registers hang on inner
+tree nets beside leaf buffers. Buffering the early registers of any clock net
+fixed it. Two settings of the balance and of the new useful-skew step were
+then compared at the tree stage.
+
+=========================================== ============= =============
+Figure at the tree stage (estimate)         A             B
+=========================================== ============= =============
+Balance margin below the mean               0.12 ns       0.08 ns
+Useful skew within 0.28 ns of the earliest  no            yes
+Useful-skew buffers                         13            7
+Setup WNS, slow                             -0.335 ns     -0.218 ns
+Setup TNS                                   -1.241 ns     -2.172 ns
+Register skew                               0.325 ns      0.218 ns
+=========================================== ============= =============
+
+Setting B was routed (0 overflow, 0 markers; setup at global route's
+estimate -1.159 ns against -1.013 ns on run f12). At sign-off's factors
+before the ECO, three faults showed:
+
+- ``scan_out[0]`` missed its port budget by 0.316 ns. Chain 0 ended at
+  ``u_bank_ctrl.g_side_regs[0].g_half_regs[1].dout_q[25]`` under the north
+  macro row, whose flip-flop drove 0.291 pF to the south pin gap (slew
+  1.84 ns). ``scan_out[1]`` missed by 0.07 ns the same way.
+- The table registers still missed setup by 0.17 to 0.30 ns. They sit at the
+  west edge beside the exponential unit that they feed, 800 um from the lane,
+  and the skew cap had refused every one of them.
+- The ECO's skew rule took the latest register, one of the useful-skew
+  registers at 2.240 ns, as its reference and began to buffer the whole IRF
+  table (81 candidates in 15 minutes). The ECO was stopped.
+
+The fixes were made in the scripts, and the partition was built again from
+its floorplan as run f14. Each chain now ends in its column nearest its scan
+output pin, running towards it. Useful skew runs in up to two rounds
+without the cap, and the registers behind useful-skew buffers stand apart
+from the 0.30 ns budget of the balanced registers, in the ECO's skew rule
+and in ``check_targets.py`` (specification, section 5.1). A placement with
+``-timing_driven_net_weight_max 5`` gave the same result as the default,
+bit for bit, and was not used.
