@@ -340,8 +340,9 @@ against the lanes only coarsely. Once the tree is built, the registers of a
 clock net that arrive more than 0.08 ns before the mean get a buffer ahead of
 them, for up to three rounds, which holds the partition's register skew to
 about 0.22 ns. Capture registers with under 0.10 ns of setup slack then get a
-clock buffer (``sg13g2_buf_2``) under the rule given below for the ECO, in up
-to two rounds. These are mainly the update unit's table registers, which end
+clock buffer (``sg13g2_buf_2``) in up to two rounds, where the paths that they
+launch keep 0.25 ns after it and the hold paths into them keep 0.20 ns at the
+worse corner before it. These are mainly the update unit's table registers, which end
 paths of about 40 gates from the lane's result registers.
 
 The skew budget of 0.30 ns (section 7.4) holds for the balanced registers of
@@ -351,13 +352,16 @@ behind a useful-skew buffer (named ``*skew_buf*``), whose launch and hold
 paths keep the reserves of the rule below. ``scripts/check_targets.py``
 reports both groups separately.
 
-After routing, each level runs one clock ECO on its extracted layout. A
-register gets a buffer (``sg13g2_buf_2``, about 0.12 ns at the slow corner)
-ahead of its clock pin where it misses setup as a capture register, or where
-its clock arrives more than 0.27 ns before the level's latest register, so
-that the skew stays within 0.30 ns. The buffer goes in only where the paths
-that the register launches keep 0.25 ns and the hold paths into it keep
-0.20 ns, both after the delay.
+After routing, each level runs a clock ECO on its extracted layout, three
+rounds at the partition and one at the top. A register gets a buffer
+(``sg13g2_buf_2``, about 0.12 ns at the slow corner and 0.05 ns at the fast
+one) ahead of its clock pin where it misses setup as a capture register, or
+where its clock arrives more than 0.27 ns before the latest balanced
+register, so that the skew stays within 0.30 ns. The buffer goes in only
+where the paths that the register launches keep 0.25 ns after it and the
+hold paths into it keep 0.08 ns after it at each corner. What the buffers
+leave of a setup miss is then repaired by sizing alone, and only the changed
+nets are routed again.
 
 5.2 Clock gates
 ---------------

@@ -20,6 +20,7 @@ read_sdc $::env(ECO_SDC)
 load_corner_rc {slow fast}
 set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set block  [ord::get_db_block]
 set design [$block getName]
 
@@ -30,13 +31,17 @@ set design [$block getName]
 # capture register, or where its clock arrives more than the skew budget ahead
 # of the level's latest register, provided that what it launches and what it
 # captures for hold can give up the delay. The buffer adds about 0.12 ns at the
-# slow corner and 0.05 ns at the fast one.
+# slow corner and 0.05 ns at the fast one, taken as 0.15 and 0.06 ns, and the
+# hold paths must keep 0.08 ns after it at each corner. Run f14's update-unit
+# registers, short by up to 0.14 ns, held 0.16 to 0.19 ns at the fast corner,
+# which the first rule (0.20 ns at the worse corner before the delay) refused.
 set skew_buffer    sg13g2_buf_2
 set setup_target   0.030
 set skew_target    0.270
 set buffer_delay   0.150
+set corner_delays  {slow 0.150 fast 0.060}
 set launch_reserve 0.250
-set hold_reserve   0.200
+set hold_reserve   0.080
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Input ports named in ECO_HOLD_PORTS get a delay cell ahead of each endpoint
@@ -109,7 +114,7 @@ dict for {pin arrival} $arrivals {
 }
 
 set refused {}
-set groups [skew_groups $wanted $buffer_delay $launch_reserve $hold_reserve refused]
+set groups [skew_groups $wanted $buffer_delay $launch_reserve $hold_reserve refused $corner_delays]
 
 # Port hold, with scan_en free for the chain inputs
 set hold_pins {}
@@ -176,7 +181,34 @@ dict for {pin line} $hold_pins {
   incr index
 }
 
-# Only the new buffers move: the rest is locked while they are legalized.
+# Sizing
+# What the clock buffers leave of the setup misses is repaired by sizing
+# alone, against the extracted wires, and each resized cell's nets are routed
+# again. On run f14 the update unit's paths of about 40 gates still held
+# xnor2_1 and a22oi_1 cells driving long wires.
+set masters {}
+foreach inst $placed {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_pin_swap
+set resized {}
+set resized_nets {}
+dict for {inst master} $masters {
+  if {[[$inst getMaster] getName] ne $master} {
+    lappend resized $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend resized_nets $net
+      }
+    }
+  }
+}
+set placed [lmap inst $placed {expr {$inst in $resized ? [continue] : $inst}}]
+puts "eco: [llength $resized] cells resized"
+
+# Only the new and resized cells move: the rest is locked while they are legalized.
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
 }
@@ -185,8 +217,9 @@ foreach inst $placed {
   $inst setPlacementStatus PLACED
 }
 
-foreach name [lsort -unique $touched_nets] {
-  set wire [[sta::sta_to_db_net [get_nets $name]] getWire]
+foreach net [concat [lmap name [lsort -unique $touched_nets] {sta::sta_to_db_net [get_nets $name]}] \
+                    [lsort -unique $resized_nets]] {
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
@@ -202,7 +235,7 @@ global_connect
 # ------------------------------------------------------------------------------
 set route_arguments [list -output_drc $reports/5_eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1]
-if {[llength $inserted] > 0} {
+if {[llength $inserted] + [llength $resized] > 0} {
   detailed_route {*}$route_arguments
 }
 antenna_rounds $route_arguments $fill_cells {-iterations 5 -ratio_margin 30}
@@ -232,6 +265,7 @@ foreach line [concat $summary_lines [figure_lines after]] {
 }
 puts $summary [format "%-32s %10d" "skew buffers" [dict size $groups]]
 puts $summary [format "%-32s %10d" "port hold cells" [dict size $hold_pins]]
+puts $summary [format "%-32s %10d" "resized cells" [llength $resized]]
 puts $summary [format "%-32s %10d" "router markers" $markers]
 dict for {clock_net registers} $groups {
   puts $summary "buffered on $clock_net: $registers"

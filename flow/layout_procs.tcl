@@ -109,9 +109,11 @@ proc setup_capture_registers {setup_target} {
 
 # Registers whose launch and hold paths can give up a clock delay, grouped by
 # clock net. Hold is judged with scan_en free, so that the shift paths into the
-# register keep their margin too. Refused registers are appended to the list
-# named by refused_name.
-proc skew_groups {wanted buffer_delay launch_reserve hold_reserve refused_name} {
+# register keep their margin too. With corner_delays (the buffer's delay at
+# each corner), each corner's hold must keep hold_reserve after the delay;
+# without, the least hold of the two corners must reach hold_reserve.
+# Refused registers are appended to the list named by refused_name.
+proc skew_groups {wanted buffer_delay launch_reserve hold_reserve refused_name {corner_delays {}}} {
   upvar 1 $refused_name refused
   set launch {}
   dict for {name reason} $wanted {
@@ -120,15 +122,23 @@ proc skew_groups {wanted buffer_delay launch_reserve hold_reserve refused_name} 
   # Freeing scan_en retimes the design, so every hold is read in one pass.
   unset_case_analysis [get_ports scan_en]
   set hold {}
+  set hold_ok {}
   dict for {name reason} $wanted {
-    dict set hold $name [expr {min([worst_slack -path_delay min -scenes fast -to [get_cells $name]],
-                                   [worst_slack -path_delay min -scenes slow -to [get_cells $name]])}]
+    set fast [worst_slack -path_delay min -scenes fast -to [get_cells $name]]
+    set slow [worst_slack -path_delay min -scenes slow -to [get_cells $name]]
+    dict set hold $name [expr {min($fast, $slow)}]
+    if {[llength $corner_delays]} {
+      dict set hold_ok $name [expr {$fast - [dict get $corner_delays fast] >= $hold_reserve
+                                    && $slow - [dict get $corner_delays slow] >= $hold_reserve}]
+    } else {
+      dict set hold_ok $name [expr {min($fast, $slow) >= $hold_reserve}]
+    }
   }
   set_case_analysis 0 [get_ports scan_en]
   set groups {}
   dict for {name reason} $wanted {
     set line [format "%s: %s, launch %.3f, hold %.3f ns" $name $reason [dict get $launch $name] [dict get $hold $name]]
-    if {[dict get $launch $name] < $buffer_delay + $launch_reserve || [dict get $hold $name] < $hold_reserve} {
+    if {[dict get $launch $name] < $buffer_delay + $launch_reserve || ![dict get $hold_ok $name]} {
       lappend refused $line
       continue
     }

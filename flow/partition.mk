@@ -21,7 +21,7 @@ floorplan-part: $(PART_DIR)/2_floorplan.odb
 place-part:     $(PART_DIR)/3_place.odb
 cts-part:       $(PART_DIR)/4_cts.odb
 route-part:     $(PART_DIR)/5_route.odb
-eco-part:       $(PART_DIR)/5_eco.odb
+eco-part:       $(PART_DIR)/5_eco_last.odb
 finish-part:    $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 abstract-part:  $(PART_DIR)/views/fit_partition.lef \
                 $(foreach corner,$(PART_CORNERS),$(PART_DIR)/views/fit_partition_$(corner).lib)
@@ -105,12 +105,38 @@ $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
 	done
 	cat $(PART_DIR)/reports/5_eco_summary.txt
 
+# Further rounds
+# A clock buffer gives a capture register about 0.12 ns, and run f14's
+# update-unit registers missed setup by up to 0.25 ns, so the ECO runs again
+# on its own result. Round N works in eco_roundN/, where the last database
+# stands as 5_route.odb, and 5_eco_last.odb is the last round's result.
+PART_ECO_ROUNDS ?= 3
+
+$(PART_DIR)/stamps/eco_rounds.sum: FORCE $(PART_DIR)/5_eco.odb
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_DIR)/5_eco.odb ROUNDS=$(PART_ECO_ROUNDS)
+
+$(PART_DIR)/5_eco_last.odb: $(PART_DIR)/stamps/eco_rounds.sum
+	previous=$(PART_DIR)/5_eco.odb; \
+	for round in $$(seq 2 $(PART_ECO_ROUNDS)); do \
+	  round_dir=$(PART_DIR)/eco_round$$round; \
+	  rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $$previous $$round_dir/5_route.odb; \
+	  for step in extract edit; do \
+	    ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(PART_SDC) THREADS=$(PART_THREADS) $(PART_ENV) \
+	      $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
+	      || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
+	  done; \
+	  echo "round $$round"; cat $$round_dir/reports/5_eco_summary.txt | head -16; \
+	  previous=$$round_dir/5_eco.odb; \
+	done; \
+	cp $$previous $@
+
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco.odb
+$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco_last.odb
 	$(STAMP) $@ flow/partition/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_eco.odb
+	  $(PART_SDC) $(PART_DIR)/5_eco_last.odb
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/finish.tcl > $(PART_DIR)/logs/6_finish.log 2>&1 \
