@@ -359,7 +359,7 @@ one) ahead of its clock pin where it misses setup as a capture register, or
 where its clock arrives more than 0.27 ns before the latest balanced
 register, so that the skew stays within 0.30 ns. The buffer goes in only
 where the paths that the register launches keep 0.25 ns after it and the
-hold paths into it keep 0.08 ns after it at each corner. What the buffers
+hold paths into it keep 0.05 ns after it at each corner. What the buffers
 leave of a setup miss is then repaired by sizing alone, and only the changed
 nets are routed again.
 

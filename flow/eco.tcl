@@ -32,16 +32,17 @@ set design [$block getName]
 # of the level's latest register, provided that what it launches and what it
 # captures for hold can give up the delay. The buffer adds about 0.12 ns at the
 # slow corner and 0.05 ns at the fast one, taken as 0.15 and 0.06 ns, and the
-# hold paths must keep 0.08 ns after it at each corner. Run f14's update-unit
-# registers, short by up to 0.14 ns, held 0.16 to 0.19 ns at the fast corner,
-# which the first rule (0.20 ns at the worse corner before the delay) refused.
+# hold paths must keep 0.05 ns after it at each corner, over the SDC's 0.05 ns
+# of hold uncertainty. Run f14's update-unit registers, short by up to
+# 0.14 ns, held 0.16 to 0.19 ns at the fast corner, which the first rule
+# (0.20 ns at the worse corner before the delay) refused.
 set skew_buffer    sg13g2_buf_2
 set setup_target   0.030
 set skew_target    0.270
 set buffer_delay   0.150
 set corner_delays  {slow 0.150 fast 0.060}
 set launch_reserve 0.250
-set hold_reserve   0.080
+set hold_reserve   0.050
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Input ports named in ECO_HOLD_PORTS get a delay cell ahead of each endpoint
