@@ -209,6 +209,33 @@ dict for {inst master} $masters {
 set placed [lmap inst $placed {expr {$inst in $resized ? [continue] : $inst}}]
 puts "eco: [llength $resized] cells resized"
 
+# Electrical repair
+# With ECO_REPAIR_DESIGN set, slew and capacitance are repaired against the
+# extracted wires at sign-off's slow factor, and the new buffers' nets are
+# routed. Run f14's last round left two bank data-out registers driving
+# 308 fF of read bus, over their 300 fF limit.
+set repaired 0
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_design -slew_margin 2 -cap_margin 2
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      incr repaired
+      lappend inserted [$inst getName]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend resized_nets $net
+        }
+      }
+    }
+  }
+  puts "eco: $repaired buffers from electrical repair"
+}
+
 # Only the new and resized cells move: the rest is locked while they are legalized.
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
@@ -267,6 +294,7 @@ foreach line [concat $summary_lines [figure_lines after]] {
 puts $summary [format "%-32s %10d" "skew buffers" [dict size $groups]]
 puts $summary [format "%-32s %10d" "port hold cells" [dict size $hold_pins]]
 puts $summary [format "%-32s %10d" "resized cells" [llength $resized]]
+puts $summary [format "%-32s %10d" "electrical repair buffers" $repaired]
 puts $summary [format "%-32s %10d" "router markers" $markers]
 dict for {clock_net registers} $groups {
   puts $summary "buffered on $clock_net: $registers"

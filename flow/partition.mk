@@ -21,7 +21,7 @@ floorplan-part: $(PART_DIR)/2_floorplan.odb
 place-part:     $(PART_DIR)/3_place.odb
 cts-part:       $(PART_DIR)/4_cts.odb
 route-part:     $(PART_DIR)/5_route.odb
-eco-part:       $(PART_DIR)/5_eco_last.odb
+eco-part:       $(PART_DIR)/5_eco_electrical.odb
 finish-part:    $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 abstract-part:  $(PART_DIR)/views/fit_partition.lef \
                 $(foreach corner,$(PART_CORNERS),$(PART_DIR)/views/fit_partition_$(corner).lib)
@@ -131,12 +131,30 @@ $(PART_DIR)/5_eco_last.odb: $(PART_DIR)/stamps/eco_rounds.sum
 	done; \
 	cp $$previous $@
 
+# Electrical round
+# One more round repairs slew and capacitance against the extracted wires as
+# well, in eco_electrical/.
+$(PART_DIR)/stamps/eco_electrical.sum: FORCE $(PART_DIR)/5_eco_last.odb
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_DIR)/5_eco_last.odb
+
+$(PART_DIR)/5_eco_electrical.odb: $(PART_DIR)/stamps/eco_electrical.sum
+	round_dir=$(PART_DIR)/eco_electrical; \
+	rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $(PART_DIR)/5_eco_last.odb $$round_dir/5_route.odb; \
+	for step in extract edit; do \
+	  ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(PART_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(PART_THREADS) $(PART_ENV) \
+	    $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
+	    || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
+	done; \
+	cat $$round_dir/reports/5_eco_summary.txt | head -18; \
+	cp $$round_dir/5_eco.odb $@
+
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco_last.odb
+$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco_electrical.odb
 	$(STAMP) $@ flow/partition/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_eco_last.odb
+	  $(PART_SDC) $(PART_DIR)/5_eco_electrical.odb
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/finish.tcl > $(PART_DIR)/logs/6_finish.log 2>&1 \

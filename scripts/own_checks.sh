@@ -39,6 +39,8 @@ check bank_latency_turnaround bash tests/unit/run_partition.sh
 check reset_x_partition       bash tests/reset/run_reset_x.sh partition
 check reset_x_top             bash tests/reset/run_reset_x.sh top
 
+check read_latency_netlist  bash tests/unit/run_read_latency.sh netlist --run final --out "$logs/read_latency" "$part/6_final.v"
+
 # Scan
 check scan_shift_partition bash tests/scan/run_scan_shift.sh partition "$part/6_final.odb"
 check scan_shift_top       bash tests/scan/run_scan_shift.sh top "$top/6_final.odb" "$part/6_final.odb"
@@ -59,6 +61,10 @@ check withdrawn_all_inputs  python3 scripts/check_withdrawn.py --part-dir "$part
 check feed_points_partition scripts/feed_points.sh partition "$part/6_final.odb" signoff/fit_partition_feed.toml --check
 check feed_points_top       scripts/feed_points.sh top "$top/6_final.odb" signoff/flim_fitter_feed.toml --check
 check ir_rails              python3 scripts/ir_rails.py
+
+# Timing exceptions of the top's func mode
+check exceptions_top        scripts/exception_report.sh --netlist "$top/6_final.v" \
+                              --views "$part/views/fit_partition" --out "$logs/exceptions"
 
 # Clocks
 check clock_partition python3 scripts/check_targets.py clock partition "$part/6_final.odb"
