@@ -220,7 +220,29 @@ if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
   }
-  repair_design -slew_margin 2 -cap_margin 2
+  # repair_design stops with RSZ-0074 where the incremental global routes of a
+  # net are incomplete, as on run T8's top. Each driver over its capacitance
+  # limit then gets a buffer beside it for all its loads instead.
+  if {[catch {repair_design -slew_margin 2 -cap_margin 2} message]} {
+    puts "eco: repair_design stopped ($message), buffering the capacitance misses"
+    set over {}
+    with_output_to_variable violators {report_check_types -max_capacitance -violators}
+    foreach line [split $violators "\n"] {
+      if {[string match "*VIOLATED*" $line]} {
+        lappend over [string map {[ \\[ ] \\]} [lindex [split [string trim $line]] 0]]
+      }
+    }
+    set cap_index 0
+    foreach pin_name [lsort -unique $over] {
+      set net [get_nets -of_objects [get_pins $pin_name]]
+      set loads [get_pins -of_objects $net -filter "direction==input"]
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
+      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name eco_cap_buf_$cap_index -net_name eco_cap_net_$cap_index
+      incr cap_index
+    }
+  }
   foreach inst [$block getInsts] {
     if {![dict exists $before [$inst getName]]} {
       incr repaired

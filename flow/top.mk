@@ -30,7 +30,7 @@ floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top:     $(TOP_DIR)/3_place.odb
 cts-top:       $(TOP_DIR)/4_cts.odb
 route-top:     $(TOP_DIR)/5_route.odb
-eco-top:       $(TOP_DIR)/5_eco.odb
+eco-top:       $(TOP_DIR)/5_eco_electrical.odb
 finish-top:    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -127,10 +127,29 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sum
 	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/5_eco_edit.log
 	cat $(TOP_DIR)/reports/5_eco_summary.txt
 
-$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco.odb
+# Electrical round
+# As at the partition, one more round repairs slew and capacitance against
+# the extracted wires, in eco_electrical/. On run T8 the reorder buffer's
+# write-data registers drove up to 348 fF against 300 fF.
+$(TOP_DIR)/stamps/eco_electrical.sum: FORCE $(TOP_DIR)/5_eco.odb
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS)
+
+$(TOP_DIR)/5_eco_electrical.odb: $(TOP_DIR)/stamps/eco_electrical.sum
+	round_dir=$(TOP_DIR)/eco_electrical; \
+	rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $(TOP_DIR)/5_eco.odb $$round_dir/5_route.odb; \
+	for step in extract edit; do \
+	  ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(TOP_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(TOP_THREADS) $(TOP_ENV) \
+	    $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
+	    || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
+	done; \
+	cat $$round_dir/reports/5_eco_summary.txt | head -18; \
+	cp $$round_dir/5_eco.odb $@
+
+$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco_electrical.odb
 	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
 	$(STAMP) $@ flow/top/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
+	  $(TOP_SDC) $(TOP_DIR)/5_eco_electrical.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/stamps/finish.sum
 	THREADS=$(TOP_THREADS) PART_GDS=$(TOP_PART_GDS) $(TOP_ENV) $(OPENROAD) flow/top/finish.tcl \

@@ -82,3 +82,61 @@ from the 0.30 ns budget of the balanced registers, in the ECO's skew rule
 and in ``check_targets.py`` (specification, section 5.1). A placement with
 ``-timing_driven_net_weight_max 5`` gave the same result as the default,
 bit for bit, and was not used.
+
+3 Partition run f14 (scripts of commits 40a2eff to 20fa4d8)
+============================================================
+
+Run f14 was built again from the floorplan with the fixes of section 2. Its
+chains end beside the pin gap (chain 0 at
+``u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[23]``, about 500 um of
+net to the pin against some 1,300 um before), and the ports met their
+budgets at every later stage.
+
+=========================================== ==================================
+Figure                                      Value
+=========================================== ==================================
+Placement, setup WNS (estimate)             -0.113 ns
+Tree stage, setup WNS / TNS (estimate)      -0.168 ns / -0.780 ns
+Tree stage, useful-skew buffers             24 (two rounds)
+Balanced register skew at the tree stage    0.184 ns
+Global route                                0 overflow
+Detailed routing                            0 markers
+Sign-off's factors before the ECO, setup    -0.246 ns at ``_105238_``
+=========================================== ==================================
+
+The clock ECO then ran on the routed database. Its first form, one round
+with a hold reserve of 0.20 ns at the worse corner before the delay, left
+-0.145 ns: every remaining table register held only 0.16 to 0.19 ns at the
+fast corner and was refused, and the skew rule spent about 10 s a candidate
+retiming the design each time scan_en was freed. The selection now reads all
+holds in one pass, the hold paths must keep a fixed amount after the
+buffer's delay at each corner, setup misses left after the buffers are
+repaired by sizing, and the ECO runs in three rounds.
+
+=========================================== ============ ============ ============
+Setup WNS at sign-off's factors, slow       Round 1      Round 2      Round 3
+=========================================== ============ ============ ============
+Hold kept after the delay, 0.08 ns           -0.130 ns   -0.034 ns    -0.027 ns
+Hold kept after the delay, 0.05 ns           -0.130 ns   -0.039 ns    +0.039 ns
+=========================================== ============ ============ ============
+
+With 0.08 ns the third round refused ``_105244_`` (setup -0.027 ns, fast
+hold 0.138 ns, 2 ps short); 0.05 ns after the delay stands over the SDC's
+0.05 ns of hold uncertainty, so the hold paths keep 0.10 ns of real margin.
+The rounds ended with hold at +0.042 ns (fast) and +0.205 ns (slow), and
+sizing resized 4 cells in round 1 and none later.
+
+The first sign-off run of the result (stopped once ``electrical`` had
+failed) found two bank data-out registers,
+``u_bank_ctrl.g_side_regs[1].g_half_regs[0].dout_q[11]`` and ``dout_q[16]``,
+driving 308.1 and 306.7 fF of read bus against the 300 fF limit of
+``sg13g2_sdfrbp_1``. The flow's repairs had met that limit on estimated
+wires. A last ECO round (``eco_electrical/``) repairs slew and capacitance on
+the extracted wires at sign-off's slow factor.
+
+The ECO scripts changed three times while run f14 stood at its routed
+database. Where a change left the earlier stages' work the same (the
+one-pass hold reading, and the electrical repair that earlier rounds leave
+off), the stamps of the clock-tree, routing and ECO stages were written anew
+instead of running those stages again. A build from a clean checkout runs
+them with the final scripts.
