@@ -3,6 +3,7 @@
 # check_floorplan.py : placed layout against floorplan and scan targets
 # ==============================================================================
 import argparse
+import os
 import re
 import subprocess
 import sys
@@ -155,16 +156,37 @@ def read_def(path):
         x2 = x1 if x2 == "*" else x2
         y2 = y1 if y2 == "*" else y2
         x1, y1, x2, y2 = (int(v) / units for v in (x1, y1, x2, y2))
+        # A special wire ends flush at its points, so it widens only across
+        # its run.
         half = width / 2
-        design["special"].append((layer, [min(x1, x2) - half, min(y1, y2) - half, max(x1, x2) + half, max(y1, y2) + half]))
+        along_x, along_y = (half, half) if x1 == x2 and y1 == y2 else (0.0 if y1 == y2 else half, 0.0 if x1 == x2 else half)
+        design["special"].append((layer, [min(x1, x2) - along_x, min(y1, y2) - along_y,
+                                          max(x1, x2) + along_x, max(y1, y2) + along_y]))
     return design
 
 
 def tcl_setting(path, name):
     match = re.search(rf"^\s*set\s+{name}\s+(\S+)", (ROOT / path).read_text(), re.M)
-    if not match:
+    if match:
+        value = match.group(1)
+    elif re.search(rf"^\s*set\s+outline\({name}\)\s", (ROOT / "flow/outline.tcl").read_text(), re.M):
+        value = f"$outline({name})"
+    else:
         raise RuntimeError(f"{path} sets no {name}")
-    return float(match.group(1))
+    # Values shared by both levels stand in flow/outline.tcl as outline(KEY).
+    shared = re.fullmatch(r"\$outline\((\w+)\)", value)
+    if shared:
+        found = re.search(rf"^\s*set\s+outline\({shared.group(1)}\)\s+(.+?)\s*$",
+                          (ROOT / "flow/outline.tcl").read_text(), re.M)
+        if not found:
+            raise RuntimeError(f"flow/outline.tcl sets no outline({shared.group(1)})")
+        value = found.group(1)
+        if value.startswith("["):
+            expression = re.fullmatch(r"\[expr \{([\d.]+) \* ([\d.]+)\}\]", value)
+            if not expression:
+                raise RuntimeError(f"outline({shared.group(1)}) is not a plain product: {value}")
+            return float(expression.group(1)) * float(expression.group(2))
+    return float(value)
 
 
 def routing_setting(path):
@@ -607,7 +629,8 @@ def main():
     parser.add_argument("level", choices=["partition", "top"])
     parser.add_argument("layout", type=Path, help="placed .odb or .def")
     parser.add_argument("--kit", type=Path, default=ROOT / "build/kit")
-    parser.add_argument("--block-lef", type=Path, default=ROOT / "build/fit_partition/views/fit_partition.lef")
+    parser.add_argument("--block-lef", type=Path,
+                        default=ROOT / os.environ.get("PART_DIR", "build/fit_partition") / "views/fit_partition.lef")
     arguments = parser.parse_args()
 
     kit = arguments.kit

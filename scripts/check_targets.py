@@ -17,7 +17,8 @@ import check_floorplan as floorplan  # noqa: E402
 ROOT = floorplan.ROOT
 SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 WITHDRAWN_MACRO = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
-BLOCK_VIEWS = ROOT / "build/fit_partition/views/fit_partition"
+# The partition's views; PART_DIR names another build folder, as in own_checks.sh.
+BLOCK_VIEWS = ROOT / os.environ.get("PART_DIR", "build/fit_partition") / "views/fit_partition"
 OPENROAD_TIMEOUT = 1800
 
 # Clock skew between the registers at either end of a path, section 7.4 of the
