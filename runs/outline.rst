@@ -140,3 +140,42 @@ one-pass hold reading, and the electrical repair that earlier rounds leave
 off), the stamps of the clock-tree, routing and ECO stages were written anew
 instead of running those stages again. A build from a clean checkout runs
 them with the final scripts.
+
+4 Top run T8 (scripts of commit 6d98972, partition run f14)
+===========================================================
+
+The top was built by make from synthesis to its first ECO against run f14's
+views of the three-round result, then given the electrical round against the
+final views. Its die came out at 4,615.20 x 2,895.48 um (13.36 mm2, 1.594:1),
+with the reorder stack at partition x 1,602 um of ``u_part1`` and
+``u_part3``, east of their pin gaps.
+
+=========================================== ==================================
+Figure                                      Value
+=========================================== ==================================
+Placement, setup WNS (estimate)             +0.050 ns
+Tree stage, setup WNS (estimate)            +0.056 ns; register skew 0.199 ns
+Global route                                0 overflow
+Detailed routing                            0 markers
+Sign-off's factors before the ECO           setup -0.319 ns, hold +0.065 ns (fast)
+After the clock ECO (43 skew buffers)       setup +0.481 ns, hold +0.065 ns (fast)
+After the electrical rounds (4 + 1 buffers) setup +0.365 ns, hold +0.066 ns (fast)
+=========================================== ==================================
+
+The first sign-off run of T8 (stopped once ``electrical`` had failed) found
+four of the reorder buffer's write-data registers driving up to 347.9 fF
+against 300 fF. On the top's database ``repair_design`` stopped with RSZ-0074
+(the incremental global routes of a net reached 1 of its 8 pins), so the
+electrical round now falls back to a buffer beside each driver over its
+limit. That round left ``u_reorder_buf.write_data[3]`` at 300 fF, and a
+second electrical round, run by hand with the same script, buffered it.
+
+The top balances each partition's clock pin against its view's
+``max_clock_tree_path`` (2.26 to 2.32 ns). On run f14 that figure is set by
+the registers behind useful-skew buffers, while the balanced registers'
+mean lies at 1.92 ns. The partitions' registers therefore arrive 0.30 to
+0.34 ns ahead of the top's mean (``check_targets.py clock``), against the
+0.30 ns budget for ``u_part1`` and ``u_part3``. Sign-off's port budgets and
+slack pass with it, since the partition ports are registered on both sides.
+The fix is for the top to balance against the partition's balanced mean,
+which needs a new tree at the top and was not run in this session.
