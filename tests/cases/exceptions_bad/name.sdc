@@ -1,5 +1,5 @@
 # ============================================================================
-# exceptions_bad_name.sdc : exception on a register that does not exist
+# name.sdc : exception on a register that does not exist
 # ============================================================================
 
 # Read after flim_fitter_func.sdc to show that the exception report fails

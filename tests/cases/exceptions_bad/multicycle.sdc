@@ -1,7 +1,7 @@
 # ============================================================================
-# exceptions_bad_case_analysis.sdc : constant on a core register output
+# multicycle.sdc : multicycle into a core register
 # ============================================================================
 
 # Read after flim_fitter_func.sdc to show that the exception report fails.
-# The constant cuts the carry from read pointer bit 0 into bit 1.
-set_case_analysis 0 [get_pins {u_rx_fifo.rd_bin[0]/Q}]
+# Without -from the exception takes every launch on clk into the counter bit.
+set_multicycle_path 2 -setup -to [get_pins {u_dispatcher.idle_count[0]/D}]

@@ -1,5 +1,5 @@
 # ============================================================================
-# exceptions_bad_through.sdc : false path through a core register output
+# through.sdc : false path through a core register output
 # ============================================================================
 
 # Read after flim_fitter_func.sdc to show that the exception report fails.

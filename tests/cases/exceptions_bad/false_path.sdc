@@ -1,7 +1,7 @@
 # ============================================================================
-# exceptions_bad_multicycle.sdc : multicycle into a core register
+# false_path.sdc : false path between two core registers
 # ============================================================================
 
 # Read after flim_fitter_func.sdc to show that the exception report fails.
-# Without -from the exception takes every launch on clk into the counter bit.
-set_multicycle_path 2 -setup -to [get_pins {u_dispatcher.idle_count[0]/D}]
+# Both read pointer bits count on clk, so this path is functional.
+set_false_path -from [get_cells {u_rx_fifo.rd_bin[0]}] -to [get_pins -hierarchical {u_rx_fifo.rd_bin[1]/D}]
