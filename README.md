@@ -43,7 +43,7 @@ says so.
 | Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top not yet reported | signoff ir and `scripts/ir_rails.py`, runs f14 and T8 |
 | Power | reported | partition: the power check passed; figure in the run's report; top not yet reported | signoff power, runs f14 and T8 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.7 frames a second at LANES = 1 | bench `+test=workload`; `make workload-long` at commit `b3c2d7b` (RTL `9422c6f`) |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f12's netlist | `tests/unit/run_read_latency.sh` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f14's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
 | Clock skew of the balanced registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.184 ns at the tree stage; top registers 0.199 ns at the tree stage; the partitions' registers arrive 0.30 to 0.34 ns ahead of the top's mean (limit 0.30), see the open items | `scripts/check_targets.py clock`, runs f14 and T8 |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T8 |
@@ -125,9 +125,9 @@ as well (286 runs). No formal proof was made.
   f14 before its electrical round; its electrical rounds and finishing ran
   from scripts against the final views, and a second electrical round was
   run by hand to buffer `u_reorder_buf.write_data[3]`, left at 300 fF.
-- The hand-off datasheet (`doc/handoff.rst`), the bank map of runs f14 and
-  T8, `make handoff` on the final builds and the release run are not done.
-  `doc/bank_map.rst` is still generated from runs f12 and T7.
+- The hand-off datasheet (`doc/handoff.rst`), `make handoff` on the final
+  builds and the release run are not done. `doc/bank_map.rst` is generated
+  from runs f14 and T8.
 - The exception list of the specification (section 7.5) and its excerpt come
   from run T7; the top's SDC and exceptions are unchanged since.
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
