@@ -40,7 +40,7 @@ says so.
 | Receive clock | 100 MHz, 0.30 ns uncertainty | met (sign-off slack item passed, run T8) | signoff slack, run T8 |
 | Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.042 ns (fast); top +0.066 ns (fast), flow extraction | flow reports, runs f14 and T8 |
 | Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func mode met at both corners; shift mode not yet run on the final databases | `scripts/flat_timing.sh`, runs f14 and T8 |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top not yet reported | signoff ir and `scripts/ir_rails.py`, runs f14 and T8 |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.327%, VSS 0.302% (a ring at the die edge feeding 10 um TopMetal2 straps); both levels VDD 0.379%, VSS 0.350% | signoff ir and `scripts/ir_rails.py`, runs f14 and T8 |
 | Power | reported | partition: the power check passed; figure in the run's report; top not yet reported | signoff power, runs f14 and T8 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.7 frames a second at LANES = 1 | bench `+test=workload`; `make workload-long` at commit `b3c2d7b` (RTL `9422c6f`) |
 | Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f14's netlist | `tests/unit/run_read_latency.sh` |
