@@ -173,9 +173,25 @@ second electrical round, run by hand with the same script, buffered it.
 The top balances each partition's clock pin against its view's
 ``max_clock_tree_path`` (2.26 to 2.32 ns). On run f14 that figure is set by
 the registers behind useful-skew buffers, while the balanced registers'
-mean lies at 1.92 ns. The partitions' registers therefore arrive 0.30 to
-0.34 ns ahead of the top's mean (``check_targets.py clock``), against the
+mean lies at 1.92 ns. The partitions' registers therefore arrive 0.32 to
+0.35 ns ahead of the top's mean (``check_targets.py clock``), against the
 0.30 ns budget for ``u_part1`` and ``u_part3``. Sign-off's port budgets and
 slack pass with it, since the partition ports are registered on both sides.
 The fix is for the top to balance against the partition's balanced mean,
 which needs a new tree at the top and was not run in this session.
+
+5 Sign-off of runs f14 and T8
+=============================
+
+The partition's whole sign-off run on run f14 ended SIGNOFF PASS (29 checks;
+setup +0.039 ns, hold +0.043 ns, 95.8 mW, IR drop 0.052% VDD and 0.047% VSS
+from the feed points, DRC in 39 minutes, LVS clean). A first whole run had
+failed only ``record``, since power and wire length moved with the outline
+(92.7 to 95.8 mW, 3.07 to 3.35 m of wire), and the figures were recorded
+with ``--record``. ``scripts/own_checks.sh`` on runs f14 and T8 passes 24 of
+25 checks: flat timing gives setup +0.039 ns and hold +0.006 ns (fast) in the
+``func`` mode, and ``clock_top`` fails on the balance across the levels
+(section 4). The partition's register spread is 0.261 ns over its balanced
+registers but 0.398 ns over all of them, because the check leaves out every
+register behind a ``*skew_buf*`` buffer, those of the ECO's skew rule as
+well.
