@@ -551,7 +551,7 @@ paths. ``set_max_delay -ignore_clock_latency`` gives the paths a setup bound
 that neither clock tree enters, and ``set_false_path -hold`` removes their hold
 check. The partition's constraints contain case analysis only.
 
-The pairs are listed below with the endpoints that they cover on run T7. Both
+The pairs are listed below with the endpoints that they cover on run T7, and the func mode's are the same on run T8. Both
 exceptions of a pair cover the same endpoints. The shift mode has the same
 pairs, and only the bound of pair 1 differs (40 ns).
 
@@ -605,7 +605,7 @@ mode and 2,924 in the shift mode). The paths of pair 1 also end at 16 pins
 without a check, counted once for each exception. These are the inputs of the
 bypass multiplexers and gates in the func mode and four antenna diodes on the
 reset net in the shift mode. The 3,040 pins in all agree with the excepted
-endpoints that the sign-off records for run T7, over 24 exceptions (12 in each
+endpoints that the sign-off records for run T7 (run T8 has the same constraints and the same counts in the func mode), over 24 exceptions (12 in each
 mode).
 
 ``scripts/exception_report.sh`` lists every exception of a mode with its
@@ -615,7 +615,7 @@ the mode without any path exception, and a case analysis against the mode
 before it is applied. The script fails if an exception of the func mode covers
 such a path, or if the report cannot be made. In the shift mode it runs with
 ``--list``, because ``test_mode`` = 1 cuts the synchronized reset paths on
-purpose. An excerpt of its report on run T7 (``6_final.v``, func mode) is
+purpose. An excerpt of its report on run T8 (``6_final.v``, func mode) is
 given below.
 
 .. code-block:: text
@@ -625,7 +625,7 @@ given below.
      clocks       clk 8.474 ns (3641 registers), rx_clk 10.000 ns (596 registers)
 
    [11] set_max_delay 8.474 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
-       source       flow/sdc/flim_fitter_func.sdc:124
+       source       flow/sdc/flim_fitter_func.sdc:125
        endpoints    33
        kind         register on rx_clk to register on clk                    33
        example      u_rx_fifo.storage[0][18]/Q -> beat_data[18]/D
@@ -642,8 +642,8 @@ given below.
      [8]   set_false_path       flim_fitter_func.sdc:115                  5 endpoints  same clock: none
      [9]   set_max_delay        flim_fitter_func.sdc:118                  1 endpoint   same clock: none
      [10]  set_false_path       flim_fitter_func.sdc:119                  1 endpoint   same clock: none
-     [11]  set_max_delay        flim_fitter_func.sdc:124                 33 endpoints  same clock: none
-     [12]  set_false_path       flim_fitter_func.sdc:125                 33 endpoints  same clock: none
+     [11]  set_max_delay        flim_fitter_func.sdc:125                 33 endpoints  same clock: none
+     [12]  set_false_path       flim_fitter_func.sdc:126                 33 endpoints  same clock: none
    result: 12 exceptions, 0 cover a same-clock register path
 
 8 Sizing

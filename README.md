@@ -129,8 +129,8 @@ as well (286 runs). No formal proof was made.
 - The hand-off datasheet (`doc/handoff.rst`), `make handoff` on the final
   builds and the release run are not done. `doc/bank_map.rst` is generated
   from runs f14 and T8.
-- The exception list of the specification (section 7.5) and its excerpt come
-  from run T7; the top's SDC and exceptions are unchanged since.
+- The exception list of the specification (section 7.5) counts the shift
+  mode's endpoints on run T7; the func mode's report and excerpt are run T8's.
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
 - The partition holds 53,680 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
