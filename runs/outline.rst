@@ -195,3 +195,16 @@ with ``--record``. ``scripts/own_checks.sh`` on runs f14 and T8 passes 24 of
 registers but 0.398 ns over all of them, because the check leaves out every
 register behind a ``*skew_buf*`` buffer, those of the ECO's skew rule as
 well.
+
+The top's whole run on run T8 ended SIGNOFF FAIL with 27 checks passed
+(setup +0.365 ns, hold +0.067 ns, goals met at 13.36 mm2). It ran beside the
+partition's recording run, which emptied ``build/signoff/fit_partition`` at
+its start and wrote its report only at its end. The top's ``lvs`` (inside
+the partitions) and ``levels`` therefore found no passing partition report,
+its ``power`` counted the partitions at about 0 mW (42.1 mW in all), so its
+``ir`` figures (0.327% VDD, 0.302% VSS) leave the partitions' current out,
+and the extra-rules DRC run was killed with exit -9 after 71 minutes. These
+are faults of the order of the runs, not findings on the layout, but the top
+is not signed off until a whole run of it alone passes. Its figures were not
+kept in ``runs/signoff.csv``, and the ``ir_rails`` own check passed on those
+partial figures.

@@ -35,4 +35,4 @@ f12,2026-12-23,a3fcf14 (RTL 9422c6f),fit_partition,signoff PASS (whole run),0.03
 T7,2026-12-23,a3fcf14 (RTL 9422c6f; partition f12),flim_fitter,signoff PASS (whole run),0.486,0.000,0.042,0,0,13033,,closure.rst
 f13,2026-12-23,8473a76 (RTL 9422c6f),fit_partition,routed; clock ECO stopped,-0.316,,0.052,0,0,,,outline.rst
 f14,2026-12-23,6d98972 (RTL 9422c6f),fit_partition,signoff PASS (whole run),0.039,0.000,0.043,0,0,53680,,outline.rst
-T8,2026-12-23,6d98972 (RTL 9422c6f; partition f14),flim_fitter,routed; sign-off running,0.365,0.000,0.066,0,0,13033,,outline.rst
+T8,2026-12-23,6d98972 (RTL 9422c6f; partition f14),flim_fitter,signoff FAIL (drc killed; lvs and levels without the partition report),0.365,0.000,0.067,0,0,13033,,outline.rst

@@ -18,7 +18,7 @@ The design is laid out on the sized outline of the specification (section
 2,895.48 um (13.36 mm2, 1.594:1), against 20.80 mm2 for the first outline.
 Partition run f14 and top run T8 built the frozen RTL of commit `9422c6f`
 with the scripts of commits `40a2eff` to `6d98972` (`runs/outline.rst`).
-The partition's whole sign-off run on run f14 ends **SIGNOFF PASS** (29 checks passed, DRC in 39 minutes, IR drop judged from the feed points). The top's whole sign-off run on run T8, against run f14's views and GDS, was still running at this commit: every check that had ended passed (among them slack, electrical, power, ir, routing and mutants), and drc and lvs were running. The earlier outline was signed off whole on runs
+The partition's whole sign-off run on run f14 ends **SIGNOFF PASS** (29 checks passed, DRC in 39 minutes, IR drop judged from the feed points). The top's whole sign-off run on run T8, against run f14's views and GDS, ends SIGNOFF FAIL with 27 checks passed: the extra-rules DRC run was killed (exit -9) after 71 minutes, and `lvs` and `levels` found no passing partition report, because the partition's recording run was rewriting it at the same time. These three stand in `signoff/pending`, and the top is not signed off on the new outline. The earlier outline was signed off whole on runs
 f12 and T7 (both SIGNOFF PASS, `runs/closure.rst`). Figures name their run
 in `runs/runs.csv`. The pictures show runs f14 (above) and T8 (below).
 
@@ -36,18 +36,18 @@ says so.
 | Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um) | signoff placement and goals, runs f14 and T8 |
 | Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation, run T8 |
 | Partition utilization | 52% at floorplan | 51.99% at floorplan, 58.0% after placement | `scripts/check_targets.py utilization`, run f14 |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 | partition +0.039 ns; top +0.365 ns (flow extraction at sign-off's factors) | signoff slack, run f14; flow report, run T8 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met (sign-off slack item, run T8) | signoff slack, run T8 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.043 ns; top +0.066 ns (fast, flow extraction) | signoff slack, run f14; flow report, run T8 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 | partition +0.039 ns; top +0.365 ns | signoff slack, runs f14 and T8 |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met (signoff slack, run T8) | signoff slack, run T8 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.043 ns; top +0.067 ns | signoff slack, runs f14 and T8 |
 | Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.039 ns (slow), hold +0.006 ns (fast); shift: setup +5.608 ns, hold +0.006 ns | `scripts/flat_timing.sh`, runs f14 and T8 |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.327%, VSS 0.302% (a ring at the die edge feeding 10 um TopMetal2 straps); both levels VDD 0.379%, VSS 0.350% | signoff ir and `scripts/ir_rails.py`, runs f14 and T8 |
-| Power | reported | partition 95.8 mW; top not yet reported | signoff power, runs f14 and T8 |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.327%, VSS 0.302% from a ring at the die edge, but without the partitions' current (see the power row); with 4 x 95.8 mW the top's drop is estimated by hand at about 0.6% (typical corner) | signoff ir and `scripts/ir_rails.py`, runs f14 and T8 |
+| Power | reported | partition 95.8 mW; top 42.1 mW of its own logic (run T8's power check ran without the partition report, so the partitions counted with about 0 mW) | signoff power, runs f14 and T8 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.7 frames a second at LANES = 1 | bench `+test=workload`; `make workload-long` at commit `b3c2d7b` (RTL `9422c6f`) |
 | Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f14's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
 | Clock skew of the balanced registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.261 ns over its balanced registers, 0.398 ns over all (see the open items); top 0.190 ns over its balanced registers; the partitions' registers arrive 0.32 to 0.35 ns ahead of the top's mean (limit 0.30), see the open items | `scripts/check_targets.py clock`, runs f14 and T8 |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T8 |
-| DRC and LVS | no marker, no waiver | partition clean (DRC and LVS, run f14); top DRC running | signoff drc, lvs |
+| DRC and LVS | no marker, no waiver | partition clean (run f14); top: DRC run killed and LVS inside the partitions not judged (run T8, see the status) | signoff drc, lvs |
 | Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size |
 | Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs f12 and T7 | `scripts/check_withdrawn.py` |
 | Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 (survivors below) | signoff mutants, runs f14 and T8 |
@@ -58,7 +58,7 @@ says so.
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
 is shown a bad input in CI or in `tests/cases/` and must fail on it.
-On runs f14 and T8, 24 of the 25 pass; `clock_top` fails on the balance across the levels (see the open items).
+On runs f14 and T8, 24 of the 25 pass (`ir_rails` on run T8's figures, which leave the partitions' current out); `clock_top` fails on the balance across the levels (see the open items).
 
 | Check | Script |
 |---|---|
@@ -115,6 +115,10 @@ as well (286 runs). No formal proof was made.
 
 ## Open items
 
+- Run T8 is not signed off: its drc, lvs and levels items stand in
+  `signoff/pending` (see the status), and its power and IR figures left the
+  partitions out. A whole run of the top alone, after the partition's, is
+  the next step.
 - The top's clock tree balances each partition pin against the view's `max_clock_tree_path`, which f14's useful-skew registers set about 0.35 ns above the balanced mean, so the partitions' registers arrive 0.32 to 0.35 ns ahead of the top's mean against a budget of 0.30 ns (`scripts/check_targets.py clock`, run T8; `runs/outline.rst`, section 4). Sign-off's port budgets and slack pass with it. The top needs a new tree balanced on the partition's balanced mean.
 - `scripts/check_targets.py` leaves the registers behind any `*skew_buf*` buffer out of the 0.30 ns budget, which takes in the ECO's skew-rule buffers as well as the useful-skew ones. Over all its registers the partition of run f14 spreads from 1.864 to 2.262 ns (0.398 ns); 935 registers stand behind such buffers. The check should tell the two apart, and the partition's tree balance needs work.
 - A build of both levels by `make signoff` from a clean checkout, with an
