@@ -208,3 +208,9 @@ are faults of the order of the runs, not findings on the layout, but the top
 is not signed off until a whole run of it alone passes. Its figures were not
 kept in ``runs/signoff.csv``, and the ``ir_rails`` own check passed on those
 partial figures.
+
+A run of ``power`` and ``ir`` alone on run T8 (``--only power,ir``), after the
+partition's report stood, counted each partition at its own 95.84 mW:
+425.5 mW in all, and a drop of 0.341% on VDD and 0.308% on VSS from the
+die-edge feed (``scripts/ir_rails.py``: with the partition, 0.393% and
+0.355%).

@@ -40,8 +40,8 @@ says so.
 | Receive clock | 100 MHz, 0.30 ns uncertainty | met (signoff slack, run T8) | signoff slack, run T8 |
 | Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.043 ns; top +0.067 ns | signoff slack, runs f14 and T8 |
 | Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.039 ns (slow), hold +0.006 ns (fast); shift: setup +5.608 ns, hold +0.006 ns | `scripts/flat_timing.sh`, runs f14 and T8 |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.327%, VSS 0.302% from a ring at the die edge, but without the partitions' current (see the power row); with 4 x 95.8 mW the top's drop is estimated by hand at about 0.6% (typical corner) | signoff ir and `scripts/ir_rails.py`, runs f14 and T8 |
-| Power | reported | partition 95.8 mW; top 42.1 mW of its own logic (run T8's power check ran without the partition report, so the partitions counted with about 0 mW) | signoff power, runs f14 and T8 |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.341%, VSS 0.308% from a ring at the die edge with each partition at its own 95.8 mW; both levels VDD 0.393%, VSS 0.355% | signoff ir and `scripts/ir_rails.py`, run f14 whole, run T8 by `--only power,ir` |
+| Power | reported | partition 95.8 mW; top 425.5 mW with the partitions (run T8, `--only power,ir` after the whole run) | signoff power, runs f14 and T8 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.7 frames a second at LANES = 1 | bench `+test=workload`; `make workload-long` at commit `b3c2d7b` (RTL `9422c6f`) |
 | Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f14's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
@@ -116,8 +116,8 @@ as well (286 runs). No formal proof was made.
 ## Open items
 
 - Run T8 is not signed off: its drc, lvs and levels items stand in
-  `signoff/pending` (see the status), and its power and IR figures left the
-  partitions out. A whole run of the top alone, after the partition's, is
+  `signoff/pending` (see the status), and its whole run's power and IR figures
+  left the partitions out; a later `--only power,ir` run counted them. A whole run of the top alone, after the partition's, is
   the next step.
 - The top's clock tree balances each partition pin against the view's `max_clock_tree_path`, which f14's useful-skew registers set about 0.35 ns above the balanced mean, so the partitions' registers arrive 0.32 to 0.35 ns ahead of the top's mean against a budget of 0.30 ns (`scripts/check_targets.py clock`, run T8; `runs/outline.rst`, section 4). Sign-off's port budgets and slack pass with it. The top needs a new tree balanced on the partition's balanced mean.
 - `scripts/check_targets.py` leaves the registers behind any `*skew_buf*` buffer out of the 0.30 ns budget, which takes in the ECO's skew-rule buffers as well as the useful-skew ones. Over all its registers the partition of run f14 spreads from 1.864 to 2.262 ns (0.398 ns); 935 registers stand behind such buffers. The check should tell the two apart, and the partition's tree balance needs work.
