@@ -24,6 +24,7 @@ route-part:     $(PART_DIR)/5_route.odb
 eco-part:       $(PART_DIR)/5_eco_electrical.odb
 finish-part:    $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 abstract-part:  $(PART_DIR)/views/fit_partition.lef \
+                $(PART_DIR)/views/fit_partition_clock.txt \
                 $(foreach corner,$(PART_CORNERS),$(PART_DIR)/views/fit_partition_$(corner).lib)
 
 # ------------------------------------------------------------------------------
@@ -180,7 +181,8 @@ define part_abstract
 	  || { tail -20 $(PART_DIR)/logs/4_abstract_$(1).log; exit 1; }
 endef
 
-$(PART_DIR)/views/fit_partition.lef $(PART_DIR)/views/fit_partition_slow.lib &: \
+$(PART_DIR)/views/fit_partition.lef $(PART_DIR)/views/fit_partition_slow.lib \
+    $(PART_DIR)/views/fit_partition_clock.txt &: \
     $(PART_DIR)/stamps/abstract.sum
 	$(call part_abstract,slow)
 

@@ -84,7 +84,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
 # then runs with both corners.
 $(TOP_DIR)/stamps/cts.sum: FORCE $(TOP_DIR)/3_place.odb
 	$(STAMP) $@ flow/top/cts.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/3_place.odb $(TOP_LIBS)
+	  $(TOP_SDC) $(TOP_DIR)/3_place.odb $(TOP_LIBS) $(TOP_VIEWS)_clock.txt
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
 	CTS_STEP=tree THREADS=$(TOP_THREADS) $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/logs/4_1_cts.log 2>&1 \

@@ -129,19 +129,24 @@ set partition_inputs  {bw_* pr_ready rst_n scan_in*}
 set partition_outputs {bw_side_free* pr_valid pr_data* pr_last scan_out*}
 set sram_inputs       {A_DIN* A_ADDR* A_MEN A_WEN A_REN}
 
-# Insertion delay inside a partition, from the max_clock_tree_path arc of its
-# view's clock pin
-proc view_insertion {liberty} {
-  set channel [open $liberty]
+# Clock latency of a partition's registers, from the file that the partition's
+# slow-corner view session writes beside the views (flow/partition/abstract.tcl):
+# the mean arrival at its registers, those behind useful-skew buffers left out.
+# The view's max_clock_tree_path is the latest register instead, which run f14's
+# useful-skew registers set 0.35 ns above that mean; balanced on it, run T8
+# clocked the partitions' registers 0.32 to 0.35 ns ahead of the top's.
+proc partition_latency {views} {
+  set path ${views}_clock.txt
+  if {![file exists $path]} {
+    error "$path is missing: rebuild the partition's views (make abstract-part)"
+  }
+  set channel [open $path]
   set text [read $channel]
   close $channel
-  set start [string first {pin("clk")} $text]
-  if {$start < 0 || ![regexp -start $start \
-      {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE]+)"\)} \
-      $text -> insertion]} {
-    error "$liberty has no max_clock_tree_path on its clk pin"
+  if {![regexp -line {^latency_mean_ns\s+([-0-9.eE]+)\s*$} $text -> latency]} {
+    error "$path gives no latency_mean_ns"
   }
-  return $insertion
+  return $latency
 }
 
 if {$step eq "tree"} {
@@ -200,14 +205,14 @@ if {$step eq "tree"} {
   # Macro branch targets
   # ----------------------------------------------------------------------------
   # A partition's registers must be clocked with the top registers that talk to
-  # it, so its pin is due the view's insertion delay earlier. A reorder macro
+  # it, so its pin is due its registers' mean latency earlier. A reorder macro
   # needs to lead the registers that feed it by about 0.75 ns for hold on its
   # inputs (specification, section 7.3). On runs T3 and T4 those registers
   # arrived 0.35 to 0.45 ns earlier on the extracted layout than this estimate
   # gave, while the macro branches held to it within 0.03 ns, and hold missed
   # by 0.136 to 0.168 ns at the slow corner; the lead is therefore 1.20 ns.
   set sram_offset   1.20
-  set partition_insertion [view_insertion [lindex [liberty_files slow] end]]
+  set partition_insertion [partition_latency $::env(BLOCKS)]
 
   foreach pin $macro_pins {
     set inst [file dirname $pin]
@@ -368,7 +373,7 @@ if {$step eq "tree"} {
       [expr {[llength [set branch_$tag]] - 2}]]
   }
   puts $balance ""
-  puts $balance "A partition's offset is its view's max_clock_tree_path, and a reorder macro's the $sram_offset ns"
+  puts $balance "A partition's offset is the mean clock latency of its registers (views' _clock.txt), and a reorder macro's the $sram_offset ns"
   puts $balance "by which it leads the registers that feed it. Neighbours are the top registers that launch into"
   puts $balance "or capture from the macro, and the difference is the sum less their mean."
   close $balance
