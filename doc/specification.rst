@@ -321,14 +321,17 @@ Hold uncertainty is 50 ps on both. The clocks are asynchronous. In the
 in the ``func`` mode both are held at 0.
 
 The core clock enters on the west edge and is built as one tree from the
-top, each partition's clock pin being a sink whose insertion delay comes from
-the partition's timing view. ``rx_clk`` reaches only the FIFO write side and
+top, each partition's clock pin being a sink whose insertion delay is the
+mean clock latency of the partition's registers. The partition's slow-corner
+view session writes that figure beside the views, leaving out the registers
+that its useful-skew buffers delay, since the view's ``max_clock_tree_path``
+is set by those (0.35 ns above the mean on run f14). ``rx_clk`` reaches only the FIFO write side and
 the receive-domain synchronizers.
 
 At the top, the four partition pins and the two reorder macros each take a
 chain of their own from a root buffer beside the clock port, with a buffer at
 least every 400 um, and the register tree is built from the port without
-them. A partition's pin is due its view's insertion delay before the mean
+them. A partition's pin is due that latency before the mean
 arrival of the top registers that talk to it, and a reorder macro 1.20 ns
 before the registers that feed it (section 7.3). The east partitions lie
 about 3.5 mm from the port, and their shortest chains arrive after that

@@ -24,8 +24,9 @@ OPENROAD_TIMEOUT = 1800
 # Clock skew between the registers at either end of a path, section 7.4 of the
 # specification. It binds the partition's own tree and the top's balance.
 # Macros, clocked early on purpose, and registers behind the flow's useful-skew
-# buffers (named *skew_buf*), delayed on purpose, are reported apart from it
-# (specification, section 5.1).
+# buffers, delayed on purpose, are reported apart from it (specification,
+# section 5.1). The tree's buffers (cts*_skew_buf) and the clock ECO's
+# (eco_skew_buf) are counted apart, with the spread over every register.
 SKEW_LIMIT_NS = 0.30
 
 # Metal1 carries the rails and cell pins and is reached by vias only.
@@ -164,7 +165,10 @@ foreach clock [all_clocks] {
     set kind [expr {$cell in $block_masters ? "MACRO" : "REGISTER"}]
     if {$kind eq "REGISTER"} {
       foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
-        if {[string match *skew_buf* [get_full_name [get_cells -of_objects $driver]]]} {
+        set driver_name [get_full_name [get_cells -of_objects $driver]]
+        if {[string match eco_skew_buf* $driver_name]} {
+          set kind "SKEWED_ECO"
+        } elseif {[string match *skew_buf* $driver_name]} {
           set kind "SKEWED"
         }
       }
@@ -336,9 +340,10 @@ def measure_clocks(level, layout, sdc, scratch):
         if words[0] == "PARASITICS":
             parasitics = " ".join(words[1:])
             continue
-        if words[0] not in ("ROOT", "REGISTER", "SKEWED", "MACRO", "BLOCK_PIN"):
+        if words[0] not in ("ROOT", "REGISTER", "SKEWED", "SKEWED_ECO", "MACRO", "BLOCK_PIN"):
             continue
-        clock = clocks.setdefault(words[1], {"roots": [], "registers": [], "skewed": [], "macros": [], "blocks": {}})
+        clock = clocks.setdefault(words[1], {"roots": [], "registers": [], "skewed": [], "skewed_eco": [],
+                                             "macros": [], "blocks": {}})
         if words[0] == "ROOT":
             clock["roots"].append((words[2], int(words[3])))
             continue
@@ -350,6 +355,8 @@ def measure_clocks(level, layout, sdc, scratch):
             clock["registers"].append((value, words[2]))
         elif words[0] == "SKEWED":
             clock["skewed"].append((value, words[2]))
+        elif words[0] == "SKEWED_ECO":
+            clock["skewed_eco"].append((value, words[2]))
         elif words[0] == "MACRO":
             clock["macros"].append(value)
         else:
@@ -404,8 +411,15 @@ def check_clock(report, arguments):
             detail += f", macros {min(clock['macros']):.3f} to {max(clock['macros']):.3f} ns"
         if clock["skewed"]:
             skewed = [value for value, _ in clock["skewed"]]
-            detail += (f", {len(skewed)} registers behind useful-skew buffers {min(skewed):.3f} "
+            detail += (f", {len(skewed)} registers behind the tree's useful-skew buffers {min(skewed):.3f} "
                        f"to {max(skewed):.3f} ns, outside the budget")
+        if clock["skewed_eco"]:
+            skewed = [value for value, _ in clock["skewed_eco"]]
+            detail += (f", {len(skewed)} registers behind the clock ECO's skew buffers {min(skewed):.3f} "
+                       f"to {max(skewed):.3f} ns, outside the budget")
+        if clock["skewed"] or clock["skewed_eco"]:
+            everything = [value for value, _ in clock["registers"] + clock["skewed"] + clock["skewed_eco"]]
+            detail += f", spread over all registers {max(everything) - min(everything):.3f} ns"
         problems = []
         if high - low > skew_limit:
             problems.append(f"skew {high - low:.3f} ns above {skew_limit:.2f} ns, "
