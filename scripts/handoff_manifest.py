@@ -54,6 +54,9 @@ def level_views(level, build_dir, sdc_dir):
     ]
     for corner in CORNERS:
         views.append((f"{level}_{corner}.lib", f"{build_dir}/views/{level}_{corner}.lib", f"Liberty, {corner}"))
+    if level == "fit_partition":
+        views.append((f"{level}_clock.txt", f"{build_dir}/views/{level}_clock.txt",
+                      "register clock latency, slow corner"))
     views.append((f"{level}_slow.spef", f"{build_dir}/6_final_slow.spef", "SPEF, slow (capacitance x 1.12)"))
     views.append((f"{level}_typ.spef", f"{build_dir}/6_final.spef", "SPEF, typ (nominal extraction)"))
     views.append((f"{level}_fast.spef", f"{build_dir}/6_final_fast.spef", "SPEF, fast (capacitance x 0.88)"))
