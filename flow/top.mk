@@ -127,24 +127,32 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sum
 	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/5_eco_edit.log
 	cat $(TOP_DIR)/reports/5_eco_summary.txt
 
-# Electrical round
-# As at the partition, one more round repairs slew and capacitance against
-# the extracted wires, in eco_electrical/. On run T8 the reorder buffer's
-# write-data registers drove up to 348 fF against 300 fF.
+# Electrical rounds
+# As at the partition, further rounds repair slew and capacitance against the
+# extracted wires, in eco_electrical/ and eco_electrical_N/. On runs T8 and T9
+# the first round buffered the reorder buffer's write-data registers (up to
+# 348 fF against 300 fF), and the reroute then took write_data[3] from under
+# the limit to 330 fF, which a second round buffered.
+TOP_ELECTRICAL_ROUNDS := 2
+
 $(TOP_DIR)/stamps/eco_electrical.sum: FORCE $(TOP_DIR)/5_eco.odb
 	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS)
+	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS) ROUNDS=$(TOP_ELECTRICAL_ROUNDS)
 
 $(TOP_DIR)/5_eco_electrical.odb: $(TOP_DIR)/stamps/eco_electrical.sum
-	round_dir=$(TOP_DIR)/eco_electrical; \
-	rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $(TOP_DIR)/5_eco.odb $$round_dir/5_route.odb; \
-	for step in extract edit; do \
-	  ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(TOP_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(TOP_THREADS) $(TOP_ENV) \
-	    $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
-	    || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
+	source=$(TOP_DIR)/5_eco.odb; \
+	for round in $$(seq 1 $(TOP_ELECTRICAL_ROUNDS)); do \
+	  round_dir=$(TOP_DIR)/eco_electrical$$([ $$round -gt 1 ] && echo _$$round); \
+	  rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $$source $$round_dir/5_route.odb; \
+	  for step in extract edit; do \
+	    ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(TOP_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(TOP_THREADS) $(TOP_ENV) \
+	      $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
+	      || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
+	  done; \
+	  cat $$round_dir/reports/5_eco_summary.txt | head -18; \
+	  source=$$round_dir/5_eco.odb; \
 	done; \
-	cat $$round_dir/reports/5_eco_summary.txt | head -18; \
-	cp $$round_dir/5_eco.odb $@
+	cp $$source $@
 
 $(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco_electrical.odb
 	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
