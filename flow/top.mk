@@ -129,11 +129,12 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sum
 
 # Electrical rounds
 # As at the partition, further rounds repair slew and capacitance against the
-# extracted wires, in eco_electrical/ and eco_electrical_N/. On runs T8 and T9
-# the first round buffered the reorder buffer's write-data registers (up to
-# 348 fF against 300 fF), and the reroute then took write_data[3] from under
-# the limit to 330 fF, which a second round buffered.
-TOP_ELECTRICAL_ROUNDS := 2
+# extracted wires, in eco_electrical/ and eco_electrical_N/, until a round finds
+# nothing to repair. On run T9 the first round buffered the reorder buffer's
+# write-data registers (up to 348 fF against 300 fF on run T8), and each
+# reroute took one more write-data net from under the limit to 320 to 330 fF,
+# which the next round buffered.
+TOP_ELECTRICAL_ROUNDS := 4
 
 $(TOP_DIR)/stamps/eco_electrical.sum: FORCE $(TOP_DIR)/5_eco.odb
 	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
@@ -142,7 +143,7 @@ $(TOP_DIR)/stamps/eco_electrical.sum: FORCE $(TOP_DIR)/5_eco.odb
 $(TOP_DIR)/5_eco_electrical.odb: $(TOP_DIR)/stamps/eco_electrical.sum
 	source=$(TOP_DIR)/5_eco.odb; \
 	for round in $$(seq 1 $(TOP_ELECTRICAL_ROUNDS)); do \
-	  round_dir=$(TOP_DIR)/eco_electrical$$([ $$round -gt 1 ] && echo _$$round); \
+	  round_dir=$(TOP_DIR)/eco_electrical; [ $$round -eq 1 ] || round_dir=$${round_dir}_$$round; \
 	  rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $$source $$round_dir/5_route.odb; \
 	  for step in extract edit; do \
 	    ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(TOP_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(TOP_THREADS) $(TOP_ENV) \
@@ -151,6 +152,9 @@ $(TOP_DIR)/5_eco_electrical.odb: $(TOP_DIR)/stamps/eco_electrical.sum
 	  done; \
 	  cat $$round_dir/reports/5_eco_summary.txt | head -18; \
 	  source=$$round_dir/5_eco.odb; \
+	  if grep -Eq "^electrical repair buffers +0$$" $$round_dir/reports/5_eco_summary.txt \
+	     && grep -Eq "^resized cells +0$$" $$round_dir/reports/5_eco_summary.txt; then break; fi; \
+	  [ $$round -lt $(TOP_ELECTRICAL_ROUNDS) ] || echo "electrical repair still busy after $$round rounds: the finishing report judges"; \
 	done; \
 	cp $$source $@
 
