@@ -694,7 +694,7 @@ spine and 2 x 11.34 um of margin high, at 1.6:1. With the partition's core
 area fixed, that gives one partition height, found by bisection, which is
 then rounded up to whole rows, and the core width is the least number of sites
 that holds the core area. The figures below are those of the frozen RTL
-(section 8.3), from ``reports/floorplan_derivation.txt`` of run f14.
+(section 8.3), from ``reports/floorplan_derivation.txt`` of runs f14 and f15.
 
 ======================================================= =====================
 Item                                                    Value
@@ -720,7 +720,8 @@ more than the partitions need.
 --------------
 
 The RTL is frozen at commit ``9422c6f``. The outline below was built from it
-in partition run f14 and top run T8.
+in partition run f14 and top run T8, and again from a clean checkout in
+partition run f15 and top run T9.
 
 =================== ============================ ============ ==============
 Level               Die                          Area         Aspect ratio

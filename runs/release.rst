@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. release.rst : rebuild and release runs
+.. ===========================================================================
+
+=========================================
+FLIM Lifetime Fitter: Rebuild and Release
+=========================================
+
+The runs below rebuild both levels from a clean checkout with an empty build
+folder, at eight threads, on the frozen RTL (commit ``9422c6f``) and the
+scripts of commit ``5ba313f`` onward. Figures at "sign-off's factors" come
+from the flow's nominal extraction with its capacitance scaled by 1.12 at the
+slow corner and 0.88 at the fast one, as sign-off does.
+
+1 Partition run f15
+===================
+
+``make finish-part abstract-part`` built the partition from RTL to its views
+in 58 min 55 s of wall time (peak resident memory 5.7 GB). Every stage gave
+the figures of run f14, whose later stages had stood on stamps rewritten by
+hand after script changes, so run f14's result is the one that the final
+scripts build.
+
+=========================================== ============ ============
+Figure                                      f14          f15
+=========================================== ============ ============
+Placement, setup WNS (estimate)             -0.113 ns    -0.113 ns
+Tree stage, setup WNS (estimate)            -0.168 ns    -0.168 ns
+Tree stage, setup TNS (estimate)            -0.780 ns    -0.780 ns
+Sign-off's factors before the ECO, setup    -0.246 ns    -0.246 ns
+Final, setup WNS slow                       +0.039 ns    +0.039 ns
+Final, hold WNS fast                        +0.042 ns    +0.042 ns
+=========================================== ============ ============
+
+The whole sign-off run (``signoff run signoff/fit_partition.toml --record``,
+38 min 56 s at ``-j 7``) ended SIGNOFF PASS with 29 checks passed. Its 18
+recorded figures equal run f14's, so ``runs/signoff.csv`` did not change:
+
+.. code-block:: text
+
+   figures: synth_cells=56576 die_area_um2=2.4804e+06 core_area_um2=2.4521e+06
+   cell_area_um2=1.1585e+06 wire_length_um=3.3495e+06 power_mw=95.843
+   period_ns=8.474 setup_slack_ns=0.038708 hold_slack_ns=0.042633
+   timed_endpoints=32122 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS fit_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The slow-corner view session now also writes ``fit_partition_clock.txt``
+beside the views, the mean clock arrival at the partition's registers with
+the 935 registers behind useful-skew buffers left out:
+
+.. code-block:: text
+
+   registers 5895
+   latency_min_ns 1.9571
+   latency_max_ns 2.2306
+   latency_mean_ns 2.0167
+
+The view's ``max_clock_tree_path`` is 2.262 ns, set by the useful-skew
+registers.
+
+2 Top run T9
+============
+
+The top was built by ``make finish-top`` against run f15's views, in 28 min
+of wall time to its first finishing stage. Two changes then reran its
+electrical stage by make, in 14 min with finishing. The partition pins are now
+balanced on the partition's ``latency_mean_ns`` (2.017 ns) in place of the
+view's ``max_clock_tree_path`` (2.262 ns), which on run T8 clocked the
+partitions' registers 0.32 to 0.35 ns ahead of the top's. The tree stage's
+balance report shows each macro pin's arrival plus its offset against the
+mean of the top registers that talk to it:
+
+.. code-block:: text
+
+   clk, top registers                         3.487 ns   3.686 ns   3.601 ns
+   macro clock pin                                 pin     offset        sum neighbours difference  buffers
+   u_reorder_buf.u_rob_odd.u_macro/A_CLK      2.355 ns   1.200 ns   3.555 ns   3.611 ns  -0.057 ns       17
+   u_reorder_buf.u_rob_even.u_macro/A_CLK     2.447 ns   1.200 ns   3.647 ns   3.613 ns   0.034 ns       18
+   u_part3/clk                                1.594 ns   2.017 ns   3.610 ns   3.598 ns   0.013 ns        9
+   u_part2/clk                                1.589 ns   2.017 ns   3.605 ns   3.598 ns   0.008 ns       12
+   u_part1/clk                                1.559 ns   2.017 ns   3.576 ns   3.599 ns  -0.023 ns        9
+   u_part0/clk                                1.522 ns   2.017 ns   3.539 ns   3.600 ns  -0.061 ns       11
+
+The register tree starts behind 14 delay buffers beside the port, so that the
+east partitions' chains can reach their targets, and the top's registers sit
+at 3.49 to 3.69 ns.
+
+=========================================== ============ ============
+Figure                                      T8           T9
+=========================================== ============ ============
+Placement, setup WNS (estimate)             +0.050 ns    +0.081 ns
+Tree stage, setup WNS (estimate)            +0.056 ns    +0.074 ns
+Global route                                0 overflow   0 overflow
+Detailed routing                            0 markers    0 markers
+Sign-off's factors before the ECO, setup    -0.319 ns    -0.226 ns
+Clock ECO skew buffers                      43           30
+After the clock ECO, setup                  +0.481 ns    +0.394 ns
+Electrical rounds (buffers)                 4 + 1        3 + 1 + 1 + 0
+Final, setup WNS slow                       +0.365 ns    +0.354 ns
+Final, hold WNS fast                        +0.066 ns    +0.066 ns
+Final, electrical misses                    0            0
+=========================================== ============ ============
+
+The electrical stage buffers each driver over its capacitance limit on the
+extracted wires, since ``repair_design`` stops with RSZ-0074 on the top's
+database. Its first round buffered three reorder write-data registers, and
+the reroute took ``u_reorder_buf.write_data[3]`` from under its 300 fF limit
+to 330 fF. A second round, which run T8 had run by hand, buffered it and
+took ``write_data[42]`` to 320 fF. The rounds now repeat in make until one
+finds nothing to repair: the third buffered ``write_data[42]``, and the fourth
+found nothing. The cause, write-data nets left within a few percent of their
+limit by the routing stage's repair on estimated wires, is not removed; the
+rounds only converge on it.
