@@ -111,3 +111,54 @@ finds nothing to repair: the third buffered ``write_data[42]``, and the fourth
 found nothing. The cause, write-data nets left within a few percent of their
 limit by the routing stage's repair on estimated wires, is not removed; the
 rounds only converge on it.
+
+The whole sign-off run of run T9 (``signoff run signoff/flim_fitter.toml
+--record``, 49 min at ``-j 9``, with ``signoff/pending`` empty) ended
+SIGNOFF PASS with 30 checks passed, after the partition's run of run f15
+had written its report. DRC took 2,933 s with the extra rules. Its 19
+figures replace those of run T7 in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   figures: synth_cells=14071 die_area_um2=1.3363e+07 core_area_um2=1.3201e+07
+   cell_area_um2=5.1836e+05 wire_length_um=1.7961e+06 power_mw=425.34
+   period_ns=8.474 setup_slack_ns=0.35386 hold_slack_ns=0.06721
+   timed_endpoints=20616 exceptions=24
+   SIGNOFF PASS flim_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Its worst setup path runs from ``u_reorder_buf.write_valid`` to
+``u_reorder_buf.slot_lap[166]`` (+0.354 ns), its worst hold path at the slow
+corner from ``rx_tdata[9]`` to ``u_rx_fifo.in_data[9]`` (+0.247 ns), and the
+IR drop from the die-edge feed is 0.342% on VDD and 0.307% on VSS with each
+partition at its 95.8 mW. Mutants: 28 of 30 and 18 of 20 in control logic
+caught, the survivors those of run T8 (12, 26, 102 and 110).
+
+3 Own checks on runs f15 and T9
+===============================
+
+``scripts/own_checks.sh`` passed all 25 checks in 29 minutes. Run T8 had
+failed ``clock_top``; with the partition pins balanced on the registers'
+mean, the partitions' registers now lie within 0.15 ns of the top's mean:
+
+.. code-block:: text
+
+   PASS  clk skew: 0.199 ns within 0.30 ns, insertion 3.370 to 3.569 ns, mean 3.450 ns,
+         macros 1.383 to 2.304 ns, 35 registers behind the clock ECO's skew buffers
+         3.397 to 3.598 ns, outside the budget, spread over all registers 0.227 ns
+   PASS  clk across levels: top registers mean 3.450 ns, u_part0 3.301 to 3.561 ns
+         (offset -0.093); u_part1 3.270 to 3.530 ns (offset -0.123); u_part2 3.374 to
+         3.635 ns (offset -0.019); u_part3 3.247 to 3.508 ns (offset -0.146), within 0.30 ns
+
+Flat timing across the hierarchy (``scripts/flat_timing.sh``, extracted):
+
+=============== ============ ============ ============ ============
+Mode            Setup, slow  Hold, slow   Setup, fast  Hold, fast
+=============== ============ ============ ============ ============
+func            +0.039 ns    +0.205 ns    +2.885 ns    +0.045 ns
+shift           +5.587 ns    +0.205 ns    +7.430 ns    +0.045 ns
+=============== ============ ============ ============ ============
+
+The fast-corner hold across the hierarchy rose from +0.006 ns (runs f14 and
+T8) to +0.045 ns. The worst boundary holds at the slow corner are 0.721 ns
+into the partitions (``scan_in[1]`` to ``u_part0``) and 0.697 ns out of them
+(``u_part3/pr_data_reg[22]``).

@@ -36,3 +36,5 @@ T7,2026-12-23,a3fcf14 (RTL 9422c6f; partition f12),flim_fitter,signoff PASS (who
 f13,2026-12-23,8473a76 (RTL 9422c6f),fit_partition,routed; clock ECO stopped,-0.316,,0.052,0,0,,,outline.rst
 f14,2026-12-23,6d98972 (RTL 9422c6f),fit_partition,signoff PASS (whole run),0.039,0.000,0.043,0,0,53680,,outline.rst
 T8,2026-12-23,6d98972 (RTL 9422c6f; partition f14),flim_fitter,signoff FAIL (drc killed; lvs and levels without the partition report),0.365,0.000,0.067,0,0,13033,,outline.rst
+f15,2026-12-24,5ba313f (RTL 9422c6f),fit_partition,signoff PASS (whole run; --release PASS),0.039,0.000,0.043,0,0,53680,,release.rst
+T9,2026-12-24,00723b5 (RTL 9422c6f; partition f15),flim_fitter,signoff PASS (whole run),0.354,0.000,0.067,0,0,13033,,release.rst

@@ -23,16 +23,16 @@ flim_fitter,bench_power_from_ns,82872
 flim_fitter,bench_power_to_ns,744470
 flim_fitter,bench_rx_wait_cycles,7756
 flim_fitter,bench_side_fit_cycles,26049
-flim_fitter,cell_area_um2,523703
-flim_fitter,core_area_um2,2.05942e+07
-flim_fitter,die_area_um2,2.07972e+07
-flim_fitter,excepted_endpoints,3040
+flim_fitter,cell_area_um2,518361
+flim_fitter,core_area_um2,1.32006e+07
+flim_fitter,die_area_um2,1.33632e+07
+flim_fitter,excepted_endpoints,3044
 flim_fitter,exceptions,24
-flim_fitter,hold_slack_ns,0.041797
+flim_fitter,hold_slack_ns,0.06721
 flim_fitter,max_delays_ns,48.474
 flim_fitter,period_ns,8.474
-flim_fitter,power_mw,414.105
-flim_fitter,setup_slack_ns,0.486123
+flim_fitter,power_mw,425.344
+flim_fitter,setup_slack_ns,0.353864
 flim_fitter,synth_cells,14071
-flim_fitter,timed_endpoints,20614
-flim_fitter,wire_length_um,1.946e+06
+flim_fitter,timed_endpoints,20616
+flim_fitter,wire_length_um,1.79613e+06
