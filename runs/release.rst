@@ -162,3 +162,34 @@ The fast-corner hold across the hierarchy rose from +0.006 ns (runs f14 and
 T8) to +0.045 ns. The worst boundary holds at the slow corner are 0.721 ns
 into the partitions (``scan_in[1]`` to ``u_part0``) and 0.697 ns out of them
 (``u_part3/pr_data_reg[22]``).
+
+4 Release runs
+==============
+
+``signoff run --release`` ran on both levels after the recording runs, each
+into a folder of its own (``--out``), with ``signoff/pending`` empty:
+
+.. code-block:: text
+
+   SIGNOFF PASS fit_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults   (18 min, -j 6)
+   SIGNOFF PASS flim_fitter: 31 passed; not applicable: frozen, rebuilt, faults             (14 min, -j 12)
+
+The record check compared the main figures of each level with
+``runs/signoff.csv`` and passed. A release of over 10,000 cells leaves out
+the kit's extra DRC rules ("the kit's extra rules were not run: this is a
+release of over 10,000 cells"); the top's recording run had run and passed
+them.
+
+5 Antennas across the partition edges
+=====================================
+
+Sign-off holds each partition as a black box whose abstract carries no
+antenna values, so the nets across its edge are not judged for antennas. The
+top's routing stage puts an ``sg13g2_antennanp`` beside each partition input
+and each gate that a partition drives. The kit's antenna deck, made stricter
+so that a driver joined only by a higher metal does not count, was run by
+hand on run T9's GDS (35 minutes). It found no marker at the partitions'
+edges or on the top's routing. Its ten markers (``Ant.b`` on Metal3 to
+TopMetal2, each with a ratio of 0) lie on two gate shapes inside the kit's
+SRAM macro ``u_reorder_buf.u_rob_even.u_macro`` at (4,154.3, 1,521.1) um.
+The run is not part of any make target.

@@ -15,42 +15,43 @@ a reorder buffer of two more SRAMs.
 
 The design is laid out on the sized outline of the specification (section
 8.2): partitions of 2,137.44 x 1,160.46 um and a die of 4,615.20 x
-2,895.48 um (13.36 mm2, 1.594:1), against 20.80 mm2 for the first outline.
-Partition run f14 and top run T8 built the frozen RTL of commit `9422c6f`
-with the scripts of commits `40a2eff` to `6d98972` (`runs/outline.rst`).
-The partition's whole sign-off run on run f14 ends **SIGNOFF PASS** (29 checks passed, DRC in 39 minutes, IR drop judged from the feed points). The top's whole sign-off run on run T8, against run f14's views and GDS, ends SIGNOFF FAIL with 27 checks passed: the extra-rules DRC run was killed (exit -9) after 71 minutes, and `lvs` and `levels` found no passing partition report, because the partition's recording run was rewriting it at the same time. These three stand in `signoff/pending`, and the top is not signed off on the new outline. The earlier outline was signed off whole on runs
-f12 and T7 (both SIGNOFF PASS, `runs/closure.rst`). Figures name their run
-in `runs/runs.csv`. The pictures show runs f14 (above) and T8 (below).
+2,895.48 um (13.36 mm2, 1.594:1). Partition run f15 and top run T9 built the
+frozen RTL of commit `9422c6f` by make from a clean checkout, the partition
+with the scripts of commit `5ba313f` and the top with those of `00723b5`
+(`runs/release.rst`). Both levels end
+**SIGNOFF PASS** in whole sign-off runs with `signoff/pending` empty
+(partition: 29 checks with `--record`, 30 with `--release`; top: 30 checks with `--record`, 31 with `--release`),
+and `scripts/own_checks.sh` passes all 25 of its checks on the same runs.
+The release runs (`signoff run --release`) pass at both levels (see Release 1.0). Figures name their run in `runs/runs.csv`. The
+pictures show runs f15 (above, the same layout as run f14) and T9 (below).
 
 ![flim_fitter routed](doc/images/flim_fitter_route.png)
 
 ## Targets
 
-The table gives each target of the statement of work against the latest
-measured figure and the run that gave it. Runs f14 and T8 are those of the
-sized outline (`runs/outline.rst`); a figure of the earlier runs f12 and T7
-says so.
+The table gives each target of the statement of work against its measured
+figure on runs f15 and T9 and the check that gave it.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um) | signoff placement and goals, runs f14 and T8 |
-| Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation, run T8 |
-| Partition utilization | 52% at floorplan | 51.99% at floorplan, 58.0% after placement | `scripts/check_targets.py utilization`, run f14 |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 | partition +0.039 ns; top +0.365 ns | signoff slack, runs f14 and T8 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met (signoff slack, run T8) | signoff slack, run T8 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.043 ns; top +0.067 ns | signoff slack, runs f14 and T8 |
-| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.039 ns (slow), hold +0.006 ns (fast); shift: setup +5.608 ns, hold +0.006 ns | `scripts/flat_timing.sh`, runs f14 and T8 |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.341%, VSS 0.308% from a ring at the die edge with each partition at its own 95.8 mW; both levels VDD 0.393%, VSS 0.355% | signoff ir and `scripts/ir_rails.py`, run f14 whole, run T8 by `--only power,ir` |
-| Power | reported | partition 95.8 mW; top 425.5 mW with the partitions (run T8, `--only power,ir` after the whole run) | signoff power, runs f14 and T8 |
+| Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um) | signoff placement and goals, runs f15 and T9 |
+| Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation, run T9 |
+| Partition utilization | 52% at floorplan | 51.99% at floorplan, 58.0% after placement | `scripts/check_targets.py utilization`, run f15 |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 | partition +0.039 ns; top +0.354 ns | signoff slack, runs f15 and T9 |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T9 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.043 ns; top +0.067 ns | signoff slack, runs f15 and T9 |
+| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.039 ns (slow), hold +0.045 ns (fast); shift: setup +5.587 ns, hold +0.045 ns | `scripts/flat_timing.sh`, runs f15 and T9 |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.342%, VSS 0.307% from a ring at the die edge, each partition at its 95.8 mW; both levels VDD 0.394%, VSS 0.354% | signoff ir and `scripts/ir_rails.py`, runs f15 and T9 |
+| Power | reported | partition 95.8 mW; top 425.3 mW with the partitions | signoff power, runs f15 and T9 |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.7 frames a second at LANES = 1 | bench `+test=workload`; `make workload-long` at commit `b3c2d7b` (RTL `9422c6f`) |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f14's netlist | `tests/unit/run_read_latency.sh` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f15's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Clock skew of the balanced registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.261 ns over its balanced registers, 0.398 ns over all (see the open items); top 0.190 ns over its balanced registers; the partitions' registers arrive 0.32 to 0.35 ns ahead of the top's mean (limit 0.30), see the open items | `scripts/check_targets.py clock`, runs f14 and T8 |
-| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T8 |
-| DRC and LVS | no marker, no waiver | partition clean (run f14); top: DRC run killed and LVS inside the partitions not judged (run T8, see the status) | signoff drc, lvs |
+| Clock skew of the balanced registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.261 ns (0.398 ns over all registers, see the open items); top 0.199 ns; the partitions' registers lie -0.146 to -0.019 ns from the top's mean | `scripts/check_targets.py clock`, runs f15 and T9 |
+| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T9 |
+| DRC and LVS | no marker, no waiver | clean at both levels | signoff drc, lvs, runs f15 and T9 |
 | Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size |
-| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs f12 and T7 | `scripts/check_withdrawn.py` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 (survivors below) | signoff mutants, runs f14 and T8 |
+| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs f15 and T9 | `scripts/check_withdrawn.py` |
+| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 (survivors below) | signoff mutants, runs f15 and T9 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% and 99.8% of branches | signoff coverage, in CI |
 
 ## Own checks
@@ -58,7 +59,7 @@ says so.
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
 is shown a bad input in CI or in `tests/cases/` and must fail on it.
-On runs f14 and T8, 24 of the 25 pass (`ir_rails` on run T8's figures, which leave the partitions' current out); `clock_top` fails on the balance across the levels (see the open items).
+On runs f15 and T9 all 25 pass (29 minutes).
 
 | Check | Script |
 |---|---|
@@ -115,32 +116,76 @@ as well (286 runs). No formal proof was made.
 
 ## Open items
 
-- Run T8 is not signed off: its drc, lvs and levels items stand in
-  `signoff/pending` (see the status), and its whole run's power and IR figures
-  left the partitions out; a later `--only power,ir` run counted them. A whole run of the top alone, after the partition's, is
-  the next step.
-- The top's clock tree balances each partition pin against the view's `max_clock_tree_path`, which f14's useful-skew registers set about 0.35 ns above the balanced mean, so the partitions' registers arrive 0.32 to 0.35 ns ahead of the top's mean against a budget of 0.30 ns (`scripts/check_targets.py clock`, run T8; `runs/outline.rst`, section 4). Sign-off's port budgets and slack pass with it. The top needs a new tree balanced on the partition's balanced mean.
-- `scripts/check_targets.py` leaves the registers behind any `*skew_buf*` buffer out of the 0.30 ns budget, which takes in the ECO's skew-rule buffers as well as the useful-skew ones. Over all its registers the partition of run f14 spreads from 1.864 to 2.262 ns (0.398 ns); 935 registers stand behind such buffers. The check should tell the two apart, and the partition's tree balance needs work.
-- A build of both levels by `make signoff` from a clean checkout, with an
-  empty build folder, has not been run on the final scripts. Run f14's ECO
-  scripts changed three times while it stood at its routed database, and
-  where a change left the earlier stages' work the same, their stamps were
-  written anew instead of running them again (`runs/outline.rst`, section 3).
-  Run T8 was built by make up to its first ECO against the partition views of
-  f14 before its electrical round; its electrical rounds and finishing ran
-  from scripts against the final views, and a second electrical round was
-  run by hand to buffer `u_reorder_buf.write_data[3]`, left at 300 fF.
-- The hand-off datasheet (`doc/handoff.rst`), `make handoff` on the final
-  builds and the release run are not done. `doc/bank_map.rst` is generated
-  from runs f14 and T8.
+- The partition's setup margin is +0.039 ns (runs f14 and f15). The clock ECO
+  took it from -0.246 ns on the routed database, so the ECO is still a main
+  means of closure there: the update unit's table registers, about 40 gates
+  behind the lane's result registers, miss at the tree stage by up to
+  0.17 ns, and the tree's useful skew cannot delay them further without
+  breaking hold at the fast corner (`runs/outline.rst`, section 3).
+- 935 of the partition's 6,830 registers stand behind useful-skew buffers, 25
+  of the tree stage and 910 of the clock ECO. They are delayed on purpose and
+  kept out of the 0.30 ns budget of the balanced registers, so the spread over
+  every register is 0.398 ns (`scripts/check_targets.py clock` reports both).
+- The top's electrical stage converges by repeated rounds. Each reroute took
+  one more reorder write-data net from under its 300 fF limit to 320 to
+  330 fF, and the fourth round of run T9 found nothing to repair. The nets
+  are left within a few percent of the limit by the routing stage's repair
+  on estimated wires, and that cause is not removed.
+- The top's registers are clocked 3.37 to 3.57 ns after the `clk` port
+  (slow corner, without derate), because the register tree starts behind 14
+  delay buffers so that the chains to the east partitions reach their
+  targets. The statement of work sets no limit on it.
+- Both levels were built by make targets in steps (`make finish-part
+  abstract-part`, the partition's sign-off, `make finish-top`, the top's
+  sign-off, `scripts/own_checks.sh`), not by one `make signoff`, and the
+  top's electrical stage was changed twice and rerun by make during run T9.
 - The exception list of the specification (section 7.5) counts the shift
-  mode's endpoints on run T7; the func mode's report and excerpt are run T8's.
+  mode's endpoints on run T7; the func mode's report and excerpt are run T8's,
+  and run T9 has the same constraints.
+- Sign-off does not judge the antennas of nets across the partitions'
+  edges, whose abstract carries no antenna values. The kit's antenna deck,
+  made stricter as the sign-off tool's notes give it, was run once by hand on
+  run T9's GDS and found no marker at the partitions' edges or on the top's
+  routing. Its ten markers (`Ant.b` on Metal3 to
+  TopMetal2, ratio 0) lie on two gate shapes inside the kit's SRAM macro
+  `u_reorder_buf.u_rob_even.u_macro`, which sign-off holds as a black box
+  (35 minutes, not part of any make target).
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
 - The partition holds 53,680 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
   two-bit-a-stage divider (specification, section 8).
 - The surviving mutants above have no test of their own, for the reasons
   given.
+
+## Release 1.0
+
+Release 1.0 is built from the scripts of commit `00723b5` (the partition's
+stages are the same at `5ba313f`) on the frozen RTL
+of commit `9422c6f`, as partition run f15 and top run T9; later commits
+change documents, records and the pending list only. `signoff run
+--release` ended SIGNOFF PASS at both levels: the partition with 30 checks
+(18 minutes) and the top with 31 (14 minutes). A release of over 10,000
+cells leaves out the kit's extra DRC rules, which the top's recording run
+included and passed.
+
+Every target of the statement of work is met on these runs, as the targets
+table above gives them. What is handed over, and how to rebuild it:
+
+| Item | Where |
+|---|---|
+| RTL, testbench, constraints, flow and checks | this repository |
+| GDS, DEF, LEF abstract, Liberty views (slow, typ, fast, one session each), netlists with and without supply pins, SPEF (slow, typ, fast), SDC of both modes, scan chain list, partition clock latency | `make handoff`, in `build/handoff/` with `MANIFEST.txt` (file, SHA-256, commit and runs) |
+| Integration datasheet: pins, supplies and feed model, clocks, resets and test, scan, keep-out, port budgets, read-bus paths, rebuilding | `doc/handoff.rst` |
+| Bank and macro map with the read latency of the RTL and of run f15's netlist | `doc/bank_map.rst` |
+| Run records | `runs/release.rst`, `runs/runs.csv`, `runs/signoff.csv` |
+
+To rebuild: `make signoff` builds both levels to GDS and signs each off,
+then runs `scripts/own_checks.sh`; `make handoff` collects the views. The
+routing and ECO stages must run at eight threads. On the build machine the
+partition took 59 minutes to its views and its sign-off 39 minutes, the top
+28 minutes to GDS, 14 more when its electrical stage was rerun, and
+its sign-off 49 minutes (`doc/handoff.rst`, section 10). The open items above stay open
+at this release.
 
 ## Layout of the repository
 
@@ -173,6 +218,8 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make finish-top           # flim_fitter on to routing, clock ECO and GDS, against the partition's views
     make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
+    python3 scripts/handoff_tables.py --part-run f15 --top-run T9   # doc/handoff_tables.rst
+    scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
     make workload-long        # a whole 256 x 256 frame on the RTL, outside CI (about 4 minutes)
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
     python3 model/gen_cases.py  # regenerate tests/cases/
