@@ -186,7 +186,8 @@ model.
 
 The signed-off layouts of runs f12 and T7 were read as a hand-off. The
 findings below were settled on the frozen RTL, in the flow and the sign-off
-configurations.
+configurations. The runs that cover them on the new outline are partition
+run f15 and top run T9, both SIGNOFF PASS in whole runs and at release.
 
 .. list-table::
    :header-rows: 1
