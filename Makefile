@@ -35,6 +35,7 @@ include flow/partition.mk
 -include flow/top.mk
 -include flow/workload.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off
