@@ -12,10 +12,13 @@ FLIM Lifetime Fitter: Design Review
 The plan (the architecture and first floorplan) was read against the
 requirements before design work, hunting ordinary-operation faults, faults in
 limits, errors and mode changes, and faults in the budgets. A second reading of
-the plan raised six further cases, which are entered in section 3. Each row
-gives the failing case, its severity, the change made and the test or run that
-covers it. Test names are the testbench runs listed in the testbench's README
-(``tb/README.rst``) or the unit benches under ``tests/unit``.
+the plan raised six further cases, which are entered in section 3. The
+signed-off layouts were read as a hand-off twice, on the outline of runs f12
+and T7 (section 4) and at release 1.0 (section 5), and the plan of release 1.1
+was read as well (section 6). Each row gives the failing case, its severity,
+the change made and the test or run that covers it. Test names are the
+testbench runs listed in the testbench's README (``tb/README.rst``) or the unit
+benches under ``tests/unit``.
 
 2 First review
 ==============
@@ -186,7 +189,8 @@ model.
 
 The signed-off layouts of runs f12 and T7 were read as a hand-off. The
 findings below were settled on the frozen RTL, in the flow and the sign-off
-configurations. The runs that cover them on the new outline are partition
+configurations, except C5, which the review of release 1.0 opened again
+(section 5, row D1). The runs that cover them on the new outline are partition
 run f15 and top run T9, both SIGNOFF PASS in whole runs and at release.
 
 .. list-table::
@@ -235,8 +239,184 @@ run f15 and top run T9, both SIGNOFF PASS in whole runs and at release.
        the ``func`` mode covers a same-clock register-to-register path.
    * - C5
      - The partition signed off with +0.031 ns of setup after a clock-skew
-       buffer on one register.
+       buffer on one register. On the new outline run f15 stands at
+       -0.246 ns on the routed database and reaches +0.039 ns only after the
+       clock ECO has put 910 registers behind useful-skew buffers. The cause,
+       about 40 gates and 800 um from the lane's ``result_s_valid`` to the
+       update unit's table registers, is not removed.
+     - major for the hand-off
+     - Open. Register balance and useful skew at the clock-tree stage
+       (specification, section 5.1), with the ECO stage last, reach closure
+       without removing the cause. The fix is that of row D1.
+     - The slack item of the sign-off runs of the new outline. Setup at
+       global route and before the clock ECO on the next full rebuild
+       (row D1).
+
+5 Review of release 1.0
+=======================
+
+The layouts of release 1.0 (runs f15 and T9) were read as a hand-off. The
+findings are listed below. D1, D3, D4 and D5 stay open for the next full
+rebuild, and D2 and D6 get their fix in release 1.1. The covering column names
+the test or run planned for each row and gives no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Open
+   * - D1
+     - The partition's setup closure rests on the clock ECO. Run f15 stands
+       at -0.246 ns on the routed database and reaches +0.039 ns only after
+       the ECO has put 910 registers behind useful-skew buffers. The cause,
+       about 40 gates and 800 um from the lane's ``result_s_valid`` to the
+       update unit's table registers, is not removed, and row C5 called it
+       fixed.
+     - major for the hand-off
+     - Row C5 is open. The next full rebuild cuts the path at its cause,
+       with a register stage in the RTL inside the two spare cycles of the
+       turnaround or with the table registers placed beside the lane, and
+       seeks margin at global route. Until then, the ECO of release 1.1 must
+       keep setup and hold slack non-negative at both corners without new
+       useful-skew buffers.
+     - Setup at global route and before the clock ECO on the next full
+       rebuild. For release 1.1, the slack item at both corners in the
+       sign-off runs of ``fit_partition_eco`` and ``flim_fitter_eco``.
+     - yes, to the next full rebuild
+   * - D2
+     - Eight surviving mutants show behaviour that no test checks. Partition
+       mutants 4, 8, 26, 27, 90 and 101 and top mutant 110 keep a bank
+       side's or a lane's gated clock running, or add macro reads, which
+       only power shows. Top mutant 12 takes the first packet after an idle
+       timeout a few cycles late, although the register states the timeout
+       in cycles.
      - minor
-     - Register balance and useful skew at the clock-tree stage
-       (specification, section 5.1), with the ECO stage last.
-     - The slack item of the sign-off runs of the new outline.
+     - The specification states when each gated clock runs and how many
+       macro accesses a pass makes. The testbench counts and checks both,
+       and times the close after an idle timeout. The design is not changed.
+     - The mutants item at both levels, with these eight survivors caught.
+     - no, fix in release 1.1
+   * - D3
+     - The top's reorder write-data nets end near their 300 fF capacitance
+       limit. The routing stage's repair meets 300 fF on estimated wires,
+       each reroute takes one more net to 320 to 330 fF, and only repeated
+       electrical rounds converge.
+     - minor
+     - At the next full rebuild, the routing stage repairs with a
+       capacitance margin.
+     - The electrical item with a single electrical round.
+     - yes, to the next full rebuild
+   * - D4
+     - The top's registers are clocked 3.4 to 3.6 ns after ``clk``, behind
+       14 delay buffers, because the top's tree is delayed to meet the
+       partitions' inner insertion of 2.0 ns plus their branch.
+     - minor
+     - At the next full rebuild, the partition's inner insertion is reduced,
+       or the top's tree starts from a point that needs no delay chain.
+     - The insertion figures of the project's own clock check.
+     - yes, to the next full rebuild
+   * - D5
+     - The routing stage's timing does not correlate with extraction. Run
+       f15's routing stage reports a setup WNS of -1.013 ns and a TNS of
+       -97.7 ns from global-route estimates after detailed routing, while
+       the same database extracted at sign-off's factors gives -0.246 ns.
+     - minor
+     - At the next full rebuild, the routing stage reports from extraction
+       after detailed routing, and its run record gives estimate against
+       extraction at placement, global route and routing, with the cause of
+       the gap.
+     - The correlation table in that run record.
+     - yes, to the next full rebuild
+   * - D6
+     - The top's antenna check skips the partitions' inputs. The partition's
+       abstract carries no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``, so
+       sign-off's antenna item at the top notes that the inputs of
+       ``fit_partition`` were not checked. The stricter deck that stood in
+       was run once by hand and is in no make target.
+     - minor
+     - The abstract gives each pin its gate and diffusion area from the
+       partition's netlist, so the top's own antenna check covers the nets
+       across the edge.
+     - The antenna item of the ``flim_fitter_eco`` sign-off run, without
+       that note.
+     - no, fix in release 1.1
+
+6 Review of the release 1.1 plan
+================================
+
+The plan of release 1.1, a minimum count below which a pixel is not fitted
+(specification, sections 2.3, 4.3 and 5.1), was read against release 1.0's
+design. Every finding below has its fix in the patch of release 1.1, and each
+test of that patch names the finding that it covers. The covering column
+names the planned test or run and gives no result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Open
+   * - E1
+     - Result bit [50] cannot carry the new flag. A pixel below the minimum
+       with bit [50] set would be forced to 0 in ``result_collect``, and
+       without the force ``res_out`` would send it as register data
+       (``res_tuser`` = 1) and RESULT_COUNT would skip it.
+     - serious
+     - Bit [50] stays reserved. A pixel below the minimum leaves with status
+       3 (no-fit) and passes 7 (interface specification, section 5.1).
+     - Bench run of the patched sources: a pixel below the minimum leaves
+       with ``res_tuser`` = 0, status 3 and passes 7 at its place in the
+       stream, and RESULT_COUNT counts it.
+     - no, fix in release 1.1
+   * - E2
+     - A write of 0x08 never reaches the partitions. The top applied only
+       0x01 to 0x03, its default target was the iteration limit and its
+       data path was 16 bits wide. Writing 100 would set every iteration
+       limit to 4, and 100,000 would arrive as 34,464.
+     - serious
+     - 0x08 joins the applied registers and maps to partition address 67,
+       and the data path widens to 22 bits (specification, section 2.3).
+     - Bench run of the patched sources: writes of 100 and of 2^22 - 1, each
+       followed by pixels one count below and exactly at the value, and
+       reads of MIN_COUNT and ITER_LIMIT, compared with the model.
+     - no, fix in release 1.1
+   * - E3
+     - A MIN_COUNT register on a gated clock loses the write, because a
+       configuration word arrives only while the lanes and bank sides are
+       idle and their clocks are stopped.
+     - serious
+     - MIN_COUNT is held in ``part_ctrl`` on the ungated core clock
+       (specification, section 5.1).
+     - Bench run of the patched sources: a write in the first cycle that
+       accepts one after reset, then pixels below the minimum, none of them
+       fitted.
+     - no, fix in release 1.1
+   * - E4
+     - A decision taken in the seed evaluation reads the previous pixel's
+       total in the slot, or X after reset.
+     - serious
+     - The decision is taken when the slot claims the pixel's header
+       (specification, section 4.3).
+     - Bench run of the patched sources: a dim pixel after a bright one in
+       the same slot, and the first pixel after reset, also in the
+       four-state reset run.
+     - no, fix in release 1.1
+   * - E5
+     - New clock sinks on an existing leaf move the balance that the clock
+       ECO reached.
+     - serious
+     - The new flip-flops hang on new leaf buffers of the ungated clock, and
+       both corners are signed off again (specification, section 5.1).
+     - The slack item at both corners in the sign-off runs of
+       ``fit_partition_eco`` and ``flim_fitter_eco``, and the project's
+       clock check of the patched partition.
+     - no, fix in release 1.1

@@ -17,6 +17,13 @@ streams follow the usual valid/ready rule: a beat transfers on a rising edge
 of its clock at which both valid and ready are high, and the sender holds its
 data stable while valid is high and ready low.
 
+This specification is that of release 1.1, which adds a minimum count
+(register MIN_COUNT, section 4). A pixel whose early and late sums together
+fall below it is not fitted and leaves as a no-fit (section 5.1). Release 1.0
+has neither the register nor the behaviour. MIN_COUNT resets to 0, which no
+sum is below, so until it is written every result of release 1.1 equals that
+of release 1.0 bit for bit.
+
 2 Ports
 =======
 
@@ -90,7 +97,8 @@ top must therefore take a beat only in a cycle in which ``pr_valid`` and
 result of two beats takes at most five cycles when ``pr_ready`` stays high,
 far more often than the lanes produce results. The partition configuration addresses are 0 to 59 for the IRF entries
 (bits [15:0]), 64 for the bin width, 65 for the threshold and 66 for the
-iteration limit.
+iteration limit. From release 1.1, address 67 holds the minimum count in bits
+[21:0].
 
 3 Packets
 =========
@@ -147,10 +155,16 @@ Addr   Name             Access Reset        Content
                                             FIFO empty, [7:4] partitions holding pixels
 0x06   ERROR_COUNT      RO     0            [15:0] dropped packets, saturating
 0x07   RESULT_COUNT     RO     0            [31:0] pixel results sent
+0x08   MIN_COUNT        RW     0            [21:0] least early + late sum that is fitted, in
+                                            counts (release 1.1 on)
 ====== ================ ====== ============ =====================================================
 
 STATUS and RESULT_COUNT depend on timing, so a test compares only their
 address and tag.
+
+MIN_COUNT exists from release 1.1 on. Its bits [31:22] read as zero, and
+written values there are ignored. Release 1.0 has no register at 0x08, so
+there 0x08 is an unknown address, which reads as zero and ignores writes.
 
 5 Results
 =========
@@ -167,10 +181,19 @@ Bits       Field
 [31:16]    lifetime in ps, saturating at 65,535 (0 for no-fit)
 [47:32]    amplitude in counts, saturating at 65,535 (0 for no-fit)
 [49:48]    status: 0 converged, 1 iteration limit, 2 clamped, 3 no-fit
-[50]       0
-[53:51]    Newton passes taken (0 for no-fit)
+[50]       0 (reserved)
+[53:51]    Newton passes taken (0 for no-fit, 7 below MIN_COUNT)
 [63:54]    sequence tag
 ========== ==============================================================
+
+From release 1.1, a pixel whose early + late sum is below MIN_COUNT leaves
+with status 3 and passes 7, its lifetime and amplitude 0, and takes no Newton
+pass. Every other no-fit pixel has passes 0, so status 3 with passes 7 marks
+the minimum count alone. The minimum count is judged first: a pixel below it
+has passes 7 even if its early or late sum is zero, and a pixel at or above it
+with a zero early or late sum has passes 0, as in release 1.0. Bit [50] is 0
+in every pixel result of both releases, because the top uses it inside the
+reorder path to mark register read data.
 
 A register read result (``res_tuser`` = 1) carries the data in [31:0], the
 address in [39:32], zero in [53:40] and the sequence tag in [63:54].
@@ -195,6 +218,12 @@ Configuration write against pixels in     The write closes every partly filled s
 flight                                    earlier pixel has left its partition, then applies to all four
                                           partitions at once. Pixels before it use the old value, and
                                           pixels after it the new one. An IRF table does the same.
+MIN_COUNT write against pixels in flight  A write of MIN_COUNT is applied as one of BIN_WIDTH, THRESHOLD
+(release 1.1 on)                          or ITER_LIMIT is. It closes every partly filled side, waits
+                                          until every earlier pixel has left its partition, then applies
+                                          to all four partitions at once. Pixels before it are judged
+                                          against the old minimum, and pixels after it against the new
+                                          one.
 Register read against results             The read takes the next slot and credit. Its data is sampled when
                                           it is parsed, after every earlier configuration write has
                                           applied, and it leaves after every earlier result. It never holds
@@ -215,7 +244,8 @@ Lanes and slots at the update unit        Fixed priority at the input of each of
 ========================================= ==============================================================
 
 A pixel whose early or late sum is zero leaves with the no-fit status at its
-place in the stream.
+place in the stream. From release 1.1 so does a pixel below MIN_COUNT, with
+``res_tuser`` = 0, and RESULT_COUNT counts it as it counts every pixel result.
 
 7 Resets
 ========
@@ -242,6 +272,9 @@ alone            synchronizer and drops the parser's open packet, counting one e
 No transfer is accepted on the receive port while ``rx_rst_n`` is low, nor
 from the third ``rx_clk`` edge after ``rst_n`` falls until both domains have
 released. Beats taken on the first two edges are discarded with the FIFO.
+
+MIN_COUNT (release 1.1 on) returns to 0 with ``rst_n``, as every register
+does, and keeps its value through ``rx_rst_n`` alone.
 
 7.2 Minimum length
 ------------------

@@ -68,7 +68,8 @@ Unit                Function
 =================== ==========================================================
 ``part_ctrl``       Write-word decode, bank word assembly, configuration
                     copy (IRF table of 60 x 16 bits, bin width, threshold,
-                    iteration limit), side states, lane jobs, result queue
+                    iteration limit, minimum count from release 1.1), side
+                    states, lane jobs, result queue
 ``bank_ctrl``       Four 512 x 64 SRAMs, one clock gate per side, the read
                     pipeline to the lanes
 ``fit_lane``        ``LANES`` instances. Four interleaved pixel slots, the
@@ -77,6 +78,34 @@ Unit                Function
                     shared by every slot, each behind a fixed-priority issue
                     arbiter
 =================== ==========================================================
+
+2.3 Configuration path
+----------------------
+
+``cfg_regs`` applies an IRF table, or a write of a register that the
+partitions use, in three steps. The dispatcher closes every partly filled
+side, ``cfg_regs`` waits until no partition holds a pixel, and the value is
+then sent to all four partitions at once as configuration words
+(``bw_op`` = 3). ``part_ctrl`` keeps its own copy of each value. The apply
+maps the top's registers to partition addresses as below.
+
+================= ================== ========== ============
+Register          Partition address  Data bits  From release
+================= ================== ========== ============
+IRF table         0 to 59            16         1.0
+0x01 BIN_WIDTH    64                 16         1.0
+0x02 THRESHOLD    65                 16         1.0
+0x03 ITER_LIMIT   66                 3          1.0
+0x08 MIN_COUNT    67                 22         1.1
+================= ================== ========== ============
+
+The configuration data path from ``cfg_regs`` to the dispatcher is 16 bits
+wide in release 1.0 and 22 bits from release 1.1. In release 1.0 a write of
+0x08 does not reach the partitions. Release 1.1 makes three changes together:
+0x08 joins the applied registers, it gets its own target (67) and the data
+path is widened. The target decode gives the iteration limit to any applied
+address that it does not name, so 0x08 without its own target would set every
+iteration limit, and a 16-bit path would cut the minimum to its low 16 bits.
 
 3 Fit algorithm
 ===============
@@ -132,6 +161,10 @@ status. Otherwise the seed rate is :math:`s_0 = \ln(E_{early}/E_{late}) / 30`,
 or :math:`S_{min}` (the longest lifetime) when the early sum does not exceed
 the late sum. The seed amplitude is :math:`N'(1 - d_0)`, and the seed
 :math:`\bar e` is :math:`d_0 / (1 - d_0)`.
+
+From release 1.1 a pixel whose early and late sums together are below the
+minimum count (MIN_COUNT) is not seeded or iterated either. The minimum count
+is judged before the zero sums (section 4.3).
 
 3.4 Fixed-point formats
 -----------------------
@@ -247,6 +280,16 @@ slot holds one 64-bit word register, so each bank word is read once a pass and
 three quarters of the read cycles are free. The seed sums of the next group of
 four pixels are read in those free cycles while the current group iterates.
 The first group of a side has a seed pass of its own.
+
+From release 1.1 the lane compares each pixel's early + late sum with
+MIN_COUNT when a slot claims the pixel's header (``PIXEL_IDLE`` with
+``read_header_now`` in ``fit_lane``). A pixel below the minimum goes straight
+to its result as a no-fit with passes 7 (Interface Specification, section
+5.1). It takes no pass, and its seed division is not requested. The decision
+is taken at the header claim because the slot's register ``total`` holds the
+pixel's settled sum by then. In the seed evaluation the sum is still being
+formed, and ``total`` holds the previous pixel of that slot (X after a reset).
+Each lane holds one 22-bit comparison for it.
 
 4.4 Update unit and turnaround
 ------------------------------
@@ -366,6 +409,16 @@ hold paths into it keep 0.05 ns after it at each corner. What the buffers
 leave of a setup miss is then repaired by sizing alone, and only the changed
 nets are routed again.
 
+From release 1.1 ``part_ctrl`` holds MIN_COUNT beside the other
+configuration registers, on the ungated core clock. A configuration word
+arrives only while the lanes and bank sides are idle and their gated clocks
+are stopped, so a register behind either gate would lose the write. The ECO
+of release 1.1 hangs the new flip-flops on new leaf buffers of the ungated
+clock, so that no existing leaf gains load and the balance that the clock ECO
+reached is kept. Setup and hold are checked again at both corners, and the
+ECO must keep both at or above zero without a new useful-skew buffer (Design
+Review, section 5, row D1).
+
 5.2 Clock gates
 ---------------
 
@@ -395,7 +448,9 @@ clock domain and stitched by location, and no chain ends on a synchronizer's
 first stage. Each partition has two chains (``scan_in[1:0]``,
 ``scan_out[1:0]``). The top has eleven: chains 0 to 7 run through the
 partitions (two each), chains 8 and 9 through the top's core-clock registers
-and chain 10 through the receive-clock registers.
+and chain 10 through the receive-clock registers. The flip-flops that the ECO
+of release 1.1 adds at either level are scan flip-flops too, stitched into a
+chain of their own clock domain, so the number of chains stays the same.
 
 6 Floorplan
 ===========
@@ -682,6 +737,16 @@ about 226,000). The partition exceeds its planned 36,000 cells but stays under
 the size check's bar of 1.5 times that (54,000) at synthesis, with 564 cells
 to spare. Reducing the partition towards its plan would need narrower
 arithmetic formats (a change of the reference model) and is open.
+
+Release 1.1 is an ECO on the routed databases of release 1.0. In each
+partition it adds the 22-bit MIN_COUNT register, one 22-bit comparison a lane
+and a few gates of state, and at the top a 22-bit register with its read path,
+the address map and six more configuration data bits. Its budget is at most
+150 cells a partition and 120 at the top. The partition stands at 53,680 cells
+on run f15 against the size bar of 54,000, so the budget leaves it at least
+170 cells under the bar, and the top (13,033 cells on run T9) stays far below
+its limit of 24,000. The measured counts are given in the run record of the
+minimum-count ECO.
 
 8.2 Partition and die size
 --------------------------

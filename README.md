@@ -135,10 +135,6 @@ as well (286 runs). No formal proof was made.
   (slow corner, without derate), because the register tree starts behind 14
   delay buffers so that the chains to the east partitions reach their
   targets. The statement of work sets no limit on it.
-- Both levels were built by make targets in steps (`make finish-part
-  abstract-part`, the partition's sign-off, `make finish-top`, the top's
-  sign-off, `scripts/own_checks.sh`), not by one `make signoff`, and the
-  top's electrical stage was changed twice and rerun by make during run T9.
 - The exception list of the specification (section 7.5) counts the shift
   mode's endpoints on run T7; the func mode's report and excerpt are run T8's,
   and run T9 has the same constraints.
@@ -184,7 +180,10 @@ then runs `scripts/own_checks.sh`; `make handoff` collects the views. The
 routing and ECO stages must run at eight threads. On the build machine the
 partition took 59 minutes to its views and its sign-off 39 minutes, the top
 28 minutes to GDS, 14 more when its electrical stage was rerun, and
-its sign-off 49 minutes (`doc/handoff.rst`, section 10). The open items above stay open
+its sign-off 49 minutes (`doc/handoff.rst`, section 10). `make signoff` from
+a clean checkout of commit `cb62196` with an empty build folder rebuilt and
+signed off both levels in 3 h 22 min, with every figure equal to runs f15 and
+T9 (`runs/release.rst`, section 6). The open items above stay open
 at this release.
 
 ## Layout of the repository
