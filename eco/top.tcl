@@ -84,6 +84,30 @@ set_global_routing_layer_adjustment Metal2-Metal4 0.3
 set_global_routing_layer_adjustment Metal5-TopMetal1 0.15
 global_route -start_incremental
 
+# Cells that drive an existing net's loads or a register's data pin take the
+# kit's next drive strength, where the kit has one.
+proc strengthen {insts} {
+  set db [ord::get_db]
+  set swapped 0
+  foreach inst $insts {
+    set name [[$inst getMaster] getName]
+    if {![regsub {_1$} $name _2 stronger]} {
+      continue
+    }
+    set master [$db findMaster $stronger]
+    if {$master ne "NULL"} {
+      $inst swapMaster $master
+      incr swapped
+    }
+  }
+  return $swapped
+}
+
+proc net_driver_inst {net} {
+  set driver [net_driver $net]
+  return [expr {$driver eq "" ? "" : [$driver getInst]}]
+}
+
 # ------------------------------------------------------------------------------
 # Minimum count register
 # ------------------------------------------------------------------------------
@@ -177,6 +201,22 @@ foreach iterm $config_loads {
   attach $iterm $new_valid
 }
 
+# The patch sits on release 1.0's longest paths into the dispatcher's output
+# registers, which kept 0.354 ns of setup. The first trial of this ECO, with
+# the mapped single-drive cells placed between their neighbours, missed by
+# 0.134 ns on the path through the configuration valid net into bw_data[14].
+# The cells on those paths take the next drive strength and sit beside the
+# register that they feed.
+set register_drivers [dict create]
+foreach pin [concat $state_pins $addr_pins $data_pins $answer_pins] {
+  set driver [net_driver_inst [$pin getNet]]
+  if {$driver ne "" && $driver in $eco_new_insts} {
+    dict set register_drivers $driver [$pin getInst]
+  }
+}
+set strengthened [strengthen [concat [dict keys $register_drivers] [list [net_driver_inst $new_valid]]]]
+puts "eco: $strengthened cells on release 1.0's paths at the next drive strength"
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -187,6 +227,9 @@ foreach inst $eco_new_insts {
 }
 gap_place $registers 300
 relax_positions $logic_insts
+dict for {driver register} $register_drivers {
+  place_at $driver {*}[inst_centre $register]
+}
 
 # ------------------------------------------------------------------------------
 # Clock, reset, scan enable and chain
@@ -269,6 +312,18 @@ global_connect
 set route_arguments [list -output_drc $reports/eco_drc.rpt -drc_report_iter_step 1 \
   -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_arguments
+# The partition's antenna values can show nets across its edge over the
+# rule. They are repaired by layer jumpers first, which take no sites, so that
+# the filler cells stay; diodes are the last resort.
+foreach round {1 2} {
+  if {![check_antennas]} {
+    break
+  }
+  if {![repair_antennas sg13g2_antennanp -jumper_only -iterations 5 -ratio_margin 30]} {
+    break
+  }
+  detailed_route {*}$route_arguments
+}
 antenna_rounds $route_arguments $fill_cells {-iterations 5 -ratio_margin 30}
 
 check_antennas -report_file $reports/eco_antennas.txt

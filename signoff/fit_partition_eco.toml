@@ -24,8 +24,8 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [frozen]
 start  = "build/fit_partition/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["g_lane[0].u_lane.min_count*", "eco_*", "ECO_FILLER_*"]
-reason = "the ECO adds the minimum-count register, its leaf, reset and scan enable buffers and the patch logic (eco_*), and fills the rows around them again (ECO_FILLER_*)"
+except = ["g_lane[0].u_lane.min_count*", "eco_*"]
+reason = "the ECO adds the minimum-count register, its leaf, reset and scan enable buffers and the patch logic (eco_*)"
 
 # ----------------------------------------------------------------------------
 # ECO targets
