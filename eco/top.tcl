@@ -42,6 +42,12 @@ foreach corner {slow fast} {
   lappend summary_lines [format "%-34s %10.3f ns" "before hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 set start_insts [llength [$block getInsts]]
+set start_diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+    dict set start_diodes [$inst getName] 1
+  }
+}
 
 # ------------------------------------------------------------------------------
 # Partition antenna values
@@ -106,6 +112,45 @@ proc strengthen {insts} {
 proc net_driver_inst {net} {
   set driver [net_driver $net]
   return [expr {$driver eq "" ? "" : [$driver getInst]}]
+}
+
+# A wide new net keeps as many loads on its driver as the fanout limit leaves
+# beside the buffers that take the rest, which needs one buffer fewer than
+# buffering every load. The antenna diodes that the top's repair adds count
+# against the same budget of 120 cells.
+proc split_wide_nets_kept {nets master prefix} {
+  set limit $::eco_fanout_limit
+  set index 0
+  foreach net $nets {
+    set loads [net_loads $net]
+    if {$loads <= $limit} {
+      continue
+    }
+    set buffers [expr {int(ceil(($loads - $limit) / double($limit - 1)))}]
+    set kept    [expr {$limit - $buffers}]
+    lassign [inst_centre [[net_driver $net] getInst]] dx dy
+    set ranked [lsort -real -index 1 [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lassign [inst_centre [$iterm getInst]] x y
+      list $iterm [expr {abs($x - $dx) + abs($y - $dy)}]
+    }]]
+    set moved [lmap entry [lrange $ranked $kept end] {lindex $entry 0}]
+    set group 0
+    foreach members [near_groups $moved $limit] {
+      set buffer [new_inst $master ${prefix}_${index}_$group]
+      set output [new_net ${prefix}_${index}_net_$group]
+      attach [$buffer findITerm A] $net
+      attach [$buffer findITerm X] $output
+      foreach pin $members {
+        attach $pin $output
+      }
+      place_at $buffer {*}[mean_point [lmap pin $members {$pin getInst}]]
+      incr group
+    }
+    incr index
+  }
 }
 
 # ------------------------------------------------------------------------------
@@ -253,32 +298,37 @@ foreach inst $logic_insts {
   }
 }
 set split_before [llength $eco_new_insts]
-split_wide_nets $patch_nets sg13g2_buf_2 eco_fanout_buf
+split_wide_nets_kept [lsort -unique $patch_nets] sg13g2_buf_2 eco_fanout_buf
 puts "eco: [expr {[llength $eco_new_insts] - $split_before}] fanout buffers"
 
-# The patch's logic cells drive a few um of wire, and its nets run between the
-# cells that they join, some of them across the block. The first trial of the
-# partition's ECO lost 1.7 ns on the comparison's 600 um output from an
-# a221oi_1. The nets into the new registers carry the register's value, which
-# changes only on a configuration write, and are left as they are.
-set long_nets {}
+# The patch's logic cells drive a few um of wire, and some of its nets cross
+# the top. The first trial of the partition's ECO lost 1.7 ns on a 600 um net
+# from an a221oi_1. At the top the antenna diodes and the patch share a budget
+# of 120 cells, so the driver of each net over 250 um takes the next drive
+# strength instead of a buffer.
+set long_drivers {}
+set micron [$block getDbUnitsPerMicron]
 foreach inst $logic_insts {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} {
       continue
     }
-    set into_register 0
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load getInst] in $registers} {
-        set into_register 1
-      }
+    set xs {}
+    set ys {}
+    foreach other [[$iterm getNet] getITerms] {
+      lassign [inst_centre [$other getInst]] x y
+      lappend xs $x
+      lappend ys $y
     }
-    if {!$into_register} {
-      lappend long_nets [$iterm getNet]
+    set spread [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+                       [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+    if {$spread > 250} {
+      lappend long_drivers $inst
     }
   }
 }
-set long_buffers [buffer_long_nets [lsort -unique $long_nets] 250 sg13g2_buf_4 eco_long_buf]
+set long_buffers 0
+puts "eco: [strengthen [lsort -unique $long_drivers]] drivers of long nets at the next drive strength"
 
 # ------------------------------------------------------------------------------
 # Legalization
@@ -391,7 +441,14 @@ set summary [open $reports/eco_summary.txt w]
 foreach line $summary_lines {
   puts $summary $line
 }
-puts $summary [format "%-34s %10d" "cells added" [llength $eco_new_insts]]
+set new_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp" && ![dict exists $start_diodes [$inst getName]]} {
+    incr new_diodes
+  }
+}
+puts $summary [format "%-34s %10d" "cells added" [expr {[llength $eco_new_insts] + $new_diodes}]]
+puts $summary [format "%-34s %10d" "  antenna diodes" $new_diodes]
 puts $summary [format "%-34s %10d" "  registers" 22]
 puts $summary [format "%-34s %10d" "  patch logic" [llength $logic_insts]]
 puts $summary [format "%-34s %10d" "  fanout buffers" [expr {[llength $eco_new_insts] - $split_before - $long_buffers}]]

@@ -38,3 +38,8 @@ f14,2026-12-23,6d98972 (RTL 9422c6f),fit_partition,signoff PASS (whole run),0.03
 T8,2026-12-23,6d98972 (RTL 9422c6f; partition f14),flim_fitter,signoff FAIL (drc killed; lvs and levels without the partition report),0.365,0.000,0.067,0,0,13033,,outline.rst
 f15,2026-12-24,5ba313f (RTL 9422c6f),fit_partition,signoff PASS (whole run; --release PASS),0.039,0.000,0.043,0,0,53680,,release.rst
 T9,2026-12-24,00723b5 (RTL 9422c6f; partition f15),flim_fitter,signoff PASS (whole run),0.354,0.000,0.067,0,0,13033,,release.rst
+m1,2026-12-24,ECO trial before 9b64138 (start f15),fit_partition,ECO routed (flow extraction),-0.082,,0.042,,0,,,eco_min_count.rst
+m2,2026-12-24,9b64138 (start f15; patched RTL),fit_partition,signoff PASS (whole run),0.003,0.000,0.042,,0,53798,,eco_min_count.rst
+M1,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow extraction),-0.134,,0.065,,0,,,eco_min_count.rst
+M2,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst
+M3,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst

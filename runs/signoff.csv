@@ -17,6 +17,26 @@ fit_partition,setup_slack_ns,0.038708
 fit_partition,synth_cells,56576
 fit_partition,timed_endpoints,32122
 fit_partition,wire_length_um,3.34954e+06
+fit_partition_eco,bench_cycles,87838
+fit_partition_eco,bench_dark_run_lane_cycles_per_pixel,312
+fit_partition_eco,bench_dark_scattered_lane_cycles_per_pixel,315
+fit_partition_eco,bench_lane_cycles_per_pixel,407
+fit_partition_eco,bench_power_from_ns,82872
+fit_partition_eco,bench_power_to_ns,744470
+fit_partition_eco,bench_rx_wait_cycles,7756
+fit_partition_eco,bench_side_fit_cycles,26049
+fit_partition_eco,cell_area_um2,1.16134e+06
+fit_partition_eco,core_area_um2,2.45208e+06
+fit_partition_eco,die_area_um2,2.48041e+06
+fit_partition_eco,excepted_endpoints,0
+fit_partition_eco,exceptions,4
+fit_partition_eco,hold_slack_ns,0.042486
+fit_partition_eco,period_ns,8.474
+fit_partition_eco,power_mw,96.1982
+fit_partition_eco,setup_slack_ns,0.003314
+fit_partition_eco,synth_cells,56674
+fit_partition_eco,timed_endpoints,32254
+fit_partition_eco,wire_length_um,3.40085e+06
 flim_fitter,bench_cycles,87838
 flim_fitter,bench_lane_cycles_per_pixel,407
 flim_fitter,bench_power_from_ns,82872
