@@ -259,6 +259,30 @@ With one lane, the lane reads both macros of the active side in turn. A side
 is filled only while it is free, and read only while it is active, so the
 single-port macros never see a read and a write in one cycle.
 
+Half-words are joined in ``part_ctrl``, so a macro sees whole words only.
+Every access of a pixel goes to the macro that holds its record, as the
+table below gives.
+
+=========================== ======================================== ===========
+Step                        Words                                    Accesses
+=========================== ======================================== ===========
+Fill                        1 to 15 as the bins arrive, then 0       16 writes
+Seed pass                   1 to 15                                  15 reads
+Header claim                0                                        1 read
+Each Newton pass            1 before the pass, 2 to 15 during it     15 reads
+Turnaround after the last   1                                        1 read
+pass
+Lifetime                    0                                        1 read
+=========================== ======================================== ===========
+
+Word 1 of the first pass is read right after the header claim and that of
+each later pass in the turnaround before it. The turnaround after the last
+pass reads word 1 as well, and the lane does not use it. A fitted pixel of P
+passes therefore makes 16 writes and 18 + 15P reads (124 accesses at six
+passes), and a no-fit pixel takes only the fill, the seed pass and the header
+claim, 16 writes and 16 reads. Each word of a record is written exactly once
+a fill.
+
 4.2 Bank read pipeline
 ----------------------
 
@@ -423,9 +447,82 @@ Review, section 5, row D1).
 ---------------
 
 Clock gates use ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the
-test enable on ``scan_en``. One gate serves each lane (enabled while the lane
-has a job), and one serves each bank side (its macros' clocks and its address
-and data registers, enabled while the side is filled or read).
+test enable on ``scan_en``. One gate serves each lane, and one serves each
+bank side (its macros' clocks and its address, data and data-out registers).
+Each enable comes from registers on ``clk`` and passes the gate's latch while
+``clk`` is low, so a gated clock rises at the end of exactly those cycles in
+which its enable is high, together with ``clk``.
+
+A side is touched in a cycle in which the partition's input register holds a
+bin or header half-word of that side (the cycle after the top drives it on
+``bw_*``), in which the side is active, or in which it is activated. The
+gates are enabled as the following table gives (``SIDE_HOLD`` = 3).
+
+============ ============================================== ======================================
+Clock        Enable high                                    Stopped, among other cycles
+============ ============================================== ======================================
+Bank side    the SIDE_HOLD + 1 = 4 cycles after each cycle  while the side is free and was last
+             in which the side is touched                   touched 4 cycles ago or earlier, and
+                                                            while it is closed and waits for its
+                                                            partner side
+Lane         from the cycle after its side is activated     while the lane holds no job, every
+             until the cycle in which its last result of    slot is idle and its result register
+             the job moves into the partition's result      is empty, and for a lane without a
+             queue, without a gap                           share of the side
+============ ============================================== ======================================
+
+A closed side is activated in the cycle in which it is closed, or in the
+cycle after its partner side is released when that side is active. An
+active side is released six cycles after the last bank read request of its
+lanes (``rd_valid``), once the lanes report their jobs done.
+
+Counted at the macro pins, in ``clk`` edges, the rule gives the edges below.
+W is an edge on which a macro of the side is written and R1 and R2 are the
+first and last edges on which it is read in one active period. The half-words
+of a bin word come in consecutive cycles while the receive FIFO holds the
+packet's next beat, and those of a header always do.
+
+=========================== ================================= ==================================
+Event                       Side clock edges                  Lane clock edges
+=========================== ================================= ==================================
+Word write at W             W - 1 to W + 2 for the high half, none
+                            W - 2 to W + 1 for a low half one
+                            cycle earlier
+Active period, R1 to R2     R1 - 6 to R2 + 9                  from R1 - 6, none before, without
+                                                              a gap to at least R2 + 4
+=========================== ================================= ==================================
+
+No other edge of a side clock occurs, and a lane clock stops before the
+reorder buffer stores the last result of its run.
+
+The idle timeout (register IDLE_TIMEOUT = N, interface specification,
+section 4) counts the cycles in which the parser holds no open or dropped
+packet and no beat waits for it. Cycle 0 below is the cycle in which the
+parser takes the last beat of a pixel, with the receive FIFO empty after it.
+
+====== ========================================================================
+Cycle  Event
+====== ========================================================================
+N + 1  the timeout fires, once an idle period
+N + 2  the close request is pending, and the dispatcher sends the close word
+       of the partly filled side
+N + 4  the close word is in the partition's input register
+N + 5  the side is closed (``bw_side_free`` low) and, with its partner side
+       not active, activated
+N + 6  the side clock runs again
+====== ========================================================================
+
+The pixel's header is written to its macro at the end of cycle 6. Counted at
+the macro, the side clock therefore starts again N edges after that write
+(for N of 4 and more it stops in between), and the side is read first
+N + 6 edges after it. A header still being sent holds the close word back,
+so after a pixel N = 0 acts as N = 1. A side whose partner is active waits
+closed, with its clock stopped, until the partner is released.
+
+The first packet after the timeout is taken in the cycle in which its first
+beat reaches the parser, as after a shorter pause, when a pixel finds credit
+and a free side. Only a pixel whose first beat arrives in cycle N + 2, while
+the close request is pending, waits one cycle.
 
 5.3 Resets
 ----------

@@ -16,3 +16,32 @@ gds   = "$build/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Activity testbench
+# ----------------------------------------------------------------------------
+
+# Gated clocks, macro accesses and idle timeout timing against the
+# specification (FLIM Lifetime Fitter: Testbench, section 9). The top's RTL
+# stands around the partition as in the main bench.
+[[extra_bench]]
+top       = "activity_tb"
+files     = [
+  "rtl/sync_cell.sv",
+  "rtl/reset_sync.sv",
+  "rtl/rx_fifo.sv",
+  "rtl/pkt_parser.sv",
+  "rtl/cfg_regs.sv",
+  "rtl/dispatcher.sv",
+  "rtl/result_collect.sv",
+  "rtl/reorder_buf.sv",
+  "rtl/res_out.sv",
+  "rtl/flim_fitter.sv",
+  "tb/tb_stream_sender.sv",
+  "tb/tb_result_checker.sv",
+  "tb/tb_port_monitor.sv",
+  "tb/activity_probes.sv",
+  "tb/activity_tb.sv"
+]
+plusargs  = ["+test=steps", "+test=stream"]
+timescale = "1ns/1ps"

@@ -30,3 +30,21 @@ name = "fit_partition"
 lef  = "$part/views/fit_partition.lef"
 gds  = "$part/6_final.gds"
 lib  = { slow = "$part/views/fit_partition_slow.lib", typical = "$part/views/fit_partition_typ.lib", fast = "$part/views/fit_partition_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Activity testbench
+# ----------------------------------------------------------------------------
+
+# Gated clocks, macro accesses and idle timeout timing against the
+# specification (FLIM Lifetime Fitter: Testbench, section 9)
+[[extra_bench]]
+top       = "activity_tb"
+files     = [
+  "tb/tb_stream_sender.sv",
+  "tb/tb_result_checker.sv",
+  "tb/tb_port_monitor.sv",
+  "tb/activity_probes.sv",
+  "tb/activity_tb.sv"
+]
+plusargs  = ["+test=steps", "+test=stream"]
+timescale = "1ns/1ps"

@@ -76,43 +76,53 @@ On runs f15 and T9 all 25 pass (29 minutes).
 ## Surviving mutants
 
 The mutant check was run again at both levels with
-`signoff run CONFIG --only bench,mutants`, on copies of the netlists of runs
-f12 and T7 in `build/mut`. It leaves the same survivors as those runs, 4 of
-30 and 5 of 20 in control logic at the partition and 2 of 30 and 2 of 20 at
-the top. None of them gets a test of its own. Twelve change no output in any
-state that the design reaches from reset, and the thirteenth (top 12) only
-moves results in time, which no run judges. The table names each survivor
-by its number in these runs.
-The testbench description (FLIM Lifetime Fitter: Testbench, section 8) gives
-the full reasons.
+`signoff run CONFIG --only bench,mutants`, on the frozen RTL of commit
+`9422c6f`, and now counts the activity testbench (`activity_tb`, an
+`[[extra_bench]]` of each configuration) beside the main bench. It checks
+each gated clock edge for edge, the macro accesses of every pixel and the
+timing of a side closed by the idle timeout against the specification
+(sections 4.1 and 5.2), and its two runs take under a second each on the RTL.
+The mutant step took 170 s at the partition and 283 s at the top.
+
+| Level | All drawn | Control logic | By the main bench alone (binds at a release) |
+|---|---|---|---|
+| partition | 30 of 30 (before: 26) | 18 of 20 (before: 15) | 86.7% and 75.0% |
+| top | 29 of 30, 1 proved equivalent (before: 28) | 19 of 20, 1 proved equivalent (before: 18) | 93.3% and 90.0% |
+
+The activity testbench catches the eight survivors that showed only in power
+or timing, and partition mutant 102 as well. The table names each mutant by
+its number in these runs, which equals that of the runs before.
+
+| Level | Number | Mutant | Caught by |
+|---|---|---|---|
+| partition | 4 | `bank_ctrl` side 1 clock gate, `SCE` stuck at 1 | side clock edges where the rule stops the clock |
+| partition | 8 | `bank_ctrl` `read_hit` with `rd_valid` stuck at 1 | reads per word of each pixel |
+| partition | 26 | `part_ctrl` `side_hold` bit 2 stuck at 1 on the reload | side clock edges where the rule stops the clock |
+| partition | 27 | `fit_lane` `word_asked_p0`, `PIXEL_UPDATE` compared as `PIXEL_IDLE` | word 1 read more than P + 2 times |
+| partition | 90 | `part_ctrl` `side_touch` stuck at 1 | side clock edges where the rule stops the clock |
+| partition | 101 | `fit_lane` `active` stuck at 1 | lane clock edges while the lane holds no work |
+| partition | 102 | `fit_lane` `may_read`, `word_asked[0]` stuck at 1 | the side is released six cycles early and its clock stops six edges before the rule's last edge |
+| top | 12 | `dispatcher` `idle_fire`, `!idle_expired` stuck at 1 | first beat after an idle timeout taken one cycle late |
+| top | 110 | `part_ctrl` `side_touch` taken on writes to either side | side 1 fill of `u_part3` clocking its idle side 0 |
+
+Four survivors remain, each changing no output in any state that the design
+reaches from reset, so no test of any length can catch them. The testbench
+description (FLIM Lifetime Fitter: Testbench, sections 8 and 9) gives the
+full reasons and the runs on hand-planted copies of the nine caught mutants.
 
 | Level | Number | Mutant | Why no run catches it |
 |---|---|---|---|
-| partition | 4 | `bank_ctrl` side 1 clock gate, `SCE` stuck at 1 | The side clock gains edges only in cycles in which every register of the side reloads its own value and the macros are disabled. |
-| partition | 8 | `bank_ctrl` `read_hit` with `rd_valid` stuck at 1 | The added macro reads change no word, and no lane takes their data. |
-| partition | 26 | `part_ctrl` `side_hold` bit 2 stuck at 1 on the reload | The side clock gains edges, as for 4. |
-| partition | 27 | `fit_lane` `word_asked_p0`, `PIXEL_UPDATE` compared as `PIXEL_IDLE` | Word 1 is read again in every turn of an update, and each copy reloads the value that the slot holds. |
-| partition | 90 | `part_ctrl` `side_touch` stuck at 1 | The side clock never stops, as for 4. |
-| partition | 101 | `fit_lane` `active` stuck at 1 | The lane clock never stops. While its gate would be closed every slot is idle, and only `phase`, a tag field that no logic decodes, counts on. |
-| partition | 102 | `fit_lane` `may_read`, `word_asked[0]` stuck at 1 | The lost term is high only in cycles in which `rd_valid` is high as well. |
 | partition | 103 | `fit_lane` `issue_first`, match of `PIXEL_UPDATE` stuck at 1 | The value differs only in cycles without `issue_valid`. |
 | partition | 107 | `part_ctrl` `wr_record` loaded on the inverted `word_write` | The cycle before every word write carries the same record. |
-| top | 12 | `dispatcher` `idle_fire`, `!idle_expired` stuck at 1 | The first packet after an idle timeout is taken one or a few cycles later. |
 | top | 26 | `fit_lane` `seed_word` bit 0 inverted while a slot has no job | It reaches `rd_word` only in cycles without `rd_valid`. |
 | top | 102 | `fit_lane` `res_valid` not reset | The first clock edge of every core reset clears it. |
-| top | 110 | `part_ctrl` `side_touch` taken on writes to either side | The side clock gains edges, as for partition 4. |
 
-The property behind each row was checked on every clock edge of the eleven
-runs with an instrumented copy of the RTL, which is not kept in the
-repository, and it never failed. The checks covered 8.36 million gated side
-clock edges, 1.36 million gated lane clock edges, 76,227 word writes,
-1.06 million bin issues and 123,669 turns in an update, and 229,260 cycles of
-repeated close requests met no open side. Of 312 partition resets, 6 met a
-result held in a lane, and the mutant's `res_valid` would have cleared in
-each. A copy of the RTL without that reset also passed four both-resets runs
-(seeds 4 to 7) in which 24 of the 32 resets were timed to a held result.
-Every survivor passes every run at seeds 11 and 12 on the mutated netlists
-as well (286 runs). No formal proof was made.
+The property behind each of these rows was checked on every clock edge of
+the main bench's eleven runs with an instrumented copy of the RTL, which is
+not kept in the repository, and it never failed. The checks covered 1.06
+million bin issues and 76,227 word writes, and of 312 partition resets 6 met
+a result held in a lane, which the mutant's `res_valid` would have cleared.
+No formal proof was made.
 
 ## Open items
 
