@@ -51,7 +51,7 @@ figure on runs f15 and T9 and the check that gave it.
 | DRC and LVS | no marker, no waiver | clean at both levels | signoff drc, lvs, runs f15 and T9 |
 | Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size |
 | Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs f15 and T9 | `scripts/check_withdrawn.py` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 26/30, 15/20; top 28/30, 18/20 (survivors below) | signoff mutants, runs f15 and T9 |
+| Mutants | 85% of 30, 70% of 20 in control | partition 30/30, 18/20; top 29/30, 19/20 with the activity testbench (main bench alone: partition 86.7% and 75.0%, top 93.3% and 90.0%) | signoff mutants, frozen RTL `9422c6f` |
 | Coverage | 90% of lines and branches | 100% of lines, 99.7% and 99.8% of branches | signoff coverage, in CI |
 
 ## Own checks
@@ -160,8 +160,8 @@ No formal proof was made.
 - The partition holds 53,680 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
   two-bit-a-stage divider (specification, section 8).
-- The surviving mutants above have no test of their own, for the reasons
-  given.
+- Four surviving mutants have no test, because they change no output in any
+  state reachable from reset (see Surviving mutants).
 
 ## Release 1.0
 
