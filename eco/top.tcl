@@ -282,7 +282,34 @@ dict for {driver register} $register_drivers {
 # The registers join the nearest leaves of the clock, reset and scan enable
 # trees of cfg_regs that have room.
 set reference [find_inst {u_cfg_regs.state[0]}]
-hang_on_spare [lmap register $registers {$register findITerm CLK}] [tree_nets [$reference findITerm CLK]]
+# The clock takes leaf buffers of its own, as at the partition: on existing
+# leaves with room, run M4's new registers saw 187 ps of clock slew at the
+# typical corner, over the 150 ps limit.
+lassign [mean_point $registers] centre_x centre_y
+set leaf_count [expr {(22 + $eco_fanout_limit - 1) / $eco_fanout_limit}]
+set host ""
+set best 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk [plain [$inst getName]]]} {
+    continue
+  }
+  set net [[$inst findITerm A] getNet]
+  if {[net_loads $net] + $leaf_count > $eco_fanout_limit} {
+    continue
+  }
+  lassign [inst_centre $inst] x y
+  set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
+  if {$host eq "" || $distance < $best} {
+    set host $net
+    set best $distance
+    set leaf_master [[$inst getMaster] getName]
+  }
+}
+if {$host eq ""} {
+  error "eco: no net of the clock tree with room for $leaf_count leaf buffers"
+}
+puts [format "eco: leaf buffers on %s, %.1f um from the registers" [$host getName] [expr {$best / 1000.0}]]
+set leaves [branch_buffers $host [lmap register $registers {$register findITerm CLK}] $leaf_master eco_clkbuf_leaf CLOCK]
 hang_on_spare [lmap register $registers {$register findITerm RESET_B}] [tree_nets [$reference findITerm RESET_B]]
 hang_on_spare [lmap register $registers {$register findITerm SCE}] [tree_nets [$reference findITerm SCE]]
 lassign [join_chain $registers u_cfg_regs.*] first last next
@@ -451,13 +478,14 @@ puts $summary [format "%-34s %10d" "cells added" [expr {[llength $eco_new_insts]
 puts $summary [format "%-34s %10d" "  antenna diodes" $new_diodes]
 puts $summary [format "%-34s %10d" "  registers" 22]
 puts $summary [format "%-34s %10d" "  patch logic" [llength $logic_insts]]
+puts $summary [format "%-34s %10d" "  leaf buffers" [llength $leaves]]
 puts $summary [format "%-34s %10d" "  fanout buffers" [expr {[llength $eco_new_insts] - $split_before - $long_buffers}]]
 puts $summary [format "%-34s %10d" "  long-net buffers" $long_buffers]
 puts $summary [format "%-34s %10d" "nets rerouted" [llength [lsort -unique $eco_touched_nets]]]
 puts $summary [format "%-34s %10d" "filler cells replaced" [llength $removed_fillers]]
 puts $summary [format "%-34s %10.1f um" "largest register move" $displacement]
 puts $summary [format "%-34s %10d" "router markers" $markers]
-puts $summary "clock, reset and scan enable: nets of cfg_regs with room"
+puts $summary "leaf host net [$host getName]; reset and scan enable: nets of cfg_regs with room"
 puts $summary "chain: [plain [$first getName]] .. [plain [$last getName]] ahead of [plain [$next getName]]"
 puts $summary [format "%-34s %10d" "antenna values on partition pins" $antenna_entries]
 close $summary

@@ -39,8 +39,8 @@ lib  = { slow = "$part/views/fit_partition_slow.lib", typical = "$part/views/fit
 [frozen]
 start  = "build/flim_fitter/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_cfg_regs.min_count*", "eco_*"]
-reason = "the ECO adds the minimum-count register and the patch logic (eco_*)"
+except = ["u_cfg_regs.min_count*", "eco_clkbuf_leaf_*"]
+reason = "the ECO adds the minimum-count register and its leaf buffers to the clock tree"
 
 # ----------------------------------------------------------------------------
 # ECO targets
