@@ -91,7 +91,7 @@ of ``u_update.next_step[13]``, so that chain is 22 flip-flops longer.
 The new registers are clocked at 2.079 to 2.171 ns (slow corner), against
 1.960 to 2.077 ns for the ungated tree's registers (mean 1.988 ns).
 
-3 Top runs M1 to M4
+3 Top runs M1 to M5
 ===================
 
 Run M1 missed setup by 0.134 ns (release 1.0: +0.354 ns) on the path from
@@ -114,18 +114,24 @@ leaves beside its buffers (7 fanout buffers in place of 9), and run M4 gives
 the drivers of the three nets over 250 um the next drive strength instead of a
 buffer.
 
-=========================================== ======== ======== ======== ========
-Figure                                      M1       M2       M3       M4
-=========================================== ======== ======== ======== ========
-Patch cells and registers                   114      115      113      110
-Antenna diodes                              --       7        8        9
-Setup WNS slow, sign-off's factors (ns)     -0.134   +0.354   +0.354   +0.354
-Hold WNS fast, sign-off's factors (ns)      +0.065   +0.065   +0.065   +0.065
-Router markers                              0        0        0        0
-=========================================== ======== ======== ======== ========
+Sign-off counts no antenna diode among the added cells: its frozen check gave
+110 cells added on run M4. Its clock check failed there, since the new
+registers on existing leaves of the ``cfg_regs`` tree saw 187 ps of clock
+slew at the typical corner, over the 150 ps limit (8 of 4,253 clock pins). Run
+M5 gives them three leaf buffers of their own (``buf_16``) on
+``clknet_7_39_0_clk``, as at the partition.
 
-Run M1's diodes were not counted. The new registers hang on leaves, reset and
-scan-enable nets of the ``cfg_regs`` trees that had room, and join the chain
-ahead of ``u_cfg_regs.threshold[1]``, which is 22 flip-flops longer. They are
-clocked at 3.590 to 3.780 ns (slow corner), against 3.556 to 3.749 ns for the
-top's registers (mean 3.625 ns).
+=========================================== ======== ======== ======== ======== ========
+Figure                                      M1       M2       M3       M4       M5
+=========================================== ======== ======== ======== ======== ========
+Patch cells and registers                   114      115      113      110      113
+Antenna diodes                              --       7        8        9        5
+Setup WNS slow, sign-off's factors (ns)     -0.134   +0.354   +0.354   +0.354   +0.354
+Hold WNS fast, sign-off's factors (ns)      +0.065   +0.065   +0.065   +0.065   +0.065
+Router markers                              0        0        0        0        0
+=========================================== ======== ======== ======== ======== ========
+
+Run M1's diodes were not counted. The new registers' reset and scan-enable
+pins join nets of the ``cfg_regs`` trees that had room, and the registers
+join the chain ahead of ``u_cfg_regs.threshold[1]``, which is 22 flip-flops
+longer.

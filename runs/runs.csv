@@ -43,3 +43,4 @@ m2,2026-12-24,9b64138 (start f15; patched RTL),fit_partition,signoff PASS (whole
 M1,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow extraction),-0.134,,0.065,,0,,,eco_min_count.rst
 M2,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst
 M3,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst
+M4,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed; signoff clocks FAIL (new registers' clock slew 187 ps),0.354,,0.065,,0,,,eco_min_count.rst

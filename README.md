@@ -196,6 +196,54 @@ signed off both levels in 3 h 22 min, with every figure equal to runs f15 and
 T9 (`runs/release.rst`, section 6). The open items above stay open
 at this release.
 
+## Release 1.1
+
+Release 1.1 adds the minimum count: register 0x08 `MIN_COUNT` (reset 0) and
+partition configuration address 67. A pixel whose early and late sums
+together are below it leaves unfitted as status 3 with passes 7, in its place
+in the stream (Interface Specification, sections 4 and 5.1). At the reset
+value every result equals release 1.0's. The change is a functional ECO on
+release 1.0's routed databases: the frozen RTL and scripts of release 1.0 stay
+as they are and `make` still rebuilds them, the RTL, model and testbench
+changes are `eco/min_count.patch`, applied by make to a copy in
+`build/eco/src`, and `eco/partition.tcl` and `eco/top.tcl` patch the routed
+databases of runs f15 and T9 (`make eco-part eco-top`, `runs/eco_min_count.rst`).
+Each level has its own sign-off configuration (`signoff/fit_partition_eco.toml`,
+`signoff/flim_fitter_eco.toml`) with the locked limits, a `[frozen]` table
+against release 1.0's routed database and the ECO's own goals.
+
+The table gives the figures of partition run m2 and top run M5 from their
+whole sign-off runs.
+
+| Figure | Goal | Partition (m2) | Top (M5) |
+|---|---|---|---|
+| Cells added (sign-off's count) | <= 150, <= 120 | 125 | TOP_CELLS |
+| Start cells moved, removed or resized | 0 | 0 | 0 |
+| Nets rerouted | | 362 | TOP_NETS |
+| Setup WNS, slow corner | >= 0 | +0.003 ns (f15: +0.039 ns) | TOP_SETUP (T9: +0.354 ns) |
+| Hold WNS | >= 0 | +0.042 ns | TOP_HOLD |
+| New useful-skew buffers | none | none | none |
+| Logic cells against the size bar | 54,000 | 53,798 | |
+| Equivalence with the patched RTL's synthesis | proved | PASS | PASS |
+| Sign-off | SIGNOFF PASS | whole run 30 checks; `--release` 31 checks | TOP_SIGNOFF |
+
+The partition's new registers hang on three new leaf buffers of the ungated
+tree and join a chain of that tree, which grows by 22 flip-flops. The
+partition's setup margin fell from +0.039 to +0.003 ns. The worst paths are
+release 1.0's own, from the lane's `result_s_valid` into the update unit's
+table registers (design review, finding D1), and no useful-skew buffer was
+added. The partition's new abstract gives each pin its antenna gate or
+diffusion area from the patched netlist (`scripts/lef_antenna.py`), so the
+top's antenna check covers the nets across the partitions' edges; the top's
+ECO repaired the four that broke the rule with antenna diodes.
+
+The bench of the patched sources has twelve runs, the new `+test=min_count`
+covering design review findings E1 to E4, a write between pixels in flight
+and a workload with a quarter of dark pixels (312 lane cycles a pixel, against
+407 without). The reset runs check that a core reset clears `MIN_COUNT` and a
+receive reset keeps it, and the four-state run starts with a dim pixel. Every
+release 1.0 run gives release 1.0's results on the patched RTL.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -225,7 +273,8 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make abstract-part        # its LEF and one timing view per corner
     make finish-part          # fit_partition on to clock tree, routing, clock ECO, GDS and extraction
     make finish-top           # flim_fitter on to routing, clock ECO and GDS, against the partition's views
-    make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
+    make eco-part eco-top     # release 1.1: the minimum-count ECO on release 1.0's routed databases
+    make signoff              # both levels to GDS, the ECO, signoff at each, then scripts/own_checks.sh on both releases
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
     python3 scripts/handoff_tables.py --part-run f15 --top-run T9   # doc/handoff_tables.rst
     scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
