@@ -842,8 +842,9 @@ the address map and six more configuration data bits. Its budget is at most
 150 cells a partition and 120 at the top. The partition stands at 53,680 cells
 on run f15 against the size bar of 54,000, so the budget leaves it at least
 170 cells under the bar, and the top (13,033 cells on run T9) stays far below
-its limit of 24,000. The measured counts are given in the run record of the
-minimum-count ECO.
+its limit of 24,000. Partition run m2 adds 125 cells (53,798 logic cells) and
+top run M5 adds 113, besides the 5 antenna diodes of the top's repair, which
+sign-off does not count (run record of the minimum-count ECO).
 
 8.2 Partition and die size
 --------------------------

@@ -135,3 +135,37 @@ Run M1's diodes were not counted. The new registers' reset and scan-enable
 pins join nets of the ``cfg_regs`` trees that had room, and the registers
 join the chain ahead of ``u_cfg_regs.threshold[1]``, which is 22 flip-flops
 longer.
+
+4 Sign-off
+==========
+
+Each run was judged whole with its ECO configuration, which includes the
+level's locked limits and holds ``[frozen]`` against release 1.0's routed
+database (ports, pins, pin order, outline, placement and clock tree) and the
+ECO's goals (cells added, no start cell moved). ``equiv`` proved each patched
+database against the patched RTL's synthesis.
+
+=========================================== ===================== =====================
+Figure                                      Partition m2          Top M5
+=========================================== ===================== =====================
+Verdict, whole run with ``--record``        SIGNOFF PASS, 30      SIGNOFF PASS, 31
+Verdict, ``--release``                      SIGNOFF PASS, 31      TOP_RELEASE
+Cells added, removed, resized, moved        125, 0, 0, 0          113, 0, 0, 0
+Nets rerouted                               362                   337
+Setup slack, slow                           +0.0033 ns            +0.3539 ns
+Hold slack                                  +0.0425 ns            +0.0672 ns
+Power                                       96.2 mW               427.0 mW
+Logic cells (size bar)                      53,798 (54,000)       14,178 (36,000)
+=========================================== ===================== =====================
+
+The partition's whole run took 45 minutes, 39 of them in the extra DRC
+rules. ``scripts/own_checks.sh`` passed all 25 checks on the patched
+databases, among them the scan shift through every chain (the two lengthened
+ones included), the clock check (partition skew 0.264 ns within 0.30 ns, the
+partitions' registers -0.146 to -0.019 ns from the top's mean) and flat timing
+across the hierarchy (func setup +0.003 ns, hold +0.045 ns; shift setup
++5.578 ns, hold +0.205 ns slow).
+
+``make handoff`` with the ECO's folders stopped for want of the scan chain
+lists, which the placement stage writes and the ECO does not write again, so
+release 1.1's views are not collected with a manifest.

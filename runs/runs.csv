@@ -44,3 +44,4 @@ M1,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow e
 M2,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst
 M3,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst
 M4,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed; signoff clocks FAIL (new registers' clock slew 187 ps),0.354,,0.065,,0,,,eco_min_count.rst
+M5,2026-12-24,2477cdd (start T9; partition m2),flim_fitter,signoff PASS (whole run),0.354,0.000,0.067,,0,14178,,eco_min_count.rst

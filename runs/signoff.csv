@@ -56,3 +56,24 @@ flim_fitter,setup_slack_ns,0.353864
 flim_fitter,synth_cells,14071
 flim_fitter,timed_endpoints,20616
 flim_fitter,wire_length_um,1.79613e+06
+flim_fitter_eco,bench_cycles,87838
+flim_fitter_eco,bench_dark_run_lane_cycles_per_pixel,312
+flim_fitter_eco,bench_dark_scattered_lane_cycles_per_pixel,315
+flim_fitter_eco,bench_lane_cycles_per_pixel,407
+flim_fitter_eco,bench_power_from_ns,82872
+flim_fitter_eco,bench_power_to_ns,744470
+flim_fitter_eco,bench_rx_wait_cycles,7756
+flim_fitter_eco,bench_side_fit_cycles,26049
+flim_fitter_eco,cell_area_um2,521288
+flim_fitter_eco,core_area_um2,1.32006e+07
+flim_fitter_eco,die_area_um2,1.33632e+07
+flim_fitter_eco,excepted_endpoints,3088
+flim_fitter_eco,exceptions,24
+flim_fitter_eco,hold_slack_ns,0.067209
+flim_fitter_eco,max_delays_ns,48.474
+flim_fitter_eco,period_ns,8.474
+flim_fitter_eco,power_mw,426.982
+flim_fitter_eco,setup_slack_ns,0.353909
+flim_fitter_eco,synth_cells,15212
+flim_fitter_eco,timed_endpoints,20748
+flim_fitter_eco,wire_length_um,1.81507e+06

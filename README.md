@@ -22,7 +22,7 @@ with the scripts of commit `5ba313f` and the top with those of `00723b5`
 **SIGNOFF PASS** in whole sign-off runs with `signoff/pending` empty
 (partition: 29 checks with `--record`, 30 with `--release`; top: 30 checks with `--record`, 31 with `--release`),
 and `scripts/own_checks.sh` passes all 25 of its checks on the same runs.
-The release runs (`signoff run --release`) pass at both levels (see Release 1.0). Figures name their run in `runs/runs.csv`. The
+The release runs (`signoff run --release`) pass at both levels (see Release 1.0). Release 1.1, the minimum-count ECO on those databases (partition run m2, top run M5), ends SIGNOFF PASS at both levels with its own configurations (see Release 1.1). Figures name their run in `runs/runs.csv`. The
 pictures show runs f15 (above, the same layout as run f14) and T9 (below).
 
 ![flim_fitter routed](doc/images/flim_fitter_route.png)
@@ -126,7 +126,8 @@ No formal proof was made.
 
 ## Open items
 
-- The partition's setup margin is +0.039 ns (runs f14 and f15). The clock ECO
+- The partition's setup margin is +0.039 ns (runs f14 and f15) and +0.003 ns
+  after release 1.1's ECO (run m2), on the same paths (design review, D1). The clock ECO
   took it from -0.246 ns on the routed database, so the ECO is still a main
   means of closure there: the update unit's table registers, about 40 gates
   behind the lane's result registers, miss at the tree stage by up to
@@ -148,14 +149,14 @@ No formal proof was made.
 - The exception list of the specification (section 7.5) counts the shift
   mode's endpoints on run T7; the func mode's report and excerpt are run T8's,
   and run T9 has the same constraints.
-- Sign-off does not judge the antennas of nets across the partitions'
-  edges, whose abstract carries no antenna values. The kit's antenna deck,
-  made stricter as the sign-off tool's notes give it, was run once by hand on
-  run T9's GDS and found no marker at the partitions' edges or on the top's
-  routing. Its ten markers (`Ant.b` on Metal3 to
-  TopMetal2, ratio 0) lie on two gate shapes inside the kit's SRAM macro
-  `u_reorder_buf.u_rob_even.u_macro`, which sign-off holds as a black box
-  (35 minutes, not part of any make target).
+- Release 1.0's top (run T9) was signed off without the antennas of nets
+  across the partitions' edges, whose abstract carried no antenna values; the
+  kit's stricter antenna deck, run once by hand on its GDS, found no marker
+  there. Release 1.1's abstract carries them, and the top's antenna item of
+  run M5 covers those nets.
+- `make handoff` collects release 1.0's views. Release 1.1's views stand in
+  `build/eco` and are not yet collected with a manifest.
+- Design review findings D3, D4 and D5 wait for the next full rebuild.
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
 - The partition holds 53,680 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
@@ -217,17 +218,21 @@ whole sign-off runs.
 
 | Figure | Goal | Partition (m2) | Top (M5) |
 |---|---|---|---|
-| Cells added (sign-off's count) | <= 150, <= 120 | 125 | TOP_CELLS |
+| Cells added (sign-off's count) | <= 150, <= 120 | 125 | 113 (and 5 antenna diodes, which sign-off does not count) |
 | Start cells moved, removed or resized | 0 | 0 | 0 |
-| Nets rerouted | | 362 | TOP_NETS |
-| Setup WNS, slow corner | >= 0 | +0.003 ns (f15: +0.039 ns) | TOP_SETUP (T9: +0.354 ns) |
-| Hold WNS | >= 0 | +0.042 ns | TOP_HOLD |
+| Nets rerouted | | 362 | 337 |
+| Setup WNS, slow corner | >= 0 | +0.003 ns (f15: +0.039 ns) | +0.354 ns (T9: +0.354 ns) |
+| Hold WNS | >= 0 | +0.042 ns | +0.067 ns |
 | New useful-skew buffers | none | none | none |
-| Logic cells against the size bar | 54,000 | 53,798 | |
+| Logic cells against the size bar | 54,000 and 36,000 (top) | 53,798 | 14,178 |
 | Equivalence with the patched RTL's synthesis | proved | PASS | PASS |
-| Sign-off | SIGNOFF PASS | whole run 30 checks; `--release` 31 checks | TOP_SIGNOFF |
+| Sign-off | SIGNOFF PASS | whole run 30 checks; `--release` 31 checks | whole run 31 checks; `--release` TOP_RELEASE |
 
-The partition's new registers hang on three new leaf buffers of the ungated
+`scripts/own_checks.sh` passes all 25 checks on the patched databases
+(flat timing: func setup +0.003 ns slow, hold +0.045 ns fast; shift setup
++5.578 ns), with the placed databases of release 1.0 for the floorplan
+checks and the patched sources for the simulations. The top's new registers
+hang on three leaf buffers of their own. The partition's new registers hang on three new leaf buffers of the ungated
 tree and join a chain of that tree, which grows by 22 flip-flops. The
 partition's setup margin fell from +0.039 to +0.003 ns. The worst paths are
 release 1.0's own, from the lane's `result_s_valid` into the update unit's
