@@ -149,7 +149,7 @@ database against the patched RTL's synthesis.
 Figure                                      Partition m2          Top M5
 =========================================== ===================== =====================
 Verdict, whole run with ``--record``        SIGNOFF PASS, 30      SIGNOFF PASS, 31
-Verdict, ``--release``                      SIGNOFF PASS, 31      TOP_RELEASE
+Verdict, ``--release``                      SIGNOFF PASS, 32
 Cells added, removed, resized, moved        125, 0, 0, 0          113, 0, 0, 0
 Nets rerouted                               362                   337
 Setup slack, slow                           +0.0033 ns            +0.3539 ns
@@ -158,7 +158,7 @@ Power                                       96.2 mW               427.0 mW
 Logic cells (size bar)                      53,798 (54,000)       14,178 (36,000)
 =========================================== ===================== =====================
 
-The partition's whole run took 45 minutes, 39 of them in the extra DRC
+The partition's whole run took 46 minutes, 44 of them in the DRC
 rules. ``scripts/own_checks.sh`` passed all 25 checks on the patched
 databases, among them the scan shift through every chain (the two lengthened
 ones included), the clock check (partition skew 0.264 ns within 0.30 ns, the

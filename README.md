@@ -226,7 +226,7 @@ whole sign-off runs.
 | New useful-skew buffers | none | none | none |
 | Logic cells against the size bar | 54,000 and 36,000 (top) | 53,798 | 14,178 |
 | Equivalence with the patched RTL's synthesis | proved | PASS | PASS |
-| Sign-off | SIGNOFF PASS | whole run 30 checks; `--release` 31 checks | whole run 31 checks; `--release` TOP_RELEASE |
+| Sign-off | SIGNOFF PASS | whole run 30 checks; `--release` 31 checks | whole run 31 checks; `--release` 32 checks |
 
 `scripts/own_checks.sh` passes all 25 checks on the patched databases
 (flat timing: func setup +0.003 ns slow, hold +0.045 ns fast; shift setup
