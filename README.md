@@ -240,7 +240,7 @@ table registers (design review, finding D1), and no useful-skew buffer was
 added. The partition's new abstract gives each pin its antenna gate or
 diffusion area from the patched netlist (`scripts/lef_antenna.py`), so the
 top's antenna check covers the nets across the partitions' edges; the top's
-ECO repaired the four that broke the rule with antenna diodes.
+ECO repaired those that broke the rule with antenna diodes (5 in run M5).
 
 The bench of the patched sources has twelve runs, the new `+test=min_count`
 covering design review findings E1 to E4, a write between pixels in flight
