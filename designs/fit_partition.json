@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474}
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
@@ -55,7 +55,8 @@
       "+test=stall",
       "+test=reset_core +seed=2 +verilator+rand+reset+2",
       "+test=reset_rx +seed=3 +verilator+rand+reset+2",
-      "+test=reset_both +seed=4 +verilator+rand+reset+2"
+      "+test=reset_both +seed=4 +verilator+rand+reset+2",
+      "+test=min_count +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

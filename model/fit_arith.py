@@ -14,6 +14,9 @@ STATUS_LIMIT = 1
 STATUS_CLAMPED = 2
 STATUS_NOFIT = 3
 
+# passes field of a pixel below the minimum count
+PASSES_BELOW_MIN = 7
+
 LOG_T = [round(65536 * math.log2(1 + i / 64)) for i in range(65)]
 EXP_T = [round(262144 * 2 ** (-k / 64)) for k in range(65)]
 RCP_T = [round(65536 * 128 / (128 + 2 * i + 1)) for i in range(64)]
@@ -117,8 +120,10 @@ def update(s, g, fisher, csum, esum, nnet):
     return s_new, expq(s_new), amp, ebar, step
 
 
-def fit_pixel(hist, irf, shift, bg, limit, threshold, bin_width, trace=None):
+def fit_pixel(hist, irf, shift, bg, limit, threshold, bin_width, trace=None, min_count=0):
     early, late = seed(hist)
+    if early + late < min_count:
+        return dict(status=STATUS_NOFIT, tau=0, amp=0, iters=PASSES_BELOW_MIN, s=0)
     if early == 0 or late == 0:
         return dict(status=STATUS_NOFIT, tau=0, amp=0, iters=0, s=0)
     s, d, amp, ebar, nnet = seed_state(early, late, bg)

@@ -34,6 +34,7 @@ REG_IDLE_TIMEOUT = 0x04
 REG_STATUS       = 0x05
 REG_ERROR_COUNT  = 0x06
 REG_RESULT_COUNT = 0x07
+REG_MIN_COUNT    = 0x08
 
 ID_VALUE = 0x464C0100
 
@@ -43,6 +44,7 @@ WRITABLE = {
     REG_THRESHOLD:    (16,   0xFFFF),
     REG_ITER_LIMIT:   (6,    0x7),
     REG_IDLE_TIMEOUT: (4096, 0xFFFFFF),
+    REG_MIN_COUNT:    (0,    0x3FFFFF),
 }
 
 # STATUS and RESULT_COUNT depend on when the read is parsed, so only the
@@ -129,6 +131,14 @@ class FlimModel:
         self.results     = []
         self.errors      = []
 
+    # rx_rst_n alone: the parser drops its open packet and counts it, and
+    # every register keeps its value
+    def receive_reset(self):
+        if self.packet:
+            self.error_count = min(self.error_count + 1, ERROR_COUNT_MAX)
+            self.errors.append((self.packet[0] >> 28, len(self.packet)))
+        self.packet = []
+
     # parser
     def push(self, tdata, tlast):
         self.packet.append(tdata & 0xFFFFFFFF)
@@ -185,7 +195,8 @@ class FlimModel:
         limit = max(1, self.registers[REG_ITER_LIMIT])
         result = fit_arith.fit_pixel(hist, self.irf, shift, background, limit,
                                      self.registers[REG_THRESHOLD],
-                                     self.registers[REG_BIN_WIDTH])
+                                     self.registers[REG_BIN_WIDTH],
+                                     min_count=self.registers[REG_MIN_COUNT])
         self.pixel_count += 1
         self.drained = False
         tag = self.allocate_tag()

@@ -569,6 +569,196 @@ def case_stall():
     return case
 
 # ----------------------------------------------------------------------------
+# Minimum count
+# ----------------------------------------------------------------------------
+MIN_COUNT_MAX  = (1 << 22) - 1
+TOTAL_MAX      = fit_arith.BINS * 0xFFFF
+FIRST_MINIMUM  = 120000
+DARK_MINIMUM    = 200
+DARK_BLOCKS     = 4
+DARK_SHARE      = 16
+
+
+def with_total(rng, pixel, total):
+    assert 0 <= total <= TOTAL_MAX
+    hist = list(pixel.hist)
+    current = sum(hist)
+    if current:
+        hist = [min(0xFFFF, h * total // current) for h in hist]
+    while sum(hist) != total:
+        diff = total - sum(hist)
+        if diff > 0:
+            b = rng.choice([b for b in range(fit_arith.BINS) if hist[b] < 0xFFFF])
+            hist[b] += min(diff, 0xFFFF - hist[b], max(1, diff // 16))
+        else:
+            b = rng.choice([b for b in range(fit_arith.BINS) if hist[b] > 1] or
+                           [b for b in range(fit_arith.BINS) if hist[b] > 0])
+            hist[b] -= min(-diff, max(1, hist[b] // 2))
+    return pixel._replace(hist=hist)
+
+
+def total_sampler(total):
+    def sampler(rng):
+        tau = rng.uniform(1800, 6000) if total < 400000 else rng.uniform(8000, 30000)
+        pixel = synth_pixel(rng, tau, total, rng.uniform(0, 1), rng.randint(0, 6))
+        return with_total(rng, pixel, total)
+    return sampler
+
+
+def both_sums(pixel):
+    early, late = fit_arith.seed(pixel.hist)
+    return early > 0 and late > 0
+
+
+# A pixel at exactly `total` counts that is fitted, and one count below it.
+# The fitted one needs more passes than the iteration limit that `total`
+# would set if it reached address 66, so such a misrouted write shows.
+def pixel_pair(rng, total):
+    wrong_limit = max(1, total & 7)
+
+    def accept(pixel):
+        result = fit(pixel)
+        return both_sums(pixel) and result["status"] != fit_arith.STATUS_NOFIT \
+            and result["iters"] > wrong_limit
+
+    at = draw(rng, 1, total_sampler(total), accept)[0]
+    hist = list(at.hist)
+    hist[hist.index(max(hist))] -= 1
+    return at._replace(hist=hist), at
+
+
+def pixels_with_totals(rng, totals):
+    return [draw(rng, 1, total_sampler(total), both_sums)[0] for total in totals]
+
+
+def bright_pixels(rng, count, minimum):
+    return draw(rng, count, typical_sampler,
+                lambda pixel: sum(pixel.hist) >= minimum and fit(pixel)["status"] != fit_arith.STATUS_NOFIT)
+
+
+def one_sum(total, early):
+    hist = [0] * fit_arith.BINS
+    half = fit_arith.BINS // 2
+    for k in range(total):
+        hist[(k % 6) + (2 if early else half + 2)] += 1
+    return Pixel(hist, 0, 0)
+
+
+def dark_workload(rng):
+    def bright_sampler(rng):
+        return synth_pixel(rng, rng.uniform(100, 400), log_uniform(rng, 150, 1500),
+                           rng.uniform(0.2, 2.0), rng.randint(0, 6))
+
+    def dark_sampler(rng):
+        return synth_pixel(rng, rng.uniform(100, 400), log_uniform(rng, 20, 80),
+                           rng.uniform(0.2, 2.0), rng.randint(0, 6))
+
+    def bright(pixel):
+        result = fit(pixel)
+        return sum(pixel.hist) >= DARK_MINIMUM and result["iters"] == ITER_LIMIT \
+            and result["status"] == fit_arith.STATUS_LIMIT
+
+    # dark pixels that would take six passes without the minimum
+    def dark(pixel):
+        return sum(pixel.hist) < DARK_MINIMUM and both_sums(pixel) and fit(pixel)["iters"] == ITER_LIMIT
+
+    blocks = []
+    for block in range(DARK_BLOCKS):
+        pixels = draw(rng, 64, bright_sampler, bright)
+        if block < DARK_BLOCKS // 2:
+            start = rng.randint(0, 64 - DARK_SHARE)
+            places = range(start, start + DARK_SHARE)
+        else:
+            places = rng.sample(range(64), DARK_SHARE)
+        for place in places:
+            pixels[place] = draw(rng, 1, dark_sampler, dark)[0]
+        blocks.append(pixels)
+    return blocks
+
+
+def case_min_count():
+    case = Case("min_count", "MIN_COUNT written first after reset, pixels below, at and above it in the same "
+                             "slots, 22-bit writes in mid-stream, a workload with a quarter of dark pixels")
+    rng = random.Random(1010)
+    index = 0
+
+    # E3 and E4: the write is the first packet, so it meets idle lanes and
+    # banks, and the first pixel of every slot after reset is below it
+    case.write(fm.REG_MIN_COUNT, FIRST_MINIMUM)
+    totals = [40, 80, 150, 500, 1000, 5000, 20000, 54463, 54464, 60000, 100000, 119998, 119999]
+    first = pixels_with_totals(rng, totals) + [Pixel([0] * 60, 0, 0), one_sum(300, True), one_sum(300, False)]
+    rng.shuffle(first)
+    index = case.spread(index, first, 4)
+    case.read(fm.REG_MIN_COUNT)
+    case.hold()
+    case.read(fm.REG_RESULT_COUNT)
+
+    # E1: pixels below the minimum among fitted ones, counted by RESULT_COUNT
+    case.irf()
+    case.write(fm.REG_MIN_COUNT, 1000)
+    bright = bright_pixels(rng, 5, 1000)
+    dim = pixels_with_totals(rng, [300, 999])
+    side = [bright[0], dim[0], bright[1], bright[2], dim[1], bright[3], one_sum(500, False), bright[4]]
+    index = case.spread(index, side, len(side))
+    case.read(fm.REG_RESULT_COUNT)
+    case.hold()
+    case.read(fm.REG_RESULT_COUNT)
+
+    # E4: each slot takes a dim pixel after a bright one and the reverse,
+    # and pixels one count below and at the minimum in turn
+    case.write(fm.REG_MIN_COUNT, 2000)
+    bright = bright_pixels(rng, 8, 2000)
+    dim = pixels_with_totals(rng, [rng.randint(100, 1999) for _ in range(8)])
+    index = case.spread(index, bright[:4] + dim[:4] + bright[4:] + dim[4:], 16)
+    below, at = pixel_pair(rng, 2000)
+    index = case.spread(index, [at, below, at, below, below, at, below, at] * 2, 16)
+    index = case.spread(index, [one_sum(1999, True), one_sum(2000, True), Pixel([0] * 60, 0, 0),
+                                one_sum(2000, False), one_sum(1999, False)], 5)
+
+    # E2: values of 7 to 22 bits, each with pixels one count below and at it
+    for value in [100, 0x155555, 0x2AAAAA, TOTAL_MAX]:
+        case.write(fm.REG_MIN_COUNT, value)
+        case.read(fm.REG_MIN_COUNT)
+        case.read(fm.REG_ITER_LIMIT)
+        index = case.spread(index, list(pixel_pair(rng, value)), 2)
+
+    # No pixel reaches 2^22 - 1 counts, so the brightest ones possible stand
+    # in for the pixels below and at it.
+    case.write(fm.REG_MIN_COUNT, MIN_COUNT_MAX)
+    case.read(fm.REG_MIN_COUNT)
+    case.read(fm.REG_ITER_LIMIT)
+    brightest = Pixel([0xFFFF] * 60, 0, 0)
+    index = case.spread(index, [brightest._replace(hist=[0xFFFF] * 59 + [0xFFFE]), brightest,
+                                bright_pixels(rng, 1, 0)[0]], 3)
+    case.write(fm.REG_MIN_COUNT, 0xFFC00000 | 1000)
+    case.read(fm.REG_MIN_COUNT)
+
+    # Writes between pixels in flight, raising and then lowering the minimum.
+    # Pixels of 1,000 to 2,999 counts are fitted only at the lower value.
+    def between(count):
+        return pixels_with_totals(rng, [rng.randint(1000, 2999) for _ in range(count)])
+
+    index = case.pixels(index, between(6) + pixels_with_totals(rng, [400, 999]))
+    case.write(fm.REG_MIN_COUNT, 3000)
+    index = case.pixels(index, between(6))
+    case.read(fm.REG_MIN_COUNT)
+    case.write(fm.REG_MIN_COUNT, 1000)
+    index = case.pixels(index, between(6) + pixels_with_totals(rng, [999]))
+    case.flush()
+    case.read(fm.REG_MIN_COUNT)
+
+    # Dark workload, one side a block. The first blocks hold their dark
+    # quarter in one run, as a dark region of the frame gives, the last ones
+    # at random places.
+    case.write(fm.REG_MIN_COUNT, DARK_MINIMUM)
+    for block in dark_workload(rng):
+        index = case.pixels(index, block)
+    case.notes.append(f"first packet  MIN_COUNT {FIRST_MINIMUM}, then {len(first)} pixels below it before the IRF table")
+    case.notes.append(f"dark workload last {DARK_BLOCKS * 64} pixels, one side a block, MIN_COUNT {DARK_MINIMUM}, "
+                      f"{DARK_SHARE} dark pixels a block, in one run in blocks 0 and 1, scattered in 2 and 3")
+    return case
+
+# ----------------------------------------------------------------------------
 # Writers
 # ----------------------------------------------------------------------------
 def write_stim(case, path):
@@ -643,15 +833,18 @@ from fixed seeds, and the expected results come from the reference model in
 ``model/flim_model.py``. The files must not be edited by hand. Each case
 starts right after reset with the reset register values, and every case
 that fits pixels begins with an IRF table packet, because the reset IRF is
-all zero. The table is a normalized Gaussian (centre bin 4, sigma 1.2 bins),
-except in the config case, whose two tables are Gaussians on a small floor
-so that no entry is zero and the tables differ in every entry.
+all zero. The min_count case is the exception: it begins with a write of
+MIN_COUNT, and the pixels that it sends before its table are all below the
+minimum, so none of them is fitted. The table is a normalized Gaussian
+(centre bin 4, sigma 1.2 bins), except in the config case, whose two tables
+are Gaussians on a small floor so that no entry is zero and the tables differ
+in every entry.
 
-The config, corner, credit, errors and resets cases close sides with flush
-packets after a few pixels. The next pixel then goes to the next free side,
-which after reset or a configuration drain belongs to another partition, so
-these short cases reach all four partitions and not only the first side of
-partition 0.
+The config, corner, credit, errors, resets and min_count cases close sides
+with flush packets after a few pixels. The next pixel then goes to the next
+free side, which after reset or a configuration drain belongs to another
+partition, so these short cases reach all four partitions and not only the
+first side of partition 0.
 
 2 Stimulus files
 ================
@@ -726,6 +919,7 @@ BUILDERS = [
     case_corner,
     case_credit,
     case_stall,
+    case_min_count,
 ]
 
 

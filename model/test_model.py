@@ -15,7 +15,10 @@ import flim_model as fm
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
-CASES     = ["workload", "mixed", "config", "tail", "errors", "corner", "credit", "stall", "resets"]
+CASES     = ["workload", "mixed", "config", "tail", "errors", "corner", "credit", "stall", "resets", "min_count"]
+
+# MIN_COUNT that the reset runs of the bench write after each pass
+RESET_RUN_MINIMUM = 1000
 
 GAUSSIAN = [0] * 60
 GAUSSIAN[2:8] = [1000, 9000, 22000, 22000, 9000, 2536]
@@ -170,6 +173,81 @@ def test_tags_wrap():
     assert [r.data >> 54 for r in results[1022:1027]] == [1022, 1023, 0, 1, 2]
 
 # ----------------------------------------------------------------------------
+# Minimum count
+# ----------------------------------------------------------------------------
+def fields(word):
+    return dict(index=word & 0xFFFF, tau=(word >> 16) & 0xFFFF, amp=(word >> 32) & 0xFFFF,
+                status=(word >> 48) & 0x3, flag=(word >> 50) & 0x1, passes=(word >> 51) & 0x7, tag=word >> 54)
+
+
+def test_min_count_decision():
+    total = sum(DECAY)
+    late_zero = DECAY[:30] + [0] * 30
+    early_zero = [0] * 30 + DECAY[30:]
+    packets = [fm.irf_packet(GAUSSIAN), fm.config_packet(0x08, total + 1), fm.pixel_packet(1, DECAY, 8),
+               fm.config_packet(0x08, total), fm.pixel_packet(2, DECAY, 8),
+               fm.config_packet(0x08, sum(late_zero) + 1), fm.pixel_packet(3, late_zero, 0),
+               fm.config_packet(0x08, sum(early_zero) + 1), fm.pixel_packet(4, early_zero, 0),
+               fm.config_packet(0x08, sum(late_zero)), fm.pixel_packet(5, late_zero, 0),
+               fm.config_packet(0x08, 1), fm.pixel_packet(6, [0] * 60, 0)]
+    _, results = run(*packets)
+    words = [fields(r.data) for r in results]
+    assert [r.tuser for r in results] == [0] * 6
+    below = dict(tau=0, amp=0, status=fit_arith.STATUS_NOFIT, flag=0, passes=7)
+
+    # one count below, then exactly at the minimum
+    assert {k: words[0][k] for k in below} == below
+    fitted = direct_fit(DECAY, background=8)
+    assert words[1]["passes"] == fitted["iters"] > 0 and words[1]["tau"] == fitted["tau"]
+
+    # zero late or early sum below the minimum, then at it
+    assert {k: words[2][k] for k in below} == below
+    assert {k: words[3][k] for k in below} == below
+    assert words[4]["status"] == fit_arith.STATUS_NOFIT and words[4]["passes"] == 0
+
+    # no counts at all against a minimum of 1
+    assert {k: words[5][k] for k in below} == below
+    assert [w["index"] for w in words] == [1, 2, 3, 4, 5, 6]
+    assert [w["tag"] for w in words] == [0, 1, 2, 3, 4, 5]
+
+
+def test_min_count_zero_changes_nothing():
+    for hist in [DECAY, [0] * 60, DECAY[:30] + [0] * 30, [1] + [0] * 59]:
+        assert direct_fit(hist) == fit_arith.fit_pixel(hist, GAUSSIAN, 0, 0, 6, 16, 208, min_count=0)
+    _, plain = run(fm.irf_packet(GAUSSIAN), fm.pixel_packet(0, DECAY, 8))
+    _, zero = run(fm.irf_packet(GAUSSIAN), fm.config_packet(0x08, 0), fm.pixel_packet(0, DECAY, 8))
+    assert plain[0].data == zero[0].data
+
+
+def test_min_count_register():
+    model, results = run(fm.read_packet(0x08), fm.config_packet(0x08, 0xFFFFFFFF), fm.read_packet(0x08),
+                         fm.read_packet(0x03), fm.config_packet(0x08, 100), fm.read_packet(0x08),
+                         fm.read_packet(0x03))
+    assert [r.data & 0xFFFFFFFF for r in results] == [0, 0x3FFFFF, 6, 100, 6]
+    assert [(r.data >> 32) & 0xFF for r in results] == [0x08, 0x08, 0x03, 0x08, 0x03]
+    assert not any(r.timed for r in results)
+
+    # kept through a receive reset, cleared by a core reset
+    model.run(fm.config_packet(0x08, 1234) + fm.pixel_packet(0, DECAY, 0)[:5])
+    model.receive_reset()
+    assert model.error_count == 1 and not model.packet
+    assert model.run(fm.read_packet(0x08))[0].data & 0xFFFFFFFF == 1234
+    model.reset()
+    assert model.run(fm.read_packet(0x08))[0].data & 0xFFFFFFFF == 0
+
+
+def test_min_count_applies_in_stream_order():
+    packets = [fm.irf_packet(GAUSSIAN), fm.pixel_packet(0, DECAY, 0), fm.config_packet(0x08, 1 << 21),
+               fm.pixel_packet(1, DECAY, 0), fm.read_packet(0x08), fm.config_packet(0x08, 0),
+               fm.pixel_packet(2, DECAY, 0)]
+    _, results = run(*packets)
+    passes = [fields(r.data)["passes"] for r in results]
+    assert passes[0] == passes[3] == direct_fit(DECAY)["iters"]
+    assert passes[1] == 7
+    assert results[2].data & 0xFFFFFFFF == 1 << 21
+    assert (results[0].data >> 16) & 0x3FFFFFFFFF == (results[3].data >> 16) & 0x3FFFFFFFFF
+
+# ----------------------------------------------------------------------------
 # Malformed packets
 # ----------------------------------------------------------------------------
 def test_cut_and_overlong_packets():
@@ -213,6 +291,18 @@ def check_case(name):
     return model, results
 
 
+def pixel_totals(name):
+    totals = []
+    packet = []
+    for tdata, tlast in fm.stim_beats(fm.parse_stim(os.path.join(CASES_DIR, name + ".stim"))):
+        packet.append(tdata)
+        if tlast:
+            if packet[0] >> 28 == fm.PKT_PIXEL and len(packet) == 32:
+                totals.append(sum((word & 0xFFFF) + (word >> 16) for word in packet[2:]))
+            packet = []
+    return totals
+
+
 def test_cases_match_model():
     for name in CASES:
         check_case(name)
@@ -240,6 +330,43 @@ def test_case_contents():
 
     _, resets = check_case("resets")
     assert [r.tuser for r in resets] == [0, 1] + [0] * 7
+    assert min(pixel_totals("resets")) > RESET_RUN_MINIMUM
+
+    check_min_count_case()
+
+
+# The bench finds the dark workload as the last DIM_BLOCKS sides of the case.
+def check_min_count_case():
+    items = fm.parse_stim(os.path.join(CASES_DIR, "min_count.stim"))
+    beats = fm.stim_beats(items)
+    assert beats[0] == ((fm.PKT_CONFIG << 28) | fm.REG_MIN_COUNT, False)
+    model, results = check_case("min_count")
+    words = [fields(r.data) for r in results]
+
+    # nothing fitted before the IRF table
+    first = next(k for k, r in enumerate(results) if r.tuser)
+    assert first == 16 and all(w["passes"] == 7 for w in words[:first])
+    assert results[first].data & 0xFFFFFFFF == 120000
+    counts = [r.data & 0xFFFFFFFF for r in results if r.address == fm.REG_RESULT_COUNT and not r.timed]
+    assert counts[0] == 16 and counts[1] == 24
+
+    # every kind of outcome, bit 50 clear in all
+    pixels = [w for r, w in zip(results, words) if not r.tuser]
+    assert not any(w["flag"] for w in pixels)
+    assert {w["passes"] for w in pixels if w["status"] == fit_arith.STATUS_NOFIT} == {0, 7}
+    assert all(w["tau"] == w["amp"] == 0 for w in pixels if w["passes"] == 7)
+
+    # register reads
+    minimum = [r.data & 0xFFFFFFFF for r in results if r.address == fm.REG_MIN_COUNT]
+    assert (1 << 22) - 1 in minimum and 100 in minimum and 1000 in minimum
+    assert all(r.data & 0xFFFFFFFF == 6 for r in results if r.address == fm.REG_ITER_LIMIT)
+
+    # dark workload: four blocks of 64, a quarter below the minimum
+    blocks = [words[len(words) - 256 + 64 * b:len(words) - 192 + 64 * b] for b in range(4)]
+    for block in blocks:
+        assert sum(w["passes"] == 7 for w in block) == 16
+        assert all(w["passes"] in (6, 7) for w in block)
+    assert model.registers[fm.REG_MIN_COUNT] == 200
 
 
 def test_generator_is_deterministic():

@@ -24,7 +24,7 @@ module cfg_regs import flim_pkg::*; (
   input  logic [3:0]          holding,
   output logic                config_valid,
   output logic [7:0]          config_target,
-  output logic [15:0]         config_data,
+  output logic [21:0]         config_data,
   output logic [23:0]         idle_timeout,
 
   // status sources
@@ -53,6 +53,7 @@ module cfg_regs import flim_pkg::*; (
   logic [15:0] bin_width;
   logic [15:0] threshold;
   logic [2:0]  iter_limit;
+  logic [21:0] min_count;
   logic [15:0] error_count;
   logic [31:0] result_count;
 
@@ -67,7 +68,8 @@ module cfg_regs import flim_pkg::*; (
 
   assign partition_register = (pending_address == REG_BIN_WIDTH) ||
                               (pending_address == REG_THRESHOLD) ||
-                              (pending_address == REG_ITER_LIMIT);
+                              (pending_address == REG_ITER_LIMIT) ||
+                              (pending_address == REG_MIN_COUNT);
   assign apply_register     = (state == APPLY_SEND) && !table_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -76,12 +78,14 @@ module cfg_regs import flim_pkg::*; (
       threshold    <= THRESHOLD_RESET;
       iter_limit   <= ITER_LIMIT_RESET;
       idle_timeout <= IDLE_TIMEOUT_RESET;
+      min_count    <= '0;
     end else if (apply_register) begin
       case (pending_address)
         REG_BIN_WIDTH:    bin_width    <= pending_data[15:0];
         REG_THRESHOLD:    threshold    <= pending_data[15:0];
         REG_ITER_LIMIT:   iter_limit   <= pending_data[2:0];
         REG_IDLE_TIMEOUT: idle_timeout <= pending_data;
+        REG_MIN_COUNT:    min_count    <= pending_data[21:0];
         default:          ;
       endcase
     end
@@ -164,20 +168,24 @@ module cfg_regs import flim_pkg::*; (
   always_comb begin
     config_valid  = 1'b0;
     config_target = 8'(entry);
-    config_data   = entry[0] ? irf_stage[0][31:16] : irf_stage[0][15:0];
+    config_data   = {6'd0, entry[0] ? irf_stage[0][31:16] : irf_stage[0][15:0]};
 
     if (state == APPLY_SEND) begin
       if (table_write) begin
         config_valid = 1'b1;
       end else begin
         config_valid = partition_register;
-        config_data  = pending_data[15:0];
+        config_data  = {6'd0, pending_data[15:0]};
         case (pending_address)
           REG_BIN_WIDTH:  config_target = PCFG_BIN_WIDTH;
           REG_THRESHOLD:  config_target = PCFG_THRESHOLD;
+          REG_MIN_COUNT: begin
+            config_target = PCFG_MIN_COUNT;
+            config_data   = pending_data[21:0];
+          end
           default: begin
             config_target = PCFG_ITER_LIMIT;
-            config_data   = {13'd0, pending_data[2:0]};
+            config_data   = {19'd0, pending_data[2:0]};
           end
         endcase
       end
@@ -203,6 +211,7 @@ module cfg_regs import flim_pkg::*; (
       REG_STATUS:       read_value = {24'd0, status};
       REG_ERROR_COUNT:  read_value = {16'd0, error_count};
       REG_RESULT_COUNT: read_value = result_count;
+      REG_MIN_COUNT:    read_value = {10'd0, min_count};
       default:          read_value = '0;
     endcase
   end

@@ -29,7 +29,7 @@ module dispatcher import flim_pkg::*; (
   output logic [3:0]          holding,
   input  logic                config_valid,
   input  logic [7:0]          config_target,
-  input  logic [15:0]         config_data,
+  input  logic [21:0]         config_data,
 
   // results
   input  logic [3:0]          result_received,
@@ -281,7 +281,7 @@ module dispatcher import flim_pkg::*; (
       word_valid = '1;
       word_op    = BW_CONFIG;
       word_addr  = {4'd0, config_target};
-      word_data  = {16'd0, config_data};
+      word_data  = {10'd0, config_data};
     end else if (close_now && partly_filled) begin
       word_valid[current_part] = 1'b1;
       word_op                  = BW_CLOSE;

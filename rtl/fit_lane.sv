@@ -27,6 +27,7 @@ module fit_lane import flim_pkg::*; (
   input  logic [15:0]        bin_width,
   input  logic [15:0]        threshold,
   input  logic [2:0]         iter_limit,
+  input  logic [21:0]        min_count,
 
   // result
   output logic               res_valid,
@@ -345,6 +346,15 @@ module fit_lane import flim_pkg::*; (
                     + {10'd0, rd_data[47:32], 2'd0};
 
   // --------------------------------------------------------------------------
+  // Minimum count
+  // --------------------------------------------------------------------------
+  // Judged at the header claim, where the slot's total is settled. In the seed
+  // evaluation the slot still holds the previous pixel's total.
+  logic below_minimum;
+
+  assign below_minimum = total[0] < min_count;
+
+  // --------------------------------------------------------------------------
   // Controller
   // --------------------------------------------------------------------------
   logic [2:0]  pixel_state_p0;
@@ -443,12 +453,12 @@ module fit_lane import flim_pkg::*; (
           s_p0           = late[0][17:0];
           d_p0           = early[0][17:0];
           nnet_p0        = 26'(total[0]);
-          nofit_p0       = (seed_state[0] == SEED_NOFIT);
+          nofit_p0       = (seed_state[0] == SEED_NOFIT) || below_minimum;
           status_p0      = STATUS_NOFIT;
-          passes_p0      = '0;
+          passes_p0      = below_minimum ? 3'd7 : 3'd0;
           finish_p0      = 1'b0;
           update_done_p0 = 1'b0;
-          divide_p0      = (seed_state[0] == SEED_NOFIT) ? 3'd0 : {1'b1, DIV_SEED};
+          divide_p0      = (seed_state[0] == SEED_NOFIT || below_minimum) ? 3'd0 : {1'b1, DIV_SEED};
           pixel_state_p0 = PIXEL_HEADER;
           seed_state_p0  = SEED_EMPTY;
         end

@@ -58,6 +58,7 @@ module fit_partition import flim_pkg::*; (
   logic [15:0]        bin_width;
   logic [15:0]        threshold;
   logic [2:0]         iter_limit;
+  logic [21:0]        min_count;
   logic [LANES-1:0]   job_valid;
   logic               job_side;
   logic [5:0]         job_first [LANES];
@@ -86,6 +87,7 @@ module fit_partition import flim_pkg::*; (
     .bin_width    (bin_width),
     .threshold    (threshold),
     .iter_limit   (iter_limit),
+    .min_count    (min_count),
     .job_valid    (job_valid),
     .job_side     (job_side),
     .job_first    (job_first),
@@ -244,6 +246,7 @@ module fit_partition import flim_pkg::*; (
       .bin_width         (bin_width),
       .threshold         (threshold),
       .iter_limit        (iter_limit),
+      .min_count         (min_count),
       .res_valid         (res_valid[l]),
       .res_data          (res_data[l]),
       .res_ready         (res_ready[l]),

@@ -159,7 +159,7 @@ module flim_fitter import flim_pkg::*; (
   logic [3:0]          holding;
   logic                config_valid;
   logic [7:0]          config_target;
-  logic [15:0]         config_data;
+  logic [21:0]         config_data;
   logic [23:0]         idle_timeout;
   logic                result_sent;
   logic                pixel_sent;

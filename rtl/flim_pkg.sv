@@ -45,6 +45,7 @@ package flim_pkg;
   localparam logic [7:0] PCFG_BIN_WIDTH  = 8'd64;
   localparam logic [7:0] PCFG_THRESHOLD  = 8'd65;
   localparam logic [7:0] PCFG_ITER_LIMIT = 8'd66;
+  localparam logic [7:0] PCFG_MIN_COUNT  = 8'd67;
 
   // register map
   localparam logic [7:0] REG_ID           = 8'h00;
@@ -55,6 +56,7 @@ package flim_pkg;
   localparam logic [7:0] REG_STATUS       = 8'h05;
   localparam logic [7:0] REG_ERROR_COUNT  = 8'h06;
   localparam logic [7:0] REG_RESULT_COUNT = 8'h07;
+  localparam logic [7:0] REG_MIN_COUNT    = 8'h08;
 
   // reset values
   localparam logic [31:0] ID_VALUE             = 32'h464C_0100;

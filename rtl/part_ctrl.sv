@@ -20,6 +20,7 @@ module part_ctrl import flim_pkg::*; (
   output logic [15:0]        bin_width,
   output logic [15:0]        threshold,
   output logic [2:0]         iter_limit,
+  output logic [21:0]        min_count,
   output logic [LANES-1:0]   job_valid,
   output logic               job_side,
   output logic [5:0]         job_first [LANES],
@@ -134,6 +135,7 @@ module part_ctrl import flim_pkg::*; (
       bin_width  <= BIN_WIDTH_RESET;
       threshold  <= THRESHOLD_RESET;
       iter_limit <= ITER_LIMIT_RESET;
+      min_count  <= '0;
     end else if (config_write) begin
       for (int entry = 0; entry < BINS; entry++) begin
         if (config_addr == 8'(entry)) begin
@@ -145,6 +147,7 @@ module part_ctrl import flim_pkg::*; (
         PCFG_BIN_WIDTH:  bin_width  <= bw_data_q[15:0];
         PCFG_THRESHOLD:  threshold  <= bw_data_q[15:0];
         PCFG_ITER_LIMIT: iter_limit <= (bw_data_q[2:0] == 3'd0) ? 3'd1 : bw_data_q[2:0];
+        PCFG_MIN_COUNT:  min_count  <= bw_data_q[21:0];
         default: ;
       endcase
     end

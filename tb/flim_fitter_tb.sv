@@ -6,8 +6,12 @@
 
 module flim_fitter_tb;
   import flim_pkg::LANES;
+  import flim_pkg::PKT_PIXEL;
+  import flim_pkg::PKT_CONFIG;
   import flim_pkg::PKT_READ;
+  import flim_pkg::PKT_FLUSH;
   import flim_pkg::REG_ERROR_COUNT;
+  import flim_pkg::STATUS_NOFIT;
 
   localparam realtime RESET_NS      = 50.0;
   localparam int      CLOSE_PS      = 2;
@@ -16,6 +20,12 @@ module flim_fitter_tb;
   localparam int      BLOCK         = 64;
   localparam int      RESULT_QUIET  = 3000;
   localparam realtime TEST_HOLD_NS  = 60.0;
+  localparam int      DARK_BLOCKS   = 4;
+
+  // MIN_COUNT, written by the reset runs after each pass
+  localparam logic [7:0]  REG_MIN_COUNT   = 8'h08;
+  localparam logic [21:0] RESET_MIN_COUNT = 22'd1000;
+  localparam logic [15:0] DIM_INDEX       = 16'hD111;
 
   // --------------------------------------------------------------------------
   // Run settings
@@ -408,6 +418,14 @@ module flim_fitter_tb;
     $display("reset %0d (%s) at %0t, %s", iteration, test_name, $realtime, where);
     pulse_reset(reset_kind, skew, bypass);
 
+    // A core reset returns MIN_COUNT to 0. A receive reset keeps what the
+    // last whole pass wrote, except the first, which cuts the power-on pass
+    // before its write.
+    if (reset_kind == 2 && iteration > 0)
+      expect_min_count(RESET_MIN_COUNT);
+    else
+      expect_min_count('0);
+
     // Settle on one new pass
     pause_request = 1'b1;
     wait (settled);
@@ -450,6 +468,33 @@ module flim_fitter_tb;
     $display("FIGURE power_to_ns %0d", int'(u_checker.result_time[last]));
   endtask
 
+  // The min_count case ends in DARK_BLOCKS sides of 64 pixels, each fitted
+  // alone in its partition. The first half hold their dark quarter in one
+  // run, the second half scattered, and each half gives its own figure.
+  task automatic report_dark_workload();
+    int      first;
+    int      last;
+    int      half;
+    realtime side_ns;
+    realtime best_ns [2];
+
+    first = u_checker.exp_length - DARK_BLOCKS * BLOCK;
+    if (first < 0) begin
+      fail("min_count case too short for the dark workload figures");
+      return;
+    end
+    best_ns = '{1.0e12, 1.0e12};
+    for (int b = 0; b < DARK_BLOCKS; b++) begin
+      last    = first + b * BLOCK + BLOCK - 1;
+      half    = b / (DARK_BLOCKS / 2);
+      side_ns = u_checker.result_time[last] - u_sender.slot_time[last];
+      if (side_ns < best_ns[half])
+        best_ns[half] = side_ns;
+    end
+    $display("FIGURE dark_run_lane_cycles_per_pixel %0d", int'(best_ns[0] / period_ns * LANES / BLOCK));
+    $display("FIGURE dark_scattered_lane_cycles_per_pixel %0d", int'(best_ns[1] / period_ns * LANES / BLOCK));
+  endtask
+
   // --------------------------------------------------------------------------
   // Run sequence
   // --------------------------------------------------------------------------
@@ -466,6 +511,50 @@ module flim_fitter_tb;
     u_checker.append_expected(word);
     if (reset_kind == 2)
       u_checker.error_ceiling = 0;
+  endtask
+
+  // MIN_COUNT after each pass
+  // A read of MIN_COUNT as the pass found it, a write, a read back and a
+  // pixel one count below the written value. The resets case has no pixel
+  // below RESET_MIN_COUNT, so its results are the same at either value.
+  int min_count_entry = -1;
+
+  task automatic append_register_read(input logic [7:0] address, input logic [31:0] data);
+    logic [79:0] word;
+    word          = '0;
+    word[64]      = 1'b1;
+    word[63:54]   = 10'(u_checker.exp_length);
+    word[39:32]   = address;
+    word[31:0]    = data;
+    u_sender.append_beat({PKT_READ, 20'h0, address}, 1'b1);
+    u_checker.append_expected(word);
+  endtask
+
+  task automatic append_min_count_check();
+    logic [79:0] word;
+    min_count_entry = u_checker.exp_length;
+    append_register_read(REG_MIN_COUNT, '0);
+    u_sender.append_beat({PKT_CONFIG, 20'h0, REG_MIN_COUNT}, 1'b0);
+    u_sender.append_beat(32'(RESET_MIN_COUNT), 1'b1);
+    append_register_read(REG_MIN_COUNT, 32'(RESET_MIN_COUNT));
+
+    // Pixel of RESET_MIN_COUNT - 2 counts in bin 2 and one in bin 40
+    u_sender.append_beat({PKT_PIXEL, 12'h0, DIM_INDEX}, 1'b0);
+    u_sender.append_beat(32'h0, 1'b0);
+    for (int k = 0; k < 30; k++)
+      u_sender.append_beat((k == 1) ? 32'(RESET_MIN_COUNT - 2) : 32'(k == 20), k == 29);
+    word          = '0;
+    word[63:54]   = 10'(u_checker.exp_length);
+    word[53:51]   = 3'd7;
+    word[49:48]   = STATUS_NOFIT;
+    word[15:0]    = DIM_INDEX;
+    u_checker.append_expected(word);
+    u_sender.append_beat({PKT_FLUSH, 28'h0}, 1'b1);
+  endtask
+
+  task automatic expect_min_count(input logic [21:0] value);
+    if (min_count_entry >= 0)
+      u_checker.expect_mem[min_count_entry][31:0] = 32'(value);
   endtask
 
   task automatic configure(input string name, input string ready, input int percent,
@@ -507,6 +596,7 @@ module flim_fitter_tb;
     else if (test_name == "reset_core") configure("resets",   "random",  75,  0, 1);
     else if (test_name == "reset_rx")   configure("resets",   "random",  75,  0, 2);
     else if (test_name == "reset_both") configure("resets",   "random",  75,  0, 3);
+    else if (test_name == "min_count")  configure("min_count", "random", 90,  0, 0);
     else begin
       $display("BENCH FAIL: unknown or missing +test=%s", test_name);
       $finish;
@@ -525,8 +615,10 @@ module flim_fitter_tb;
       $finish;
       disable run;
     end
-    if (reset_kind != 0)
+    if (reset_kind != 0) begin
       append_error_read();
+      append_min_count_check();
+    end
 
     // Clocks and power-on
     clk_half_ps     = longint'(period_ns * 500.0);
@@ -543,6 +635,7 @@ module flim_fitter_tb;
       swept = 0;
       for (int i = 0; i < reset_count; i++)
         reset_in_traffic(i, swept);
+      expect_min_count(RESET_MIN_COUNT);
       pause_request = 1'b0;
       wait (!sender_paused);
       pause_request = 1'b1;
@@ -564,6 +657,8 @@ module flim_fitter_tb;
     $display("FIGURE cycles %0d", int'((u_checker.last_result_at - released_at) / period_ns));
     if (test_name == "workload")
       report_workload();
+    if (test_name == "min_count")
+      report_dark_workload();
 
     if (total_errors == 0)
       $display("BENCH PASS");
