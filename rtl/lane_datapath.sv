@@ -431,12 +431,13 @@ module lane_datapath import flim_pkg::*; (
   // Stage 10: gradient term and v, or the ebar of 1/C
   // ==========================================================================
   // The gradient term is (high + low) >> 1, added to g as
-  // (high + low + 2 g) >> 1 so that one three-input adder does both.
+  // (high + low + 2 g) >> 1 so that one three-input adder does both. The sum
+  // of a slot's first bin is cleared as it enters ring position 2 (below).
   logic signed [36:0] g_base;
   logic signed [36:0] g_sum;
   logic [34:0]        v_sum;
 
-  assign g_base = first[10] ? 37'sd0 : {g[2], 1'b0};
+  assign g_base = {g[2], 1'b0};
   assign g_sum  = g_base + 37'(g_high_s10) + 37'(g_low_s10);
   assign v_sum  = 35'(v_high_s10) + 35'(v_low_s10);
 
@@ -510,9 +511,13 @@ module lane_datapath import flim_pkg::*; (
     esum[3] <= esum[2];
 
     // g at stage 10
+    // A first bin clears its slot's sum a cycle ahead, on the move into
+    // position 2, where nothing else reads it. Cleared at the adder, the
+    // select fanned first[10] out to every bit of the stage 10 adder
+    // (-0.383 ns after placement at 8.474 ns, commit e252033).
     g[0] <= g[3];
     g[1] <= g[0];
-    g[2] <= g[1];
+    g[2] <= first[9] ? 36'sd0 : g[1];
     g[3] <= valid[10] ? g_sum[36:1] : g[2];
 
     // fisher at stage 12

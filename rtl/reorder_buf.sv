@@ -23,6 +23,10 @@ module reorder_buf import flim_pkg::*; (
 );
 
   localparam int SLOTS_TOTAL = 2 ** TAG_BITS;
+  localparam int GROUP_BITS  = 5;
+  localparam int MEMBER_BITS = TAG_BITS - GROUP_BITS;
+  localparam int GROUPS      = 2 ** GROUP_BITS;
+  localparam int GROUP_SIZE  = 2 ** MEMBER_BITS;
 
   // --------------------------------------------------------------------------
   // Slot marks
@@ -35,29 +39,50 @@ module reorder_buf import flim_pkg::*; (
   logic [TAG_BITS-1:0]    head;
   logic                   head_lap;
 
+  logic [63:0]            arrival_data;
+  logic [TAG_BITS-1:0]    arrival_tag;
+
   logic                   write_valid;
   logic [TAG_BITS-1:0]    write_tag;
   logic [63:0]            write_data;
   logic                   write_lap;
+  logic [GROUPS-1:0]      write_group;
+  logic [GROUP_SIZE-1:0]  write_member;
+
+  assign arrival_data = answer_valid ? answer_data : store_data;
+  assign arrival_tag  = arrival_data[63:64-TAG_BITS];
 
   // Writes are registered here first, because the result store arrives late
-  // from the arbiter at the spine and then fans out to every slot mark.
+  // from the arbiter at the spine and then fans out to every slot mark. The
+  // upper tag bits are decoded into a one-hot group select ahead of the
+  // register, so that a mark sees only its group select, a decode of the low
+  // tag bits and the registered lap.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) write_valid <= 1'b0;
-    else        write_valid <= answer_valid || store_valid;
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_group <= '0;
+    end else begin
+      write_valid <= answer_valid || store_valid;
+      write_group <= (answer_valid || store_valid) ? GROUPS'(1) << arrival_tag[TAG_BITS-1:MEMBER_BITS] : '0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    write_data <= answer_valid ? answer_data : store_data;
+    write_data <= arrival_data;
   end
 
-  assign write_tag   = write_data[63:64-TAG_BITS];
-  assign write_lap   = (write_tag >= head) ? head_lap : !head_lap;
-  assign store_ready = !answer_valid;
+  assign write_tag    = write_data[63:64-TAG_BITS];
+  assign write_member = GROUP_SIZE'(1) << write_tag[MEMBER_BITS-1:0];
+  assign store_ready  = !answer_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n)           slot_lap            <= '1;
-    else if (write_valid) slot_lap[write_tag] <= write_lap;
+    if (!rst_n) begin
+      slot_lap <= '1;
+    end else begin
+      for (int slot = 0; slot < SLOTS_TOTAL; slot++) begin
+        if (write_group[slot / GROUP_SIZE] && write_member[slot % GROUP_SIZE]) slot_lap[slot] <= write_lap;
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -105,6 +130,14 @@ module reorder_buf import flim_pkg::*; (
       if (write_valid && (write_tag == head))      head_ready <= (write_lap == head_lap);
       if (write_valid && (write_tag == next_head)) next_ready <= (write_lap == next_lap);
     end
+  end
+
+  // The lap of a write is found a cycle ahead, against the head as it will
+  // stand after this cycle's issue, so that it reaches the marks from a
+  // register.
+  always_ff @(posedge clk) begin
+    if (issue) write_lap <= (arrival_tag >= next_head) ? next_lap : !next_lap;
+    else       write_lap <= (arrival_tag >= head)      ? head_lap : !head_lap;
   end
 
   // --------------------------------------------------------------------------

@@ -363,6 +363,19 @@ module update_unit import flim_pkg::*; (
     s_step  <= next_step;
   end
 
+  // Newton step flag
+  // The exponential's input select has its own register, equal to s_valid with
+  // s_kind of a step, so that it drives the select straight from a flip-flop.
+  // Decoded from s_valid and s_kind, it began the deepest path of the
+  // partition, into the exponential's scaled input (-0.557 ns at 8.000 ns after
+  // placement, commit a33edf5 with release 1.1 folded in).
+  logic s_newton;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) s_newton <= 1'b0;
+    else        s_newton <= next_valid && next_kind == DIV_STEP;
+  end
+
   always_comb begin
     result_s_valid = '0;
     for (int l = 0; l < LANES; l++) begin
@@ -374,7 +387,7 @@ module update_unit import flim_pkg::*; (
   assign result_s      = s_value;
   assign result_step   = s_step;
 
-  assign step_exp     = s_valid && s_kind == DIV_STEP;
+  assign step_exp     = s_newton;
   assign step_exp_s   = s_value;
   assign step_exp_tag = {s_lane, s_slot, 1'b1};
 
@@ -419,8 +432,6 @@ module update_unit import flim_pkg::*; (
     seed_difference <= post_log_early[log_lane] - log_out;
   end
 
-  assign seed_product = 36'(seed_difference) * K_SEED;
-
   // The product and its clamp end in a register of their own: with the lane's
   // select behind them in one cycle, they missed setup by 0.217 ns on the
   // routed layout of run f8 (commit 237f77a), extracted at the slow corner
@@ -432,7 +443,7 @@ module update_unit import flim_pkg::*; (
   logic [SEED_DELAY-1:0] held_valid;
   logic [SEED_DELAY-1:0] held_lane;
   logic [1:0]            held_slot [SEED_DELAY];
-  logic [17:0]           held_seed [SEED_DELAY];
+  logic [17:0]           held_seed [1:SEED_DELAY-1];
   logic                  seed_valid;
   logic                  seed_lane;
   logic [1:0]            seed_slot;
@@ -454,10 +465,28 @@ module update_unit import flim_pkg::*; (
     end
   end
 
+  // Seed product over two holding cycles
+  // The high and low halves of the difference are multiplied in the first
+  // cycle, and summed and clamped in the second, so that the seed still meets
+  // position 2 of the ring. The low half's bits under 2^10 never carry into
+  // the bits kept. In one cycle the product missed setup by 0.215 ns after
+  // the tree stage at 8.474 ns (commit e252033 with the release 2.0 flow).
+  logic [25:0] seed_high;
+  logic [14:0] seed_low;
+  logic [24:0] low_product;
+
+  assign low_product  = seed_difference[9:0] * 15'(K_SEED);
+  assign seed_product = {10'd0, seed_high + 26'(seed_low)} << 10;
+
+  always_ff @(posedge clk) begin
+    seed_high <= seed_difference[20:10] * 15'(K_SEED);
+    seed_low  <= low_product[24:10];
+  end
+
   // The product stays below 2^36, so only the S_MIN side of the clamp acts.
   always_ff @(posedge clk) begin
-    held_seed[0] <= (seed_product[35:28] == '0) ? S_MIN : 18'(seed_product[35:20]);
-    for (int k = 1; k < SEED_DELAY; k++) begin
+    held_seed[1] <= (seed_product[35:28] == '0) ? S_MIN : 18'(seed_product[35:20]);
+    for (int k = 2; k < SEED_DELAY; k++) begin
       held_seed[k] <= held_seed[k-1];
     end
   end
