@@ -1,5 +1,5 @@
 # ==============================================================================
-# eco.tcl : clock-skew ECO on a routed database, either level
+# eco.tcl : post-route sizing, hold and electrical repair, either level
 # ==============================================================================
 source flow/common.tcl
 source flow/layout_procs.tcl
@@ -27,22 +27,13 @@ set design [$block getName]
 # ------------------------------------------------------------------------------
 # Settings
 # ------------------------------------------------------------------------------
-# A register gets a buffer ahead of its clock pin where it misses setup as a
-# capture register, or where its clock arrives more than the skew budget ahead
-# of the level's latest register, provided that what it launches and what it
-# captures for hold can give up the delay. The buffer adds about 0.12 ns at the
-# slow corner and 0.05 ns at the fast one, taken as 0.15 and 0.06 ns, and the
-# hold paths must keep 0.05 ns after it at each corner, over the SDC's 0.05 ns
-# of hold uncertainty. Run f14's update-unit registers, short by up to
-# 0.14 ns, held 0.16 to 0.19 ns at the fast corner, which the first rule
-# (0.20 ns at the worse corner before the delay) refused.
-set skew_buffer    sg13g2_buf_2
+# The stage buys no setup with the clock: it resizes cells on paths under the
+# setup target, repairs hold and the electrical limits, and routes what it
+# changed. Slew and capacitance keep 10% under their limits, since rerouting
+# lengthens some wires again (run T9 needed four electrical rounds at 2%).
 set setup_target   0.030
-set skew_target    0.270
-set buffer_delay   0.150
-set corner_delays  {slow 0.150 fast 0.060}
-set launch_reserve 0.250
-set hold_reserve   0.050
+set hold_target    0.050
+set limit_margin   10
 set fill_cells     {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Input ports named in ECO_HOLD_PORTS get a delay cell ahead of each endpoint
@@ -57,20 +48,12 @@ set setup_reserve    1.000
 # ------------------------------------------------------------------------------
 # Extracted slack
 # ------------------------------------------------------------------------------
-# Clock arrivals of the level's own registers on clk, at the slow corner.
-# Registers behind a useful-skew buffer are late on purpose, and are left out
-# with balanced_only.
-proc register_arrivals {{balanced_only 0}} {
+# Clock arrivals of the level's own registers on clk, at the slow corner
+proc register_arrivals {} {
   set arrivals {}
   foreach pin [sta::all_registers -clock_pins -clock clk] {
     if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
       continue
-    }
-    if {$balanced_only} {
-      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
-      if {[llength $driver] && [string match *skew_buf* [get_full_name [get_cells -of_objects $driver]]]} {
-        continue
-      }
     }
     lappend arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
   }
@@ -103,21 +86,11 @@ read_corner_spef $level_dir/5_eco_before
 set summary_lines [figure_lines before]
 
 # ------------------------------------------------------------------------------
-# Candidates
+# Port hold
 # ------------------------------------------------------------------------------
-set wanted [setup_capture_registers $setup_target]
-set arrivals [register_arrivals 1]
-set latest   [tcl::mathfunc::max {*}[dict values $arrivals]]
-dict for {pin arrival} $arrivals {
-  if {$arrival < $latest - $skew_target} {
-    dict set wanted [file dirname $pin] [format "clock %.3f ns against %.3f ns" $arrival $latest]
-  }
-}
-
 set refused {}
-set groups [skew_groups $wanted $buffer_delay $launch_reserve $hold_reserve refused $corner_delays]
 
-# Port hold, with scan_en free for the chain inputs
+# With scan_en free for the chain inputs
 set hold_pins {}
 if {[llength $hold_ports] > 0} {
   unset_case_analysis [get_ports scan_en]
@@ -165,8 +138,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-lassign [insert_skew_buffers $groups $skew_buffer eco_skew] inserted touched_nets
-set index [llength $inserted]
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+set inserted {}
+set touched_nets {}
+set index 0
 set micron [$block getDbUnitsPerMicron]
 
 # A delay cell goes beside each port-hold endpoint.
@@ -183,10 +161,8 @@ dict for {pin line} $hold_pins {
 }
 
 # Sizing
-# What the clock buffers leave of the setup misses is repaired by sizing
-# alone, against the extracted wires, and each resized cell's nets are routed
-# again. On run f14 the update unit's paths of about 40 gates still held
-# xnor2_1 and a22oi_1 cells driving long wires.
+# Setup misses left after routing are repaired by sizing alone, against the
+# extracted wires, and each resized cell's nets are routed again.
 set masters {}
 foreach inst $placed {
   dict set masters $inst [[$inst getMaster] getName]
@@ -209,54 +185,60 @@ dict for {inst master} $masters {
 set placed [lmap inst $placed {expr {$inst in $resized ? [continue] : $inst}}]
 puts "eco: [llength $resized] cells resized"
 
+# Hold
+# Delay cells at both corners, with scan_en free so that the shift paths are
+# repaired too.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_target -max_buffer_percent 5
+set_case_analysis 0 [get_ports scan_en]
+
 # Electrical repair
-# With ECO_REPAIR_DESIGN set, slew and capacitance are repaired against the
-# extracted wires at sign-off's slow factor, and the new buffers' nets are
-# routed. Run f14's last round left two bank data-out registers driving
-# 308 fF of read bus, over their 300 fF limit.
-set repaired 0
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-  }
-  # repair_design stops with RSZ-0074 where the incremental global routes of a
-  # net are incomplete, as on run T8's top. Each driver over its capacitance
-  # limit then gets a buffer beside it for all its loads instead.
-  if {[catch {repair_design -slew_margin 2 -cap_margin 2} message]} {
-    puts "eco: repair_design stopped ($message), buffering the capacitance misses"
-    set over {}
-    with_output_to_variable violators {report_check_types -max_capacitance -violators}
-    foreach line [split $violators "\n"] {
-      if {[string match "*VIOLATED*" $line]} {
-        lappend over [string map {[ \\[ ] \\]} [lindex [split [string trim $line]] 0]]
-      }
-    }
-    set cap_index 0
-    foreach pin_name [lsort -unique $over] {
-      set net [get_nets -of_objects [get_pins $pin_name]]
-      set loads [get_pins -of_objects $net -filter "direction==input"]
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
-      insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
-        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name eco_cap_buf_$cap_index -net_name eco_cap_net_$cap_index
-      incr cap_index
+# Slew and capacitance against the extracted wires at sign-off's slow factor.
+# repair_design stops with RSZ-0074 where the incremental global routes of a
+# net are incomplete, as on run T8's top. Each driver over its capacitance
+# limit then gets a buffer beside it for all its loads instead.
+if {[catch {repair_design -slew_margin $limit_margin -cap_margin $limit_margin} message]} {
+  puts "eco: repair_design stopped ($message), buffering the capacitance misses"
+  set over {}
+  with_output_to_variable violators {report_check_types -max_capacitance -violators}
+  foreach line [split $violators "\n"] {
+    if {[string match "*VIOLATED*" $line]} {
+      lappend over [string map {[ \\[ ] \\]} [lindex [split [string trim $line]] 0]]
     }
   }
-  foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      incr repaired
-      lappend inserted [$inst getName]
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-          lappend resized_nets $net
-        }
-      }
-    }
+  set cap_index 0
+  foreach pin_name [lsort -unique $over] {
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name $net] -load_pins $loads \
+      -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+      -buffer_name eco_cap_buf_$cap_index -net_name eco_cap_net_$cap_index
+    incr cap_index
   }
-  puts "eco: $repaired buffers from electrical repair"
 }
+
+# New cells
+set hold_buffers 0
+set repaired 0
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst getName] in $inserted} {
+    continue
+  }
+  if {[string match sg13g2_dlygate* [[$inst getMaster] getName]]} {
+    incr hold_buffers
+  } else {
+    incr repaired
+  }
+  lappend inserted [$inst getName]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend resized_nets $net
+    }
+  }
+}
+puts "eco: $hold_buffers hold cells, $repaired buffers from electrical repair"
 
 # Only the new and resized cells move: the rest is locked while they are legalized.
 foreach inst $placed {
@@ -313,14 +295,11 @@ set summary [open $reports/5_eco_summary.txt w]
 foreach line [concat $summary_lines [figure_lines after]] {
   puts $summary $line
 }
-puts $summary [format "%-32s %10d" "skew buffers" [dict size $groups]]
 puts $summary [format "%-32s %10d" "port hold cells" [dict size $hold_pins]]
 puts $summary [format "%-32s %10d" "resized cells" [llength $resized]]
+puts $summary [format "%-32s %10d" "hold cells" $hold_buffers]
 puts $summary [format "%-32s %10d" "electrical repair buffers" $repaired]
 puts $summary [format "%-32s %10d" "router markers" $markers]
-dict for {clock_net registers} $groups {
-  puts $summary "buffered on $clock_net: $registers"
-}
 dict for {pin line} $hold_pins {
   puts $summary "delayed $line"
 }

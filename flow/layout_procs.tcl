@@ -27,6 +27,29 @@ proc read_corner_spef {prefix} {
   }
 }
 
+# Timing from extraction
+# Run after the routed database is written, since extraction rewrites wires
+# that the router cannot read again (DRT-1010). The figures are appended to
+# the stage's summary, beside the global-route estimates.
+proc extracted_summary {prefix summary_file setup_file} {
+  write_corner_spef $prefix
+  read_corner_spef $prefix
+  set summary [open $summary_file a]
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $summary [format "%-28s %10.3f ns" "extracted setup wns $corner" \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+    puts $summary [format "%-28s %10.3f ns" "extracted hold wns $corner" \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+  puts $summary [format "%-28s %10.3f ns" "extracted setup tns" [sta::total_negative_slack -max]]
+  close $summary
+  report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $setup_file
+  foreach corner {slow fast} {
+    file delete ${prefix}_$corner.spef
+  }
+}
+
 # Antenna rounds
 # The diodes need free sites, so the fill leaves for each round and returns
 # ahead of routing (DPL-0036 otherwise). Each round reruns the router's first

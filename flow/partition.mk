@@ -7,13 +7,16 @@ PART_RTL       ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(op
 PART_DEFINES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(PART_JSON)")).get("defines") or []))')
 PART_SDC       ?= flow/sdc/fit_partition_func.sdc
 PART_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
-PART_PERIOD_PS := 8474
+PART_PERIOD_PS := $(CORE_PERIOD_PS)
 PART_SOURCE    ?= $(PART_DIR)/6_final.odb
 PART_CORNERS   := slow typ fast
 PART_THREADS   ?= 8
 MACRO_ARRANGEMENT ?= centred
+# Release 1.0's core width, which releases after it keep
+PART_CORE_WIDTH ?= 2126.88
 
-PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)
+PART_ENV := PART_DIR=$(PART_DIR) MACROS="$(PART_MACROS)" PART_SDC=$(PART_SDC) MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT) \
+            PART_CORE_WIDTH=$(PART_CORE_WIDTH)
 
 .PHONY: synth-part floorplan-part place-part cts-part route-part eco-part finish-part abstract-part clean-part
 synth-part:     $(PART_DIR)/1_synth.v
@@ -21,7 +24,7 @@ floorplan-part: $(PART_DIR)/2_floorplan.odb
 place-part:     $(PART_DIR)/3_place.odb
 cts-part:       $(PART_DIR)/4_cts.odb
 route-part:     $(PART_DIR)/5_route.odb
-eco-part:       $(PART_DIR)/5_eco_electrical.odb
+eco-part:       $(PART_DIR)/5_eco.odb
 finish-part:    $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds
 abstract-part:  $(PART_DIR)/views/fit_partition.lef \
                 $(PART_DIR)/views/fit_partition_clock.txt \
@@ -47,7 +50,8 @@ $(PART_DIR)/1_synth.v: $(PART_DIR)/stamps/synth.sum
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/floorplan.sum: FORCE $(PART_DIR)/1_synth.v
 	$(STAMP) $@ flow/partition/floorplan.tcl flow/partition/pdn.tcl flow/outline.tcl flow/scan_stitch.tcl \
-	  flow/common.tcl $(KIT)/stamps/tech.sum $(PART_DIR)/1_synth.v MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT)
+	  flow/common.tcl $(KIT)/stamps/tech.sum $(PART_DIR)/1_synth.v MACRO_ARRANGEMENT=$(MACRO_ARRANGEMENT) \
+	  PART_CORE_WIDTH=$(PART_CORE_WIDTH)
 
 $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/stamps/floorplan.sum
 	$(PART_ENV) $(OPENROAD) flow/partition/floorplan.tcl > $(PART_DIR)/logs/2_floorplan.log 2>&1 \
@@ -59,7 +63,7 @@ $(PART_DIR)/2_floorplan.odb: $(PART_DIR)/stamps/floorplan.sum
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/place.sum: FORCE $(PART_DIR)/2_floorplan.odb
 	$(STAMP) $@ flow/partition/place.tcl flow/corner_rc.tcl flow/scan_stitch.tcl flow/common.tcl \
-	  $(KIT)/stamps/tech.sum $(PART_SDC) $(PART_DIR)/2_floorplan.odb
+	  $(KIT)/stamps/tech.sum $(PART_SDC) $(PART_DIR)/2_floorplan.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
 	$(PART_ENV) $(OPENROAD) flow/partition/place.tcl > $(PART_DIR)/logs/3_place.log 2>&1 \
@@ -71,7 +75,7 @@ $(PART_DIR)/3_place.odb: $(PART_DIR)/stamps/place.sum
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/cts.sum: FORCE $(PART_DIR)/3_place.odb
 	$(STAMP) $@ flow/partition/cts.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/3_place.odb
+	  $(PART_SDC) $(PART_DIR)/3_place.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/cts.tcl > $(PART_DIR)/logs/4_cts.log 2>&1 \
@@ -83,20 +87,21 @@ $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/route.sum: FORCE $(PART_DIR)/4_cts.odb
 	$(STAMP) $@ flow/partition/route.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/4_cts.odb
+	  $(PART_SDC) $(PART_DIR)/4_cts.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/route.tcl > $(PART_DIR)/logs/5_route.log 2>&1 \
 	  || { tail -20 $(PART_DIR)/logs/5_route.log; exit 1; }
-	cat $(PART_DIR)/reports/5_route_summary.txt
+	cat $(PART_DIR)/reports/5_1_grt_summary.txt $(PART_DIR)/reports/5_route_summary.txt
 
 # ------------------------------------------------------------------------------
-# Clock-skew ECO on the routed database
+# Post-route repair
 # ------------------------------------------------------------------------------
-# Extraction runs in a session of its own (flow/eco.tcl).
+# Sizing, hold and electrical repair against the extracted wires, with no
+# clock change. Extraction runs in a session of its own (flow/eco.tcl).
 $(PART_DIR)/stamps/eco.sum: FORCE $(PART_DIR)/5_route.odb
 	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_route.odb
+	  $(PART_SDC) $(PART_DIR)/5_route.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
 	for step in extract edit; do \
@@ -106,56 +111,12 @@ $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
 	done
 	cat $(PART_DIR)/reports/5_eco_summary.txt
 
-# Further rounds
-# A clock buffer gives a capture register about 0.12 ns, and run f14's
-# update-unit registers missed setup by up to 0.25 ns, so the ECO runs again
-# on its own result. Round N works in eco_roundN/, where the last database
-# stands as 5_route.odb, and 5_eco_last.odb is the last round's result.
-PART_ECO_ROUNDS ?= 3
-
-$(PART_DIR)/stamps/eco_rounds.sum: FORCE $(PART_DIR)/5_eco.odb
-	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_eco.odb ROUNDS=$(PART_ECO_ROUNDS)
-
-$(PART_DIR)/5_eco_last.odb: $(PART_DIR)/stamps/eco_rounds.sum
-	previous=$(PART_DIR)/5_eco.odb; \
-	for round in $$(seq 2 $(PART_ECO_ROUNDS)); do \
-	  round_dir=$(PART_DIR)/eco_round$$round; \
-	  rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $$previous $$round_dir/5_route.odb; \
-	  for step in extract edit; do \
-	    ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(PART_SDC) THREADS=$(PART_THREADS) $(PART_ENV) \
-	      $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
-	      || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
-	  done; \
-	  echo "round $$round"; cat $$round_dir/reports/5_eco_summary.txt | head -16; \
-	  previous=$$round_dir/5_eco.odb; \
-	done; \
-	cp $$previous $@
-
-# Electrical round
-# One more round repairs slew and capacitance against the extracted wires as
-# well, in eco_electrical/.
-$(PART_DIR)/stamps/eco_electrical.sum: FORCE $(PART_DIR)/5_eco_last.odb
-	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_eco_last.odb
-
-$(PART_DIR)/5_eco_electrical.odb: $(PART_DIR)/stamps/eco_electrical.sum
-	round_dir=$(PART_DIR)/eco_electrical; \
-	rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $(PART_DIR)/5_eco_last.odb $$round_dir/5_route.odb; \
-	for step in extract edit; do \
-	  ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(PART_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(PART_THREADS) $(PART_ENV) \
-	    $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
-	    || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
-	done; \
-	cat $$round_dir/reports/5_eco_summary.txt | head -18; \
-	cp $$round_dir/5_eco.odb $@
-
 # ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco_electrical.odb
+$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco.odb
 	$(STAMP) $@ flow/partition/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_eco_electrical.odb
+	  $(PART_SDC) $(PART_DIR)/5_eco.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/finish.tcl > $(PART_DIR)/logs/6_finish.log 2>&1 \
@@ -171,11 +132,11 @@ $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 PART_SOURCE_SPEF = $(wildcard $(basename $(PART_SOURCE)).spef $(basename $(PART_SOURCE))_*.spef)
 
 $(PART_DIR)/stamps/abstract.sum: FORCE $(PART_SOURCE)
-	$(STAMP) $@ flow/partition/abstract.tcl flow/common.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_SOURCE) $(PART_SOURCE_SPEF)
+	$(STAMP) $@ flow/partition/abstract.tcl flow/common.tcl scripts/lef_antenna.py $(KIT)/stamps/tech.sum \
+	  $(PART_SDC) $(PART_SOURCE) $(PART_SOURCE_SPEF) CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 define part_abstract
-	mkdir -p $(PART_DIR)/views
+	mkdir -p $(PART_DIR)/views $(PART_DIR)/logs
 	CORNER=$(1) PART_SOURCE=$(PART_SOURCE) $(PART_ENV) \
 	  $(OPENROAD) flow/partition/abstract.tcl > $(PART_DIR)/logs/4_abstract_$(1).log 2>&1 \
 	  || { tail -20 $(PART_DIR)/logs/4_abstract_$(1).log; exit 1; }
@@ -185,6 +146,8 @@ $(PART_DIR)/views/fit_partition.lef $(PART_DIR)/views/fit_partition_slow.lib \
     $(PART_DIR)/views/fit_partition_clock.txt &: \
     $(PART_DIR)/stamps/abstract.sum
 	$(call part_abstract,slow)
+	$(PYTHON) scripts/lef_antenna.py --abstract $(PART_DIR)/views/fit_partition.lef \
+	  --netlist $(PART_DIR)/views/fit_partition_netlist.v --out $(PART_DIR)/views/fit_partition.lef
 
 $(PART_DIR)/views/fit_partition_%.lib: $(PART_DIR)/stamps/abstract.sum
 	$(call part_abstract,$*)

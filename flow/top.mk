@@ -9,7 +9,7 @@ TOP_RTL       ?= $(filter-out $(filter-out $(TOP_SHARED),$(PART_RTL)),$(TOP_ALL_
 TOP_DEFINES   ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)")).get("defines") or []))')
 TOP_SDC       ?= flow/sdc/flim_fitter_func.sdc
 TOP_MACROS    := RM_IHPSG13_1P_512x64_c2_bm_bist
-TOP_PERIOD_PS := 8474
+TOP_PERIOD_PS := $(CORE_PERIOD_PS)
 TOP_VIEWS     ?= $(PART_DIR)/views/fit_partition
 TOP_PART_GDS  ?= $(PART_DIR)/6_final.gds
 TOP_THREADS   ?= 8
@@ -30,7 +30,7 @@ floorplan-top: $(TOP_DIR)/2_floorplan.odb
 place-top:     $(TOP_DIR)/3_place.odb
 cts-top:       $(TOP_DIR)/4_cts.odb
 route-top:     $(TOP_DIR)/5_route.odb
-eco-top:       $(TOP_DIR)/5_eco_electrical.odb
+eco-top:       $(TOP_DIR)/5_eco.odb
 finish-top:    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 
 # ------------------------------------------------------------------------------
@@ -69,7 +69,7 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sum
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/place.sum: FORCE $(TOP_DIR)/2_floorplan.odb
 	$(STAMP) $@ flow/top/place.tcl flow/scan_stitch.tcl flow/common.tcl flow/corner_rc.tcl \
-	  $(KIT)/stamps/tech.sum $(TOP_SDC) $(TOP_DIR)/2_floorplan.odb
+	  $(KIT)/stamps/tech.sum $(TOP_SDC) $(TOP_DIR)/2_floorplan.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
 	$(TOP_ENV) $(OPENROAD) flow/top/place.tcl > $(TOP_DIR)/logs/3_place.log 2>&1 \
@@ -84,7 +84,7 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/stamps/place.sum
 # then runs with both corners.
 $(TOP_DIR)/stamps/cts.sum: FORCE $(TOP_DIR)/3_place.odb
 	$(STAMP) $@ flow/top/cts.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/3_place.odb $(TOP_LIBS) $(TOP_VIEWS)_clock.txt
+	  $(TOP_SDC) $(TOP_DIR)/3_place.odb $(TOP_LIBS) $(TOP_VIEWS)_clock.txt CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
 	CTS_STEP=tree THREADS=$(TOP_THREADS) $(TOP_ENV) $(OPENROAD) flow/top/cts.tcl > $(TOP_DIR)/logs/4_1_cts.log 2>&1 \
@@ -99,7 +99,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/route.sum: FORCE $(TOP_DIR)/4_cts.odb
 	$(STAMP) $@ flow/top/route.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/4_cts.odb $(TOP_LIBS)
+	  $(TOP_SDC) $(TOP_DIR)/4_cts.odb $(TOP_LIBS) CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
 	THREADS=$(TOP_THREADS) $(TOP_ENV) $(OPENROAD) flow/top/route.tcl > $(TOP_DIR)/logs/5_route.log 2>&1 \
@@ -108,11 +108,11 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
 	cat $(TOP_DIR)/reports/5_1_grt_summary.txt $(TOP_DIR)/reports/5_route_summary.txt
 
 # ------------------------------------------------------------------------------
-# Final database, netlist and GDS
+# Post-route repair
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/eco.sum: FORCE $(TOP_DIR)/5_route.odb
 	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) HOLD_PORTS="$(TOP_HOLD_PORTS)"
+	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) HOLD_PORTS="$(TOP_HOLD_PORTS)" CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 # Core-clock inputs whose hold counts from the mean register arrival
 TOP_HOLD_PORTS := res_tready $(foreach chain,0 1 2 3 4 5 6 7 8 9,scan_in[$(chain)])
@@ -127,41 +127,13 @@ $(TOP_DIR)/5_eco.odb: $(TOP_DIR)/stamps/eco.sum
 	! grep -E "$(UNMATCHED)" $(TOP_DIR)/logs/5_eco_edit.log
 	cat $(TOP_DIR)/reports/5_eco_summary.txt
 
-# Electrical rounds
-# As at the partition, further rounds repair slew and capacitance against the
-# extracted wires, in eco_electrical/ and eco_electrical_N/, until a round finds
-# nothing to repair. On run T9 the first round buffered the reorder buffer's
-# write-data registers (up to 348 fF against 300 fF on run T8), and each
-# reroute took one more write-data net from under the limit to 320 to 330 fF,
-# which the next round buffered.
-TOP_ELECTRICAL_ROUNDS := 4
-
-$(TOP_DIR)/stamps/eco_electrical.sum: FORCE $(TOP_DIR)/5_eco.odb
-	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS) ROUNDS=$(TOP_ELECTRICAL_ROUNDS)
-
-$(TOP_DIR)/5_eco_electrical.odb: $(TOP_DIR)/stamps/eco_electrical.sum
-	source=$(TOP_DIR)/5_eco.odb; \
-	for round in $$(seq 1 $(TOP_ELECTRICAL_ROUNDS)); do \
-	  round_dir=$(TOP_DIR)/eco_electrical; [ $$round -eq 1 ] || round_dir=$${round_dir}_$$round; \
-	  rm -rf $$round_dir; mkdir -p $$round_dir/logs; cp $$source $$round_dir/5_route.odb; \
-	  for step in extract edit; do \
-	    ECO_STEP=$$step ECO_DIR=$$round_dir ECO_SDC=$(TOP_SDC) ECO_REPAIR_DESIGN=1 THREADS=$(TOP_THREADS) $(TOP_ENV) \
-	      $(OPENROAD) flow/eco.tcl > $$round_dir/logs/5_eco_$$step.log 2>&1 \
-	      || { tail -20 $$round_dir/logs/5_eco_$$step.log; exit 1; }; \
-	  done; \
-	  cat $$round_dir/reports/5_eco_summary.txt | head -18; \
-	  source=$$round_dir/5_eco.odb; \
-	  if grep -Eq "^electrical repair buffers +0$$" $$round_dir/reports/5_eco_summary.txt \
-	     && grep -Eq "^resized cells +0$$" $$round_dir/reports/5_eco_summary.txt; then break; fi; \
-	  [ $$round -lt $(TOP_ELECTRICAL_ROUNDS) ] || echo "electrical repair still busy after $$round rounds: the finishing report judges"; \
-	done; \
-	cp $$source $@
-
-$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco_electrical.odb
+# ------------------------------------------------------------------------------
+# Final database, netlist and GDS
+# ------------------------------------------------------------------------------
+$(TOP_DIR)/stamps/finish.sum: FORCE $(TOP_DIR)/5_eco.odb
 	test -f $(TOP_PART_GDS) || { echo "partition GDS $(TOP_PART_GDS) is missing: make finish-part first"; exit 1; }
 	$(STAMP) $@ flow/top/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(TOP_SDC) $(TOP_DIR)/5_eco_electrical.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS)
+	  $(TOP_SDC) $(TOP_DIR)/5_eco.odb $(TOP_LIBS) $(TOP_VIEWS).lef $(TOP_PART_GDS) CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds &: $(TOP_DIR)/stamps/finish.sum
 	THREADS=$(TOP_THREADS) PART_GDS=$(TOP_PART_GDS) $(TOP_ENV) $(OPENROAD) flow/top/finish.tcl \

@@ -28,6 +28,7 @@ OPENROAD_TIMEOUT = 1800
 # section 5.1). The tree's buffers (cts*_skew_buf) and the clock ECO's
 # (eco_skew_buf) are counted apart, with the spread over every register.
 SKEW_LIMIT_NS = 0.30
+SKEWED_SHARE = 0.01
 
 # Metal1 carries the rails and cell pins and is reached by vias only.
 LOWEST_LAYER = "Metal2"
@@ -425,6 +426,24 @@ def check_clock(report, arguments):
             problems.append(f"skew {high - low:.3f} ns above {skew_limit:.2f} ns, "
                             f"{earliest} at {low:.3f} and {latest} at {high:.3f} ({detail})")
         report.check(f"{name} skew", problems, f"{high - low:.3f} ns within {skew_limit:.2f} ns, {detail}")
+
+        # Useful skew: the tree stage may skew at most 1% of the registers, and
+        # nothing after routing may skew any (specification, section 5.1).
+        registers_all = len(clock["registers"]) + len(clock["skewed"]) + len(clock["skewed_eco"])
+        allowed = int(registers_all * SKEWED_SHARE)
+        for value, register in sorted(clock["skewed"], key=lambda item: item[1]):
+            print(f"      skewed by the tree stage: {register} at {value:.3f} ns")
+        for value, register in sorted(clock["skewed_eco"], key=lambda item: item[1]):
+            print(f"      skewed after routing: {register} at {value:.3f} ns")
+        problems = []
+        if len(clock["skewed"]) > allowed:
+            problems.append(f"{len(clock['skewed'])} registers behind the tree's useful-skew buffers, "
+                            f"more than {allowed} ({SKEWED_SHARE:.0%} of {registers_all})")
+        if clock["skewed_eco"]:
+            problems.append(f"{len(clock['skewed_eco'])} registers behind skew buffers added after routing")
+        report.check(f"{name} useful skew", problems,
+                     f"{len(clock['skewed'])} of {registers_all} registers skewed by the tree stage "
+                     f"(at most {allowed}), none after routing")
 
         if arguments.insertion_limit is not None:
             problems = [f"{latest} arrives at {high:.3f} ns, after {arguments.insertion_limit:.2f} ns"] \

@@ -45,3 +45,13 @@ files     = [
 ]
 plusargs  = ["+test=steps", "+test=stream"]
 timescale = "1ns/1ps"
+
+# ----------------------------------------------------------------------------
+# Speed grade
+# ----------------------------------------------------------------------------
+
+# Release 2.0 is the 125 MHz grade: the core clock closes at 8.000 ns, inside
+# the locked longest period of 8.474 ns (specification, section 5.1).
+[[goal]]
+figure = "period_ns"
+max = 8.0

@@ -147,4 +147,7 @@ write_timing_model -library_name fit_partition_$corner -cell_name fit_partition 
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/fit_partition.lef
+  # Netlist for the pins' antenna values (scripts/lef_antenna.py)
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} \
+    $views_dir/fit_partition_netlist.v
 }

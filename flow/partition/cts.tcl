@@ -318,19 +318,27 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.3 -repair_tns 100 -skip_buffering
 
 # Useful skew
-# The update unit's table registers end the deepest paths of the partition,
-# about 40 gates from the lane's result registers and, on the wide outline,
-# 800 um across the band, and sizing alone left them 0.1 to 0.3 ns short.
 # Each capture register still under 0.10 ns gets a clock buffer where what it
 # launches keeps 0.25 ns beyond the buffer's 0.15 ns and its hold keeps
-# 0.20 ns, in up to two rounds. The ECO stage applies the same rule to what is
-# left after routing.
+# 0.20 ns, in up to two rounds. At most 1% of the registers may be skewed
+# (specification, section 5.1), the worst first, and nothing after routing
+# adds skew.
 set skew_target 0.10
+set skew_allowed [expr {int(0.01 * [llength [register_clock_pins]])}]
+set skewed_count 0
 set refused {}
 set skew_groups {}
 set skew_buffers {}
 foreach round {1 2} {
-  set groups [skew_groups [setup_capture_registers $skew_target] 0.150 0.250 0.200 refused]
+  set groups {}
+  dict for {net registers} [skew_groups [setup_capture_registers $skew_target] 0.150 0.250 0.200 refused] {
+    if {$skewed_count + [llength $registers] > $skew_allowed} {
+      lappend refused "$net: [llength $registers] registers over the limit of $skew_allowed"
+      continue
+    }
+    incr skewed_count [llength $registers]
+    dict set groups $net $registers
+  }
   if {[dict size $groups] == 0} {
     break
   }
@@ -342,6 +350,7 @@ foreach round {1 2} {
 }
 set skew_report [open $reports/4_cts_useful_skew.txt w]
 puts $skew_report "clock buffers: [llength $skew_buffers]"
+puts $skew_report "registers skewed: $skewed_count of at most $skew_allowed"
 dict for {net registers} $skew_groups {
   puts $skew_report "  $net: $registers"
 }

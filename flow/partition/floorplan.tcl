@@ -63,6 +63,14 @@ lassign [partition_outline $needed_area] solved_width solved_height
 set rows          [expr {int(ceil(($solved_height - 2 * $margin_y) / $row_height))}]
 set core_height   [expr {$rows * $row_height}]
 set core_width    [expr {ceil($needed_area / $core_height / $site_width) * $site_width}]
+
+# Fixed outline
+# A release that keeps an earlier outline gives its core width, so that the
+# top's plan and pins stay as they are. The width found above is still reported.
+set derived_width $core_width
+if {[info exists ::env(PART_CORE_WIDTH)] && $::env(PART_CORE_WIDTH) ne ""} {
+  set core_width $::env(PART_CORE_WIDTH)
+}
 set row_width     [expr {2 * $macro_width + $macro_gap}]
 if {$core_width < $row_width} {
   error "core width [format %.2f $core_width] um cannot hold a macro row of [format %.2f $row_width] um"
@@ -82,6 +90,7 @@ foreach {label value} [list \
     "core area needed, um2"              [format %.0f $needed_area] \
     "solved partition for the top plan, um" [format "%.2f x %.2f" $solved_width $solved_height] \
     "core height, rows of $row_height um" $rows \
+    "core width for the area needed, um"  [format %.2f $derived_width] \
     "core, um"                           [format "%.2f x %.2f" $core_width $core_height] \
     "macro row = 2 x $macro_width + $macro_gap, um" [format %.2f $row_width] \
     "standard-cell band between rows, um" [format %.2f $band_height] \

@@ -42,8 +42,15 @@ pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
+set summary [open $reports/5_1_grt_summary.txt w]
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts $summary [format "%-28s %10.3f ns" "setup wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene max]]]
+  puts $summary [format "%-28s %10.3f ns" "hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
+puts $summary [format "%-28s %10.3f ns" "setup tns" [sta::total_negative_slack -max]]
+close $summary
+report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/5_1_grt_setup_slow.txt
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -100,3 +107,4 @@ close $summary
 
 report_design_area
 write_db $part_dir/5_route.odb
+extracted_summary $part_dir/5_route_extracted $reports/5_route_summary.txt $reports/5_route_setup_extracted.txt

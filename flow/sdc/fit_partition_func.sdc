@@ -6,7 +6,10 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.474 [get_ports clk]
+# The core period is the speed grade's: 8.474 ns (118 MHz) unless
+# CORE_PERIOD_NS gives another, such as 8.000 ns for the 125 MHz grade.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.474}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 

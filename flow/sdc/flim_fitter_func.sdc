@@ -6,7 +6,10 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.474 [get_ports clk]
+# The core period is the speed grade's: 8.474 ns (118 MHz) unless
+# CORE_PERIOD_NS gives another, such as 8.000 ns for the 125 MHz grade.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.474}]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -95,7 +98,7 @@ set_output_delay {*}$receive_reference -min 0.0 [get_ports {scan_out[10]}]
 # Both raw resets are asynchronous to both clocks. They reach only the reset
 # synchronizers and the synchronizers that carry each reset into the other
 # domain, so their paths are bounded at the core period and not hold-checked.
-set_max_delay 8.474 -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n rx_rst_n}]
 set_false_path -hold -from [get_ports {rst_n rx_rst_n}]
 
 # ----------------------------------------------------------------------------
@@ -109,18 +112,18 @@ set fifo_words         [get_cells {u_rx_fifo.storage*}]
 
 # Gray pointers change one bit per step, so only the spread between bits
 # matters. Each bit is bounded at the core period and not hold-checked.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rx_clk] -to $write_pointer_sync
 set_false_path -hold -from [get_clocks rx_clk] -to $write_pointer_sync
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to $read_pointer_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $read_pointer_sync
 set_false_path -hold -from [get_clocks clk] -to $read_pointer_sync
 
 # The read side release is a single level into a two-stage synchronizer.
-set_max_delay 8.474 -ignore_clock_latency -from [get_clocks clk] -to $read_release_sync
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to $read_release_sync
 set_false_path -hold -from [get_clocks clk] -to $read_release_sync
 
 # A FIFO word is written on the rx_clk edge that moves its pointer, and the
 # pointer then passes three core stages, so the word is steady for over three
 # core periods before the core side loads it. The bound keeps the word path
 # inside that window.
-set_max_delay 8.474 -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
 set_false_path -hold -from $fifo_words -to [get_clocks clk]

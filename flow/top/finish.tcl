@@ -15,7 +15,7 @@ if {![file exists $partition_gds]} {
   error "partition GDS $partition_gds is missing: finish fit_partition first (make finish-part)"
 }
 
-read_db $top_dir/5_eco_electrical.odb
+read_db $top_dir/5_eco.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [liberty_files $corner] {

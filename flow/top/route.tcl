@@ -308,3 +308,4 @@ timing_summary $reports/5_route_summary.txt [list "router markers" $markers \
 
 report_design_area
 write_db $top_dir/5_route.odb
+extracted_summary $top_dir/5_route_extracted $reports/5_route_summary.txt $reports/5_route_setup_extracted.txt
