@@ -38,7 +38,7 @@ module activity_tb;
   string   case_name    = "mixed";
   string   cases_dir    = "tests/cases";
   int      seed         = 1;
-  realtime period_ns    = 8.474;
+  realtime period_ns    = 8.000;
   realtime rx_period_ns = 5.0;
   int      max_errors   = 3;
   int      stall_limit  = 30000;

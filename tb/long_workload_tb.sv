@@ -21,7 +21,7 @@ module long_workload_tb;
   string   stim_path    = "";
   string   exp_path     = "";
   int      seed         = 1;
-  realtime period_ns    = 8.474;
+  realtime period_ns    = 8.000;
   realtime rx_period_ns = 10.0;
   int      stall_limit  = 30000;
   int      timeout_us   = 0;

@@ -23,7 +23,7 @@ BENCH_FILES=(
 # Options
 # ----------------------------------------------------------------------------
 
-PERIOD_NS=8.474
+PERIOD_NS=8.000
 RUN_SECONDS=120
 JOBS=2
 LANES=1

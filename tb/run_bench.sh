@@ -22,17 +22,20 @@ RUNS_LANES1=(
   "+test=reset_core +seed=2 +verilator+rand+reset+2"
   "+test=reset_rx +seed=3 +verilator+rand+reset+2"
   "+test=reset_both +seed=4 +verilator+rand+reset+2"
+  "+test=min_count +verilator+rand+reset+2"
 )
 
 RUNS_LANES2=(
   "+test=workload"
   "+test=mixed"
+  "+test=min_count +verilator+rand+reset+2"
 )
 
 BENCH_FILES=(
   tb/tb_stream_sender.sv
   tb/tb_result_checker.sv
   tb/tb_port_monitor.sv
+  tb/activity_checks.sv
   tb/flim_fitter_tb.sv
 )
 
@@ -40,11 +43,12 @@ BENCH_FILES=(
 # Options
 # ----------------------------------------------------------------------------
 
-PERIOD_NS=8.474
+PERIOD_NS=8.000
 RUN_SECONDS=300
 JOBS=4
 LANES_LIST="1 2"
 BUILD=build/tb
+RTL_DIR=rtl
 SELECT=()
 
 while [ $# -gt 0 ]; do
@@ -52,10 +56,12 @@ while [ $# -gt 0 ]; do
     -j) JOBS="$2"; shift 2 ;;
     -l) LANES_LIST="$2"; shift 2 ;;
     -o) BUILD="$2"; shift 2 ;;
+    -r) RTL_DIR="$2"; shift 2 ;;
     -h|--help)
-      echo "usage: tb/run_bench.sh [-j JOBS] [-l LANES] [-o BUILD_DIR] [TEST ...]"
+      echo "usage: tb/run_bench.sh [-j JOBS] [-l LANES] [-o BUILD_DIR] [-r RTL_DIR] [TEST ...]"
       echo "TEST selects runs by +test name; with none every run is made."
-      echo "BUILD_DIR defaults to build/tb."
+      echo "BUILD_DIR defaults to build/tb. RTL_DIR takes the place of rtl/ in the"
+      echo "design files, for a modified copy of the sources."
       exit 0 ;;
     *) SELECT+=("$1"); shift ;;
   esac
@@ -73,14 +79,15 @@ if [ ! -f design.json ]; then
   echo "run_bench: design.json not found" >&2
   exit 2
 fi
-mapfile -t RTL_FILES < <(python3 - <<'EOF'
-import glob, json
+mapfile -t RTL_FILES < <(RTL_DIR="$RTL_DIR" python3 - <<'EOF'
+import glob, json, os
 seen = []
 for pattern in json.load(open("design.json"))["files"]:
     for name in sorted(glob.glob(pattern)) or [pattern]:
         if name not in seen:
             seen.append(name)
-print("\n".join(seen))
+rtl = os.environ["RTL_DIR"].rstrip("/")
+print("\n".join(rtl + name[3:] if name.startswith("rtl/") else name for name in seen))
 EOF
 )
 
@@ -152,7 +159,7 @@ run_one() {
     verdict=FAIL
   fi
   local figure
-  figure=$(grep -h '^FIGURE lane_cycles_per_pixel' "$log" | awk '{print " lane_cycles_per_pixel " $3}')
+  figure=$(grep -h '^FIGURE \(dark_[a-z]*_\)\?lane_cycles_per_pixel' "$log" | awk '{printf " %s %s", $2, $3}')
   {
     printf "%-4s  LANES=%s  %-56s %6s s%s\n" "$verdict" "$lanes" "$name" "$took" "$figure"
     if [ "$verdict" = FAIL ]; then

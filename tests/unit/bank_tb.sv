@@ -7,7 +7,7 @@
 module bank_tb;
   import flim_pkg::*;
 
-  localparam real PERIOD         = 8.474;
+  localparam real PERIOD         = 8.000;
   localparam real DRIVE_DELAY    = 1.0;
   localparam int  LANE_SHARE     = RECORDS / LANES;
   localparam int  READ_LATENCY   = 4;

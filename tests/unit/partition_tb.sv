@@ -11,7 +11,7 @@ module partition_tb;
   localparam int     SETTINGS   = 64;
   localparam int     WARM_UP    = 64;
   localparam longint STALL      = 400000;
-  localparam real    PERIOD     = 8.474;
+  localparam real    PERIOD     = 8.000;
 
   // ==========================================================================
   // Clock, reset and device

@@ -7,7 +7,7 @@
 module read_latency_tb;
   import flim_pkg::*;
 
-  localparam real    PERIOD      = 8.474;
+  localparam real    PERIOD      = 8.000;
   localparam int     LIMIT       = 4;
   localparam int     WINDOW      = 8;
   localparam int     PIXELS      = 2 * RECORDS;

@@ -56,7 +56,7 @@ for lanes in 1 2; do
     > "$BUILD/build_lanes$lanes.log" 2>&1 || fail "build LANES=$lanes failed, see $BUILD/build_lanes$lanes.log"
 
   log=$BUILD/${TEST}_lanes$lanes.log
-  timeout 300 "$dir/Vflim_fitter_tb" +test="$TEST" +period_ns=8.474 > "$log" 2>&1
+  timeout 300 "$dir/Vflim_fitter_tb" +test="$TEST" +period_ns=8.000 > "$log" 2>&1
   grep -q "^BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log" || fail "$TEST LANES=$lanes did not pass, see $log"
 
   lines=$(grep -c "^SIDE_WAIT" "$log")
