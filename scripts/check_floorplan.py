@@ -13,8 +13,6 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCAN_FLOP = "sg13g2_sdfrbp_1"
-# Sizing after stitching may give a scan flip-flop the double drive.
-SCAN_FLOPS = {SCAN_FLOP, "sg13g2_sdfrbp_2"}
 # Latches are dl[lh]*; the delay cells (dlygate*) that hold repair adds are not.
 FLOP_PATTERN = re.compile(r"^sg13g2_(s?df\w*|dl[lh]\w*)$")
 CLOCK_GATE_PATTERN = re.compile(r"^sg13g2_s?lgcp_\d+$")
@@ -310,7 +308,7 @@ class Netlist:
                 continue
             master = self.design["components"][component]["master"]
             through = self.pass_pins(component)
-            if master in SCAN_FLOPS and pin == "SCD":
+            if master == SCAN_FLOP and pin == "SCD":
                 steps.append(("flop", component))
             elif self.master(component)["class"] == "BLOCK" and pin.startswith("scan_in"):
                 steps.append(("block", component, pin))
@@ -427,8 +425,8 @@ def check_chains(report, design, netlist, expected):
             problems.append(f"{scan_in} ends on a synchronizer's first stage {flops[-1]}")
         summary.append(f"{scan_in} {len(flops)}")
     components = design["components"]
-    scan_flops = {n for n, c in components.items() if c["master"] in SCAN_FLOPS}
-    plain = sorted(n for n, c in components.items() if FLOP_PATTERN.match(c["master"]) and c["master"] not in SCAN_FLOPS)
+    scan_flops = {n for n, c in components.items() if c["master"] == SCAN_FLOP}
+    plain = sorted(n for n, c in components.items() if FLOP_PATTERN.match(c["master"]) and c["master"] != SCAN_FLOP)
     if plain:
         problems.append(f"{len(plain)} flip-flops are not {SCAN_FLOP}, such as {plain[0]}")
     missing = sorted(scan_flops - set(covered))

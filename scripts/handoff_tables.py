@@ -152,6 +152,8 @@ def read_pin(reader, name):
             pin["use"] = reader.statement()[0]
         elif keyword == "SHAPE":
             reader.statement()
+        elif keyword in ("ANTENNAMODEL", "ANTENNAGATEAREA", "ANTENNADIFFAREA"):
+            pin.setdefault("antenna", []).append((keyword, reader.statement()))
         elif keyword == "PORT":
             pin["shapes"] += read_shapes(reader)
         elif keyword == "END":

@@ -20,18 +20,16 @@ set block [ord::get_db_block]
 unset_case_analysis [get_ports scan_en]
 
 # sg13g2_buf_1 is kept out of repair, as at the top (flow/top/place.tcl).
-# Sizing may take a scan flip-flop to sg13g2_sdfrbp_2: the lane's stage and
-# first-bin registers drove up to 0.16 pF from sg13g2_sdfrbp_1 with 0.7 to
-# 1.0 ns of clock-to-output at 8.000 ns.
-set_dont_use [concat [lsearch -all -inline -not $dont_use_cells sg13g2_sdfrbp_2] sg13g2_buf_1]
+# sg13g2_sdfrbp_2 stays out too: sized to it, a flip-flop's SCD and SCE were
+# unconnected in the written database (run r13 of release 2.0).
+set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # At 0.75 the placer spread the lane's multiplier stages over the whole band
-# (-1.19 ns after placement at 8.000 ns); 0.85 gave -0.52 ns on the same
-# netlist (runs p6 and p8 of release 2.0).
+# (-1.19 ns after placement at 8.000 ns, run r10 of release 2.0).
 set density 0.85
 global_placement -density $density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
 
@@ -153,7 +151,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr cells
-  if {[string match sg13g2_sdfrbp_* [$master getName]]} {
+  if {[$master getName] eq $scan_flop_master} {
     incr flops
   }
   set cell_area [expr {$cell_area + [$block dbuToMicrons [$master getWidth]] * [$block dbuToMicrons [$master getHeight]]}]

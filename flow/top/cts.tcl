@@ -419,7 +419,7 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.35 -repair_tns 100
 
 # Hold with scan_en free, so that the shift paths are repaired too. This is
 # the last hold repair, and extracted wires are faster than the estimate, so

@@ -121,15 +121,17 @@ detailed_placement -incremental
 
 # Setup repair
 # scan_en takes its functional value again while repairing, because the
-# shift paths run at 40 ns and would only draw repair effort.
+# shift paths run at 40 ns and would only draw repair effort. The margin is
+# the top's loss from placement to extraction on run T9 (0.31 ns), since
+# nothing after routing buys setup.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.35 -repair_tns 100
 detailed_placement -incremental
 
 # A second pass sizes against the legalized positions of the first one.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.35 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 detailed_placement -incremental
 check_placement -verbose

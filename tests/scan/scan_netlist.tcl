@@ -203,6 +203,22 @@ for {set index 0} {$index < $chain_count} {incr index} {
 }
 close $table
 
+# Every scan flip-flop of the level must lie in a chain. A flip-flop whose scan
+# pins lost their nets leaves the chains whole but shorter.
+set chained 0
+dict for {index flops} $chain_flops {
+  incr chained [llength $flops]
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[cell_kind [$inst getMaster]] eq "scan_flop"} {
+    incr scan_flops
+  }
+}
+if {$chained != $scan_flops} {
+  lappend problems "[expr {$scan_flops - $chained}] of $scan_flops scan flip-flops are in no chain"
+}
+
 # Flat vectors, highest chain first, since Icarus takes no array parameters
 set length_words {}
 foreach length [lreverse $lengths] {

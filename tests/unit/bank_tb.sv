@@ -84,6 +84,7 @@ module bank_tb;
     .bin_width    (bin_width),
     .threshold    (threshold),
     .iter_limit   (iter_limit),
+    .min_count    (),
     .job_valid    (job_valid),
     .job_side     (job_side),
     .job_first    (job_first),
