@@ -185,6 +185,36 @@ dict for {inst master} $masters {
 set placed [lmap inst $placed {expr {$inst in $resized ? [continue] : $inst}}]
 puts "eco: [llength $resized] cells resized"
 
+# Registers on clock trunks
+# A register that the tree builder hung on a net of its own buffers
+# (clkbuf_*) sees the trunk's far-end slew (210 ps at the typical corner on
+# run r16, against the limit of 150 ps). It gets a buffer of its own beside
+# it, which brings its clock to the depth of the leaves. Leaf nets that also
+# drive the tree stage's balance buffers are left alone.
+set trunk_index 0
+foreach pin [sta::all_registers -clock_pins -clock clk] {
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set buffers [get_pins -quiet -of_objects $net -filter "direction==input"]
+  set buffers [lmap load $buffers {
+    expr {[string match clkbuf_* [get_full_name [get_cells -of_objects $load]]] ? $load : [continue]}
+  }]
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  set net_name [get_full_name $net]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins [list $pin] \
+    -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+    -buffer_name eco_clock_pin_buf_$trunk_index -net_name eco_clock_pin_net_$trunk_index
+  puts "eco: [get_full_name $pin] on trunk $net_name gets a leaf buffer"
+  lappend touched_nets $net_name [get_full_name [get_nets -of_objects $pin]]
+  incr trunk_index
+}
+
 # Hold
 # Delay cells at both corners, with scan_en free so that the shift paths are
 # repaired too.
@@ -298,6 +328,7 @@ foreach line [concat $summary_lines [figure_lines after]] {
 puts $summary [format "%-32s %10d" "port hold cells" [dict size $hold_pins]]
 puts $summary [format "%-32s %10d" "resized cells" [llength $resized]]
 puts $summary [format "%-32s %10d" "hold cells" $hold_buffers]
+puts $summary [format "%-32s %10d" "register clock pins off trunks" $trunk_index]
 puts $summary [format "%-32s %10d" "electrical repair buffers" $repaired]
 puts $summary [format "%-32s %10d" "router markers" $markers]
 dict for {pin line} $hold_pins {

@@ -1,0 +1,243 @@
+.. ===========================================================================
+.. release2.rst : release 2.0 runs, 125 MHz attempts and 118 MHz build
+.. ===========================================================================
+
+================================================
+FLIM Lifetime Fitter: Release 2.0 Runs
+================================================
+
+Release 2.0 rebuilds both levels from RTL with release 1.1's function folded
+into the sources, without the post-route clock ECO of releases 1.0 and 1.1.
+Its target was the 125 MHz grade (``clk`` at 8.000 ns). The partition missed
+it after the attempts of section 1, so the release is built at the period
+that closes, the 118 MHz grade (8.474 ns), and the goal ``period_ns`` of
+8.0 ns stays in ``signoff/pending`` with the best figure and its cause. The
+flow takes the grade from ``CORE_PERIOD_NS`` (8.474 ns unless given), and
+every run below was made at eight threads unless stated.
+
+Placement figures are the flow's own (``reports/3_place_summary.txt``),
+with ideal clocks, scan flip-flops, clock gates, 5% OCV and 0.25 ns of setup
+uncertainty at the slow corner. Path groups come from
+``find_timing_paths`` on the placed database, one path an endpoint, with
+register bit indices folded.
+
+1 Attempts at 8.000 ns
+======================
+
+The folded RTL of commit ``e252033`` with release 1.0's flow left placement
+at -0.557 ns (run r1). Its worst paths, each in the lane or the update unit,
+are listed below with their slack after placement. Every one of them is a
+product or a sum of about 35 gates between two scan flip-flops, so at
+8.000 ns each needs 0.6 to 0.7 ns to reach the placement exit of +0.15 ns
+(Design Review, row F4).
+
+================================================================ ========= ====
+Path group (run r1, 8.000 ns)                                     slack ns  ends
+================================================================ ========= ====
+update ``s_valid`` to the exponential's scaled input (D1)          -0.557    12
+lane ``first[10]`` to the gradient sum ``g``                       -0.522     7
+lane ``et_abs_s9`` to ``v_high_s10`` (stage 9 product)             -0.425     7
+lane ``recip_r`` to ``rho_high_s8`` (stage 7 product)              -0.318    10
+lane ``v_s11`` to ``f_low_s12`` (stage 11 product)                 -0.313     8
+lane ``et_abs_s11`` to ``f_high_s12``                              -0.202     9
+lane ``e_sum_s1`` to ``e_low_s2``                                  -0.143     5
+update ``seed_difference`` to ``held_seed`` (seed product)         -0.125     9
+================================================================ ========= ====
+
+Three kinds of change were tried, each judged at placement on the same
+floorplan. The table gives each run and what it gained.
+
+===== ========================================================== =========== ==========
+Run   Change (period 8.000 ns unless stated)                     WNS ns      TNS ns
+===== ========================================================== =========== ==========
+r1    commit ``e252033``, release 1.0's flow                     -0.557      -12.607
+r2    sizing margin 0.2 ns, ``sg13g2_sdfrbp_2`` allowed            -0.608      -13.357
+r3    repair with rebuffering and cloning                          -1.307      -49.918
+r4    ``sg13g2_sdfrbp_2`` allowed, placement density 0.85          -0.490      -12.699
+r5    ABC delay target 6.5 ns (with ``s_newton``)                  -0.885      -18.811
+r6    the divider's ABC script on all logic                       synthesis only: 61,151 cells
+r7    Booth multipliers in place of carry-save trees               stopped in synthesis
+r8    placement's 7,524 timing buffers removed                    stopped, -4.0 ns in repair
+r10   ``s_newton`` and the gradient clear of commit ``a9b1316``     -1.192      -26.235
+r12   run r10 with density 0.85 and ``sg13g2_sdfrbp_2``            -0.522      -5.602
+r15   run r12 with the seed product over two cycles               -0.415      -4.892
+r17   run r15 without ``sg13g2_sdfrbp_2`` (commit ``d76da16``)      -0.322      -3.981
+===== ========================================================== =========== ==========
+
+The same netlists at 8.474 ns gave -0.383 ns (r9, with ``s_newton`` only),
+-0.325 ns (r11, as r10), -0.093 ns (r13, as r12), +0.053 ns (r14, as r15)
+and +0.036 ns (r16, as r17, the release run of section 2).
+
+*Physical* (r2 to r4, r8, r12). The stage and first-bin registers of the lane
+drove up to 0.16 pF from ``sg13g2_sdfrbp_1`` with 0.7 to 1.0 ns of
+clock-to-output, and the placer had spread the lane's multiplier stages over
+the whole band at a density of 0.75 (0.59 reached). Allowing
+``sg13g2_sdfrbp_2`` in sizing and placing at 0.85 gained 0.07 ns on run r1's
+netlist and 0.67 ns on run r10's. The double-drive flip-flop was then found
+with ``SCD`` and ``SCE`` unconnected in the written databases of runs r14 and
+r15 (68 flip-flops in no chain; restoring the nets in the session did not
+survive the database), so it is kept out of sizing again and only the
+density stays in the flow (run r17). Rebuffering in repair strung buffers on
+side paths (-1.307 ns), and removing the buffers that timing-driven placement
+leaves behind cost 4 ns of repair, so neither is used.
+
+*Synthesis* (r5 to r7). ABC already maps for delay: its own estimate of the
+worst path is 6.38 ns at a target of 8 ns and 5.93 ns at 6.5, 5.5 or 5 ns,
+where it stops, and the placed netlists are no faster. The divider's script
+(``map -D 5000`` with buffering and sizing) on all logic gave 61,151 cells
+without buffers, over the size bar of 54,000 by 7,151. Booth encoding would
+free about 3,500 cells, but the synthesis script's check that no gate exists
+before the divider's marking stopped it, and it was not pursued.
+
+*RTL, at the cause* (r10 to r15, commit ``a9b1316``). The exponential's input
+select has a register of its own, the gradient sum of a slot's first bin is
+cleared a cycle ahead on its move into ring position 2, and the seed product
+is formed over the first two of its four holding cycles. None changes a
+latency, the locked bench passes unchanged and the turnaround stays 16
+cycles. At 8.000 ns five groups remain after run r17, three of them by more
+than 0.25 ns:
+
+================================================================ ========= ====
+Path group (run r17, 8.000 ns)                                    slack ns  ends
+================================================================ ========= ====
+lane ``et_abs_s11`` to ``f_high_s12`` (stage 11 product)           -0.322     3
+update ``s_newton`` to the exponential's scaled input (D1)         -0.311    12
+lane ``rho_s9`` to ``v_high_s10`` (stage 9 product)                -0.279     6
+lane ``recip_r`` to ``rho_high_s8`` (stage 7 product)              -0.105     1
+lane ``e_factor_s1`` to ``e_high_s2``, ``e_low_s2``                -0.053     3
+================================================================ ========= ====
+
+Each is one multiplication of an 18 to 20-bit operand by a 12 to 17-bit one
+in one cycle: the exponential's scaling by log2(e) and the lane's 20 x 14
+partial products, whose sums take the next stage, which itself has 0.4 ns
+less than it needs at 8.000 ns (``v_high_s10`` to ``v_s11``, +0.075 ns at
+8.474 ns). With the 16-cycle turnaround and the 4-cycle read fixed, no stage
+can be added, so the 125 MHz grade needs faster multipliers than this
+synthesis gives. That is left open, and the release is built at 8.474 ns.
+
+2 Partition run r16 (8.474 ns)
+==============================
+
+``make finish-part abstract-part`` built run r16 from commit ``d76da16``
+with an empty partition folder in 42 min of wall time. Synthesis gave 53,779
+cells without buffers (size bar 54,000) and 6,878 flip-flops. The stage
+table sets it beside run f15 of release 1.0, whose clock ECO after routing
+put 910 registers behind useful-skew buffers.
+
+=========================================== ============ ============
+Figure (slow corner)                        f15          r16
+=========================================== ============ ============
+Placement, setup WNS (estimate)             -0.113 ns    +0.036 ns
+Tree stage, setup WNS (estimate)            -0.168 ns    +0.016 ns
+Registers skewed by the tree stage          25           3
+Global route, setup WNS (estimate)          not kept     -1.165 ns
+Routed, setup WNS (global-route estimate)   -1.013 ns    -1.165 ns
+Routed, setup WNS (extracted)               -0.246 ns    +0.023 ns
+Registers skewed after routing              910          0
+Final, setup WNS (extracted)                +0.039 ns    +0.023 ns
+Final, hold WNS fast (extracted)            +0.042 ns    +0.064 ns
+Hold cells of the tree stage                681          733
+Register clock arrival, mean                2.017 ns     1.897 ns
+Register skew, all registers                0.398 ns     0.288 ns
+=========================================== ============ ============
+
+The post-route stage found no setup path under its target of 0.03 ns, no
+hold miss and no slew or capacitance over 90% of its limit, so it resized no
+cell and added no repair buffer (D3). A first sign-off run of the routed
+database failed one item: the clock pin of ``u_update.u_exp.k_s1[0]`` saw
+209.9 ps of slew at the typical corner (limit 150 ps), because the tree
+builder had hung that register on a trunk net that also drives six leaf
+buffers (``clknet_6_5__leaf_clk_regs``). The post-route stage now gives any
+register on a net of the tree's own buffers a buffer of its own; on run r16
+it found that register and ``g_lane[0].u_lane.result_d[11]``, and the stage,
+finishing and views were run again (12 min). Their clocks moved 0.05 to
+0.19 ns later, and the register skew over all registers rose from 0.249 to
+0.288 ns. The three registers that the
+tree stage skewed are one bit each of ``f_high_s12``, ``rho_high_s8`` and
+``v_low_s10``, 0.09 to 0.10 ns after the mean, listed by
+``scripts/check_targets.py clock`` (3 of at most 68).
+
+2.1 Correlation
+---------------
+
+The routing stage now appends timing from extraction at sign-off's factors
+after detailed routing (D5). The table follows the worst path of the routed
+run, from ``et_abs_s11[0]`` to ``f_high_s12[31]`` (stage 11 product).
+
+=============================== =========== ============= ===========
+Stage                           WNS         data path     launch clock
+=============================== =========== ============= ===========
+Placement (ideal clock)          +0.036 ns
+Tree stage (estimate)            +0.016 ns
+Global route (estimate)          -1.165 ns   8.986 ns      2.138 ns
+Detailed route (extracted)       +0.023 ns   7.818 ns      1.962 ns
+=============================== =========== ============= ===========
+
+The gap of 1.19 ns between global route and extraction is over 0.10 ns. Its
+cause is the estimate's wire model: every cell of the path reads 10 to 20%
+slower on the global routes with the kit's layer resistance and capacitance
+than on the extracted wires, 1.17 ns over the 35 cells of the data path, and
+the clock branches 0.18 ns later. The estimate at global route is therefore
+not used to judge an idea. Placement and the tree stage stood within 0.02 ns
+of the extracted result on this run, so the loss from placement to
+extraction was 0.013 ns, against 0.133 ns on run f14.
+
+2.2 Placement exit
+------------------
+
+The partition left placement at +0.036 ns, short of the +0.15 ns that the
+plan asks (Design Review, row F4), and was routed because the tree stage had
+kept +0.016 ns and release 1.0's loss of 0.133 ns was mostly the clock
+ECO's balance, which is gone. The extracted result confirmed the choice.
+Its worst paths after placement, all in the lane, are listed below.
+
+================================================================ ========= ====
+Path group (run r16, 8.474 ns, placement)                         slack ns  ends
+================================================================ ========= ====
+lane ``v_s11`` to ``f_high_s12`` (stage 11 product)                +0.036     1
+lane ``rho_s9`` to ``v_high_s10`` (stage 9 product)                +0.037     2
+lane ``et_abs_s9`` to ``v_high_s10``                               +0.053     3
+lane ``et_s9`` to ``g_low_s10``                                    +0.053     1
+lane ``recip_r`` to ``rho_high_s8`` (stage 7 product)              +0.056     3
+================================================================ ========= ====
+
+3 Top run R3 (8.474 ns)
+=======================
+
+Placement trials R1 and R2 ran the top against views of the placed
+partition of run r13, to judge the reorder buffer's change of commit
+``a9b1316`` (F2) and the top's repair margin. Run R1, with release 1.0's
+setup margin of 0.05 ns, left placement at +0.111 ns on the dispatcher's
+decode (``beat_data[31]`` to ``bw_data[28]``), with no reorder slot mark
+among the ten worst paths; run T9's worst path had been the write valid
+into the slot marks. Run R2 repairs setup to 0.35 ns, the top's loss from
+placement to extraction on run T9 (F4), and left +0.356 ns. Run R3 is the
+release run, built by ``make finish-top`` against run r16's views.
+
+3.1 Clock insertion
+-------------------
+
+The target of D4 is a clock arrival of at most 2.8 ns at the top's registers
+(slow corner). Run R3's tree stage clocks them 3.464 to 3.701 ns after
+``clk`` (mean 3.589 ns), behind 14 delay buffers at the root, so the target
+is missed. The tree stage's balance report gives the limit:
+
+.. code-block:: text
+
+   clk, top registers                         3.464 ns   3.701 ns   3.589 ns
+   macro clock pin                                 pin     offset        sum neighbours difference  buffers
+   u_reorder_buf.u_rob_odd.u_macro/A_CLK      2.356 ns   1.200 ns   3.556 ns   3.599 ns  -0.043 ns       17
+   u_reorder_buf.u_rob_even.u_macro/A_CLK     2.351 ns   1.200 ns   3.551 ns   3.600 ns  -0.049 ns       17
+   u_part3/clk                                1.599 ns   1.989 ns   3.589 ns   3.588 ns   0.001 ns        9
+   u_part2/clk                                1.591 ns   1.989 ns   3.580 ns   3.588 ns  -0.007 ns       12
+   u_part1/clk                                1.562 ns   1.989 ns   3.551 ns   3.586 ns  -0.035 ns        9
+   u_part0/clk                                1.622 ns   1.989 ns   3.611 ns   3.587 ns   0.024 ns       12
+
+Two causes set it, each about 3.55 ns. The reorder macros sit in the east
+column, about 4.3 mm from the clock port on the west edge, and their
+branches of 17 buffers arrive at 2.35 ns, while the macros must lead the
+registers that feed them by 1.20 ns for hold on their inputs (specification,
+section 7.3). The partitions' registers sit 1.99 ns behind their clock pin
+(2.02 ns on run f15), and the branches to the east partitions take 1.56 to
+1.62 ns. Reaching 2.8 ns needs both a shorter reorder branch or a smaller
+lead, and a partition insertion under about 1.2 ns.
