@@ -14,8 +14,8 @@ requirements before design work, hunting ordinary-operation faults, faults in
 limits, errors and mode changes, and faults in the budgets. A second reading of
 the plan raised six further cases, which are entered in section 3. The
 signed-off layouts were read as a hand-off twice, on the outline of runs f12
-and T7 (section 4) and at release 1.0 (section 5), and the plan of release 1.1
-was read as well (section 6). Each row gives the failing case, its severity,
+and T7 (section 4) and at release 1.0 (section 5), and the plans of release
+1.1 (section 6) and release 2.0 (section 7) were read as well. Each row gives the failing case, its severity,
 the change made and the test or run that covers it. Test names are the
 testbench runs listed in the testbench's README (``tb/README.rst``) or the unit
 benches under ``tests/unit``.
@@ -291,7 +291,7 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
      - Setup at global route and before the clock ECO on the next full
        rebuild. For release 1.1, the slack item at both corners in the
        sign-off runs of ``fit_partition_eco`` and ``flim_fitter_eco``.
-     - yes, to the next full rebuild
+     - no, closed by release 2.0's partition run r16 (section 7)
    * - D2
      - Eight surviving mutants show behaviour that no test checks. Partition
        mutants 4, 8, 26, 27, 90 and 101 and top mutant 110 keep a bank
@@ -335,7 +335,7 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
        extraction at placement, global route and routing, with the cause of
        the gap.
      - The correlation table in that run record.
-     - yes, to the next full rebuild
+     - no, closed by release 2.0's partition run r16 (section 7)
    * - D6
      - The top's antenna check skips the partitions' inputs. The partition's
        abstract carries no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``, so
@@ -427,3 +427,90 @@ ECO configurations (E5: slack and clocks items at both corners).
        ``fit_partition_eco`` and ``flim_fitter_eco``, and the project's
        clock check of the patched partition.
      - no, fix in release 1.1
+
+7 Review of release 2.0 (125 MHz speed grade)
+=============================================
+
+The plan of release 2.0, release 1.1's function rebuilt from RTL for a core
+clock of 125 MHz (8.000 ns, specification, section 7.6), was read against
+release 1.1's design and release 1.0's flow. The findings are listed below,
+with the runs of the FLIM Lifetime Fitter: Release 2.0 Runs that cover them.
+The 125 MHz grade was not reached (partition -0.322 ns after placement at
+8.000 ns, run r17), and release 2.0 is built at 8.474 ns (partition run
+r16, top run R3).
+
+For the rows of section 5: D1 is closed, since partition run r16 meets
+setup at 8.474 ns from its extraction after routing (+0.023 ns) with no
+clock ECO and 3 registers skewed by the tree stage. D5 is closed by the
+correlation table of that record (section 2.1): the routing stage now
+reports from extraction, and the global-route estimate read 1.19 ns low for
+the reason given there. D3 and D4 are given with the top's run in section
+3 of the record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 28 8 28 24 8
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Open
+   * - F1
+     - A register stage added in the Newton turnaround puts the result into
+       the wrong slot. The lane keeps each slot's values in a ring of four
+       registers and never decodes a slot index, so one more stage on the
+       result path hands the decay factor to the next slot, and a whole ring
+       turn more (20 cycles) breaks the turnaround limit of 18.
+     - serious
+     - The bank read stays at exactly 4 cycles and the turnaround at exactly
+       16 (specification, section 7.6). Paths are cut at their cause without
+       a change of latency.
+     - The turnaround and read-latency tests (``tests/unit/run_partition.sh``
+       and ``tests/unit/run_read_latency.sh``) give 16 and 4 cycles, and the
+       locked bench passes with unchanged results. Both give 16 and 4 on
+       the RTL in CI and on run r16's final netlist (own checks), and the
+       locked bench passes.
+     - no
+   * - F2
+     - The top cannot close at 8.000 ns without a clock ECO of its own,
+       because the reorder buffer's write valid fans out to 1,024 slot
+       marks.
+     - serious
+     - The write tag is decoded by slot group into registers, and the bypass
+       of a write and a read-out of the same slot in one cycle is tested
+       again.
+     - Top setup at global route and at sign-off without clock-ECO buffers,
+       and ``tests/unit/run_reorder.sh``, which writes and reads out one
+       reorder slot in the same cycle. The test passes and fails with its
+       bypass removed. No reorder slot mark is among the ten worst paths
+       of the top's placement (runs R1 to R3).
+     - no
+   * - F3
+     - A new surviving mutant at the release could not be answered in the
+       main bench, because the bench's files and cases are locked.
+     - serious
+     - Checks are added to the main bench in new files, bound into the design
+       and listed in the bench's file lists. The locked files are not
+       changed.
+     - The mutants item of ``signoff run --release`` at both levels. The
+       checkers (``tb/activity_checks.sv``) caught the partition's draw 30
+       of 30 and 18 of 20, but sign-off's design check refuses a main bench
+       that reaches inside the design (``bench/inside``), so they run in
+       ``tb/run_bench.sh`` and CI only. The main bench alone stands at 86.7%
+       and 75.0% in the partition (run r16).
+     - yes, the fix cannot count at a release
+   * - F4
+     - The exit from placement let through a layout that nothing after
+       routing can close.
+     - serious
+     - Each level leaves placement with a setup slack of at least its measured
+       loss from placement to extraction, +0.15 ns in the partition and
+       +0.30 ns at the top, and the slack is confirmed at global route.
+     - The placement and global-route rows of the correlation table in the
+       run record. The top left placement at +0.356 ns (run R3). The
+       partition left it at +0.036 ns (run r16) and was routed on the tree
+       stage's +0.016 ns; its extraction after routing gave +0.023 ns. The
+       global-route estimate reads 1.19 ns low and is not used.
+     - yes, the partition's exit is short of +0.15 ns

@@ -13,20 +13,22 @@ FLIM Lifetime Fitter: Integration Datasheet
 ----------
 
 ``flim_fitter`` fits a mono-exponential lifetime to every pixel histogram of a
-256 x 256 FLIM frame and returns one result word a pixel, in arrival order. It
-is built on IHP SG13G2 for a core clock of 118 MHz (8.474 ns) in two levels.
-The top holds the receive FIFO, parser, registers, dispatcher and a reorder
-buffer of two SRAM macros, and places four copies of the hardened partition
+256 x 256 FLIM frame and returns one result word a pixel, in arrival order.
+Release 2.0 is built on IHP SG13G2 for a core clock of 118 MHz (8.474 ns) in
+two levels. Its 125 MHz grade (8.000 ns) is not closed (section 13). Its function is that of release 1.1 (section 12). The top
+holds the receive FIFO, parser, registers, dispatcher and a reorder buffer of
+two SRAM macros, and places four copies of the hardened partition
 ``fit_partition`` (``u_part0`` to ``u_part3``). Each partition holds a
 histogram bank of four SRAM macros, one fit lane and an update unit. Every
 SRAM is a single-port macro of 512 x 64 bits
-(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um). The ports are
-given in the FLIM Lifetime Fitter: Interface Specification, section 2, and
-its packets and registers in sections 3 and 4.
+(``RM_IHPSG13_1P_512x64_c2_bm_bist``, 784.48 x 191.34 um). The ports are given
+in the FLIM Lifetime Fitter: Interface Specification, section 2, and its
+packets and registers in sections 3 and 4.
 
-The two levels are listed below with the outline of partition run f15 and top
-run T9 (FLIM Lifetime Fitter: Specification, section 8.3). The die of each
-level in the hand-off views is given with its pins in section 2.
+The two levels are listed below with the outline of release 1.0's partition
+run f15 and top run T9 (FLIM Lifetime Fitter: Specification, section 8.3),
+which release 2.0 keeps with its pins, grid and die. The die of each level in
+the hand-off views is given with its pins in section 2.
 
 =================== ====== ======================== ========== ============ ======================
 Level               Copies Die, um                  Area, mm2  Aspect ratio SRAM macros
@@ -74,6 +76,30 @@ File                                Content
 The SDC files source the sign-off tool's installed ``sdc.tcl``, which gives
 the port budgets their reference (section 8). The timing views keep the arcs
 of ``scan_en`` and ``test_mode``, so that the level above sets the mode.
+
+1.4 Throughput
+--------------
+
+The block fits a pixel in about 407 lane cycles with one lane a partition,
+against a limit of 480 cycles, so its frame rate scales with the core clock.
+``make workload-long`` fits one whole frame of 65,536 pixels on the RTL and
+checks every result against the model. It was run on the working tree after
+commit ``a33edf5`` with release 1.1 folded in, at 8.000 ns, and the same
+bench was run again with ``+period_ns=8.474`` for the 118 MHz grade. Both
+runs passed with every result equal to the model's, and gave the figures
+below.
+
+======== ========== ====================== ====================== ================
+Grade    Period     Lane cycles per pixel  Frames a second over   Frames a second,
+                    (best, sustained)      the frame              sustained
+======== ========== ====================== ====================== ================
+125 MHz  8.000 ns   407, 406.4             18.74                  18.77
+118 MHz  8.474 ns   407, 406.4             17.70                  17.72
+======== ========== ====================== ====================== ================
+
+The frame figure counts from the first pixel beat to the last result, 53.4 ms
+at 125 MHz and 56.5 ms at 118 MHz. The limit of 480 lane cycles a pixel
+corresponds to 15.9 frames a second at 125 MHz and 15.0 at 118 MHz.
 
 2 Pins
 ======
@@ -140,11 +166,11 @@ strap pitches, so one set of feed points serves every copy. A chip that feeds
 the top otherwise than from a ring on TopMetal2 at the die edge must analyse
 the top's drop again.
 
-The power and static IR drop of the hand-off runs, from their whole sign-off
-runs (runs f15 and T9), are listed below. Power is that of the bench's
-workload at the typical corner, and the top's figure holds each partition at
-its own. The sum of the levels is the top's drop at a partition plus the
-partition's own, from ``scripts/ir_rails.py``.
+The power and static IR drop of release 1.0's hand-off runs at 8.474 ns, from
+their whole sign-off runs (runs f15 and T9), are listed below. Power is that
+of the bench's workload at the typical corner, and the top's figure holds each
+partition at its own. The sum of the levels is the top's drop at a partition
+plus the partition's own, from ``scripts/ir_rails.py``.
 
 ================= ============ ============ ============ ============
 Level             Power, mW    VDD drop     VSS drop     Limit
@@ -154,6 +180,9 @@ Level             Power, mW    VDD drop     VSS drop     Limit
 both levels                    0.394%       0.354%       3%
 ================= ============ ============ ============ ============
 
+At 125 MHz the dynamic power would rise about 6% with the clock, to about
+102 mW a partition. That figure is an estimate.
+
 4 Clocks
 ========
 
@@ -162,7 +191,8 @@ both levels                    0.394%       0.354%       3%
 
 The two clocks are asynchronous to each other and are listed below. Every
 path is timed at each corner with a derate of 0.95 on early and 1.05 on late
-cell and net delays, and hold uncertainty is 50 ps on both clocks.
+cell and net delays, and hold uncertainty is 50 ps on both clocks. Setup is
+signed off at the slow corner and hold at the slow and fast corners.
 
 ========== ======== ========== ================= ========== ===================================
 Clock      Rate     Period     Setup uncertainty Shift mode Reaches
@@ -170,6 +200,9 @@ Clock      Rate     Period     Setup uncertainty Shift mode Reaches
 ``clk``    118 MHz  8.474 ns   0.25 ns           40 ns      core, every partition, reorder macros
 ``rx_clk`` 100 MHz  10.0 ns    0.30 ns           40 ns      FIFO write side, receive synchronizers
 ========== ======== ========== ================= ========== ===================================
+
+8.474 ns is also the limit of the core period. The 125 MHz grade (8.000 ns)
+would use the same constraints otherwise, and is not closed.
 
 4.2 Partition clock latency
 ---------------------------
@@ -180,11 +213,13 @@ views carry ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``.
 The latest registers of the partition are those behind its useful-skew
 buffers (``*skew_buf*``), which are delayed on purpose, so
 ``max_clock_tree_path`` lies above the arrival of the balanced registers
-(0.35 ns above their mean on run f14). The top is therefore balanced on a
-separate figure, the mean clock arrival at the partition's registers with
-those behind a useful-skew buffer left out, which the slow-corner view
-session writes as ``latency_mean_ns`` into ``fit_partition_clock.txt`` beside
-the views.
+(0.35 ns above their mean on release 1.0's run f14). The top is therefore
+balanced on a separate figure, the mean clock arrival at the partition's
+registers with those behind a useful-skew buffer left out, which the
+slow-corner view session writes as ``latency_mean_ns`` into
+``fit_partition_clock.txt`` beside the views. In release 2.0 the clock-tree
+stage puts at most 1% of a level's registers behind useful-skew buffers, and
+no clock ECO adds more after routing.
 
 4.3 Balance at the top
 ----------------------
@@ -298,17 +333,21 @@ Ports                                        Clock      Direction func, ns  shif
 ``scan_in[10]``, ``scan_out[10]``            ``rx_clk`` both      1.0       10.0
 ============================================ ========== ========= ========= =========
 
-Outputs are loaded with 10 fF. The raw resets ``rst_n`` and ``rx_rst_n`` are
+Outputs are loaded with 10 fF. The budgets are the board's and are the same
+in ns at both grades. The raw resets ``rst_n`` and ``rx_rst_n`` are
 asynchronous to both clocks. Their paths are bounded by
 ``set_max_delay -ignore_clock_latency`` at 8.474 ns in the func mode and 40 ns
-in the shift mode, and carry no hold check.
+in the shift mode, and carry no hold check. The crossings of the receive FIFO
+(the Gray pointers, the read-side release and the FIFO words) are bounded the
+same way at 8.474 ns, the core period, in both modes, without a hold check.
 
 8.3 Partition
 -------------
 
-The partition's ports are budgeted as listed below, all on ``clk``. Of the
-8.224 ns left of the period after setup uncertainty, the partition's SDC
-gives 4.2 ns to the top, which needs about 2.05 ns of it.
+The partition's ports are budgeted as listed below, all on ``clk``, with the
+same figures in ns as in release 1.0. Of the 8.224 ns left of the period after
+setup uncertainty, the partition's SDC gives 4.2 ns to the top, which needs
+about 2.05 ns of it.
 
 ====================================================== ========== ============ ============
 Ports                                                  Direction  func, ns     shift, ns
@@ -328,10 +367,10 @@ Outputs are loaded with 20 fF.
 ================
 
 The macro's clock-to-output at the slow corner is 6.4 to 6.6 ns of the
-8.474 ns period, which leaves about 1.0 ns for the access path, so every
-data-out register sits within about 100 um of its macro's pins with
-nothing but wire before it, and a data-out net carries no more than about
-300 um of wire. The read bus then has a full cycle from the data-out
+8.474 ns period, which leaves about 1.0 ns for the access path (about 0.5 ns at
+8.000 ns), so every data-out register sits within about 100 um of its macro's
+pins with nothing but wire before it, and a data-out net carries no more than
+about 300 um of wire. The read bus then has a full cycle from the data-out
 registers to the select register across the band, and the lane's operand
 register takes the select register's word in the next cycle. The macros are
 clocked early for their input hold, which also lengthens the access path's
@@ -351,9 +390,9 @@ It writes ``read_bus_fit_partition.txt`` and ``read_bus_flim_fitter.txt``
 (``--out``, by default ``build/read_bus``), each with a summary of every stage
 of every macro and the full path of each macro's access stage, and
 ``read_bus_LEVEL_stages.rpt`` with the full path of every stage. The worst
-setup slack of each stage on the final databases of runs f15 and T9 is listed
-below in ns. The next stage in the partition is the lane's own path from the
-select register and is shared by the four macros.
+setup slack of each stage on the final databases of release 1.0's runs f15 and
+T9, at 8.474 ns, is listed below in ns. The next stage in the partition is the
+lane's own path from the select register and is shared by the four macros.
 
 ============================================= ============ ============ ============
 Macro                                         access       bus          next
@@ -366,10 +405,10 @@ Macro                                         access       bus          next
 ``u_reorder_buf.u_rob_odd.u_macro``                  2.091        5.427        5.849
 ============================================= ============ ============ ============
 
-The worst access path of each level is excerpted below. The macro's clock
-leads its data-out register's by 0.35 ns in the partition and 0.78 ns at the
-top, because the macros are clocked early for their input hold, and the
-access path gains that lead.
+The worst access path of each level in release 1.0 is excerpted below. The
+macro's clock leads its data-out register's by 0.35 ns in the partition and
+0.78 ns at the top, because the macros are clocked early for their input hold,
+and the access path gains that lead.
 
 .. code-block:: text
 
@@ -401,11 +440,11 @@ HANDOFF_NO_BUILD=1`` collects what the build folders hold without rebuilding
 either level, and ``HANDOFF_RUNS="fit_partition=NAME flim_fitter=NAME"``
 names the runs in the manifest. The tables of section 2 are written by
 ``python3 scripts/handoff_tables.py --part-run NAME --top-run NAME`` from the
-default build folders. The steps are listed below with their wall times on
-the build machine.
+default build folders.
 
-The steps of runs f15 and T9 are listed below with their wall times on the
-build machine (15 cores), where other runs went on beside most of them.
+The steps of release 1.0's runs f15 and T9 are listed below with their wall
+times on the build machine (15 cores), where other runs went on beside most
+of them.
 
 =============================================== ============================================================= ======= ==========
 Command                                         Result                                                        Threads Wall time
@@ -426,7 +465,8 @@ measured, since the runs above were started one by one.
 11 Open items
 =============
 
-The items below stand open at hand-off, each with its cause.
+The items below stood open at the hand-off of release 1.0 (runs f15 and T9),
+each with its cause.
 
 * The partition's setup margin is +0.039 ns at sign-off (runs f14 and f15).
   It was reached by the clock ECO from -0.246 ns at the routed database,
@@ -447,12 +487,36 @@ The items below stand open at hand-off, each with its cause.
   no limit on it.
 * The spine was kept at 146 rows (551.88 um). Lowering it was not tried.
 
+Release 2.0 sets a target against each of the first four items, as listed
+below. Whether the runs of release 2.0 meet them is recorded in their run
+records.
+
+================================ ============================== ==============================================
+Item                             Release 1.0                    Release 2.0 target
+================================ ============================== ==============================================
+Partition setup closure          +0.039 ns, reached by the      closed at the cause of each path without a
+                                 clock ECO from -0.246 ns       post-route clock ECO at either level, leaving
+                                                                placement with at least the measured loss to
+                                                                extraction (+0.15 ns in the partition,
+                                                                +0.30 ns at the top), confirmed at global
+                                                                route
+Registers behind useful-skew     935 of 6,830 in the partition  at most 1% of a level's registers, at the
+buffers                                                         clock-tree stage only
+Electrical repair at the top     four rounds                    routing repair that keeps 10% margin under
+                                                                each capacitance and slew limit
+Clock arrival at the top's       3.37 to 3.57 ns after ``clk``  at most 2.8 ns after ``clk`` at the slow corner
+registers
+================================ ============================== ==============================================
+
 12 Release 1.1
 ==============
 
 Release 1.1 is the minimum-count ECO on the routed databases of release 1.0
 (partition run m2 on run f15, top run M5 on run T9, record in
-``runs/eco_min_count.rst``). For the chip it changes the following.
+``runs/eco_min_count.rst``). Releases 1.0 and 1.1 are built from commit
+``a33edf5``, where ``make signoff`` builds release 1.0 and then applies the
+ECO of release 1.1 to its routed databases. For the chip release 1.1 changes
+the following against release 1.0.
 
 * No pin, pin shape, pin order, outline, keep-out or supply of either level
   changes, and no start cell moves.
@@ -468,6 +532,34 @@ Release 1.1 is the minimum-count ECO on the routed databases of release 1.0
   ``ANTENNADIFFAREA`` (outputs) from the patched netlist
   (``scripts/lef_antenna.py``). The top's ECO repaired the nets across the
   edges that then broke the rule with antenna diodes.
-* The bank map, the macros and the bank read latency are unchanged.
-  ``make handoff`` still collects release 1.0's views; the views of release
-  1.1 stand in ``build/eco``.
+* The bank map, the macros and the bank read latency are unchanged. At
+  commit ``a33edf5``, ``make handoff`` collects release 1.0's views, and the
+  views of release 1.1 stand in ``build/eco``.
+
+13 Release 2.0
+==============
+
+Release 2.0 is rebuilt from RTL with release 1.1's function in the sources,
+and without a clock ECO after routing. It was planned as a 125 MHz grade.
+The partition missed 8.000 ns by 0.322 ns after placement and by 0.368 ns
+once routed, on three products (FLIM Lifetime Fitter: Release 2.0 Runs,
+section 1), so it is built at 118 MHz. It replaces releases 1.0 and 1.1 for new builds.
+For the chip it changes the following against release 1.1.
+
+* The core clock is 118 MHz (8.474 ns), as in release 1.1 (section 4.1). The
+  frame rates of both grades are given in section 1.4.
+* The result stream and registers are those of release 1.1, and every result
+  equals that of release 1.1's model in every bit.
+* No pin, pin order, outline, keep-out, grid or supply of either level
+  changes, and the die of each level is that of release 1.0. The macros stay
+  where release 1.0 placed them (FLIM Lifetime Fitter: Bank and Macro Map,
+  section 3).
+* The bank read latency (4 cycles) and the Newton turnaround (16 cycles) are
+  unchanged.
+* The port budgets are unchanged in ns at both levels. The bounds of the
+  resets and of the receive FIFO's crossings follow the core period
+  (section 8.2).
+* There is no clock ECO. The stage after routing only resizes cells and
+  repairs hold, slew and capacitance. ``make handoff`` collects the views of
+  the full rebuild, and the tables of section 2 are written again from its
+  runs.

@@ -20,6 +20,11 @@ IRF-convolved mono-exponential model. Results return to the top
 (``flim_fitter``), where a reorder buffer restores arrival order before they
 leave on the 64-bit result stream.
 
+Release 2.0 has the function of release 1.1, rebuilt from RTL without a
+clock ECO after routing. It was planned as a 125 MHz speed grade, which the
+partition did not reach, and is built at the 118 MHz grade of releases 1.0
+and 1.1 (section 7.6).
+
 The block is implemented on IHP SG13G2 and closed at the slow corner
 (1.08 V, 125 C) with 5% OCV, with hold also checked at the fast corner. It
 holds about 84,000 cells and 18 single-port SRAMs of 512 x 64 bits
@@ -292,7 +297,7 @@ data-out register at the macro's pin edge, the half and side select register,
 and the bin select into the lane's operand register. Nothing but wire lies
 between ``A_DOUT`` and the data-out register, because the macro's
 clock-to-output (6.4 to 6.6 ns at the slow corner) leaves about 1.0 ns of the
-8.474 ns period (section 7.2).
+8.474 ns period, and about 0.5 ns of 8.000 ns (section 7.2).
 
 4.3 Lane
 --------
@@ -359,14 +364,35 @@ Cycles per pixel, against the limit of 480                       410       411
 
 A side's fit time is 16 x 1,638 = 26,208 cycles with one lane and
 8 x 1,644 = 13,152 cycles with two. A side of 64 records is 2,048 receive
-beats, which take 20.48 us, or 2,417 core cycles, at the full receive rate,
-so all four free sides fill in 9,667 cycles. The design relies on that fill
-time being shorter than a side's fit time, which holds at both ``LANES``
-values, so a lane never waits for a full side in the sustained workload.
+beats, which take 20.48 us at the full receive rate, or 2,560 core cycles at
+125 MHz (2,417 at 118 MHz), so all four free sides fill in 10,240 cycles.
+The design relies on that fill time being shorter than a side's fit time,
+which holds at both ``LANES`` values, so a lane never waits for a full side
+in the sustained workload.
 
-At 410 cycles per pixel, four lanes fit 1.15 million pixels a second, which
-is 17.6 frames a second of 65,536 pixels. The limit of 480 cycles gives
-exactly 15 frames a second.
+At 410 cycles per pixel, four lanes fit 1.22 million pixels a second at
+125 MHz, which is 18.6 frames a second of 65,536 pixels, and 17.6 frames a
+second at 118 MHz. The limit of 480 cycles gives 15.9 frames a second at
+125 MHz and exactly 15 at 118 MHz.
+
+``make workload-long`` fits one whole frame of 65,536 pixels (seed 2001, six
+passes each) on the RTL with one lane a partition and compares every result
+with the model. It was run on the working tree after commit ``a33edf5`` with
+release 1.1 folded in, and gave the figures below. The 118 MHz column is the
+same bench run again with ``+period_ns=8.474``, because the make target fixes
+the period at 8.000 ns. Both runs ended with ``BENCH PASS`` and no result
+differing from the model.
+
+=========================================== ================ ================
+Figure                                      125 MHz          118 MHz
+                                            (8.000 ns)       (8.474 ns)
+=========================================== ================ ================
+Lane cycles per pixel, best side             407              407
+Lane cycles per pixel, sustained             406.4            406.4
+Frame time, first pixel to last result       53.355 ms        56.512 ms
+Frames a second over the frame               18.74            17.70
+Frames a second, sustained                   18.77            17.72
+=========================================== ================ ================
 
 5 Clocks, resets and test
 =========================
@@ -376,24 +402,27 @@ exactly 15 frames a second.
 
 The clocks are listed below.
 
-========== ========== ================ =================================
+========== ========== ================= =================================
 Clock      Period     Setup uncertainty Use
-========== ========== ================ =================================
-``clk``    8.474 ns   0.25 ns          core, every partition
-``rx_clk`` 10.0 ns    0.30 ns          FIFO write side, receive resets
-========== ========== ================ =================================
+========== ========== ================= =================================
+``clk``    8.474 ns   0.25 ns           core, every partition
+``rx_clk`` 10.0 ns    0.30 ns           FIFO write side, receive resets
+========== ========== ================= =================================
 
-Hold uncertainty is 50 ps on both. The clocks are asynchronous. In the
-``shift`` mode both run at 40 ns with ``scan_en`` and ``test_mode`` held at 1;
-in the ``func`` mode both are held at 0.
+The core period is limited to 8.474 ns (118 MHz), at which release 2.0 is
+built. Each level's sign-off configuration also holds the goal of 8.0 ns
+(125 MHz), which stays open (section 7.6). The SDCs take the period from
+``CORE_PERIOD_NS``, 8.474 ns unless given. Hold uncertainty is 50 ps on both. The clocks are
+asynchronous. In the ``shift`` mode both run at 40 ns with ``scan_en`` and
+``test_mode`` held at 1; in the ``func`` mode both are held at 0.
 
 The core clock enters on the west edge and is built as one tree from the
 top, each partition's clock pin being a sink whose insertion delay is the
 mean clock latency of the partition's registers. The partition's slow-corner
 view session writes that figure beside the views, leaving out the registers
 that its useful-skew buffers delay, since the view's ``max_clock_tree_path``
-is set by those (0.35 ns above the mean on run f14). ``rx_clk`` reaches only the FIFO write side and
-the receive-domain synchronizers.
+is set by those (0.35 ns above the mean on release 1.0's run f14). ``rx_clk``
+reaches only the FIFO write side and the receive-domain synchronizers.
 
 At the top, the four partition pins and the two reorder macros each take a
 chain of their own from a root buffer beside the clock port, with a buffer at
@@ -403,7 +432,9 @@ arrival of the top registers that talk to it, and a reorder macro 1.20 ns
 before the registers that feed it (section 7.3). The east partitions lie
 about 3.5 mm from the port, and their shortest chains arrive after that
 target, so the register tree starts behind buffers beside the port until
-every chain can reach its target.
+every chain can reach its target. In release 1.0 that put the top's registers
+3.4 to 3.6 ns after ``clk``. Release 2.0 targets a clock arrival at the top's
+registers of at most 2.8 ns after ``clk`` at the slow corner.
 
 In the partition, the tree builder balances the side-gated bank registers
 against the lanes only coarsely. Once the tree is built, the registers of a
@@ -422,26 +453,28 @@ behind a useful-skew buffer (named ``*skew_buf*``), whose launch and hold
 paths keep the reserves of the rule below. ``scripts/check_targets.py``
 reports both groups separately.
 
-After routing, each level runs a clock ECO on its extracted layout, three
-rounds at the partition and one at the top. A register gets a buffer
+Release 1.0 ran a clock ECO on each level's extracted layout after routing,
+three rounds at the partition and one at the top. A register got a buffer
 (``sg13g2_buf_2``, about 0.12 ns at the slow corner and 0.05 ns at the fast
-one) ahead of its clock pin where it misses setup as a capture register, or
-where its clock arrives more than 0.27 ns before the latest balanced
-register, so that the skew stays within 0.30 ns. The buffer goes in only
-where the paths that the register launches keep 0.25 ns after it and the
-hold paths into it keep 0.05 ns after it at each corner. What the buffers
-leave of a setup miss is then repaired by sizing alone, and only the changed
-nets are routed again.
+one) ahead of its clock pin where it missed setup as a capture register, or
+where its clock arrived more than 0.27 ns before the latest balanced
+register, so that the skew stayed within 0.30 ns. The buffer went in only
+where the paths that the register launches kept 0.25 ns after it and the
+hold paths into it kept 0.05 ns after it at each corner. Release 2.0 runs no
+post-route clock ECO of useful-skew buffers at either level. Each path is
+closed at its cause, and the clock-tree stage may put at most 1% of a
+level's registers behind useful-skew buffers.
 
 From release 1.1 ``part_ctrl`` holds MIN_COUNT beside the other
 configuration registers, on the ungated core clock. A configuration word
 arrives only while the lanes and bank sides are idle and their gated clocks
 are stopped, so a register behind either gate would lose the write. The ECO
-of release 1.1 hangs the new flip-flops on new leaf buffers of the ungated
-clock, so that no existing leaf gains load and the balance that the clock ECO
-reached is kept. Setup and hold are checked again at both corners, and the
-ECO must keep both at or above zero without a new useful-skew buffer (Design
-Review, section 5, row D1).
+of release 1.1 hung the new flip-flops on new leaf buffers of the ungated
+clock, so that no existing leaf gained load and the balance that the clock
+ECO reached was kept, and it kept setup and hold at or above zero at both
+corners without a new useful-skew buffer (Design Review, section 5, row D1).
+In release 2.0 these flip-flops are part of the sources and are built with
+the rest of the tree.
 
 5.2 Clock gates
 ---------------
@@ -571,10 +604,10 @@ and the floorplan script computes both from the synthesized netlist.
 
 With the pair centred, the farthest read-bus bit lies about 1,200 um from the
 select register at the band's centre. Macros at the four corners of the core
-were also placed (run f13, placement only): the read bus then reaches about
-1,450 um, and the worst setup slack after placement was -0.506 ns against
--0.138 ns for the centred pair, on the same update-unit path. The centred pair
-is used.
+were also placed (release 1.0's run f13, placement only, at 8.474 ns): the
+read bus then reaches about 1,450 um, and the worst setup slack after
+placement was -0.506 ns against -0.138 ns for the centred pair, on the same
+update-unit path. The centred pair is used.
 
 6.2 Top
 -------
@@ -653,18 +686,21 @@ Ports                                   Clock      Budget
 ======================================= ========== ===================
 
 Every input port is captured and every output port driven by a register next
-to its pin.
+to its pin. The budgets are the board's and stay the same in ns at both speed
+grades.
 
 7.2 SRAM read
 -------------
 
 The macro read path leaves about 1.0 ns of the period: 8.474 ns less the
 clock-to-output of 6.6 ns derated by 5% (6.93 ns), 0.25 ns of uncertainty and
-about 0.3 ns of scan flip-flop setup. Each data-out register therefore sits
-within about 100 um of its pin, and a data-out net carries no more than about
-300 um of wire (0.064 pF). This holds for the bank and the reorder buffer. The
-64-bit read bus then has a full cycle from the data-out registers to the select
-register, across up to 800 um of band.
+about 0.3 ns of scan flip-flop setup (about 0.5 ns at 8.000 ns). Each data-out
+register therefore sits within about 100 um of its pin, and a data-out net
+carries no more than about 300 um of wire (0.064 pF). This holds for the bank
+and the reorder buffer. The early macro clock of section 7.3 adds its lead to
+this margin (0.35 ns in the partition and 0.78 ns at the top on release 1.0's
+runs f15 and T9). The 64-bit read bus then has a full cycle from the data-out
+registers to the select register, across up to 800 um of band.
 
 7.3 SRAM hold
 -------------
@@ -673,29 +709,30 @@ Hold at the macro inputs binds at the slow corner. The data and address hold
 requirement there is about 1.05 ns, against about 0.35 ns of register
 clock-to-output, so each input needs about 0.75 ns more. The macros are
 clocked early by that amount (useful skew), which also lengthens the read
-path's budget; where that is not enough, delay cells go on the per-side write
+path's budget. Where that is not enough, delay cells go on the per-side write
 and address trunk before it branches. At the top, the reorder macros lead the
-registers that feed them by 1.20 ns at the tree stage: on the extracted
-layouts of runs T3 and T4 those registers arrived 0.35 to 0.45 ns earlier than
-the tree stage's estimate, while the macro chains held to it. The byte masks are tied high, because
-only whole words are written.
+registers that feed them by 1.20 ns at the tree stage, because on the
+extracted layouts of release 1.0's runs T3 and T4 those registers arrived
+0.35 to 0.45 ns earlier than the tree stage's estimate, while the macro
+chains held to it. None of these figures depends on the period. The byte
+masks are tied high, because only whole words are written.
 
 7.4 Partition ports
 -------------------
 
-Every partition port is registered inside the partition in both directions,
-so each path across the boundary runs from a register of one level to a
-register of the other. The period less the setup uncertainty
-(8.474 - 0.25 = 8.224 ns) is split about in half. The partition's SDC gives
-every input and output an external delay of 4.2 ns, which leaves 4.02 ns inside
-the partition for up to 800 um of band wire and the register. The top needs
-about 2.05 ns of its 4.2 ns: 0.45 ns of derated clock-to-output, about 1.3 ns
-of buffered wire from the spine to the farthest pin gap and 0.3 ns of clock
-skew. ``rst_n`` leaves a register of the top's reset synchronizer and has the
-same budget, checked as recovery and removal inside the partition. In the
-``shift`` mode the chain ports take half the 40 ns period. Hold across the
-boundary is closed at the top, where the partition's timing view gives the
-real clock latency.
+Every partition port is registered inside the partition in both directions, so
+each path across the boundary runs from a register of one level to a register
+of the other. The period less the setup uncertainty (8.474 - 0.25 = 8.224 ns)
+is split between the levels. The partition's SDC gives every input and output
+an external delay of 4.2 ns, as in release 1.0, which leaves 4.02 ns inside
+the partition (3.55 ns at 8.000 ns) for up to 800 um of band wire and the
+register. The top needs about 2.05 ns of its 4.2 ns: 0.45 ns of derated
+clock-to-output, about 1.3 ns of buffered wire from the spine to the farthest
+pin gap and 0.3 ns of clock skew. ``rst_n`` leaves a register of the top's
+reset synchronizer and has the same budget, checked as recovery and removal
+inside the partition. In the ``shift`` mode the chain ports take half the
+40 ns period. Hold across the boundary is closed at the top, where the
+partition's timing view gives the real clock latency.
 
 7.5 Timing exceptions
 ---------------------
@@ -706,9 +743,12 @@ paths. ``set_max_delay -ignore_clock_latency`` gives the paths a setup bound
 that neither clock tree enters, and ``set_false_path -hold`` removes their hold
 check. The partition's constraints contain case analysis only.
 
-The pairs are listed below with the endpoints that they cover on run T7, and the func mode's are the same on run T8. Both
-exceptions of a pair cover the same endpoints. The shift mode has the same
-pairs, and only the bound of pair 1 differs (40 ns).
+The bounds are the core period, which the SDC takes from ``CORE_PERIOD_NS``.
+The pairs are listed below with the 118 MHz grade's bounds and with the endpoints
+that they cover on release 1.0's run T7 (the func mode's are the same on run
+T8). Both exceptions of a pair cover the same endpoints. The shift mode has
+the same pairs, and only the bound of pair 1 differs (40 ns). Pairs 2 to 5
+keep the functional core period in both modes.
 
 ==== ======================== ========================================== ======== ====== =======
 Pair From                     To                                         Bound    Func   Shift
@@ -744,7 +784,7 @@ and ``beat_last``. A word is written on the same ``rx_clk`` edge that moves the
 write pointer, and the core side loads it only after the pointer has passed
 the three synchronizer stages, at the earliest on the fourth core edge after
 the write. The word is then steady for more than three core periods
-(25.4 ns), and the bound keeps its path well inside that window.
+(24.0 ns), and the bound keeps its path well inside that window.
 
 The case analyses set the mode and cut no functional path. In the func mode
 ``scan_en`` = 0 removes the checks on the scan enable pins (``SCE`` of the
@@ -760,8 +800,9 @@ mode and 2,924 in the shift mode). The paths of pair 1 also end at 16 pins
 without a check, counted once for each exception. These are the inputs of the
 bypass multiplexers and gates in the func mode and four antenna diodes on the
 reset net in the shift mode. The 3,040 pins in all agree with the excepted
-endpoints that the sign-off records for run T7 (run T8 has the same constraints and the same counts in the func mode), over 24 exceptions (12 in each
-mode).
+endpoints that the sign-off records for release 1.0's run T7 (run T8 has the
+same constraints and the same counts in the func mode), over 24 exceptions
+(12 in each mode).
 
 ``scripts/exception_report.sh`` lists every exception of a mode with its
 written reason, the endpoints that it covers and any path that it covers
@@ -770,8 +811,9 @@ the mode without any path exception, and a case analysis against the mode
 before it is applied. The script fails if an exception of the func mode covers
 such a path, or if the report cannot be made. In the shift mode it runs with
 ``--list``, because ``test_mode`` = 1 cuts the synchronized reset paths on
-purpose. An excerpt of its report on run T8 (``6_final.v``, func mode) is
-given below.
+purpose. An excerpt of its report on release 1.0's run T8 (``6_final.v``,
+func mode) is given below. It shows the period and bounds of 8.474 ns, which
+release 2.0's constraints give at the same grade.
 
 .. code-block:: text
 
@@ -800,6 +842,58 @@ given below.
      [11]  set_max_delay        flim_fitter_func.sdc:125                 33 endpoints  same clock: none
      [12]  set_false_path       flim_fitter_func.sdc:126                 33 endpoints  same clock: none
    result: 12 exceptions, 0 cover a same-clock register path
+
+7.6 Speed grades
+----------------
+
+The two speed grades are listed below. Each level's sign-off configuration
+has a goal period of at most 8.0 ns, inside the limit of 8.474 ns
+(section 5.1).
+
+======== ============ ==================================================
+Grade    ``clk``      State
+======== ============ ==================================================
+125 MHz  8.000 ns     target of release 2.0, not met: after placement the
+                      partition misses by 0.322 ns on three products
+                      (FLIM Lifetime Fitter: Release 2.0 Runs, section 1)
+118 MHz  8.474 ns     built by release 2.0 (``CORE_PERIOD_NS`` = 8.474),
+                      and by releases 1.0 and 1.1 at commit ``a33edf5``
+======== ============ ==================================================
+
+At 8.000 ns the exponential's scaling of the Newton step and the lane's 20 x
+14-bit partial products at stages 9 and 11 need about 0.55 ns more than
+synthesis gives, and no stage can be added to them (below). The 125 MHz
+grade is built with ``CORE_PERIOD_NS=8.000`` once they close.
+
+The items below are the same at both grades.
+
+=============================== =================================================
+Item                            Value
+=============================== =================================================
+Function and results            release 1.1's, equal to its model in every bit
+Bank read                       exactly 4 cycles (limit 4)
+Newton turnaround               exactly 16 cycles (limit 18)
+Lane cycles per pixel           at most 480 (407 measured, section 4.5)
+Setup uncertainty               0.25 ns on ``clk``, 0.30 ns on ``rx_clk``
+Hold uncertainty, OCV           50 ps, 5%
+Corners                         setup at slow, hold at slow and fast
+``rx_clk``, shift mode          10.0 ns, both clocks 40 ns in the shift mode
+Port budgets                    the same in ns at both levels (7.1 and 7.4)
+Outline                         pins, grid, die and partition outline of
+                                release 1.0
+=============================== =================================================
+
+The cycle budgets are kept exactly because the lane keeps each slot's values
+in a ring of four registers and never decodes a slot index. One more register
+stage on the result path would put the decay factor into the next slot, and a
+whole ring turn more (20 cycles) would break the turnaround limit of 18.
+Timing paths are therefore cut at their cause without a change of latency.
+The macros may move inside the partition where a path's cause calls for it.
+
+Each level must leave placement with a setup slack of at least its measured
+loss from placement to extraction, +0.15 ns in the partition and +0.30 ns at
+the top, and this slack is confirmed at global route. Routing repair keeps a
+margin of 10% under each capacitance and slew limit.
 
 8 Sizing
 ========
@@ -835,16 +929,22 @@ the size check's bar of 1.5 times that (54,000) at synthesis, with 564 cells
 to spare. Reducing the partition towards its plan would need narrower
 arithmetic formats (a change of the reference model) and is open.
 
-Release 1.1 is an ECO on the routed databases of release 1.0. In each
-partition it adds the 22-bit MIN_COUNT register, one 22-bit comparison a lane
+Release 1.1 was an ECO on the routed databases of release 1.0. In each
+partition it added the 22-bit MIN_COUNT register, one 22-bit comparison a lane
 and a few gates of state, and at the top a 22-bit register with its read path,
-the address map and six more configuration data bits. Its budget is at most
-150 cells a partition and 120 at the top. The partition stands at 53,680 cells
-on run f15 against the size bar of 54,000, so the budget leaves it at least
-170 cells under the bar, and the top (13,033 cells on run T9) stays far below
-its limit of 24,000. Partition run m2 adds 125 cells (53,798 logic cells) and
-top run M5 adds 113, besides the 5 antenna diodes of the top's repair, which
-sign-off does not count (run record of the minimum-count ECO).
+the address map and six more configuration data bits. Its budget was at most
+150 cells a partition and 120 at the top. The partition stood at 53,680 cells
+on release 1.0's run f15 against the size bar of 54,000, so the budget left it
+at least 170 cells under the bar, and the top (13,033 cells on run T9) stayed
+far below its limit of 24,000. Partition run m2 added 125 cells (53,798 logic
+cells) and top run M5 added 113, besides the 5 antenna diodes of the top's
+repair, which sign-off does not count (run record of the minimum-count ECO).
+
+Release 2.0 has the same function with the minimum count folded into the
+sources, and both levels are synthesized again from RTL. The synthesized
+netlists must stay within the size check's bars, 54,000 cells a partition and
+36,000 for the top without its partitions, which are 1.5 times the limits
+above.
 
 8.2 Partition and die size
 --------------------------
@@ -857,7 +957,8 @@ spine and 2 x 11.34 um of margin high, at 1.6:1. With the partition's core
 area fixed, that gives one partition height, found by bisection, which is
 then rounded up to whole rows, and the core width is the least number of sites
 that holds the core area. The figures below are those of the frozen RTL
-(section 8.3), from ``reports/floorplan_derivation.txt`` of runs f14 and f15.
+of release 1.0 (section 8.3), from ``reports/floorplan_derivation.txt`` of
+runs f14 and f15.
 
 ======================================================= =====================
 Item                                                    Value
@@ -884,7 +985,8 @@ more than the partitions need.
 
 The RTL is frozen at commit ``9422c6f``. The outline below was built from it
 in partition run f14 and top run T8, and again from a clean checkout in
-partition run f15 and top run T9.
+partition run f15 and top run T9. Release 2.0 keeps this outline, with the
+pins, grid and die of release 1.0.
 
 =================== ============================ ============ ==============
 Level               Die                          Area         Aspect ratio

@@ -47,22 +47,22 @@ update ``seed_difference`` to ``held_seed`` (seed product)         -0.125     9
 Three kinds of change were tried, each judged at placement on the same
 floorplan. The table gives each run and what it gained.
 
-===== ========================================================== =========== ==========
-Run   Change (period 8.000 ns unless stated)                     WNS ns      TNS ns
-===== ========================================================== =========== ==========
-r1    commit ``e252033``, release 1.0's flow                     -0.557      -12.607
-r2    sizing margin 0.2 ns, ``sg13g2_sdfrbp_2`` allowed            -0.608      -13.357
-r3    repair with rebuffering and cloning                          -1.307      -49.918
-r4    ``sg13g2_sdfrbp_2`` allowed, placement density 0.85          -0.490      -12.699
-r5    ABC delay target 6.5 ns (with ``s_newton``)                  -0.885      -18.811
-r6    the divider's ABC script on all logic                       synthesis only: 61,151 cells
-r7    Booth multipliers in place of carry-save trees               stopped in synthesis
-r8    placement's 7,524 timing buffers removed                    stopped, -4.0 ns in repair
-r10   ``s_newton`` and the gradient clear of commit ``a9b1316``     -1.192      -26.235
-r12   run r10 with density 0.85 and ``sg13g2_sdfrbp_2``            -0.522      -5.602
-r15   run r12 with the seed product over two cycles               -0.415      -4.892
-r17   run r15 without ``sg13g2_sdfrbp_2`` (commit ``d76da16``)      -0.322      -3.981
-===== ========================================================== =========== ==========
+====== ===================================================================== ====== =======
+Run    Change (period 8.000 ns unless stated)                                WNS ns TNS ns
+====== ===================================================================== ====== =======
+r1     commit ``e252033``, release 1.0's flow                                -0.557 -12.607
+r2     sizing margin 0.2 ns, ``sg13g2_sdfrbp_2`` allowed                     -0.608 -13.357
+r3     repair with rebuffering and cloning                                   -1.307 -49.918
+r4     ``sg13g2_sdfrbp_2`` allowed, placement density 0.85                   -0.490 -12.699
+r5     ABC delay target 6.5 ns (with ``s_newton``)                           -0.885 -18.811
+r6     the divider's ABC script on all logic (61,151 cells, synthesis only)
+r7     Booth multipliers in place of carry-save trees (stopped in synthesis)
+r8     placement's 7,524 timing buffers removed (stopped, -4.0 ns in repair)
+r10    ``s_newton`` and the gradient clear of commit ``a9b1316``             -1.192 -26.235
+r12    run r10 with density 0.85 and ``sg13g2_sdfrbp_2``                     -0.522 -5.602
+r15    run r12 with the seed product over two cycles                         -0.415 -4.892
+r17    run r15 without ``sg13g2_sdfrbp_2`` (commit ``d76da16``)              -0.322 -3.981
+====== ===================================================================== ====== =======
 
 The same netlists at 8.474 ns gave -0.383 ns (r9, with ``s_newton`` only),
 -0.325 ns (r11, as r10), -0.093 ns (r13, as r12), +0.053 ns (r14, as r15)
@@ -114,6 +114,12 @@ less than it needs at 8.000 ns (``v_high_s10`` to ``v_s11``, +0.075 ns at
 8.474 ns). With the 16-cycle turnaround and the 4-cycle read fixed, no stage
 can be added, so the 125 MHz grade needs faster multipliers than this
 synthesis gives. That is left open, and the release is built at 8.474 ns.
+
+Run r17 was routed at four threads with ``CORE_PERIOD_NS=8.000`` in
+``build/trial/r125`` to give the best figure at 8.000 ns: the tree stage
+read -0.369 ns, and the routed database extracted at sign-off's factors
+-0.368 ns of setup (TNS -1.536 ns) and +0.022 ns of hold at the fast corner,
+without a clock ECO. Its post-route stage was not run.
 
 2 Partition run r16 (8.474 ns)
 ==============================

@@ -45,3 +45,22 @@ M2,2026-12-24,ECO trial before 0ce62b2 (start T9),flim_fitter,ECO routed (flow e
 M3,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed (flow extraction),0.354,,0.065,,0,,,eco_min_count.rst
 M4,2026-12-24,ECO trial (start T9),flim_fitter,ECO routed; signoff clocks FAIL (new registers' clock slew 187 ps),0.354,,0.065,,0,,,eco_min_count.rst
 M5,2026-12-24,2477cdd (start T9; partition m2),flim_fitter,signoff PASS (whole run),0.354,0.000,0.067,,0,14178,,eco_min_count.rst
+r1,2026-12-24,e252033 (8.000 ns),fit_partition,placement,-0.557,-12.607,,,,,,release2.rst
+r2,2026-12-24,e252033 (8.000 ns; sdfrbp_2 sizing; margin 0.2),fit_partition,placement,-0.608,-13.357,,,,,,release2.rst
+r3,2026-12-24,e252033 (8.000 ns; rebuffering),fit_partition,placement,-1.307,-49.918,,,,,,release2.rst
+r4,2026-12-24,e252033 (8.000 ns; sdfrbp_2; density 0.85),fit_partition,placement,-0.490,-12.699,,,,,,release2.rst
+r5,2026-12-24,e252033 + s_newton (8.000 ns; ABC -D 6500),fit_partition,placement,-0.885,-18.811,,,,53684,,release2.rst
+r6,2026-12-24,e252033 + s_newton (divider ABC script on all logic),fit_partition,synthesis (61151 cells over the bar),,,,,,61151,,release2.rst
+r7,2026-12-24,e252033 + s_newton (Booth),fit_partition,synthesis stopped,,,,,,,,release2.rst
+r8,2026-12-24,e252033 + s_newton (placement buffers removed),fit_partition,placement stopped,,,,,,,,release2.rst
+r9,2026-12-24,e252033 + s_newton (8.474 ns),fit_partition,placement,-0.383,-1.441,,,,,,release2.rst
+r10,2026-12-24,a9b1316 without seed split (8.000 ns),fit_partition,placement,-1.192,-26.235,,,,53709,,release2.rst
+r11,2026-12-24,a9b1316 without seed split (8.474 ns),fit_partition,placement,-0.325,-1.102,,,,53709,,release2.rst
+r12,2026-12-24,r10 + density 0.85 + sdfrbp_2 (8.000 ns),fit_partition,placement,-0.522,-5.602,,,,53709,,release2.rst
+r13,2026-12-24,r12 at 8.474 ns,fit_partition,tree stage,-0.215,-1.088,,,,53709,,release2.rst
+r14,2026-12-24,a9b1316 + sdfrbp_2 (8.474 ns),fit_partition,tree stage; scan pins lost,0.099,0.000,,,,53779,,release2.rst
+r15,2026-12-24,a9b1316 + sdfrbp_2 (8.000 ns),fit_partition,placement; scan pins lost,-0.415,-4.892,,,,53779,,release2.rst
+r16,2026-12-24,72b0a50 (8.474 ns),fit_partition,final (flow extraction),0.023,0.000,0.065,,0,53779,,release2.rst
+r17,2026-12-24,d76da16 (8.000 ns),fit_partition,routed (extracted; placement -0.322),-0.368,-1.536,0.022,,0,53779,,release2.rst
+R1,2026-12-24,a9b1316 (8.474 ns; r13 placed views),flim_fitter,placement,0.111,0.000,,,,,,release2.rst
+R2,2026-12-24,d76da16 (8.474 ns; margin 0.35),flim_fitter,placement,0.356,0.000,,,,,,release2.rst

@@ -11,48 +11,55 @@ result stream. Each partition holds a ping-pong histogram bank of four
 update unit; the top holds the receive FIFO, parser, registers, dispatcher and
 a reorder buffer of two more SRAMs.
 
-![fit_partition routed](doc/images/fit_partition_route.png)
+![fit_partition routed](doc/images/fit_partition_release2.png)
 
-The design is laid out on the sized outline of the specification (section
-8.2): partitions of 2,137.44 x 1,160.46 um and a die of 4,615.20 x
-2,895.48 um (13.36 mm2, 1.594:1). Partition run f15 and top run T9 built the
-frozen RTL of commit `9422c6f` by make from a clean checkout, the partition
-with the scripts of commit `5ba313f` and the top with those of `00723b5`
-(`runs/release.rst`). Both levels end
-**SIGNOFF PASS** in whole sign-off runs with `signoff/pending` empty
-(partition: 29 checks with `--record`, 30 with `--release`; top: 30 checks with `--record`, 31 with `--release`),
-and `scripts/own_checks.sh` passes all 25 of its checks on the same runs.
-The release runs (`signoff run --release`) pass at both levels (see Release 1.0). Release 1.1, the minimum-count ECO on those databases (partition run m2, top run M5), ends SIGNOFF PASS at both levels with its own configurations (see Release 1.1). Figures name their run in `runs/runs.csv`. The
-pictures show runs f15 (above, the same layout as run f14) and T9 (below).
+Release 2.0 is the current build: release 1.1's function folded into the
+sources, rebuilt from RTL on release 1.0's outline (partitions of 2,137.44 x
+1,160.46 um, die of 4,615.20 x 2,895.48 um) without the clock ECO after
+routing that releases 1.0 and 1.1 relied on. Its planned 125 MHz grade
+(8.000 ns) is **not reached**: after three kinds of attempt the partition
+still leaves placement @@P125@@ ns short on three multiplier stages
+(`runs/release2.rst`, section 1), so the goal `period_ns` <= 8.0 stands in
+`signoff/pending` and release 2.0 is built at the **118 MHz grade**
+(8.474 ns, `CORE_PERIOD_NS`, the default). @@STATUS@@
 
-![flim_fitter routed](doc/images/flim_fitter_route.png)
+Releases 1.0 and 1.1 (118 MHz, SIGNOFF PASS, partition runs f15 and m2, top
+runs T9 and M5) are built from commit `a33edf5`; see their sections below.
+At that commit `signoff lock` fails, since the bench is now locked as release
+1.1's patched sources.
+
+![flim_fitter routed](doc/images/flim_fitter_release2.png)
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure on runs f15 and T9 and the check that gave it.
+figure on release 2.0's partition run r16 and top run R3 (commit
+`@@COMMIT@@`, `runs/release2.rst`) and the check that gave it. Figures of
+releases 1.0 and 1.1 are in their sections below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um) | signoff placement and goals, runs f15 and T9 |
-| Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation, run T9 |
-| Partition utilization | 52% at floorplan | 51.99% at floorplan, 58.0% after placement | `scripts/check_targets.py utilization`, run f15 |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0 | partition +0.039 ns; top +0.354 ns | signoff slack, runs f15 and T9 |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run T9 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.043 ns; top +0.067 ns | signoff slack, runs f15 and T9 |
-| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.039 ns (slow), hold +0.045 ns (fast); shift: setup +5.587 ns, hold +0.045 ns | `scripts/flat_timing.sh`, runs f15 and T9 |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.052%, VSS 0.047%; top VDD 0.342%, VSS 0.307% from a ring at the die edge, each partition at its 95.8 mW; both levels VDD 0.394%, VSS 0.354% | signoff ir and `scripts/ir_rails.py`, runs f15 and T9 |
-| Power | reported | partition 95.8 mW; top 425.3 mW with the partitions | signoff power, runs f15 and T9 |
-| Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.7 frames a second at LANES = 1 | bench `+test=workload`; `make workload-long` at commit `b3c2d7b` (RTL `9422c6f`) |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run f15's netlist | `tests/unit/run_read_latency.sh` |
+| Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um), release 1.0's outline | signoff placement and goals |
+| Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation |
+| Partition utilization | 52% at floorplan | 52.1% at floorplan, 57.6% after placement | `scripts/check_targets.py utilization` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 118 MHz: partition @@PSETUP@@; top @@TSETUP@@. 125 MHz: not met, partition -0.322 ns after placement (run r17) | signoff slack; `runs/release2.rst` |
+| Clock ECO after routing | none (release 2.0) | none at either level; the tree stage skewed 3 of 6,878 partition registers | `scripts/check_targets.py clock` |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R3 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition @@PHOLD@@; top @@THOLD@@ | signoff slack |
+| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | @@FLAT@@ | `scripts/flat_timing.sh` |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | @@IR@@ | signoff ir and `scripts/ir_rails.py` |
+| Power | reported | partition @@PPOWER@@; top @@TPOWER@@ | signoff power |
+| Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2)@@LATNET@@ | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Clock skew of the balanced registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.261 ns (0.398 ns over all registers, see the open items); top 0.199 ns; the partitions' registers lie -0.146 to -0.019 ns from the top's mean | `scripts/check_targets.py clock`, runs f15 and T9 |
-| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top`, run T9 |
-| DRC and LVS | no marker, no waiver | clean at both levels | signoff drc, lvs, runs f15 and T9 |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,680 without buffers and ties; top 13,033 | signoff size |
-| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs f15 and T9 | `scripts/check_withdrawn.py` |
-| Mutants | 85% of 30, 70% of 20 in control | partition 30/30, 18/20; top 29/30, 19/20 with the activity testbench (main bench alone: partition 86.7% and 75.0%, top 93.3% and 90.0%) | signoff mutants, frozen RTL `9422c6f` |
-| Coverage | 90% of lines and branches | 100% of lines, 99.7% and 99.8% of branches | signoff coverage, in CI |
+| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.249 ns over every register; top @@TSKEW@@ | `scripts/check_targets.py clock` |
+| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.46 to 3.70 ns, missed (`runs/release2.rst`, section 3.1) | top tree stage |
+| Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top` |
+| DRC and LVS | no marker, no waiver | @@DRC@@ | signoff drc, lvs |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,779 without buffers; top @@TCELLS@@ | synthesis, signoff size |
+| Withdrawn 1024x64 macro | in no view | @@WITHDRAWN@@ | `scripts/check_withdrawn.py` |
+| Mutants | 85% of 30, 70% of 20 in control | @@MUTANTS@@ | signoff mutants |
+| Coverage | 90% of lines and branches | @@COVERAGE@@ | signoff coverage |
 
 ## Own checks
 
@@ -74,6 +81,17 @@ On runs f15 and T9 all 25 pass (29 minutes).
 | No timing exception covers a same-clock register path in `func` | `scripts/exception_report.sh` |
 
 ## Surviving mutants
+
+On release 2.0's RTL (partition run r16's sign-off) the main bench alone
+catches 86.7% of the 30 drawn mutants and 75.0% of the 20 in control logic,
+above the bars of 85% and 70%. The survivors named by sign-off in control
+logic are 105 (`fit_lane` `issue_first`, the match of `PIXEL_UPDATE` stuck
+at 1) and 109 (`part_ctrl` `wr_record` loaded on the inverted
+`word_write`), the same two kinds as release 1.0's 103 and 107 below, which
+change no output from any reachable state. With the bound activity checks
+compiled in, the partition's draw was 30 of 30 and 18 of 20, and the top's
+28 of 30 and 18 of 20 (`tb/README.rst`, section 11); sign-off does not count
+them (see Open items). The rest of this section is release 1.0's.
 
 The mutant check was run again at both levels with
 `signoff run CONFIG --only bench,mutants`, on the frozen RTL of commit
@@ -126,45 +144,87 @@ No formal proof was made.
 
 ## Open items
 
-- The partition's setup margin is +0.039 ns (runs f14 and f15) and +0.003 ns
-  after release 1.1's ECO (run m2), on the same paths (design review, D1). The clock ECO
-  took it from -0.246 ns on the routed database, so the ECO is still a main
-  means of closure there: the update unit's table registers, about 40 gates
-  behind the lane's result registers, miss at the tree stage by up to
-  0.17 ns, and the tree's useful skew cannot delay them further without
-  breaking hold at the fast corner (`runs/outline.rst`, section 3).
-- 935 of the partition's 6,830 registers stand behind useful-skew buffers, 25
-  of the tree stage and 910 of the clock ECO. They are delayed on purpose and
-  kept out of the 0.30 ns budget of the balanced registers, so the spread over
-  every register is 0.398 ns (`scripts/check_targets.py clock` reports both).
-- The top's electrical stage converges by repeated rounds. Each reroute took
-  one more reorder write-data net from under its 300 fF limit to 320 to
-  330 fF, and the fourth round of run T9 found nothing to repair. The nets
-  are left within a few percent of the limit by the routing stage's repair
-  on estimated wires, and that cause is not removed.
-- The top's registers are clocked 3.37 to 3.57 ns after the `clk` port
-  (slow corner, without derate), because the register tree starts behind 14
-  delay buffers so that the chains to the east partitions reach their
-  targets. The statement of work sets no limit on it.
-- The exception list of the specification (section 7.5) counts the shift
-  mode's endpoints on run T7; the func mode's report and excerpt are run T8's,
-  and run T9 has the same constraints.
-- Release 1.0's top (run T9) was signed off without the antennas of nets
-  across the partitions' edges, whose abstract carried no antenna values; the
-  kit's stricter antenna deck, run once by hand on its GDS, found no marker
-  there. Release 1.1's abstract carries them, and the top's antenna item of
-  run M5 covers those nets.
-- `make handoff` collects release 1.0's views. Release 1.1's views stand in
-  `build/eco` and are not yet collected with a manifest.
-- Design review findings D3, D4 and D5 wait for the next full rebuild.
+- The 125 MHz grade (8.000 ns) is not met: after placement the partition
+  misses by 0.322 ns on the lane's stage 7, 9 and 11 products and the
+  exponential's scaling of the Newton step (run r17). Each is one
+  multiplication in one cycle, and the fixed 16-cycle turnaround and 4-cycle
+  read leave no stage to add, so faster multipliers are needed (Booth
+  encoding was stopped by the synthesis script and not pursued). The goal
+  `period_ns` <= 8.0 stands in `signoff/pending` at both levels.
+- The partition left placement at +0.036 ns at 8.474 ns, short of the
+  +0.15 ns exit of the plan (Design Review, row F4); its extraction after
+  routing gave +0.023 ns, so it was kept.
+- The top's registers are clocked 3.46 to 3.70 ns after `clk`, against the
+  plan's 2.8 ns (D4). The reorder macros' branches (2.35 ns to the east
+  column) with their 1.20 ns hold lead, and the partitions' 1.99 ns inner
+  insertion plus their branches, both set about 3.55 ns.
+- Sign-off's design check refuses a main bench that reaches inside the
+  design (`bench/inside`), so the bound activity checks
+  (`tb/activity_checks.sv`) run in `tb/run_bench.sh` and CI but do not count
+  for the mutants item, as the plan (F3) intended. The main bench alone
+  stands at 86.7% and 75.0% in the partition (bars 85% and 70%).
+- Sized to `sg13g2_sdfrbp_2`, a flip-flop lost its `SCD` and `SCE` nets in
+  the written database (runs r14 and r15), so the double-drive flip-flop
+  stays out of sizing. The scan shift test now fails when a flip-flop is in
+  no chain; that was seen once by hand on run r15's database, and CI has no
+  bad database for it.
+- The routing stage's estimate from global routes reads about 1.2 ns below
+  extraction on the partition (runs/release2.rst, section 2.1); ideas are
+  judged from the tree stage and the extraction after routing.
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
-- The partition holds 53,680 cells against a plan of 36,000 (size bar
+- The partition holds 53,779 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
   two-bit-a-stage divider (specification, section 8).
-- Four surviving mutants have no test, because they change no output in any
-  state reachable from reset (see Surviving mutants).
+- Four surviving mutants of release 1.0 have no test, because they change no
+  output in any state reachable from reset (see Surviving mutants).
+
+## Release 2.0
+
+Release 2.0 folds release 1.1's minimum-count patch into the sources (the
+locked bench and its cases are release 1.1's patched sources, and
+`signoff lock` passes), retires the ECO stages, and rebuilds both levels from
+RTL with the causes of design review findings D1, D3, D5 and D6 removed.
+
+- RTL, without a change of latency (the read stays 4 cycles and the
+  turnaround 16, the locked bench passes unchanged): the exponential's input
+  select has its own register; the seed product is formed over two of its
+  four holding cycles; a slot's first bin clears its gradient sum one stage
+  early; the reorder buffer decodes the write's slot group and lap a cycle
+  ahead, so the write valid no longer fans out to 1,024 slot marks (F2,
+  tested by `tests/unit/run_reorder.sh`, with a write and a read-out of one
+  slot in the same cycle).
+- Flow: no clock ECO after routing at either level. The post-route stage
+  only resizes, repairs hold and repairs slew and capacitance with 10%
+  margin (D3), and gives a register hung on a tree trunk a buffer of its
+  own. The tree stage may skew at most 1% of the registers, each listed by
+  the clock check (3 of 6,878 in the partition). The routing stage reports
+  timing from extraction (D5). The partition's abstract carries its pins'
+  antenna values (D6). The partition is placed at a density of 0.85 on
+  release 1.0's outline, and the top repairs setup at placement and at the
+  tree to 0.35 ns.
+- The SDCs take the core period from `CORE_PERIOD_NS` (8.474 ns unless
+  given), and each level's sign-off configuration carries the goal
+  `period_ns` <= 8.0, which stands in `signoff/pending`.
+
+The table gives the release runs, partition r16 and top R3, built by make
+from commit `@@COMMIT@@` (`runs/release2.rst`).
+
+| Figure | Partition (r16) | Top (R3) |
+|---|---|---|
+| Placement, setup WNS (estimate) | +0.036 ns | +0.356 ns |
+| Tree stage, setup WNS (estimate) | +0.016 ns | +0.213 ns |
+| Routed, setup WNS (extracted) | +0.023 ns | @@TROUTE@@ |
+| Final, setup WNS slow (sign-off) | @@PSETUP@@ | @@TSETUP@@ |
+| Final, hold WNS (sign-off) | @@PHOLD@@ | @@THOLD@@ |
+| Registers skewed by the tree stage / after routing | 3 / 0 | 0 / 0 |
+| Register clock arrival, slow corner | 1.80 to 2.09 ns | 3.46 to 3.70 ns |
+| Sign-off, whole run | @@PVERDICT@@ | @@TVERDICT@@ |
 
 ## Release 1.0
+
+This section and the next describe releases 1.0 and 1.1 as they stand at
+commit `a33edf5`, from which both are rebuilt (see Building). The paths
+they name are that commit's.
 
 Release 1.0 is built from the scripts of commit `00723b5` (the partition's
 stages are the same at `5ba313f`) on the frozen RTL
@@ -262,6 +322,7 @@ release 1.0 run gives release 1.0's results on the patched RTL.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
+| `doc/images/` | layout pictures, written by `scripts/layout_image.tcl` from the final databases |
 
 ## Tools
 
@@ -275,13 +336,13 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     bash .ci/run              # the test command: bench at both levels, flow through placement, checks
     make tech                 # build/kit: the kit's views without the withdrawn 1024x64 macro
     make place-part           # fit_partition: synthesis, floorplan and grid, placement with scan
-    make abstract-part        # its LEF and one timing view per corner
-    make finish-part          # fit_partition on to clock tree, routing, clock ECO, GDS and extraction
-    make finish-top           # flim_fitter on to routing, clock ECO and GDS, against the partition's views
-    make eco-part eco-top     # release 1.1: the minimum-count ECO on release 1.0's routed databases
-    make signoff              # both levels to GDS, the ECO, signoff at each, then scripts/own_checks.sh on both releases
+    make abstract-part        # its LEF (with the pins' antenna values) and one timing view per corner
+    make finish-part          # fit_partition on to clock tree, routing, post-route repair, GDS and extraction
+    make finish-top           # flim_fitter on to routing, post-route repair and GDS, against the partition's views
+    make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
-    python3 scripts/handoff_tables.py --part-run f15 --top-run T9   # doc/handoff_tables.rst
+    make finish-part CORE_PERIOD_NS=8.000 PART_DIR=build/trial/r125   # a build at the 125 MHz grade
+    python3 scripts/handoff_tables.py --part-run r16 --top-run R3   # doc/handoff_tables.rst
     scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
     make workload-long        # a whole 256 x 256 frame on the RTL, outside CI (about 4 minutes)
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
@@ -289,5 +350,10 @@ platform files (`FLOW_HOME`), as installed on the build machine.
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files. The
-routing and ECO stages run at eight threads (`PART_THREADS`, `TOP_THREADS`),
-as the recorded runs did; the router's result depends on that count.
+routing and post-route stages run at eight threads (`PART_THREADS`,
+`TOP_THREADS`), as the recorded runs did; the router's result depends on that
+count. `CORE_PERIOD_NS` sets the core period of a build (8.474 ns unless
+given). Releases 1.0 and 1.1 are rebuilt from their commit:
+`git checkout a33edf5 && make signoff` builds release 1.0 and then release
+1.1's ECO on it; `signoff lock` fails at that commit, because the bench was
+locked later as release 1.1's patched sources.
