@@ -247,3 +247,40 @@ section 7.3). The partitions' registers sit 1.99 ns behind their clock pin
 (2.02 ns on run f15), and the branches to the east partitions take 1.56 to
 1.62 ns. Reaching 2.8 ns needs both a shorter reorder branch or a smaller
 lead, and a partition insertion under about 1.2 ns.
+
+4 Sign-off
+==========
+
+Each level was judged whole with ``signoff run CONFIG --record``, the
+partition in 47 min and the top after it. The partition ended SIGNOFF OPEN:
+28 checks passed, and only the goal ``period_ns`` <= 8.0 is open, listed in
+``signoff/pending`` (the run is at 8.474 ns).
+
+.. code-block:: text
+
+   figures: synth_cells=56676 die_area_um2=2.4804e+06 core_area_um2=2.4521e+06
+   cell_area_um2=1.1381e+06 wire_length_um=3.1892e+06 power_mw=89.722
+   period_ns=8.474 setup_slack_ns=0.022541 hold_slack_ns=0.066901
+   timed_endpoints=32360 exceptions=4 excepted_endpoints=0
+   SIGNOFF OPEN fit_partition (not signed off): 28 passed; open: goals
+
+The first whole run of the partition, on the routed database before the
+post-route stage buffered the two trunk registers, failed only the clock
+slew item (209.9 ps at ``u_update.u_exp.k_s1[0]/CLK``, section 2) and was
+stopped in its DRC step. ``scripts/own_checks.sh`` passed all 25 of its
+checks on runs r16 and R3 in 29 min: flat timing in the func mode +0.023 ns
+of setup (slow) and +0.040 ns of hold (fast), in the shift mode +5.696 ns and
++0.040 ns; partition skew 0.288 ns, top skew 0.198 ns; IR drop of
+both levels 0.376% (VDD) and 0.354% (VSS); read latency 4 cycles on run
+r16's netlist.
+
+The top's whole run (``--record``) started before the partition's run had
+written its report. It passed 26 checks, among them the slack items at every
+corner, electrical after one post-route round (D3, no repair but the four
+trunk registers and one port hold cell), and antenna without a note on the
+partition's inputs (D6). Its LVS item on the partition's GDS ended in an
+error, because no signed-off report of the partition existed yet. Run again
+after the partition's run (``--only lvs,levels,goals``, ``build/lead``),
+LVS passed, ``levels`` stood open on the partition's period goal, and the
+goals could not be judged in a partial run. The whole run's DRC step had not
+ended when this record was written, so the top has no verdict yet.
