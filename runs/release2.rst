@@ -274,13 +274,25 @@ of setup (slow) and +0.040 ns of hold (fast), in the shift mode +5.696 ns and
 both levels 0.376% (VDD) and 0.354% (VSS); read latency 4 cycles on run
 r16's netlist.
 
-The top's whole run (``--record``) started before the partition's run had
-written its report. It passed 26 checks, among them the slack items at every
-corner, electrical after one post-route round (D3, no repair but the four
-trunk registers and one port hold cell), and antenna without a note on the
-partition's inputs (D6). Its LVS item on the partition's GDS ended in an
+The top's first whole run (``--record``) started before the partition's run
+had written its report. It passed 26 checks, among them the slack items at
+every corner, electrical after one post-route round (D3, no repair but the
+four trunk registers and one port hold cell), and antenna without a note on
+the partition's inputs (D6). Its LVS item on the partition's GDS ended in an
 error, because no signed-off report of the partition existed yet. Run again
-after the partition's run (``--only lvs,levels,goals``, ``build/lead``),
-LVS passed, ``levels`` stood open on the partition's period goal, and the
-goals could not be judged in a partial run. The whole run's DRC step had not
-ended when this record was written, so the top has no verdict yet.
+after the partition's run (``--only lvs,levels,goals``), LVS passed and
+``levels`` stood open on the partition's period goal.
+
+The top's whole run was then repeated on the same databases with
+``--record`` (46 min 35 s, of which DRC took 46 min). It ended SIGNOFF OPEN:
+28 checks passed, DRC and LVS among them, and only ``levels`` and ``goals``
+are open, both on the period goal of 8.0 ns, listed in ``signoff/pending``.
+
+.. code-block:: text
+
+   figures: synth_cells=14132 die_area_um2=1.3363e+07 cell_area_um2=524670
+   power_mw=401.386 (macros 358.894) ir_drop_pct=0.3425 drc_violations=0
+   period_ns=8.474 setup_slack_ns=0.666196 hold_slack_ns=0.075459
+   clock_skew_ns=0.198 port_skew_ns=0.145 mutants_percent=96.67
+   control_mutants_percent=95.0 lines_percent=100.0 branches_percent=99.83
+   SIGNOFF OPEN flim_fitter (not signed off): 28 passed; open: levels, goals

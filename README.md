@@ -21,7 +21,7 @@ routing that releases 1.0 and 1.1 relied on. Its planned 125 MHz grade
 still leaves placement 0.322 ns short on three multiplier stages
 (`runs/release2.rst`, section 1), so the goal `period_ns` <= 8.0 stands in
 `signoff/pending` and release 2.0 is built at the **118 MHz grade**
-(8.474 ns, `CORE_PERIOD_NS`, the default). The partition's whole sign-off run (run r16) ends SIGNOFF OPEN with only that goal open and 28 checks passed. The top's whole run (run R3) passed 26 checks by the time of this commit and failed one item, the LVS of the partition's GDS, which it judged before the partition's own run had written its report; run again after it (`signoff run signoff/flim_fitter.toml --only lvs,levels,goals`), LVS passes and `levels` stands open on the partition's goal. The top's DRC step had not ended at this commit. `scripts/own_checks.sh` passes 25 of 25. Neither level is signed off, since only SIGNOFF PASS is.
+(8.474 ns, `CORE_PERIOD_NS`, the default). The partition's whole sign-off run (run r16) ends SIGNOFF OPEN with only that goal open and 28 checks passed. The top's whole run (run R3, `--record`) ends SIGNOFF OPEN with 28 checks passed, DRC and LVS among them, and only `levels` and `goals` open, both on the period goal. `scripts/own_checks.sh` passes 25 of 25. Neither level is signed off, since only SIGNOFF PASS is.
 
 Releases 1.0 and 1.1 (118 MHz, SIGNOFF PASS, partition runs f15 and m2, top
 runs T9 and M5) are built from commit `a33edf5`; see their sections below.
@@ -42,23 +42,23 @@ releases 1.0 and 1.1 are in their sections below.
 | Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um), release 1.0's outline | signoff placement and goals |
 | Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation |
 | Partition utilization | 52% at floorplan | 52.1% at floorplan, 57.6% after placement | `scripts/check_targets.py utilization` |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 118 MHz: partition +0.023 ns; top +0.666 ns (flow extraction; sign-off's slack item passed). 125 MHz: not met, partition -0.322 ns after placement (run r17) | signoff slack; `runs/release2.rst` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 118 MHz: partition +0.023 ns; top +0.666 ns (sign-off, run R3). 125 MHz: not met, partition -0.322 ns after placement (run r17) | signoff slack; `runs/release2.rst` |
 | Clock ECO after routing | none (release 2.0) | none at either level; the tree stage skewed 3 of 6,878 partition registers | `scripts/check_targets.py clock` |
 | Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R3 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.067 ns; top +0.073 ns (flow extraction; sign-off's slack item passed) | signoff slack |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.067 ns; top +0.075 ns (sign-off, run R3) | signoff slack |
 | Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.023 ns (slow), hold +0.040 ns (fast); shift: setup +5.696 ns, hold +0.040 ns | `scripts/flat_timing.sh` |
 | Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.045%, VSS 0.050%; top VDD 0.331%, VSS 0.304% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.376%, VSS 0.354% | signoff ir and `scripts/ir_rails.py` |
-| Power | reported | partition 89.7 mW; top not read out, since its run had not ended | signoff power |
+| Power | reported | partition 89.7 mW; top 401.4 mW, of which the SRAMs 358.9 mW | signoff power |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
 | Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r16's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
 | Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.288 ns over every register; top 0.198 ns; the partitions' registers lie -0.148 to -0.014 ns from the top's mean | `scripts/check_targets.py clock` |
 | Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.46 to 3.70 ns, missed (`runs/release2.rst`, section 3.1) | top tree stage |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top` |
-| DRC and LVS | no marker, no waiver | partition: DRC and LVS clean (run r16); top: LVS clean on the rerun, DRC not ended at this commit | signoff drc, lvs |
+| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r16 and R3) | signoff drc, lvs |
 | Cells | partition 36,000 planned (size bar 54,000) | partition 53,779 without buffers; top 13,103 without buffers | synthesis, signoff size |
 | Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r16 and R3 | `scripts/check_withdrawn.py` |
-| Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 75.0%; top 93.3% and 95.0% | signoff mutants |
+| Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 75.0%; top 96.7% and 95.0% | signoff mutants |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 100% and 99.8% | signoff coverage |
 
 ## Own checks
@@ -223,7 +223,7 @@ from commit `72b0a50` (`runs/release2.rst`).
 | Final, hold WNS (sign-off) | +0.067 ns | +0.073 ns (flow extraction; sign-off's slack item passed) |
 | Registers skewed by the tree stage / after routing | 3 / 0 | 0 / 0 |
 | Register clock arrival, slow corner | 1.80 to 2.09 ns | 3.46 to 3.70 ns |
-| Sign-off, whole run | SIGNOFF OPEN: 28 passed, goal `period_ns` open | not ended: 26 passed, LVS error from the race above (passes on the rerun), DRC running |
+| Sign-off, whole run | SIGNOFF OPEN: 28 passed, goal `period_ns` open | SIGNOFF OPEN: 28 passed, `levels` and goal `period_ns` open |
 
 ## Release 1.0
 
