@@ -16,9 +16,9 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 export KIT
 
 # Speed grade
-# The core period of the build, read by the SDCs. 8.474 ns is the 118 MHz
-# grade; CORE_PERIOD_NS=8.000 builds for 125 MHz.
-CORE_PERIOD_NS ?= 8.474
+# The core period of the build, read by the SDCs: 8.000 ns, the 125 MHz grade
+# of release 2.0. CORE_PERIOD_NS=8.474 builds for 118 MHz.
+CORE_PERIOD_NS ?= 8.000
 CORE_PERIOD_PS := $(shell $(PYTHON) -c 'print(round($(CORE_PERIOD_NS) * 1000))')
 export CORE_PERIOD_NS
 

@@ -3,7 +3,7 @@
   "files": ["rtl/flim_pkg.sv", "rtl/fit_tables_pkg.sv", "rtl/*.sv"],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474},
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
     {"port": "rx_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

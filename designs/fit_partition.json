@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.474, "target_ns": 8.474}
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

@@ -34,7 +34,7 @@ abstract-part:  $(PART_DIR)/views/fit_partition.lef \
 # Synthesis
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/synth.sum: FORCE tech
-	$(STAMP) $@ flow/synth.tcl flow/abc_divider.script flow/common.tcl $(KIT)/stamps/tech.sum $(PART_RTL) \
+	$(STAMP) $@ flow/synth.tcl flow/abc_divider.script flow/abc_product.script flow/common.tcl $(KIT)/stamps/tech.sum $(PART_RTL) \
 	  DEFINES="$(PART_DEFINES)" PERIOD_PS=$(PART_PERIOD_PS)
 
 $(PART_DIR)/1_synth.v: $(PART_DIR)/stamps/synth.sum

@@ -41,7 +41,7 @@ finish-top:    $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
 # parameter, which no netlist reader accepts.
 # The top is synthesized against the partition's views, which are built first.
 $(TOP_DIR)/stamps/synth.sum: FORCE tech abstract-part
-	$(STAMP) $@ flow/synth.tcl flow/abc_divider.script flow/common.tcl $(KIT)/stamps/tech.sum $(TOP_RTL) \
+	$(STAMP) $@ flow/synth.tcl flow/abc_divider.script flow/abc_product.script flow/common.tcl $(KIT)/stamps/tech.sum $(TOP_RTL) \
 	  $(TOP_VIEWS)_slow.lib DEFINES="$(TOP_DEFINES)" PERIOD_PS=$(TOP_PERIOD_PS)
 
 $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/synth.sum

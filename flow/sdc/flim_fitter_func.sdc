@@ -6,9 +6,9 @@
 # Core clock
 # ----------------------------------------------------------------------------
 
-# The core period is the speed grade's: 8.474 ns (118 MHz) unless
-# CORE_PERIOD_NS gives another, such as 8.000 ns for the 125 MHz grade.
-set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.474}]
+# The core period is the speed grade's: 8.000 ns (125 MHz) unless
+# CORE_PERIOD_NS gives another, such as 8.474 ns for the 118 MHz grade.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.000}]
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]

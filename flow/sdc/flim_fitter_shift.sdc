@@ -7,8 +7,8 @@
 # ----------------------------------------------------------------------------
 
 # The crossings below keep the functional core period of the speed grade:
-# 8.474 ns (118 MHz) unless CORE_PERIOD_NS gives another.
-set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.474}]
+# 8.000 ns (125 MHz) unless CORE_PERIOD_NS gives another.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.000}]
 create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
