@@ -64,3 +64,16 @@ r16,2026-12-24,72b0a50 (8.474 ns),fit_partition,final (flow extraction),0.023,0.
 r17,2026-12-24,d76da16 (8.000 ns),fit_partition,routed (extracted; placement -0.322),-0.368,-1.536,0.022,,0,53779,,release2.rst
 R1,2026-12-24,a9b1316 (8.474 ns; r13 placed views),flim_fitter,placement,0.111,0.000,,,,,,release2.rst
 R2,2026-12-24,d76da16 (8.474 ns; margin 0.35),flim_fitter,placement,0.356,0.000,,,,,,release2.rst
+R3,2026-12-24,72b0a50 (8.474 ns),flim_fitter,final (sign-off),0.666,0.000,0.075,,0,13095,,release2.rst
+y1,2026-12-25,dc6d8b5 + trial synthesis: Booth; lane Booth gates at 5.0 ns (8.000 ns),fit_partition,placement,-1.318,-28.907,,,,49689,,release2.rst
+y2,2026-12-25,dc6d8b5 + trial synthesis: y1 and lane sources (8.000 ns),fit_partition,placement,-1.028,-26.293,,,,52178,,release2.rst
+y5,2026-12-25,dc6d8b5 + trial synthesis: y2 and exp/update sources (8.000 ns),fit_partition,placement,-1.276,-9.980,,,,52702,,release2.rst
+z1,2026-12-25,dc6d8b5 + trial synthesis: y1 at 3.0 ns (8.000 ns),fit_partition,placement,-0.577,-6.284,,,,49698,,release2.rst
+z2,2026-12-25,dc6d8b5 + trial synthesis: y5 at 3.0 ns (8.000 ns),fit_partition,placement,-0.880,-8.031,,,,53411,,release2.rst
+z3,2026-12-25,dc6d8b5 + trial synthesis: y5 at 4.0 ns (8.000 ns),fit_partition,placement,-1.264,-10.350,,,,52390,,release2.rst
+b3,2026-12-25,dc6d8b5 + trial synthesis: all products at 5.0 ns (8.000 ns),fit_partition,placement,-0.188,-2.208,,,,51567,,release2.rst
+b4,2026-12-25,dc6d8b5 + trial synthesis: lane products at 5.0 ns (8.000 ns),fit_partition,placement,-0.141,-0.193,,,,51446,,release2.rst
+b5,2026-12-25,dc6d8b5 + trial synthesis: lane products at 4.5 ns (8.000 ns),fit_partition,placement,0.043,0.000,,,,52512,,release2.rst
+c1,2026-12-25,dc6d8b5 + trial synthesis: all products at 4.5 ns (8.000 ns),fit_partition,placement,-0.651,-2.607,,,,52815,,release2.rst
+c2,2026-12-25,dc6d8b5 + trial synthesis: products with exp and recip units at 4.5 ns (8.000 ns),fit_partition,placement,0.063,0.000,,,,53114,,release2.rst
+c3,2026-12-25,dc6d8b5 + trial synthesis: c2 and update unit (8.000 ns),fit_partition,placement,0.028,0.000,,,,53587,,release2.rst

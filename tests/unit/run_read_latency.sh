@@ -167,7 +167,12 @@ for lane in lane_indices:
     prefix = f"g_lane[{lane}].u_lane"
     wanted = [(f"probe_valid[{lane}]", [f"{prefix}.rd_valid"]),
               (f"probe_side[{lane}]", [f"{prefix}.rd_side", f"{prefix}.job_side_q"])]
-    wanted += [(f"probe_record[{lane}][{k}]", [f"{prefix}.rd_record[{k}]"]) for k in range(6)]
+    wanted += [(f"probe_record[{lane}][{k}]", [f"{prefix}.rd_record[{k}]"]) for k in range(5)]
+    # With one lane the bank's half select is the record's top bit
+    # (bank_ctrl: lookup_half = rd_record[l][5]), so synthesis keeps one
+    # register for both, and may give it either name.
+    wanted += [(f"probe_record[{lane}][5]", [f"{prefix}.rd_record[5]"]
+                + ([f"u_bank_ctrl.g_lane_select[{lane}].lookup_half"] if len(lane_indices) == 1 else []))]
     wanted += [(f"probe_word[{lane}][{k}]", [f"{prefix}.rd_word[{k}]"]) for k in range(4)]
     for signal, candidates in wanted:
         found = probe(*candidates)
