@@ -291,7 +291,7 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
      - Setup at global route and before the clock ECO on the next full
        rebuild. For release 1.1, the slack item at both corners in the
        sign-off runs of ``fit_partition_eco`` and ``flim_fitter_eco``.
-     - no, closed by release 2.0's partition run r16 (section 7)
+     - no, closed by release 2.0's partition runs r16 and r18 (section 7)
    * - D2
      - Eight surviving mutants show behaviour that no test checks. Partition
        mutants 4, 8, 26, 27, 90 and 101 and top mutant 110 keep a bank
@@ -314,7 +314,7 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
      - At the next full rebuild, the routing stage repairs with a
        capacitance margin.
      - The electrical item with a single electrical round.
-     - yes, to the next full rebuild
+     - no, closed by release 2.0's top runs R3 and R4 (section 7)
    * - D4
      - The top's registers are clocked 3.4 to 3.6 ns after ``clk``, behind
        14 delay buffers, because the top's tree is delayed to meet the
@@ -323,7 +323,7 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
      - At the next full rebuild, the partition's inner insertion is reduced,
        or the top's tree starts from a point that needs no delay chain.
      - The insertion figures of the project's own clock check.
-     - yes, to the next full rebuild
+     - yes, missed by release 2.0 (3.55 to 3.78 ns, run R4, section 7)
    * - D5
      - The routing stage's timing does not correlate with extraction. Run
        f15's routing stage reports a setup WNS of -1.013 ns and a TNS of
@@ -335,7 +335,7 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
        extraction at placement, global route and routing, with the cause of
        the gap.
      - The correlation table in that run record.
-     - no, closed by release 2.0's partition run r16 (section 7)
+     - no, closed by release 2.0's partition runs r16 and r18 (section 7)
    * - D6
      - The top's antenna check skips the partitions' inputs. The partition's
        abstract carries no ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``, so
@@ -435,17 +435,21 @@ The plan of release 2.0, release 1.1's function rebuilt from RTL for a core
 clock of 125 MHz (8.000 ns, specification, section 7.6), was read against
 release 1.1's design and release 1.0's flow. The findings are listed below,
 with the runs of the FLIM Lifetime Fitter: Release 2.0 Runs that cover them.
-The 125 MHz grade was not reached (partition -0.322 ns after placement at
-8.000 ns, run r17), and release 2.0 is built at 8.474 ns (partition run
-r16, top run R3).
+Three kinds of attempt left the partition 0.322 ns short after placement at
+8.000 ns (run r17), and release 2.0 was first built at 8.474 ns (partition
+run r16, top run R3). A fourth, at the synthesis of the one-cycle products
+(section 1.1 of the record), closed 8.000 ns, and release 2.0 is built at
+125 MHz (partition run r18, top run R4, section 5 of the record).
 
-For the rows of section 5: D1 is closed, since partition run r16 meets
-setup at 8.474 ns from its extraction after routing (+0.023 ns) with no
-clock ECO and 3 registers skewed by the tree stage. D5 is closed by the
-correlation table of that record (section 2.1): the routing stage now
-reports from extraction, and the global-route estimate read 1.19 ns low for
-the reason given there. D3 and D4 are given with the top's run in section
-3 of the record.
+For the rows of section 5: D1 is closed, since partition run r18 meets
+setup at 8.000 ns from its extraction after routing (+0.191 ns) with no
+clock ECO and no register skewed by the tree stage (run r16 did the same at
+8.474 ns). D5 is closed by the correlation tables of the record (sections
+2.1 and 5.1): the routing stage reports from extraction, and the
+global-route estimate reads 0.8 to 1.2 ns low for the reason given there.
+D3 is closed by the top's electrical item after one post-route round (runs
+R3 and R4). D4 stays open: the top's registers are clocked 3.55 to 3.78 ns
+after ``clk`` on run R4, for the reasons of section 3.1 of the record.
 
 .. list-table::
    :header-rows: 1
@@ -470,8 +474,8 @@ the reason given there. D3 and D4 are given with the top's run in section
      - The turnaround and read-latency tests (``tests/unit/run_partition.sh``
        and ``tests/unit/run_read_latency.sh``) give 16 and 4 cycles, and the
        locked bench passes with unchanged results. Both give 16 and 4 on
-       the RTL in CI and on run r16's final netlist (own checks), and the
-       locked bench passes.
+       the RTL in CI and on the final netlists of runs r16 and r18 (own
+       checks), and the locked bench passes.
      - no
    * - F2
      - The top cannot close at 8.000 ns without a clock ECO of its own,
@@ -485,7 +489,8 @@ the reason given there. D3 and D4 are given with the top's run in section
        and ``tests/unit/run_reorder.sh``, which writes and reads out one
        reorder slot in the same cycle. The test passes and fails with its
        bypass removed. No reorder slot mark is among the ten worst paths
-       of the top's placement (runs R1 to R3).
+       of the top's placement (runs R1 to R4). Run R4 closes 8.000 ns with
+       no clock ECO.
      - no
    * - F3
      - A new surviving mutant at the release could not be answered in the
@@ -499,7 +504,8 @@ the reason given there. D3 and D4 are given with the top's run in section
        of 30 and 18 of 20, but sign-off's design check refuses a main bench
        that reaches inside the design (``bench/inside``), so they run in
        ``tb/run_bench.sh`` and CI only. The main bench alone stands at 86.7%
-       and 75.0% in the partition (run r16).
+       and 75.0% in the partition (runs r16 and r18), above the bars of 85%
+       and 70%.
      - yes, the fix cannot count at a release
    * - F4
      - The exit from placement let through a layout that nothing after
@@ -508,9 +514,10 @@ the reason given there. D3 and D4 are given with the top's run in section
      - Each level leaves placement with a setup slack of at least its measured
        loss from placement to extraction, +0.15 ns in the partition and
        +0.30 ns at the top, and the slack is confirmed at global route.
-     - The placement and global-route rows of the correlation table in the
-       run record. The top left placement at +0.356 ns (run R3). The
-       partition left it at +0.036 ns (run r16) and was routed on the tree
-       stage's +0.016 ns; its extraction after routing gave +0.023 ns. The
-       global-route estimate reads 1.19 ns low and is not used.
+     - The placement and global-route rows of the correlation tables in the
+       run record. At 8.000 ns the top left placement at +0.361 ns (run
+       R4). The partition left it at +0.063 ns (run r18) and was routed on
+       the tree stage's +0.171 ns; its extraction after routing gave
+       +0.191 ns. The global-route estimate reads 0.84 ns low and is not
+       used.
      - yes, the partition's exit is short of +0.15 ns

@@ -14,8 +14,9 @@ FLIM Lifetime Fitter: Integration Datasheet
 
 ``flim_fitter`` fits a mono-exponential lifetime to every pixel histogram of a
 256 x 256 FLIM frame and returns one result word a pixel, in arrival order.
-Release 2.0 is built on IHP SG13G2 for a core clock of 118 MHz (8.474 ns) in
-two levels. Its 125 MHz grade (8.000 ns) is not closed (section 13). Its function is that of release 1.1 (section 12). The top
+Release 2.0 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
+two levels, and its constraints also build the 118 MHz grade (8.474 ns,
+section 13). Its function is that of release 1.1 (section 12). The top
 holds the receive FIFO, parser, registers, dispatcher and a reorder buffer of
 two SRAM macros, and places four copies of the hardened partition
 ``fit_partition`` (``u_part0`` to ``u_part3``). Each partition holds a
@@ -166,22 +167,21 @@ strap pitches, so one set of feed points serves every copy. A chip that feeds
 the top otherwise than from a ring on TopMetal2 at the die edge must analyse
 the top's drop again.
 
-The power and static IR drop of release 1.0's hand-off runs at 8.474 ns, from
-their whole sign-off runs (runs f15 and T9), are listed below. Power is that
-of the bench's workload at the typical corner, and the top's figure holds each
-partition at its own. The sum of the levels is the top's drop at a partition
-plus the partition's own, from ``scripts/ir_rails.py``.
+The power and static IR drop of release 2.0's runs at 8.000 ns, from their
+whole sign-off runs (partition run r18, top run R4), are listed below, with
+the power of release 1.0's runs f15 and T9 at 8.474 ns beside them. Power is
+that of the bench's workload at the typical corner, and the top's figure
+holds each partition at its own. The sum of the levels is the top's drop at
+a partition plus the partition's own, from ``scripts/ir_rails.py``.
 
-================= ============ ============ ============ ============
-Level             Power, mW    VDD drop     VSS drop     Limit
-================= ============ ============ ============ ============
-``fit_partition`` 95.8         0.052%       0.047%       1.5%
-``flim_fitter``   425.3        0.342%       0.307%       1.5%
-both levels                    0.394%       0.354%       3%
-================= ============ ============ ============ ============
-
-At 125 MHz the dynamic power would rise about 6% with the clock, to about
-102 mW a partition. That figure is an estimate.
+================= ============ ============ ============ ============ ============
+Level             Power, mW    VDD drop     VSS drop     Limit        Power, mW
+                  (r18, R4)    (r18, R4)    (r18, R4)                 (f15, T9)
+================= ============ ============ ============ ============ ============
+``fit_partition`` 98.0         0.045%       0.060%       1.5%         95.8
+``flim_fitter``   436.8        0.489%       0.328%       1.5%         425.3
+both levels                    0.535%       0.388%       3%
+================= ============ ============ ============ ============ ============
 
 4 Clocks
 ========
@@ -197,12 +197,13 @@ signed off at the slow corner and hold at the slow and fast corners.
 ========== ======== ========== ================= ========== ===================================
 Clock      Rate     Period     Setup uncertainty Shift mode Reaches
 ========== ======== ========== ================= ========== ===================================
-``clk``    118 MHz  8.474 ns   0.25 ns           40 ns      core, every partition, reorder macros
+``clk``    125 MHz  8.000 ns   0.25 ns           40 ns      core, every partition, reorder macros
 ``rx_clk`` 100 MHz  10.0 ns    0.30 ns           40 ns      FIFO write side, receive synchronizers
 ========== ======== ========== ================= ========== ===================================
 
-8.474 ns is also the limit of the core period. The 125 MHz grade (8.000 ns)
-would use the same constraints otherwise, and is not closed.
+The limit of the core period is 8.474 ns (118 MHz). The SDCs take the period
+from ``CORE_PERIOD_NS``, 8.000 ns unless given, and are otherwise the same at
+both grades.
 
 4.2 Partition clock latency
 ---------------------------
@@ -336,10 +337,11 @@ Ports                                        Clock      Direction func, ns  shif
 Outputs are loaded with 10 fF. The budgets are the board's and are the same
 in ns at both grades. The raw resets ``rst_n`` and ``rx_rst_n`` are
 asynchronous to both clocks. Their paths are bounded by
-``set_max_delay -ignore_clock_latency`` at 8.474 ns in the func mode and 40 ns
-in the shift mode, and carry no hold check. The crossings of the receive FIFO
-(the Gray pointers, the read-side release and the FIFO words) are bounded the
-same way at 8.474 ns, the core period, in both modes, without a hold check.
+``set_max_delay -ignore_clock_latency`` at the core period in the func mode
+(8.000 ns at 125 MHz, 8.474 ns at 118 MHz) and 40 ns in the shift mode, and
+carry no hold check. The crossings of the receive FIFO (the Gray pointers, the
+read-side release and the FIFO words) are bounded the same way at the core
+period in both modes, without a hold check.
 
 8.3 Partition
 -------------
@@ -540,14 +542,15 @@ the following against release 1.0.
 ==============
 
 Release 2.0 is rebuilt from RTL with release 1.1's function in the sources,
-and without a clock ECO after routing. It was planned as a 125 MHz grade.
-The partition missed 8.000 ns by 0.322 ns after placement and by 0.368 ns
-once routed, on three products (FLIM Lifetime Fitter: Release 2.0 Runs,
-section 1), so it is built at 118 MHz. It replaces releases 1.0 and 1.1 for new builds.
+and without a clock ECO after routing, for the 125 MHz grade (8.000 ns). The
+grade closed once synthesis mapped the one-cycle products for delay (FLIM
+Lifetime Fitter: Release 2.0 Runs, section 1.1); it was first built at
+118 MHz, which ``CORE_PERIOD_NS=8.474`` still gives. It replaces releases 1.0
+and 1.1 for new builds.
 For the chip it changes the following against release 1.1.
 
-* The core clock is 118 MHz (8.474 ns), as in release 1.1 (section 4.1). The
-  frame rates of both grades are given in section 1.4.
+* The core clock is 125 MHz (8.000 ns), against 118 MHz in release 1.1
+  (section 4.1). The frame rates of both grades are given in section 1.4.
 * The result stream and registers are those of release 1.1, and every result
   equals that of release 1.1's model in every bit.
 * No pin, pin order, outline, keep-out, grid or supply of either level

@@ -12,7 +12,7 @@ FLIM Lifetime Fitter: Specification
 The fitter estimates a fluorescence lifetime for every pixel of a 256 x 256
 SPAD sensor. Pixel histograms arrive on a 32-bit valid/ready stream in the
 receive clock domain (``rx_clk``, 100 MHz), cross into the core clock domain
-(``clk``, 118 MHz) through an asynchronous FIFO, and are parsed and dispatched
+(``clk``, 125 MHz) through an asynchronous FIFO, and are parsed and dispatched
 to four identical hardened partitions (``fit_partition``, instances
 ``u_part0`` to ``u_part3``). Each partition stores pixels in a ping-pong
 histogram bank and fits them by Newton iterations on a recursive
@@ -21,9 +21,8 @@ IRF-convolved mono-exponential model. Results return to the top
 leave on the 64-bit result stream.
 
 Release 2.0 has the function of release 1.1, rebuilt from RTL without a
-clock ECO after routing. It was planned as a 125 MHz speed grade, which the
-partition did not reach, and is built at the 118 MHz grade of releases 1.0
-and 1.1 (section 7.6).
+clock ECO after routing, and is built at the 125 MHz speed grade (8.000 ns,
+section 7.6). The 118 MHz grade of releases 1.0 and 1.1 stays available.
 
 The block is implemented on IHP SG13G2 and closed at the slow corner
 (1.08 V, 125 C) with 5% OCV, with hold also checked at the fast corner. It
@@ -405,14 +404,14 @@ The clocks are listed below.
 ========== ========== ================= =================================
 Clock      Period     Setup uncertainty Use
 ========== ========== ================= =================================
-``clk``    8.474 ns   0.25 ns           core, every partition
+``clk``    8.000 ns   0.25 ns           core, every partition
 ``rx_clk`` 10.0 ns    0.30 ns           FIFO write side, receive resets
 ========== ========== ================= =================================
 
-The core period is limited to 8.474 ns (118 MHz), at which release 2.0 is
-built. Each level's sign-off configuration also holds the goal of 8.0 ns
-(125 MHz), which stays open (section 7.6). The SDCs take the period from
-``CORE_PERIOD_NS``, 8.474 ns unless given. Hold uncertainty is 50 ps on both. The clocks are
+The core period is limited to 8.474 ns (118 MHz). Release 2.0 is built at
+8.000 ns (125 MHz), and each level's sign-off configuration holds the goal of
+at most 8.0 ns (section 7.6). The SDCs take the period from
+``CORE_PERIOD_NS``, 8.000 ns unless given. Hold uncertainty is 50 ps on both. The clocks are
 asynchronous. In the ``shift`` mode both run at 40 ns with ``scan_en`` and
 ``test_mode`` held at 1; in the ``func`` mode both are held at 0.
 
@@ -744,7 +743,8 @@ that neither clock tree enters, and ``set_false_path -hold`` removes their hold
 check. The partition's constraints contain case analysis only.
 
 The bounds are the core period, which the SDC takes from ``CORE_PERIOD_NS``.
-The pairs are listed below with the 118 MHz grade's bounds and with the endpoints
+The pairs are listed below with the 118 MHz grade's bounds (8.000 ns each at
+the 125 MHz grade of release 2.0's build) and with the endpoints
 that they cover on release 1.0's run T7 (the func mode's are the same on run
 T8). Both exceptions of a pair cover the same endpoints. The shift mode has
 the same pairs, and only the bound of pair 1 differs (40 ns). Pairs 2 to 5
@@ -853,17 +853,21 @@ has a goal period of at most 8.0 ns, inside the limit of 8.474 ns
 ======== ============ ==================================================
 Grade    ``clk``      State
 ======== ============ ==================================================
-125 MHz  8.000 ns     target of release 2.0, not met: after placement the
-                      partition misses by 0.322 ns on three products
-                      (FLIM Lifetime Fitter: Release 2.0 Runs, section 1)
-118 MHz  8.474 ns     built by release 2.0 (``CORE_PERIOD_NS`` = 8.474),
-                      and by releases 1.0 and 1.1 at commit ``a33edf5``
+125 MHz  8.000 ns     built by release 2.0 (``CORE_PERIOD_NS`` = 8.000,
+                      the default; FLIM Lifetime Fitter: Release 2.0
+                      Runs, section 5)
+118 MHz  8.474 ns     built by release 2.0 with ``CORE_PERIOD_NS`` = 8.474
+                      (section 2 of those runs), and by releases 1.0 and
+                      1.1 at commit ``a33edf5``
 ======== ============ ==================================================
 
-At 8.000 ns the exponential's scaling of the Newton step and the lane's 20 x
-14-bit partial products at stages 9 and 11 need about 0.55 ns more than
-synthesis gives, and no stage can be added to them (below). The 125 MHz
-grade is built with ``CORE_PERIOD_NS=8.000`` once they close.
+At 8.000 ns the lane's one-cycle products (20 x 14 and 20 x 12 bits at
+stages 7, 9 and 11) and the exponential's scaling of the Newton step, to
+which no stage can be added (below), close only because synthesis
+Booth-encodes every product and maps the products, the exponential unit and
+the reciprocal unit for delay on their own (FLIM Lifetime Fitter: Release 2.0
+Runs, section 1.1). With the default mapping they missed by 0.32 ns after
+placement.
 
 The items below are the same at both grades.
 

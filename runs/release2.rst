@@ -8,12 +8,14 @@ FLIM Lifetime Fitter: Release 2.0 Runs
 
 Release 2.0 rebuilds both levels from RTL with release 1.1's function folded
 into the sources, without the post-route clock ECO of releases 1.0 and 1.1.
-Its target was the 125 MHz grade (``clk`` at 8.000 ns). The partition missed
-it after the attempts of section 1, so the release is built at the period
-that closes, the 118 MHz grade (8.474 ns), and the goal ``period_ns`` of
-8.0 ns stays in ``signoff/pending`` with the best figure and its cause. The
-flow takes the grade from ``CORE_PERIOD_NS`` (8.474 ns unless given), and
-every run below was made at eight threads unless stated.
+Its target is the 125 MHz grade (``clk`` at 8.000 ns). Three kinds of
+attempt (section 1, runs r1 to r17) left the partition 0.322 ns short after
+placement, and release 2.0 was first built at the 118 MHz grade (8.474 ns,
+runs r16 and R3, sections 2 to 4). A fourth attempt at the cause, the
+synthesis of the one-cycle products (section 1.1), closed 8.000 ns, and
+release 2.0 is now built at 125 MHz (runs r18 and R4, section 5). The flow
+takes the grade from ``CORE_PERIOD_NS`` (8.000 ns unless given), and every
+run below was made at eight threads unless stated.
 
 Placement figures are the flow's own (``reports/3_place_summary.txt``),
 with ideal clocks, scan flip-flops, clock gates, 5% OCV and 0.25 ns of setup
@@ -113,13 +115,76 @@ partial products, whose sums take the next stage, which itself has 0.4 ns
 less than it needs at 8.000 ns (``v_high_s10`` to ``v_s11``, +0.075 ns at
 8.474 ns). With the 16-cycle turnaround and the 4-cycle read fixed, no stage
 can be added, so the 125 MHz grade needs faster multipliers than this
-synthesis gives. That is left open, and the release is built at 8.474 ns.
+synthesis gives. Section 1.1 gives them.
 
 Run r17 was routed at four threads with ``CORE_PERIOD_NS=8.000`` in
 ``build/trial/r125`` to give the best figure at 8.000 ns: the tree stage
 read -0.369 ns, and the routed database extracted at sign-off's factors
 -0.368 ns of setup (TNS -1.536 ns) and +0.022 ns of hold at the fast corner,
 without a clock ECO. Its post-route stage was not run.
+
+1.1 Fourth attempt: the products mapped for delay
+-------------------------------------------------
+
+Run r17's worst path, ``et_abs_s11[1]`` to ``f_high_s12[31]`` (a 20 x 14
+product), was read cell by cell after placement: 1.04 ns from the clock to
+the operand's last buffer, 8 XOR levels of carry-save tree to 4.07 ns, and
+then 2.6 ns in the final adder, a chain of ``a221oi_1`` and ``o21ai_1``
+cells close to a ripple carry, with 0.35 ns of setup for the scan
+flip-flop. The same product alone, synthesised as the flow did and timed
+without wires, took 6.17 ns from register to register; with ABC's script of
+the divider (``map -D 5000`` with buffering and sizing) it took 4.56 ns,
+and Booth-encoded with that script 4.64 ns with 15% fewer cells. ABC's
+default script maps against the whole period: its estimate met 8 ns, so it
+recovered area from the final adders, which the placed wires then made
+slow.
+
+The synthesis script (``flow/synth.tcl``) now Booth-encodes every product,
+tags the gates that each product becomes, and maps the tagged gates with a
+script of their own. A trial script with the same steps behind environment
+switches, kept out of the repository, gave the runs below: floorplan and
+placement at 8.000 ns in ``build/trial``, judged by the placement summary
+and the path groups of ``find_timing_paths``.
+
+====== ======================================================================= ====== ======= ======
+Run    Synthesis of the products (8.000 ns)                                    WNS ns TNS ns  cells
+====== ======================================================================= ====== ======= ======
+r17    carry-save trees, ABC's default script (release flow of commit d76da16) -0.322 -3.981  53,779
+y1     Booth; the gates that Booth itself made in the lane mapped at 5.0 ns    -1.318 -28.907 49,689
+y2     y1 and the rest of the lane's sources                                   -1.028 -26.293 52,178
+y5     y2 and the exponential and update units' sources                        -1.276 -9.980  52,702
+z1     y1 at a target of 3.0 ns                                                -0.577 -6.284  49,698
+z2     y5 at 3.0 ns                                                            -0.880 -8.031  53,411
+z3     y5 at 4.0 ns                                                            -1.264 -10.350 52,390
+b3     Booth; every product with its trees and final adders at 5.0 ns          -0.188 -2.208  51,567
+b4     the lane's products at 5.0 ns                                           -0.141 -0.193  51,446
+b5     the lane's products at 4.5 ns                                           +0.043 0.000   52,512
+b6     the lane's products at 4.0 ns (synthesis only, over the size bar)                      56,959
+c1     every product at 4.5 ns                                                 -0.651 -2.607  52,815
+c2     every product, the exponential and reciprocal units at 4.5 ns           +0.063 0.000   53,114
+c3     c2 and the update unit                                                  +0.028 0.000   53,587
+====== ======================================================================= ====== ======= ======
+
+Cells are counted without buffers, against the size bar of 54,000. The y
+and z runs missed their aim: techmap appends its own source to a cell's
+source attribute, so a tag matched exactly reached only the gates that
+Booth encoding makes itself, not the carry-save trees and final adders
+made from them (seen on a single product: 664 of 1,881 gates). The b and c
+runs match the tag anywhere in the attribute. In run c1 the worst group was
+the select ahead of the stage 7 product (``step_stage`` to ``rho_high_s8``),
+in run b5's netlist as the flow first built it the update unit's scaling of
+the Newton step (``s_newton``, -0.186 ns) and the reciprocal's refinement
+(``booth_bits`` to ``recip_r``, -0.134 ns); that netlist differed from run
+b5's only in the tags of the products outside the lane, and its placement
+moved by 0.23 ns. Run c2 maps both units with the products and left no
+group below +0.063 ns (the reciprocal's refinement, then ``rho_low_s8`` to
+``rho_s9`` at +0.081 ns and the update unit's scaling at +0.089 ns). Its
+script became the flow's, and ``make`` reproduced run c2's netlist byte for
+byte and its placement (run r18, section 5).
+
+Placement moves by 0.2 ns or more between netlists that differ in a few
+hundred cells (runs b5, c1 and c2), so a single placement is no proof of a
+margin; the tree stage and extraction after routing are the judges.
 
 2 Partition run r16 (8.474 ns)
 ==============================
@@ -248,8 +313,8 @@ section 7.3). The partitions' registers sit 1.99 ns behind their clock pin
 1.62 ns. Reaching 2.8 ns needs both a shorter reorder branch or a smaller
 lead, and a partition insertion under about 1.2 ns.
 
-4 Sign-off
-==========
+4 Sign-off at 8.474 ns
+======================
 
 Each level was judged whole with ``signoff run CONFIG --record``, the
 partition in 47 min and the top after it. The partition ended SIGNOFF OPEN:
@@ -296,3 +361,128 @@ are open, both on the period goal of 8.0 ns, listed in ``signoff/pending``.
    clock_skew_ns=0.198 port_skew_ns=0.145 mutants_percent=96.67
    control_mutants_percent=95.0 lines_percent=100.0 branches_percent=99.83
    SIGNOFF OPEN flim_fitter (not signed off): 28 passed; open: levels, goals
+
+5 Runs r18 and R4 (8.000 ns)
+============================
+
+``make finish-part abstract-part`` built partition run r18 from commit
+``5b37d33`` (section 1.1) with an empty partition folder in 43 min, and
+``make finish-top`` built top run R4 against its views in 29 min. Synthesis
+gave 53,114 cells without buffers in the partition (size bar 54,000) and
+13,299 at the top. The stage table sets each run beside the 118 MHz run of
+section 2 or 3.
+
+=========================================== ============ ============ ============ ============
+Figure (slow corner)                        r16 (8.474)  r18 (8.000)  R3 (8.474)   R4 (8.000)
+=========================================== ============ ============ ============ ============
+Placement, setup WNS (estimate)             +0.036 ns    +0.063 ns    +0.356 ns    +0.361 ns
+Tree stage, setup WNS (estimate)            +0.016 ns    +0.171 ns    +0.213 ns    +0.156 ns
+Registers skewed by the tree stage          3            0            0            0
+Global route, setup WNS (estimate)          -1.165 ns    -0.648 ns    not kept     +0.351 ns
+Routed, setup WNS (extracted)               +0.023 ns    +0.191 ns    +0.670 ns    +0.799 ns
+Final, setup WNS (extracted)                +0.023 ns    +0.190 ns    +0.666 ns    +0.774 ns
+Final, hold WNS fast (extracted)            +0.064 ns    +0.061 ns    +0.073 ns    +0.074 ns
+Hold cells of the tree stage                733          671          16           16
+Register clock arrival                      1.80-2.09 ns 1.95-2.17 ns 3.46-3.70 ns 3.66-3.85 ns
+=========================================== ============ ============ ============ ============
+
+The partition's post-route stage resized no cell, added one hold buffer and
+two electrical repair buffers, and found no register on a trunk net. The
+top's added two port hold cells and eleven electrical repair buffers, and
+gave six registers on trunk nets a buffer of their own.
+
+5.1 Correlation
+---------------
+
+=============================== ============================ ============================
+Stage                           r18, WNS and worst path      R4, WNS and worst path
+=============================== ============================ ============================
+Placement (ideal clock)         +0.063 ns, ``booth_bits``    +0.361 ns
+                                to ``recip_r``
+Tree stage (estimate)           +0.171 ns                    +0.156 ns
+Global route (estimate)         -0.648 ns, ``booth_bits``    +0.351 ns
+                                to ``recip_r``
+Detailed route (extracted)      +0.191 ns, ``rho_low_s8``    +0.799 ns
+                                to ``rho_s9``
+Final (extracted)               +0.190 ns, as routed         +0.774 ns, ``last_grant``
+                                                             to the reorder ``write_lap``
+=============================== ============================ ============================
+
+The partition's gap between global route and extraction is 0.84 ns, over
+0.10 ns, for the cause given in section 2.1: the global-route estimate
+reads every cell 10 to 20% slower on the kit's layer resistance and
+capacitance than the extracted wires. From placement to extraction the
+partition gained 0.128 ns and the top 0.438 ns, so neither level lost
+slack after placement at 8.000 ns. At the top the gap between the tree
+stage and extraction (0.64 ns) is the same estimate's: the tree stage times
+the top's paths on placement wires, which read slower than extraction on
+the long paths of the spine.
+
+5.2 Placement exit
+------------------
+
+The partition left placement at +0.063 ns, short of the +0.15 ns that the
+plan asks (Design Review, row F4). It was routed because the tree stage gave
++0.171 ns and the loss from placement to extraction had been 0.013 ns on
+run r16; the extraction after routing gave +0.191 ns. The top left
+placement at +0.361 ns, above its exit of +0.30 ns.
+
+5.3 Clock insertion
+-------------------
+
+The partition's registers sit 1.95 to 2.17 ns behind its clock pin (mean
+2.061 ns, 1.897 ns on run r16), so the partition's insertion was not
+shortened. Run R4's tree stage clocks the top's registers 3.554 to 3.780 ns
+after ``clk`` (3.662 to 3.848 ns after the post-route stage), and the target
+of 2.8 ns (D4) is missed for the causes of section 3.1: the reorder macros'
+branches arrive at 2.44 ns with their lead of 1.20 ns, and the partitions'
+2.06 ns of inner insertion follows branches of 1.55 to 1.61 ns.
+
+.. code-block:: text
+
+   clk, top registers                         3.554 ns   3.780 ns   3.689 ns
+   u_reorder_buf.u_rob_odd.u_macro/A_CLK      2.448 ns   1.200 ns   3.648 ns   3.695 ns  -0.047 ns       18
+   u_reorder_buf.u_rob_even.u_macro/A_CLK     2.443 ns   1.200 ns   3.643 ns   3.695 ns  -0.052 ns       18
+   u_part3/clk                                1.585 ns   2.061 ns   3.646 ns   3.684 ns  -0.039 ns        9
+   u_part0/clk                                1.613 ns   2.061 ns   3.673 ns   3.686 ns  -0.012 ns       12
+
+5.4 Sign-off
+------------
+
+The partition's whole run (``signoff run signoff/fit_partition.toml
+--record``, 48 min) ended SIGNOFF PASS with 29 checks passed, and
+``--release`` then passed 30 checks in 14 min 44 s (without the kit's extra
+DRC rules, as for any release of over 10,000 cells). The record:
+
+.. code-block:: text
+
+   figures: synth_cells=62756 die_area_um2=2.4804e+06 cell_area_um2=1.1323e+06
+   wire_length_um=3.1795e+06 power_mw=98.027 period_ns=8 setup_slack_ns=0.19047
+   hold_slack_ns=0.064293 timed_endpoints=32360 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS fit_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The top's whole run (``signoff run signoff/flim_fitter.toml --record``,
+47 min 27 s, of which DRC took 32 min) then ended SIGNOFF PASS with 30
+checks passed, ``levels`` on the partition's passing report and the goal
+``period_ns`` <= 8.0 among them. Electrical passed after the one
+post-route round (worst capacitance 264.3 fF on a reorder write-data net,
+limit 300 fF; D3), and antenna with no note on the partition's inputs (D6).
+By the main bench alone, which binds at a release, mutants stand at 93.3%
+and 90.0%, lines at 100% and branches at 99.8%. The record:
+
+.. code-block:: text
+
+   figures: synth_cells=14347 cell_area_um2=525650 wire_length_um=1.8105e+06
+   power_mw=436.793 (macros 392.114) ir_drop_pct=0.4893 drc_violations=0
+   period_ns=8 setup_slack_ns=0.774341 hold_slack_ns=0.075956
+   clock_skew_ns=0.177 port_skew_ns=0.075
+   SIGNOFF PASS flim_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``signoff run --release`` then passed at both levels: the partition with 30
+checks in 14 min 44 s and the top with 31 in 12 min 49 s, each without the
+kit's extra DRC rules, as for any release of over 10,000 cells. The release
+runs were made in a second work tree holding the same files with its own
+sign-off folder and links to the same build folders, so that the
+partition's release report did not replace the report that the top's
+recording run was reading. No clock-ECO buffer exists at either level, and
+the tree stage skewed no register (``scripts/check_targets.py clock``).

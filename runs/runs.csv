@@ -77,3 +77,5 @@ b5,2026-12-25,dc6d8b5 + trial synthesis: lane products at 4.5 ns (8.000 ns),fit_
 c1,2026-12-25,dc6d8b5 + trial synthesis: all products at 4.5 ns (8.000 ns),fit_partition,placement,-0.651,-2.607,,,,52815,,release2.rst
 c2,2026-12-25,dc6d8b5 + trial synthesis: products with exp and recip units at 4.5 ns (8.000 ns),fit_partition,placement,0.063,0.000,,,,53114,,release2.rst
 c3,2026-12-25,dc6d8b5 + trial synthesis: c2 and update unit (8.000 ns),fit_partition,placement,0.028,0.000,,,,53587,,release2.rst
+r18,2026-12-25,5b37d33 (8.000 ns),fit_partition,final (sign-off),0.190,0.000,0.064,,0,53114,,release2.rst
+R4,2026-12-25,5b37d33 (8.000 ns),flim_fitter,final (sign-off),0.774,0.000,0.076,,0,13299,,release2.rst

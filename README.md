@@ -1,7 +1,7 @@
 # FLIM lifetime fitter
 
 `flim_fitter` is the per-pixel fluorescence-lifetime fitter of a FLIM camera
-processor, implemented on IHP SG13G2 at 118 MHz (125 MHz planned, not yet closed). Pixel histograms of a 256 x 256
+processor, implemented on IHP SG13G2 at 125 MHz (release 2.0). Pixel histograms of a 256 x 256
 SPAD array arrive on a 32-bit receive stream (100 MHz, asynchronous), are
 dispatched to four identical hardened partitions (`fit_partition`,
 `u_part0` to `u_part3`), fitted by Newton iterations on a recursive
@@ -16,12 +16,14 @@ a reorder buffer of two more SRAMs.
 Release 2.0 is the current build: release 1.1's function folded into the
 sources, rebuilt from RTL on release 1.0's outline (partitions of 2,137.44 x
 1,160.46 um, die of 4,615.20 x 2,895.48 um) without the clock ECO after
-routing that releases 1.0 and 1.1 relied on. Its planned 125 MHz grade
-(8.000 ns) is **not reached**: after three kinds of attempt the partition
-still leaves placement 0.322 ns short on three multiplier stages
-(`runs/release2.rst`, section 1), so the goal `period_ns` <= 8.0 stands in
-`signoff/pending` and release 2.0 is built at the **118 MHz grade**
-(8.474 ns, `CORE_PERIOD_NS`, the default). The partition's whole sign-off run (run r16) ends SIGNOFF OPEN with only that goal open and 28 checks passed. The top's whole run (run R3, `--record`) ends SIGNOFF OPEN with 28 checks passed, DRC and LVS among them, and only `levels` and `goals` open, both on the period goal. `scripts/own_checks.sh` passes 25 of 25. Neither level is signed off, since only SIGNOFF PASS is.
+routing that releases 1.0 and 1.1 relied on, at the **125 MHz grade**
+(`clk` at 8.000 ns, `CORE_PERIOD_NS`, the default). The grade closed once
+synthesis Booth-encoded the products and mapped them for delay
+(`runs/release2.rst`, section 1.1). From commit `5b37d33`, partition run
+r18 ends **SIGNOFF PASS** (29 checks, `--record`) and top run R4
+ends **SIGNOFF PASS** (30 checks, `--record`); `signoff run --release` then passed at both levels (30 and 31 checks). `scripts/own_checks.sh` passes 25 of 25 on them.
+The 118 MHz grade (8.474 ns) is built with `CORE_PERIOD_NS=8.474`; its runs
+r16 and R3 of this release are kept in `runs/release2.rst`, sections 2 to 4.
 
 Releases 1.0 and 1.1 (118 MHz, SIGNOFF PASS, partition runs f15 and m2, top
 runs T9 and M5) are built from commit `a33edf5`; see their sections below.
@@ -33,32 +35,32 @@ At that commit `signoff lock` fails, since the bench is now locked as release
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure on release 2.0's partition run r16 and top run R3 (commit
-`72b0a50`, `runs/release2.rst`) and the check that gave it. Figures of
+figure on release 2.0's partition run r18 and top run R4 (commit
+`5b37d33`, `runs/release2.rst`, section 5) and the check that gave it. Figures of
 releases 1.0 and 1.1 are in their sections below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um), release 1.0's outline | signoff placement and goals |
 | Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation |
-| Partition utilization | 52% at floorplan | 52.1% at floorplan, 57.6% after placement | `scripts/check_targets.py utilization` |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 118 MHz: partition +0.023 ns; top +0.666 ns (sign-off, run R3). 125 MHz: not met, partition -0.322 ns after placement (run r17) | signoff slack; `runs/release2.rst` |
-| Clock ECO after routing | none (release 2.0) | none at either level; the tree stage skewed 3 of 6,878 partition registers | `scripts/check_targets.py clock` |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R3 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.067 ns; top +0.075 ns (sign-off, run R3) | signoff slack |
-| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.023 ns (slow), hold +0.040 ns (fast); shift: setup +5.696 ns, hold +0.040 ns | `scripts/flat_timing.sh` |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.045%, VSS 0.050%; top VDD 0.331%, VSS 0.304% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.376%, VSS 0.354% | signoff ir and `scripts/ir_rails.py` |
-| Power | reported | partition 89.7 mW; top 401.4 mW, of which the SRAMs 358.9 mW | signoff power |
+| Partition utilization | 52% at floorplan | 52.0% at floorplan, 57.7% after placement, 61.5% of the free core at the end | `scripts/check_targets.py utilization` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.190 ns, top +0.774 ns; flat +0.190 ns | signoff slack and goals; `scripts/flat_timing.sh` |
+| Clock ECO after routing | none (release 2.0) | none at either level, and the tree stage skewed no register | `scripts/check_targets.py clock` |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R4 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.064 ns; top +0.076 ns; flat +0.064 ns | signoff slack; `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.190 ns (slow), hold +0.064 ns (fast); shift: setup +4.607 ns, hold +0.064 ns | `scripts/flat_timing.sh` |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.045%, VSS 0.060%; top VDD 0.489%, VSS 0.328% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.535%, VSS 0.388% | signoff ir and `scripts/ir_rails.py` |
+| Power | reported | partition 98.0 mW; top 436.8 mW, of which the SRAMs 392.1 mW (typical corner, bench workload, 125 MHz) | signoff power |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r16's netlist | `tests/unit/run_read_latency.sh` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r18's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.288 ns over every register; top 0.198 ns; the partitions' registers lie -0.148 to -0.014 ns from the top's mean | `scripts/check_targets.py clock` |
-| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.46 to 3.70 ns, missed (`runs/release2.rst`, section 3.1) | top tree stage |
+| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.206 ns over every register; top 0.177 ns; the partitions' registers lie -0.198 to -0.050 ns from the top's mean | `scripts/check_targets.py clock` |
+| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.55 to 3.78 ns, missed (`runs/release2.rst`, section 5.3) | top tree stage |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top` |
-| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r16 and R3) | signoff drc, lvs |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,779 without buffers; top 13,103 without buffers | synthesis, signoff size |
-| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r16 and R3 | `scripts/check_withdrawn.py` |
-| Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 75.0%; top 96.7% and 95.0% | signoff mutants |
+| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r18 and R4) | signoff drc, lvs |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,114 without buffers; top 13,299 without buffers | synthesis, signoff size |
+| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r18 and R4 | `scripts/check_withdrawn.py` |
+| Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 75.0%; top 93.3% and 90.0% | signoff mutants |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 100% and 99.8% | signoff coverage |
 
 ## Own checks
@@ -66,7 +68,7 @@ releases 1.0 and 1.1 are in their sections below.
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
 is shown a bad input in CI or in `tests/cases/` and must fail on it.
-On release 2.0's runs r16 and R3 all 25 pass (29 minutes).
+On release 2.0's runs r18 and R4 all 25 pass (26 minutes).
 
 | Check | Script |
 |---|---|
@@ -82,7 +84,7 @@ On release 2.0's runs r16 and R3 all 25 pass (29 minutes).
 
 ## Surviving mutants
 
-On release 2.0's RTL (partition run r16's sign-off) the main bench alone
+On release 2.0's RTL (partition runs r16 and r18) the main bench alone
 catches 86.7% of the 30 drawn mutants and 75.0% of the 20 in control logic,
 above the bars of 85% and 70%. The survivors named by sign-off in control
 logic are 105 (`fit_lane` `issue_first`, the match of `PIXEL_UPDATE` stuck
@@ -144,20 +146,17 @@ No formal proof was made.
 
 ## Open items
 
-- The 125 MHz grade (8.000 ns) is not met: after placement the partition
-  misses by 0.322 ns on the lane's stage 7, 9 and 11 products and the
-  exponential's scaling of the Newton step (run r17). Each is one
-  multiplication in one cycle, and the fixed 16-cycle turnaround and 4-cycle
-  read leave no stage to add, so faster multipliers are needed (Booth
-  encoding was stopped by the synthesis script and not pursued). The goal
-  `period_ns` <= 8.0 stands in `signoff/pending` at both levels.
-- The partition left placement at +0.036 ns at 8.474 ns, short of the
-  +0.15 ns exit of the plan (Design Review, row F4); its extraction after
-  routing gave +0.023 ns, so it was kept.
-- The top's registers are clocked 3.46 to 3.70 ns after `clk`, against the
-  plan's 2.8 ns (D4). The reorder macros' branches (2.35 ns to the east
-  column) with their 1.20 ns hold lead, and the partitions' 1.99 ns inner
-  insertion plus their branches, both set about 3.55 ns.
+- The partition left placement at +0.063 ns at 8.000 ns, short of the
+  +0.15 ns exit of the plan (Design Review, row F4). It was routed on the
+  tree stage's +0.171 ns and extracted at +0.191 ns after routing. Placement
+  moved by 0.2 ns or more between netlists that differ in a few hundred
+  cells (`runs/release2.rst`, section 1.1), so that margin is thin.
+- The top's registers are clocked 3.55 to 3.78 ns after `clk` (tree stage,
+  run R4), against the plan's 2.8 ns (D4). The reorder macros' branches
+  (2.44 ns to the east column) with their 1.20 ns hold lead, and the
+  partitions' 2.06 ns inner insertion plus their branches, both set about
+  3.65 ns. The partition's insertion was not shortened (2.06 ns mean, 1.90 ns
+  on run r16).
 - Sign-off's design check refuses a main bench that reaches inside the
   design (`bench/inside`), so the bound activity checks
   (`tb/activity_checks.sv`) run in `tb/run_bench.sh` and CI but do not count
@@ -168,18 +167,21 @@ No formal proof was made.
   stays out of sizing. The scan shift test now fails when a flip-flop is in
   no chain; that was seen once by hand on run r15's database, and CI has no
   bad database for it.
-- The routing stage's estimate from global routes reads about 1.2 ns below
-  extraction on the partition (runs/release2.rst, section 2.1); ideas are
-  judged from the tree stage and the extraction after routing.
-- `make signoff` from a clean checkout with an empty build folder has not
-  been run for release 2.0. Runs r16 and R3 were built by make in the
-  existing build folder, every stage rerun by its content stamps, and the
-  partition's post-route stage, finishing and views once more after the
-  trunk-register change of commit `72b0a50`.
+- The routing stage's estimate from global routes reads 0.84 ns (run r18)
+  to 1.2 ns (run r16) below extraction on the partition
+  (`runs/release2.rst`, sections 2.1 and 5.1); ideas are judged from the
+  tree stage and the extraction after routing.
+- `make signoff` has not been run for release 2.0 as one uninterrupted
+  command on the final commit. A clean checkout of commit `5b37d33` with an
+  empty build folder rebuilt both levels equal to runs r18 and R4, and the
+  sign-off runs and own checks were completed on it at commits `25a5498`
+  and `7ce3dc8`, which add the runs' records and change no flow file
+  (`runs/release.rst`, section 7).
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
-- The partition holds 53,779 cells against a plan of 36,000 (size bar
+- The partition holds 53,114 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
-  two-bit-a-stage divider (specification, section 8).
+  two-bit-a-stage divider (specification, section 8). Mapping every
+  product for delay at 4.0 ns would need 56,959.
 - Four surviving mutants of release 1.0 have no test, because they change no
   output in any state reachable from reset (see Surviving mutants).
 
@@ -188,7 +190,8 @@ No formal proof was made.
 Release 2.0 folds release 1.1's minimum-count patch into the sources (the
 locked bench and its cases are release 1.1's patched sources, and
 `signoff lock` passes), retires the ECO stages, and rebuilds both levels from
-RTL with the causes of design review findings D1, D3, D5 and D6 removed.
+RTL at 125 MHz with the causes of design review findings D1, D3, D5 and D6
+removed.
 
 - RTL, without a change of latency (the read stays 4 cycles and the
   turnaround 16, the locked bench passes unchanged): the exponential's input
@@ -198,32 +201,41 @@ RTL with the causes of design review findings D1, D3, D5 and D6 removed.
   ahead, so the write valid no longer fans out to 1,024 slot marks (F2,
   tested by `tests/unit/run_reorder.sh`, with a write and a read-out of one
   slot in the same cycle).
+- Synthesis: every product is Booth-encoded, and the products with the
+  exponential and reciprocal units are mapped by ABC on their own with a
+  delay target of 4.5 ns and sizing (`flow/abc_product.script`). ABC's
+  default script had met its own 8 ns estimate on the lane's one-cycle
+  products and left their final adders as near-ripple chains, 0.32 ns short
+  of 8.000 ns after placement (run r17).
 - Flow: no clock ECO after routing at either level. The post-route stage
   only resizes, repairs hold and repairs slew and capacitance with 10%
   margin (D3), and gives a register hung on a tree trunk a buffer of its
   own. The tree stage may skew at most 1% of the registers, each listed by
-  the clock check (3 of 6,878 in the partition). The routing stage reports
-  timing from extraction (D5). The partition's abstract carries its pins'
-  antenna values (D6). The partition is placed at a density of 0.85 on
-  release 1.0's outline, and the top repairs setup at placement and at the
-  tree to 0.35 ns.
-- The SDCs take the core period from `CORE_PERIOD_NS` (8.474 ns unless
+  the clock check (none in run r18 or R4). The routing stage reports timing
+  from extraction (D5). The partition's abstract carries its pins' antenna
+  values (D6). The partition is placed at a density of 0.85 on release 1.0's
+  outline, and the top repairs setup at placement and at the tree to
+  0.35 ns.
+- The SDCs take the core period from `CORE_PERIOD_NS` (8.000 ns unless
   given), and each level's sign-off configuration carries the goal
-  `period_ns` <= 8.0, which stands in `signoff/pending`.
+  `period_ns` <= 8.0.
 
-The table gives the release runs, partition r16 and top R3, built by make
-from commit `72b0a50` (`runs/release2.rst`).
+The table gives the release runs at 8.000 ns, partition r18 and top R4,
+built by make from commit `5b37d33` (`runs/release2.rst`, section 5), and
+the 118 MHz runs r16 and R3 of commit `72b0a50` (sections 2 to 4).
 
-| Figure | Partition (r16) | Top (R3) |
-|---|---|---|
-| Placement, setup WNS (estimate) | +0.036 ns | +0.356 ns |
-| Tree stage, setup WNS (estimate) | +0.016 ns | +0.213 ns |
-| Routed, setup WNS (extracted) | +0.023 ns | +0.670 ns |
-| Final, setup WNS slow (sign-off) | +0.023 ns | +0.666 ns (flow extraction; sign-off's slack item passed) |
-| Final, hold WNS (sign-off) | +0.067 ns | +0.073 ns (flow extraction; sign-off's slack item passed) |
-| Registers skewed by the tree stage / after routing | 3 / 0 | 0 / 0 |
-| Register clock arrival, slow corner | 1.80 to 2.09 ns | 3.46 to 3.70 ns |
-| Sign-off, whole run | SIGNOFF OPEN: 28 passed, goal `period_ns` open | SIGNOFF OPEN: 28 passed, `levels` and goal `period_ns` open |
+| Figure | Partition r16 (8.474 ns) | Partition r18 (8.000 ns) | Top R3 (8.474 ns) | Top R4 (8.000 ns) |
+|---|---|---|---|---|
+| Placement, setup WNS (estimate) | +0.036 ns | +0.063 ns | +0.356 ns | +0.361 ns |
+| Tree stage, setup WNS (estimate) | +0.016 ns | +0.171 ns | +0.213 ns | +0.156 ns |
+| Routed, setup WNS (extracted) | +0.023 ns | +0.191 ns | +0.670 ns | +0.799 ns |
+| Final, setup WNS slow (sign-off) | +0.023 ns | +0.190 ns | +0.666 ns | +0.774 ns |
+| Final, hold WNS (sign-off) | +0.067 ns | +0.064 ns | +0.075 ns | +0.076 ns |
+| Registers skewed by the tree stage / after routing | 3 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| Register clock arrival, slow corner | 1.80 to 2.09 ns | 1.95 to 2.17 ns | 3.46 to 3.70 ns | 3.66 to 3.85 ns |
+| Power (typical, bench workload) | 89.7 mW | 98.0 mW | 401.4 mW | 436.8 mW, of which the SRAMs 392.1 mW |
+| Sign-off, whole run | SIGNOFF OPEN: 28 passed, goal `period_ns` open | SIGNOFF PASS: 29 passed | SIGNOFF OPEN: 28 passed, `levels` and goal `period_ns` open | SIGNOFF PASS: 30 passed |
+| `signoff run --release` | not run | SIGNOFF PASS: 30 passed | not run | SIGNOFF PASS: 31 passed |
 
 ## Release 1.0
 
@@ -346,8 +358,8 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make finish-top           # flim_fitter on to routing, post-route repair and GDS, against the partition's views
     make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
-    make finish-part CORE_PERIOD_NS=8.000 PART_DIR=build/trial/r125   # a build at the 125 MHz grade
-    python3 scripts/handoff_tables.py --part-run r16 --top-run R3   # doc/handoff_tables.rst
+    make finish-part finish-top CORE_PERIOD_NS=8.474 BUILD=build/g118 KIT=build/kit   # the 118 MHz grade
+    python3 scripts/handoff_tables.py --part-run r18 --top-run R4   # doc/handoff_tables.rst
     scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
     make workload-long        # a whole 256 x 256 frame on the RTL, outside CI (about 4 minutes)
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
@@ -357,7 +369,7 @@ Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files. The
 routing and post-route stages run at eight threads (`PART_THREADS`,
 `TOP_THREADS`), as the recorded runs did; the router's result depends on that
-count. `CORE_PERIOD_NS` sets the core period of a build (8.474 ns unless
+count. `CORE_PERIOD_NS` sets the core period of a build (8.000 ns unless
 given). Releases 1.0 and 1.1 are rebuilt from their commit:
 `git checkout a33edf5 && make signoff` builds release 1.0 and then release
 1.1's ECO on it; `signoff lock` fails at that commit, because the bench was
