@@ -93,7 +93,19 @@ at 1) and 109 (`part_ctrl` `wr_record` loaded on the inverted
 change no output from any reachable state. With the bound activity checks
 compiled in, the partition's draw was 30 of 30 and 18 of 20, and the top's
 28 of 30 and 18 of 20 (`tb/README.rst`, section 11); sign-off does not count
-them (see Open items). The rest of this section is release 1.0's.
+them (see Open items).
+
+At the top, run R4's sign-off draw is caught 93.3% and 90.0% by the main
+bench alone (96.7% and 90.0% with the activity testbench). Its survivors
+are 26 (`fit_lane` `seed_word` bit inverted while a slot has no job) and
+103 (`fit_lane` `res_valid` not reset), the kinds of release 1.0's top 26
+and 102 below, and control mutant 102, `part_ctrl` `queue_space` stuck at 1
+in `u_part3`. That one lets a partition's full result queue of four entries
+accept another result; it would show only when the top
+holds a partition's result port back for four results or more, and no run
+of the main bench does so. It has no test yet: the main bench's files and
+cases are locked, and a bench that reaches inside the design is refused
+(see Open items). The rest of this section is release 1.0's.
 
 The mutant check was run again at both levels with
 `signoff run CONFIG --only bench,mutants`, on the frozen RTL of commit
@@ -184,6 +196,11 @@ No formal proof was made.
   product for delay at 4.0 ns would need 56,959.
 - Four surviving mutants of release 1.0 have no test, because they change no
   output in any state reachable from reset (see Surviving mutants).
+- The top's mutant 102 of run R4's draw (`part_ctrl` `queue_space` stuck at
+  1) survives the main bench, which never holds a partition's result port
+  back long enough to fill its queue; it has no test yet (see Surviving
+  mutants). Whether the top can hold a partition's port back that long
+  was not analysed.
 
 ## Release 2.0
 
