@@ -239,17 +239,19 @@ working runs on the same machine.
   ``runs/signoff.csv`` still held run r16's figures at 8.474 ns (period,
   slack, power and cell count differ, as they must), so make stopped there.
 * At the same commit, ``make finish-top`` built the partition's views and
-  the top in 26 min 41 s. The views, the top's netlist and its final summary
+  the top in 26 min 41 s. The views, the top's netlist and its stage summaries
   equal run R4's. The GDS files of both levels differ from the working
   runs' in their time stamps; they were not compared further.
 * The checkout was then moved to commit ``25a5498``, which adds run r18's
   record and changes no flow file, so make rebuilt nothing, and
-  ``make signoff-part`` ran the partition's sign-off again: SIGNOFF PASS with 30 checks and the record passed, in 41 min 37 s.
+  ``make signoff-part`` ran the partition's sign-off again: SIGNOFF PASS
+  with 30 checks, the record item among them, in 41 min 37 s.
 * At commit ``7ce3dc8``, which adds run R4's record, the remaining steps of
   ``make signoff`` were run by hand, since its top target runs the
   partition's sign-off again first: ``signoff run
-  signoff/flim_fitter.toml`` and then ``scripts/own_checks.sh``, which had
-  not ended at this commit.
+  signoff/flim_fitter.toml`` ended SIGNOFF PASS with 31 checks, its record
+  item among them (23 figures within their bounds of run R4's), and then
+  ``scripts/own_checks.sh`` passed 25 of 25. The two took 65 min together.
 
 So every result of release 2.0 was rebuilt from committed files in an empty
 build folder and equals runs r18 and R4, but not by one uninterrupted

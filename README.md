@@ -187,8 +187,9 @@ No formal proof was made.
   command on the final commit. A clean checkout of commit `5b37d33` with an
   empty build folder rebuilt both levels equal to runs r18 and R4, and the
   sign-off runs and own checks were completed on it at commits `25a5498`
-  and `7ce3dc8`, which add the runs' records and change no flow file
-  (`runs/release.rst`, section 7).
+  and `7ce3dc8`, which add the runs' records and change no flow file:
+  SIGNOFF PASS at both levels (30 and 31 checks, the record item passing)
+  and own checks 25 of 25 (`runs/release.rst`, section 7).
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
 - The partition holds 53,114 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
