@@ -40,8 +40,8 @@ The first review found the faults below.
        convergence moves any offset.
      - serious
      - Fixed-priority issue arbiter at the divider, logarithm and exponential
-       inputs, with a ready flag per slot. The worst wait (four cycles) fits in
-       the spare cycles of a pass.
+       inputs, with a ready flag per slot. The worst wait (four cycles)
+       lengthens that pass by as much, since a pass has no spare cycles.
      - Bench runs ``workload`` and ``mixed`` built with ``LANES = 2``; the
        partition unit bench asserts one operation a cycle per unit.
    * - R2

@@ -53,6 +53,9 @@ Port             Dir   Width Clock      Function
 ``scan_out``     out   11               scan chain outputs
 ================ ===== ===== ========== ==============================================
 
+A beat is written into the FIFO on the ``rx_clk`` edge after the one that
+takes it, so ``rx_clk`` must run for at least one edge after the last beat.
+
 2.2 Partition (``fit_partition``)
 ---------------------------------
 
@@ -124,6 +127,8 @@ Type   Packet           Beats  Content
 5-15   unknown          any    dropped and counted as an error
 ====== ================ ====== ===============================================================
 
+Bits of a first beat that the table does not name are ignored.
+
 The IRF table must sum to one (65,536 in U0.16) for the amplitude to be in
 counts. The reset IRF table is all zero, so a pixel fitted before an IRF table
 has been sent gives a meaningless result.
@@ -151,19 +156,22 @@ Addr   Name             Access Reset        Content
 0x03   ITER_LIMIT       RW     6            [2:0] Newton passes at most; 0 is taken as 1
 0x04   IDLE_TIMEOUT     RW     4096         [23:0] parser-idle cycles after which partly filled
                                             sides close
-0x05   STATUS           RO                  [0] configuration write waiting for drain, [1] receive
-                                            FIFO empty, [7:4] partitions holding pixels
+0x05   STATUS           RO                  [0] reads 0, because a read is parsed only after every
+                                            earlier configuration write has applied. [1] receive
+                                            FIFO empty. [7:4] partitions holding pixels.
 0x06   ERROR_COUNT      RO     0            [15:0] dropped packets, saturating
 0x07   RESULT_COUNT     RO     0            [31:0] pixel results sent
 0x08   MIN_COUNT        RW     0            [21:0] least early + late sum that is fitted, in
                                             counts (release 1.1 on)
 ====== ================ ====== ============ =====================================================
 
+Bits outside a register's field read as zero and are ignored when written.
+ITER_LIMIT reads back as written.
+
 STATUS and RESULT_COUNT depend on timing, so a test compares only their
 address and tag.
 
-MIN_COUNT exists from release 1.1 on. Its bits [31:22] read as zero, and
-written values there are ignored. Release 1.0 has no register at 0x08, so
+MIN_COUNT exists from release 1.1 on. Release 1.0 has no register at 0x08, so
 there 0x08 is an unknown address, which reads as zero and ignores writes.
 
 5 Results
@@ -232,9 +240,8 @@ Credit exhausted                          The parser waits, and every partly fil
                                           the oldest slots always drain.
 Flush against fill                        A flush closes every partly filled side at once and is never held.
                                           A pixel arriving after it starts a new side.
-Idle timeout against a packet             The timeout counts only while no packet is open. If it expires
-                                          inside a packet, the sides close when that packet ends or is
-                                          dropped.
+Idle timeout against a packet             The timeout counts only while no packet is open or being dropped
+                                          and no beat waits, so it never expires inside a packet.
 Four partition result ports               Arbitrated in any order into the reorder buffer. The order in
                                           which partitions finish is free, and the reorder buffer restores
                                           arrival order.
@@ -260,18 +267,23 @@ Reset            Effect
 ================ ===================================================================================
 ``rst_n`` alone  Every pixel and result in flight is dropped, tags restart at 0, registers return to
                  their reset values, and ``res_tvalid`` is low. The receive side sees the reset through a
-                 synchronizer: ``rx_tready`` falls within two ``rx_clk`` edges of ``rst_n`` falling and
-                 stays low until both domains have released. The FIFO is emptied. If the reset cut a
-                 packet, the beats up to and including the next ``rx_tlast`` are discarded.
+                 two-stage synchronizer whose data input is ``rst_n``. ``rx_tready`` falls within two or
+                 three ``rx_clk`` edges of ``rst_n`` falling (three when the first stage settles to 1) and
+                 stays low until both domains have released. The FIFO is emptied, and beats taken on
+                 those edges are discarded with it. If the reset cut a packet, the beats up to and
+                 including the next ``rx_tlast`` are discarded. Whether the reset cut a packet is judged
+                 on the beats taken while ``rx_tready`` was still high. The discarded beats count no
+                 error.
 ``rx_rst_n``     ``rx_tready`` is low, and the FIFO is emptied. The core sees the reset through a
-alone            synchronizer and drops the parser's open packet, counting one error. Committed pixels
-                 are fitted and sent as usual. The sender is reset too and starts a new packet, so the
-                 first beat after the release is taken as a packet's first beat.
+alone            synchronizer and drops the parser's open packet, counting one error if a packet was open
+                 and not already being dropped. Committed pixels are fitted and sent as usual. The sender
+                 is reset too and starts a new packet, so the first beat after the release is taken as a
+                 packet's first beat.
 ================ ===================================================================================
 
 No transfer is accepted on the receive port while ``rx_rst_n`` is low, nor
-from the third ``rx_clk`` edge after ``rst_n`` falls until both domains have
-released. Beats taken on the first two edges are discarded with the FIFO.
+from the third or fourth ``rx_clk`` edge after ``rst_n`` falls (the edge after
+``rx_tready`` falls) until both domains have released.
 
 MIN_COUNT (release 1.1 on) returns to 0 with ``rst_n``, as every register
 does, and keeps its value through ``rx_rst_n`` alone.
@@ -280,7 +292,7 @@ does, and keeps its value through ``rx_rst_n`` alone.
 ------------------
 
 ``rst_n`` and ``rx_rst_n`` must each be held low for at least 50 ns (five
-``rx_clk`` periods, six ``clk`` periods). That covers the two-stage
-synchronizer of each reset in the other domain and the three-stage pointer
-synchronizers. The first transfer may be offered in the first cycle after the
-release and is accepted once ``rx_tready`` is high.
+``rx_clk`` periods). That covers the two-stage synchronizer of each reset in
+the other domain and the three-stage pointer synchronizers. The first transfer
+may be offered in the first cycle after the release and is accepted once
+``rx_tready`` is high.

@@ -340,39 +340,52 @@ expects. The seed is off the turnaround.
 
 Each unit has a fixed-priority issue arbiter, and every slot waits on its own
 ready flag. The four slots of a lane end their passes one cycle apart, so
-their step divisions never collide. With two lanes the worst wait is four
-cycles, which the spare cycles of a pass absorb.
+their step divisions never collide. With two lanes a division can wait up to
+four cycles behind the other lane's, and that pass is then as much longer,
+since a pass has no spare cycles. In the two-lane workload run of the bench
+the second lane runs 8 cycles behind the first, and every turnaround takes
+exactly 28 cycles from the last bin.
 
 4.5 Pass schedule
 -----------------
 
-The pass schedule of one group of four pixels at six iterations is given in
-the table below for each ``LANES`` value.
+A slot issues its 60 bins one every four cycles, so its last bin is issued
+236 cycles after its first. The last bin's accumulation ends 12 cycles later,
+and the slot issues the first bin of its next pass after the turnaround of
+16 cycles (section 4.4). A Newton pass therefore takes 264 cycles, and the
+four slots of the lane run one cycle apart. After the last pass the lifetime
+division and the result take 16 cycles more. The slot claims its next pixel's
+header 4 cycles after the result and issues that pixel's first bin 16 cycles
+after the claim, once the seed :math:`\bar e` division has returned.
+
+The schedule of one group of four pixels at six passes is given in the table
+below for each ``LANES`` value.
 
 =============================================================== ========= =========
 Item                                                            LANES = 1 LANES = 2
 =============================================================== ========= =========
-Six Newton passes, each 240 issue + 12 drain + 18 turnaround +   1,632     1,632
-2 slot alignment
+Six Newton passes, each 236 issue + 12 drain + 16 turnaround     1,584     1,584
+Lifetime division and result after the last pass                 16        16
+Header claim and seed ē division of the next group               20        20
 Seed of the next group, 64 reads in free read cycles             0         0
 Seed pass of a side's first group (about 96 cycles), shared      6         12
 over the side's groups (16 or 8)
-Total per group of four                                          1,638     1,644
-Cycles per pixel, against the limit of 480                       410       411
+Total per group of four                                          1,626     1,632
+Cycles per pixel, against the limit of 480                       406.5     408
 =============================================================== ========= =========
 
-A side's fit time is 16 x 1,638 = 26,208 cycles with one lane and
-8 x 1,644 = 13,152 cycles with two. A side of 64 records is 2,048 receive
+A side's fit time is 16 x 1,626 = 26,016 cycles with one lane and
+8 x 1,632 = 13,056 cycles with two. A side of 64 records is 2,048 receive
 beats, which take 20.48 us at the full receive rate, or 2,560 core cycles at
 125 MHz (2,417 at 118 MHz), so all four free sides fill in 10,240 cycles.
 The design relies on that fill time being shorter than a side's fit time,
 which holds at both ``LANES`` values, so a lane never waits for a full side
 in the sustained workload.
 
-At 410 cycles per pixel, four lanes fit 1.22 million pixels a second at
-125 MHz, which is 18.6 frames a second of 65,536 pixels, and 17.6 frames a
+At 406.5 cycles per pixel, four lanes fit 1.23 million pixels a second at
+125 MHz, which is 18.8 frames a second of 65,536 pixels, and 17.7 frames a
 second at 118 MHz. The limit of 480 cycles gives 15.9 frames a second at
-125 MHz and exactly 15 at 118 MHz.
+125 MHz and 15.0 at 118 MHz.
 
 ``make workload-long`` fits one whole frame of 65,536 pixels (seed 2001, six
 passes each) on the RTL with one lane a partition and compares every result
