@@ -1026,5 +1026,7 @@ arithmetic leaves against the model, the bank read pipeline and partition
 control, and the whole partition, where the bank read latency (4 cycles) and
 the Newton turnaround (16 cycles, limit 18) are measured. The sign-off
 configurations in ``signoff/`` hold the specification's limits, and
-``scripts/check_floorplan.py`` holds the placed design to the floorplan and
-scan targets.
+``scripts/check_floorplan.py`` holds the placed design and the flow's
+settings to the floorplan and scan targets. The keep-out of 300 x 300 um, the
+channel of at most 30 um, the 1.6:1 outline and the partition utilization of
+52% are constants of that script, not read from the flow.

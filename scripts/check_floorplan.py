@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ==============================================================================
-# check_floorplan.py : placed layout against floorplan and scan targets
+# check_floorplan.py : layout and settings against floorplan and scan targets
 # ==============================================================================
 import argparse
 import os
@@ -12,12 +12,21 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+FLOW = ROOT / "flow"
 SCAN_FLOP = "sg13g2_sdfrbp_1"
 # Latches are dl[lh]*; the delay cells (dlygate*) that hold repair adds are not.
 FLOP_PATTERN = re.compile(r"^sg13g2_(s?df\w*|dl[lh]\w*)$")
 CLOCK_GATE_PATTERN = re.compile(r"^sg13g2_s?lgcp_\d+$")
 MANUFACTURING_GRID_UM = 0.005
-ASPECT_TOLERANCE = 0.05
+
+# Floorplan targets, specification, sections 6.1 and 6.2
+# The flow's settings are checked against these, so none of them is read from
+# the flow.
+KEEPOUT_UM            = 300.0
+CHANNEL_LIMIT_UM      = 30.0
+ASPECT                = 1.6
+ASPECT_TOLERANCE      = 0.05
+TARGET_UTILIZATION    = 0.52
 UTILIZATION_TOLERANCE = 0.01
 
 # A placed design above this share of free core area rarely routes on five layers.
@@ -165,21 +174,26 @@ def read_def(path):
     return design
 
 
-def tcl_setting(path, name):
-    match = re.search(rf"^\s*set\s+{name}\s+(\S+)", (ROOT / path).read_text(), re.M)
+def shown(path):
+    path = Path(path).resolve()
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def tcl_setting(settings, script, name):
+    path, outline = settings[script], settings["outline"]
+    match = re.search(rf"^\s*set\s+{name}\s+(\S+)", path.read_text(), re.M)
     if match:
         value = match.group(1)
-    elif re.search(rf"^\s*set\s+outline\({name}\)\s", (ROOT / "flow/outline.tcl").read_text(), re.M):
+    elif re.search(rf"^\s*set\s+outline\({name}\)\s", outline.read_text(), re.M):
         value = f"$outline({name})"
     else:
-        raise RuntimeError(f"{path} sets no {name}")
-    # Values shared by both levels stand in flow/outline.tcl as outline(KEY).
+        raise RuntimeError(f"{shown(path)} sets no {name}")
+    # Values shared by both levels stand in the outline script as outline(KEY).
     shared = re.fullmatch(r"\$outline\((\w+)\)", value)
     if shared:
-        found = re.search(rf"^\s*set\s+outline\({shared.group(1)}\)\s+(.+?)\s*$",
-                          (ROOT / "flow/outline.tcl").read_text(), re.M)
+        found = re.search(rf"^\s*set\s+outline\({shared.group(1)}\)\s+(.+?)\s*$", outline.read_text(), re.M)
         if not found:
-            raise RuntimeError(f"flow/outline.tcl sets no outline({shared.group(1)})")
+            raise RuntimeError(f"{shown(outline)} sets no outline({shared.group(1)})")
         value = found.group(1)
         if value.startswith("["):
             expression = re.fullmatch(r"\[expr \{([\d.]+) \* ([\d.]+)\}\]", value)
@@ -448,7 +462,7 @@ def check_supply_layers(design, top_supply_layer, pin_layer, routing_layers):
     return problems
 
 
-def check_partition(report, design, macros, routing_layers, limits):
+def check_partition(report, design, macros, routing_layers, limits, settings):
     components = design["components"]
     sram = sorted(n for n, c in components.items() if macros[c["master"]]["class"] == "BLOCK")
     if len(sram) != 4:
@@ -461,7 +475,7 @@ def check_partition(report, design, macros, routing_layers, limits):
     if len(north) != 2 or len(south) != 2:
         report.check("macro rows", [f"{len(north)} macros in the north row and {len(south)} in the south row"])
         return
-    gap = tcl_setting("flow/partition/floorplan.tcl", "macro_gap")
+    gap = tcl_setting(settings, "partition", "macro_gap")
     check_row_pair(report, "macro orientation", boxes, components, north, south, gap, "the band")
 
     # Pins on the south edge inside the south row's gap
@@ -480,7 +494,6 @@ def check_partition(report, design, macros, routing_layers, limits):
     report.check("pin side", problems, f"every signal pin on the south edge between x {low:.2f} and {high:.2f}")
 
     # Utilization of the synthesized netlist and of the placed design
-    target = tcl_setting("flow/partition/floorplan.tcl", "target_utilization")
     rows = design["rows"]
     core = [min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[3] for r in rows) + 3.78]
     free = area(core) - sum(area(boxes[n]) for n in sram)
@@ -494,12 +507,13 @@ def check_partition(report, design, macros, routing_layers, limits):
         if component["source"] != "TIMING":
             netlist_area += size
     problems = []
-    if abs(netlist_area / free - target) > UTILIZATION_TOLERANCE:
-        problems.append(f"netlist cells fill {netlist_area / free:.3f} of the free core, target {target:.2f}")
+    if abs(netlist_area / free - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
+        problems.append(f"netlist cells fill {netlist_area / free:.3f} of the free core, "
+                        f"target {TARGET_UTILIZATION:.2f} +- {UTILIZATION_TOLERANCE}")
     if placed_area / free > PLACED_UTILIZATION_CEILING:
         problems.append(f"placed cells fill {placed_area / free:.3f} of the free core, above {PLACED_UTILIZATION_CEILING}")
     report.check("utilization", problems,
-                 f"netlist {netlist_area / free:.3f} (target {target:.2f}), placed {placed_area / free:.3f}")
+                 f"netlist {netlist_area / free:.3f} (target {TARGET_UTILIZATION:.2f}), placed {placed_area / free:.3f}")
 
     # Routing layers
     top_layer = routing_setting("flow/partition/place.tcl")
@@ -519,7 +533,7 @@ def check_partition(report, design, macros, routing_layers, limits):
     check_chains(report, design, netlist, expected)
 
 
-def check_top(report, design, macros, routing_layers, limits):
+def check_top(report, design, macros, routing_layers, limits, settings):
     components = design["components"]
     die = design["die"]
     blocks = sorted(n for n, c in components.items() if c["master"] == "fit_partition")
@@ -528,9 +542,20 @@ def check_top(report, design, macros, routing_layers, limits):
         report.check("macros", [f"partitions {blocks} and {len(sram)} reorder macros"])
         return
     boxes = check_macros(report, design, macros, blocks + sram)
-    channel = tcl_setting("flow/top/floorplan.tcl", "row_channel")
+    channel = tcl_setting(settings, "top", "row_channel")
     check_row_pair(report, "partition orientation", boxes, components, ["u_part0", "u_part1"], ["u_part2", "u_part3"],
                    channel, "the spine")
+
+    # Channel between the columns
+    problems = []
+    widths = []
+    for row, west, east in (("north", "u_part0", "u_part1"), ("south", "u_part2", "u_part3")):
+        width = boxes[east][0] - boxes[west][2]
+        widths.append(f"{row} row {width:.2f} um")
+        if width > CHANNEL_LIMIT_UM + 0.001:
+            problems.append(f"{west} and {east} are {width:.2f} um apart, above the specification's "
+                            f"{CHANNEL_LIMIT_UM:g} um")
+    report.check("channel", problems, f"{' and '.join(widths)}, at most {CHANNEL_LIMIT_UM:g} um")
 
     # Rows flush west, die proportion and the spine
     problems = []
@@ -538,10 +563,9 @@ def check_top(report, design, macros, routing_layers, limits):
     for name in ("u_part0", "u_part2"):
         if abs(boxes[name][0] - west) > 0.01:
             problems.append(f"{name} stands {boxes[name][0] - west:.2f} um from the west core edge")
-    aspect = tcl_setting("flow/top/floorplan.tcl", "aspect")
     measured = (die[2] - die[0]) / (die[3] - die[1])
-    if abs(measured - aspect) > ASPECT_TOLERANCE:
-        problems.append(f"die is {measured:.3f}:1, not about {aspect}:1")
+    if abs(measured - ASPECT) > ASPECT_TOLERANCE:
+        problems.append(f"die is {measured:.3f}:1, not {ASPECT:g}:1 +- {ASPECT_TOLERANCE}")
     spine = boxes["u_part0"][1] - boxes["u_part2"][3]
     spine_box = [die[0], boxes["u_part2"][3], die[2], boxes["u_part0"][1]]
     report.check("outline", problems, f"die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um ({measured:.3f}:1), spine {spine:.1f} um")
@@ -561,8 +585,7 @@ def check_top(report, design, macros, routing_layers, limits):
     report.check("reorder stack", problems, f"{upper} N over {lower} FS, {boxes[upper][1] - boxes[lower][3]:.1f} um channel")
 
     # Keep-out
-    size = tcl_setting("flow/top/floorplan.tcl", "keepout_size")
-    keepout = [die[2] - size, die[3] - size, die[2], die[3]]
+    keepout = [die[2] - KEEPOUT_UM, die[3] - KEEPOUT_UM, die[2], die[3]]
     problems = []
     found = {kind for kind, box in design["blockages"] if all(abs(a - b) < 0.001 for a, b in zip(box, keepout))}
     for kind in ["PLACEMENT"] + routing_layers:
@@ -581,7 +604,7 @@ def check_top(report, design, macros, routing_layers, limits):
         if overlap(box, keepout):
             problems.append(f"a supply wire on {layer} enters the keep-out")
             break
-    report.check("keep-out", problems, f"{size:g} x {size:g} um at the northeast corner, blocked on every layer")
+    report.check("keep-out", problems, f"{KEEPOUT_UM:g} x {KEEPOUT_UM:g} um at the northeast corner, blocked on every layer")
 
     # Pin sides
     problems = []
@@ -622,17 +645,34 @@ def check_top(report, design, macros, routing_layers, limits):
 
 
 # ------------------------------------------------------------------------------
-# Main
+# Flow settings
 # ------------------------------------------------------------------------------
-def main():
-    parser = argparse.ArgumentParser(description="Hold a placed layout to the floorplan and scan targets.")
-    parser.add_argument("level", choices=["partition", "top"])
-    parser.add_argument("layout", type=Path, help="placed .odb or .def")
-    parser.add_argument("--kit", type=Path, default=ROOT / "build/kit")
-    parser.add_argument("--block-lef", type=Path,
-                        default=ROOT / os.environ.get("PART_DIR", "build/fit_partition") / "views/fit_partition.lef")
-    arguments = parser.parse_args()
+def check_settings(report, levels, settings):
+    if "top" in levels:
+        size = tcl_setting(settings, "top", "keepout_size")
+        channel = tcl_setting(settings, "top", "row_channel")
+        aspect = tcl_setting(settings, "top", "aspect")
+        report.check("keep-out setting",
+                     [f"keepout_size is {size:g} um, the specification's keep-out is {KEEPOUT_UM:g} x {KEEPOUT_UM:g} um"]
+                     if abs(size - KEEPOUT_UM) > 0.001 else [],
+                     f"keepout_size {size:g} um, a keep-out of {size:g} x {size:g} um")
+        report.check("channel setting",
+                     [f"row_channel is {channel:g} um, above the specification's {CHANNEL_LIMIT_UM:g} um"]
+                     if channel > CHANNEL_LIMIT_UM + 0.001 else [],
+                     f"row_channel {channel:g} um, at most {CHANNEL_LIMIT_UM:g} um")
+        report.check("aspect setting",
+                     [f"aspect is {aspect:g}, not {ASPECT:g} +- {ASPECT_TOLERANCE}"]
+                     if abs(aspect - ASPECT) > ASPECT_TOLERANCE else [],
+                     f"aspect {aspect:g}, within {ASPECT:g} +- {ASPECT_TOLERANCE}")
+    if "partition" in levels:
+        target = tcl_setting(settings, "partition", "target_utilization")
+        report.check("utilization setting",
+                     [f"target_utilization is {target:g}, not {TARGET_UTILIZATION:g} +- {UTILIZATION_TOLERANCE}"]
+                     if abs(target - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE else [],
+                     f"target_utilization {target:g}, within {TARGET_UTILIZATION:g} +- {UTILIZATION_TOLERANCE}")
 
+
+def check_layout(report, arguments, settings):
     kit = arguments.kit
     lefs = [kit / "ihp-sg13g2/lef/sg13g2_tech.lef", kit / "ihp-sg13g2/lef/sg13g2_stdcell.lef",
             kit / "sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"]
@@ -642,21 +682,50 @@ def main():
         name = "flim_fitter"
     limits = tomllib.loads((ROOT / f"signoff/{name}.limits.toml").read_text())
 
+    with tempfile.TemporaryDirectory() as scratch:
+        design = read_def(layout_to_def(arguments.layout.resolve(), scratch))
+    macros, routing_layers = read_lef(lefs)
+    unknown = {c["master"] for c in design["components"].values()} - set(macros)
+    if unknown:
+        raise RuntimeError(f"no LEF for {sorted(unknown)[:5]}")
+    if arguments.level == "partition":
+        check_partition(report, design, macros, routing_layers, limits, settings)
+    else:
+        check_top(report, design, macros, routing_layers, limits, settings)
+
+
+# ------------------------------------------------------------------------------
+# Main
+# ------------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(description="Hold a placed layout and the flow's settings to the floorplan "
+                                                 "and scan targets.")
+    parser.add_argument("level", choices=["partition", "top", "settings"],
+                        help="settings: the flow's settings of both levels, without a layout")
+    parser.add_argument("layout", type=Path, nargs="?", help="placed .odb or .def of the level")
+    parser.add_argument("--kit", type=Path, default=ROOT / "build/kit")
+    parser.add_argument("--block-lef", type=Path,
+                        default=ROOT / os.environ.get("PART_DIR", "build/fit_partition") / "views/fit_partition.lef")
+    parser.add_argument("--outline", type=Path, default=FLOW / "outline.tcl",
+                        help="die plan of both levels, in place of the flow's")
+    parser.add_argument("--partition-floorplan", type=Path, default=FLOW / "partition/floorplan.tcl",
+                        help="the partition's floorplan script, in place of the flow's")
+    arguments = parser.parse_args()
+    level = arguments.level
+    if (arguments.layout is None) != (level == "settings"):
+        parser.error("partition and top take a layout, settings takes none")
+    settings = {"outline":   arguments.outline,
+                "partition": arguments.partition_floorplan,
+                "top":       FLOW / "top/floorplan.tcl"}
+
     report = Report()
     try:
-        with tempfile.TemporaryDirectory() as scratch:
-            design = read_def(layout_to_def(arguments.layout.resolve(), scratch))
-        macros, routing_layers = read_lef(lefs)
-        unknown = {c["master"] for c in design["components"].values()} - set(macros)
-        if unknown:
-            raise RuntimeError(f"no LEF for {sorted(unknown)[:5]}")
-        if arguments.level == "partition":
-            check_partition(report, design, macros, routing_layers, limits)
-        else:
-            check_top(report, design, macros, routing_layers, limits)
+        check_settings(report, ["top", "partition"] if level == "settings" else [level], settings)
+        if level != "settings":
+            check_layout(report, arguments, settings)
     except Exception as error:
-        report.check("layout readable", [f"{type(error).__name__}: {error}"])
-    print(f"floorplan {arguments.level}: {report.passed} passed, {report.failed} failed")
+        report.check(f"{'settings' if level == 'settings' else 'layout'} readable", [f"{type(error).__name__}: {error}"])
+    print(f"floorplan {level}: {report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
 

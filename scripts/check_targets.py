@@ -297,7 +297,7 @@ def check_utilization(report, arguments):
 
     if stage == "floorplan" and level == "partition":
         name = "utilization, floorplan sizing"
-        target = floorplan.tcl_setting("flow/partition/floorplan.tcl", "target_utilization")
+        target = floorplan.TARGET_UTILIZATION
         tolerance = floorplan.UTILIZATION_TOLERANCE
         utilization = netlist_area / footprint_free
         missed = abs(utilization - target) > tolerance

@@ -1,0 +1,32 @@
+# ==============================================================================
+# top_aspect.def : top floorplan at 1.40:1 from a taller spine
+# ==============================================================================
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN flim_fitter ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 4615200 3296160 ) ;
+ROW ROW_0 CoreSite 10080 11340 N DO 9573 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 10080 3281040 FS DO 9573 BY 1 STEP 480 0 ;
+COMPONENTS 6 ;
+    - u_part0 fit_partition + FIXED ( 10080 2124360 ) N ;
+    - u_part1 fit_partition + FIXED ( 2177520 2124360 ) N ;
+    - u_part2 fit_partition + FIXED ( 10080 11340 ) FS ;
+    - u_part3 fit_partition + FIXED ( 2177520 11340 ) FS ;
+    - u_reorder_buf.u_rob_even.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 3780000 1477980 ) N ;
+    - u_reorder_buf.u_rob_odd.u_macro RM_IHPSG13_1P_512x64_c2_bm_bist + FIXED ( 3780000 1226640 ) FS ;
+END COMPONENTS
+BLOCKAGES 10 ;
+    - PLACEMENT RECT ( 2147520 2124360 ) ( 2177520 3284820 ) ;
+    - PLACEMENT RECT ( 2147520 11340 ) ( 2177520 1171800 ) ;
+    - PLACEMENT RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER Metal1 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER Metal2 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER Metal3 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER Metal4 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER Metal5 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER TopMetal1 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+    - LAYER TopMetal2 RECT ( 4315200 2996160 ) ( 4615200 3296160 ) ;
+END BLOCKAGES
+END DESIGN

@@ -77,7 +77,7 @@ On release 2.0's runs r18 and R4 all 25 pass (26 minutes).
 | Flat timing across the hierarchy, both modes, slow and fast corners | `scripts/flat_timing.sh` |
 | Utilization, clock skew, insertion and useful skew (at most 1% of registers, none after routing), routing layers | `scripts/check_targets.py` |
 | Withdrawn 1024x64 macro in every netlist, LEF, Liberty and GDS cell list | `scripts/check_withdrawn.py` |
-| Floorplan: keep-out, channels, pin edges, macro orientation, chains | `scripts/check_floorplan.py` |
+| Floorplan: keep-out, channels, outline, utilization (of the layout and of the flow's settings), pin edges, macro orientation, chains | `scripts/check_floorplan.py` |
 | Bank read latency (RTL and final netlist) and Newton turnaround | `tests/unit/run_read_latency.sh`, `tests/unit/run_partition.sh` |
 | IR feed points against the databases; drop of each rail and level | `scripts/feed_points.sh`, `scripts/ir_rails.py` |
 | No timing exception covers a same-clock register path in `func` | `scripts/exception_report.sh` |
