@@ -189,7 +189,8 @@ d              U0.18     below one because :math:`s \ge S_{min}`
 A              U16.4     saturating
 c              U1.17     saturating
 e              U6.14     saturating
-ẽ              S6.14
+ẽ              S6.14     saturating, which only an IRF summing beyond one
+                         can reach
 m              U20.4     clamped to at least one LSB before the reciprocal
 1/m            U1.16     mantissa and exponent, table of 64 and one
                          Newton-Raphson step
@@ -199,7 +200,8 @@ g              S36       sum of 60 terms in units of 2^-14
 F              U40       sum of 60 terms in units of 2^-14
 C              U7.17
 E              U12.14
-ē              U4.16     saturating
+ē              U6.14     saturating. E/C stays below 60 bins, and the seed
+                         d/(1 - d) saturates above 64 bins
 N'             U22.4     16 x (early + late) - 60 x B, at least zero
 ============== ========= ===================================================
 
@@ -232,11 +234,26 @@ reached), 2 (clamped: the final rate is :math:`S_{min}` or :math:`S_{max}`)
 or 3 (no-fit). A fit that ends at the clamp reports status 2 even if its last
 step was below the threshold.
 
-The fit was tried on the reference model with a Gaussian IRF and noiseless
-and Poisson histograms. Lifetimes of 5 to 40 bins converged in three to five
-passes to within 1% of the true value, and lifetimes of 2 bins took six to
-eight passes. A lifetime beyond the 60-bin window (100 bins) ends at
-:math:`S_{min}` with status 2.
+The fit was tried on the reference model with a Gaussian IRF (centre bin 3,
+sigma 1 bin), THRESHOLD 16 and ITER_LIMIT 7, on histograms of 60,000 counts
+with no background. The results are given below.
+
+- Noiseless lifetimes of 5 to 40 bins, in steps of 0.25 bins, converged in
+  two or three passes to within 0.1% of the true value, all with status 0.
+  The model's own tests repeat this trial, and the bench's corner case sends
+  its 141 pixels.
+- Noiseless lifetimes of 2.75 to 256 bins converged in two or three passes to
+  within 0.8%, with status 0. Above 64 bins the seed's ē saturates, and the
+  first pass corrects it.
+- Below 2.75 bins the late half of the window holds no count, so the pixel
+  leaves as a no-fit.
+- With Poisson noise, 200 histograms at each of 5, 10, 20, 30 and 40 bins
+  converged in three passes with status 0. The mean error was within 0.1% and
+  the standard deviation 0.4% to 1.0%.
+
+In the noiseless trial only A/m saturates below 64 bins, in the tail bins of
+lifetimes under 6 bins where the model predicts less than 1/16 count. Without
+that saturation, 6 of 966 lifetimes of 3 to 40 bins move by 1 ps.
 
 4 Partition operation
 =====================

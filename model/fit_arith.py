@@ -9,6 +9,8 @@ S_MAX = (1 << 18) - 1
 K_SEED = 24227
 K_LOG2E = 94548
 
+ET_MAX = (1 << 20) - 1
+
 STATUS_CONVERGED = 0
 STATUS_LIMIT = 1
 STATUS_CLAMPED = 2
@@ -82,7 +84,8 @@ def newton_pass(hist, irf, shift, bg, d, amp, ebar):
         e = sat((d * (e_prev + (c_prev >> 3))) >> 18, 20)
         csum += c
         esum += e
-        et = e - ((c * ebar) >> 19)
+        # only an IRF that sums beyond one drives c * ebar past 64 bins
+        et = max(e - ((c * ebar) >> 17), -ET_MAX)
         m = max(1, sat(((amp * c) >> 17) + bg, 24))
         r1, p = recip(m)
         q = sat((hist[b] * r1) >> p, 20)
@@ -104,7 +107,7 @@ def seed_state(early, late, bg):
     nnet = max(0, 16 * (early + late) - 60 * bg)
     d = expq(s)
     amp = sat((nnet * ((1 << 18) - d)) >> 18, 20)
-    ebar = divq(d << 16, (1 << 18) - d)
+    ebar = divq(d << 14, (1 << 18) - d)
     return s, d, amp, ebar, nnet
 
 
@@ -114,8 +117,8 @@ def update(s, g, fisher, csum, esum, nnet):
     s_new = min(max(s + ds, S_MIN), S_MAX)
     inv_c = divq(1 << 36, csum)
     amp_k = sat((nnet * inv_c) >> 19, 20)
-    ebar = sat((esum * inv_c) >> 17, 20)
-    t = min(max((ds * ebar) >> 16, -32768), 32768)
+    ebar = sat((esum * inv_c) >> 19, 20)
+    t = min(max((ds * ebar) >> 14, -32768), 32768)
     amp = sat(amp_k + ((amp_k * t) >> 16), 20)
     return s_new, expq(s_new), amp, ebar, step
 

@@ -84,6 +84,25 @@ def synth_pixel(rng, tau_ps, counts, background_per_bin, shift):
     return Pixel(hist, round(background_per_bin * 16), shift)
 
 
+# Lifetime trial of the specification, section 3.5. Each pixel is the IRF
+# convolved with exp(-b / tau) for tau in bins, scaled to 60,000 counts with
+# no noise or background.
+IRF_TRIAL       = gaussian_irf(3.0, 1.0)
+TRIAL_LIFETIMES = [5 + n / 4 for n in range(141)]
+TRIAL_COUNTS    = 60000
+
+
+def trial_pixel(tau_bins):
+    decay = math.exp(-1 / tau_bins)
+    shape = []
+    level = 0.0
+    for b in range(fit_arith.BINS):
+        level = level * decay + IRF_TRIAL[b]
+        shape.append(level)
+    scale = TRIAL_COUNTS / sum(shape)
+    return Pixel([round(scale * level) for level in shape], 0, 0)
+
+
 def fit(pixel, threshold=THRESHOLD, limit=ITER_LIMIT, irf=IRF_MAIN):
     return fit_arith.fit_pixel(pixel.hist, irf, pixel.shift, pixel.background,
                                limit, threshold, BIN_WIDTH_PS)
@@ -241,14 +260,23 @@ def no_fit_pixels():
     ]
 
 
+# A first pass almost never ends within the threshold, so a one-pass pixel
+# declares a background that takes every count. N' is then zero, and so are
+# the amplitude, the Fisher sum and the first step.
+def without_net_counts(pixel):
+    early, late = fit_arith.seed(pixel.hist)
+    return pixel._replace(background=min(0xFFFF, -(-16 * (early + late) // 60)))
+
+
 def case_mixed():
     case = Case("mixed", "fits ending after one to six passes in random order, and no-fit pixels")
     rng = random.Random(1002)
     chosen = []
     for passes, (low, high) in PASS_BANDS.items():
-        def sampler(rng, low=low, high=high):
-            return synth_pixel(rng, rng.uniform(low, high), log_uniform(rng, 300, 80000),
-                               rng.uniform(0, 3), rng.randint(0, 8))
+        def sampler(rng, low=low, high=high, passes=passes):
+            pixel = synth_pixel(rng, rng.uniform(low, high), log_uniform(rng, 300, 80000),
+                                rng.uniform(0, 3), rng.randint(0, 8))
+            return without_net_counts(pixel) if passes == 1 else pixel
 
         def accept(pixel, passes=passes):
             result = fit(pixel)
@@ -437,7 +465,8 @@ def case_errors():
 # ----------------------------------------------------------------------------
 def case_corner():
     case = Case("corner", "no-fit, flat, rising, saturated and background-dominated pixels, "
-                          "IRF shifts 0 to 31, lifetimes from 50 ps to 60 ns, ignored header bits")
+                          "IRF shifts 0 to 31, lifetimes from 50 ps to 60 ns, ignored header bits, "
+                          "and the 141 noiseless pixels of the 5 to 40 bin lifetime trial")
     rng = random.Random(1006)
     pixels = []
 
@@ -482,6 +511,14 @@ def case_corner():
     case.pixel(0xFFFF, pixel, spare_head=0x7F, spare_background=0xFFFF)
     case.pixel(0x1234, pixel, spare_head=0x55, spare_background=0xA5A5)
     case.flush()
+
+    # Lifetime trial at the reset ITER_LIMIT of 6. None of these fits takes
+    # more than three passes, so the results are those of the trial at 7.
+    case.irf(IRF_TRIAL)
+    index = case.pixels(0x5000, [trial_pixel(tau) for tau in TRIAL_LIFETIMES])
+    case.flush()
+    case.notes.append(f"trial         {len(TRIAL_LIFETIMES)} noiseless pixels of 5 to 40 bins in steps of 0.25, "
+                      f"indices 0x5000 to 0x{index - 1:04X}, IRF centre bin 3, sigma 1 bin, ITER_LIMIT 6")
     return case
 
 # ----------------------------------------------------------------------------
@@ -838,7 +875,8 @@ MIN_COUNT, and the pixels that it sends before its table are all below the
 minimum, so none of them is fitted. The table is a normalized Gaussian
 (centre bin 4, sigma 1.2 bins), except in the config case, whose two tables
 are Gaussians on a small floor so that no entry is zero and the tables differ
-in every entry.
+in every entry. The corner case ends with a second table, a narrower Gaussian
+(centre bin 3, sigma 1 bin), for the noiseless pixels of the lifetime trial.
 
 The config, corner, credit, errors, resets and min_count cases close sides
 with flush packets after a few pixels. The next pixel then goes to the next

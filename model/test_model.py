@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import fit_arith
 import flim_model as fm
+import gen_cases
 
 ROOT      = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_DIR = os.path.join(ROOT, "tests", "cases")
@@ -270,6 +271,28 @@ def test_error_count_saturates():
     for _ in range(0x10005):
         model.push(0xF0000000, True)
     assert model.run(fm.read_packet(0x06))[0].data & 0xFFFFFFFF == 0xFFFF
+
+# ----------------------------------------------------------------------------
+# Lifetime trial
+# ----------------------------------------------------------------------------
+def test_lifetime_trial():
+    # IRF table and the first bins of the 33-bin pixel
+    assert gen_cases.IRF_TRIAL == [290, 3539, 15860, 26149, 15860, 3539, 290, 9] + [0] * 52
+    pixel = gen_cases.trial_pixel(33)
+    words = [(high << 16) | low for low, high in zip(pixel.hist[0::2], pixel.hist[1::2])]
+    assert words[:4] == [0x007F000A, 0x05DC028A, 0x07F907BE, 0x078B07C6]
+    assert len(gen_cases.TRIAL_LIFETIMES) == 141
+
+    # every lifetime
+    failures = []
+    for tau in gen_cases.TRIAL_LIFETIMES:
+        result = direct_fit(gen_cases.trial_pixel(tau).hist, irf=gen_cases.IRF_TRIAL, limit=7)
+        true = tau * 208
+        error = result["tau"] / true - 1
+        if abs(error) > 0.01 or result["status"] != fit_arith.STATUS_CONVERGED:
+            failures.append(f"{tau:g} bins: {result['tau']} ps for {true:g} ps ({100 * error:+.2f}%), "
+                            f"status {result['status']}")
+    assert not failures, f"{len(failures)} of 141 lifetimes not within 1% with status 0: " + "; ".join(failures)
 
 # ----------------------------------------------------------------------------
 # Case files

@@ -622,7 +622,7 @@ module fit_lane import flim_pkg::*; (
           div_den <= 40'(csum_p1);
         end
         DIV_SEED: begin
-          div_num <= {18'd0, d[1], 16'd0};
+          div_num <= {20'd0, d[1], 14'd0};
           div_den <= 40'(19'h40000 - 19'(d[1]));
         end
         DIV_TAU: begin

@@ -59,7 +59,8 @@ module lane_datapath import flim_pkg::*; (
   // loaded at the end of stage K-1 and read in stage K. Each multiplier forms
   // two partial products in one stage and adds them in the next.
 
-  localparam logic [19:0] AMP_MAX = 20'hFFFFF;
+  localparam logic [19:0]        AMP_MAX = 20'hFFFFF;
+  localparam logic signed [21:0] ET_MIN  = -22'sd1048575;
 
   // ==========================================================================
   // Control pipeline
@@ -182,10 +183,10 @@ module lane_datapath import flim_pkg::*; (
   // ==========================================================================
   // Stage 2: e, model products, csum
   // ==========================================================================
-  // A Newton step leaves here with x = (step * ebar) >> 16 and the rounding
+  // A Newton step leaves here with x = (step * ebar) >> 14 and the rounding
   // of t = -(x + round) when the step is negative. t is clamped to 32768.
   logic [28:0] e_decay;
-  logic [22:0] t_whole;
+  logic [25:0] t_whole;
   logic        t_sticky;
   logic [28:0] ebar_high;
   logic [28:0] ebar_low;
@@ -193,8 +194,8 @@ module lane_datapath import flim_pkg::*; (
   logic [28:0] amp_low;
 
   assign e_decay   = 29'(e_high_s2) + 29'(e_low_s2);
-  assign t_whole   = e_decay[27:5];
-  assign t_sticky  = e_sticky_s2 || (e_decay[4:0] != '0);
+  assign t_whole   = e_decay[28:3];
+  assign t_sticky  = e_sticky_s2 || (e_decay[2:0] != '0);
   assign ebar_high = ebar_s2 * c_s2[17:9];
   assign ebar_low  = ebar_s2 * c_s2[8:0];
   assign amp_high  = amp_s2 * c_s2[17:9];
@@ -220,7 +221,7 @@ module lane_datapath import flim_pkg::*; (
     amp_low_s3   <= amp_low[28:9];
     hist_s3      <= hist_s2;
     t_operand_s3 <= t_whole[15:0];
-    t_clamp_s3   <= (t_whole[22:15] != '0);
+    t_clamp_s3   <= (t_whole[25:15] != '0);
     t_round_s3   <= step_negative_stage[2] && t_sticky;
   end
 
@@ -229,15 +230,15 @@ module lane_datapath import flim_pkg::*; (
   // ==========================================================================
   logic [29:0]        ebar_sum;
   logic [29:0]        amp_sum;
-  logic signed [20:0] et;
+  logic signed [21:0] et;
   logic [21:0]        model_sum;
 
   assign ebar_sum  = 30'(ebar_high_s3) + 30'(ebar_low_s3);
   assign amp_sum   = 30'(amp_high_s3) + 30'(amp_low_s3);
-  assign et        = signed'(21'(e_s3)) - signed'(21'(ebar_sum[28:10]));
+  assign et        = signed'(22'(e_s3)) - signed'(22'(ebar_sum[28:8]));
   assign model_sum = 22'(amp_sum[28:8]) + 22'(bg_s3);
 
-  logic signed [20:0] et_s4;
+  logic signed [21:0] et_s4;
   logic [23:0]        m_s4;
   logic [15:0]        hist_s4;
 
@@ -289,8 +290,9 @@ module lane_datapath import flim_pkg::*; (
   logic signed [20:0] et_delay   [3];
   logic [15:0]        hist_delay [3];
 
+  // et saturates at ET_MIN, which only an IRF summing beyond one can reach
   always_ff @(posedge clk) begin
-    et_delay[0]   <= et_s4;
+    et_delay[0]   <= (et_s4 < ET_MIN) ? 21'(ET_MIN) : 21'(et_s4);
     hist_delay[0] <= hist_s4;
     for (int k = 1; k < 3; k++) begin
       et_delay[k]   <= et_delay[k-1];
@@ -441,9 +443,9 @@ module lane_datapath import flim_pkg::*; (
   assign g_sum  = g_base + 37'(g_high_s10) + 37'(g_low_s10);
   assign v_sum  = 35'(v_high_s10) + 35'(v_low_s10);
 
-  // esum * (1 / C) >> 17
+  // esum * (1 / C) >> 19
   assign product_ebar_valid = product_stage[10] && !product_seed_stage[10];
-  assign product_ebar       = (v_sum[34:25] != '0) ? AMP_MAX : v_sum[24:5];
+  assign product_ebar       = (v_sum[34:27] != '0) ? AMP_MAX : v_sum[26:7];
 
   logic [25:0] v_s11;
   logic [19:0] et_abs_s11;
