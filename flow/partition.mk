@@ -118,7 +118,7 @@ $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
 # that the router does not see. Their wires are removed and routed again.
 $(PART_DIR)/stamps/reroute.sum: FORCE $(PART_DIR)/5_eco.odb
 	$(STAMP) $@ flow/partition/reroute.tcl flow/partition/reroute_nets.txt flow/layout_procs.tcl flow/common.tcl \
-	  $(KIT)/stamps/tech.sum $(PART_DIR)/5_eco.odb
+	  $(KIT)/stamps/tech.sum $(PART_DIR)/5_eco.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/5_reroute.odb: $(PART_DIR)/stamps/reroute.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/reroute.tcl > $(PART_DIR)/logs/5_reroute.log 2>&1 \

@@ -15,14 +15,22 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Nets
 # ------------------------------------------------------------------------------
-# Each line of the list names one net whose wiring breaks a rule of the kit's
-# deck that the router does not see. A name that matches no net stops the
-# stage, since the list belongs to one netlist.
+# Each line of the list gives a core period and one net whose wiring breaks a
+# rule of the kit's deck that the router does not see. Each period has a
+# netlist of its own, so only the build's period is read, and a name that
+# matches no net stops the stage.
 set nets {}
 set list_file [open flow/partition/reroute_nets.txt]
 foreach line [split [read $list_file] "\n"] {
-  set name [string trim $line]
-  if {$name eq "" || [string index $name 0] eq "#"} {
+  set fields [regexp -all -inline {\S+} $line]
+  if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
+    continue
+  }
+  if {[llength $fields] != 2 || ![string is double -strict [lindex $fields 0]]} {
+    error "reroute: unreadable line '$line'"
+  }
+  lassign $fields period name
+  if {abs($period - $::env(CORE_PERIOD_NS)) > 1e-6} {
     continue
   }
   set net [$block findNet $name]
