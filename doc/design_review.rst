@@ -323,7 +323,8 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
      - At the next full rebuild, the partition's inner insertion is reduced,
        or the top's tree starts from a point that needs no delay chain.
      - The insertion figures of the project's own clock check.
-     - yes, missed by release 2.0 (3.55 to 3.78 ns, run R4, section 7)
+     - yes, missed by releases 2.0 and 2.1 (3.55 to 3.78 ns at the tree
+       stage, runs R4 and R5, section 7)
    * - D5
      - The routing stage's timing does not correlate with extraction. Run
        f15's routing stage reports a setup WNS of -1.013 ns and a TNS of
@@ -474,8 +475,8 @@ after ``clk`` on run R4, for the reasons of section 3.1 of the record.
      - The turnaround and read-latency tests (``tests/unit/run_partition.sh``
        and ``tests/unit/run_read_latency.sh``) give 16 and 4 cycles, and the
        locked bench passes with unchanged results. Both give 16 and 4 on
-       the RTL in CI and on the final netlists of runs r16 and r18 (own
-       checks), and the locked bench passes.
+       the RTL in CI and on the final netlists of runs r16, r18 and r19
+       (own checks), and the locked bench passes.
      - no
    * - F2
      - The top cannot close at 8.000 ns without a clock ECO of its own,
@@ -515,9 +516,12 @@ after ``clk`` on run R4, for the reasons of section 3.1 of the record.
        loss from placement to extraction, +0.15 ns in the partition and
        +0.30 ns at the top, and the slack is confirmed at global route.
      - The placement and global-route rows of the correlation tables in the
-       run record. At 8.000 ns the top left placement at +0.361 ns (run
-       R4). The partition left it at +0.063 ns (run r18) and was routed on
-       the tree stage's +0.171 ns; its extraction after routing gave
-       +0.191 ns. The global-route estimate reads 0.84 ns low and is not
-       used.
+       run record. At 8.000 ns the top left placement at +0.361 ns (runs
+       R4 and R5). The partition left it at +0.063 ns (run r18) and was
+       routed on the tree stage's +0.171 ns; its extraction after routing
+       gave +0.191 ns. Release 2.1's partition left placement at -0.092 ns
+       and the tree stage at -0.190 ns (run r19), both on the reciprocal's
+       refinement, whose RTL did not change, and its extraction after
+       routing gave +0.070 ns. The global-route estimate reads 0.8 ns low
+       and is not used.
      - yes, the partition's exit is short of +0.15 ns

@@ -14,9 +14,10 @@ FLIM Lifetime Fitter: Integration Datasheet
 
 ``flim_fitter`` fits a mono-exponential lifetime to every pixel histogram of a
 256 x 256 FLIM frame and returns one result word a pixel, in arrival order.
-Release 2.0 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
+Release 2.1 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
 two levels, and its constraints also build the 118 MHz grade (8.474 ns,
-section 13). Its function is that of release 1.1 (section 12). The top
+section 13). Its function is that of release 1.1 (section 12) with the fit
+arithmetic repaired (section 14). The top
 holds the receive FIFO, parser, registers, dispatcher and a reorder buffer of
 two SRAM macros, and places four copies of the hardened partition
 ``fit_partition`` (``u_part0`` to ``u_part3``). Each partition holds a
@@ -167,8 +168,8 @@ strap pitches, so one set of feed points serves every copy. A chip that feeds
 the top otherwise than from a ring on TopMetal2 at the die edge must analyse
 the top's drop again.
 
-The power and static IR drop of release 2.0's runs at 8.000 ns, from their
-whole sign-off runs (partition run r18, top run R4), are listed below, with
+The power and static IR drop of release 2.1's runs at 8.000 ns, from their
+whole sign-off runs (partition run r19, top run R5), are listed below, with
 the power of release 1.0's runs f15 and T9 at 8.474 ns beside them. Power is
 that of the bench's workload at the typical corner, and the top's figure
 holds each partition at its own. The sum of the levels is the top's drop at
@@ -176,11 +177,11 @@ a partition plus the partition's own, from ``scripts/ir_rails.py``.
 
 ================= ============ ============ ============ ============ ============
 Level             Power, mW    VDD drop     VSS drop     Limit        Power, mW
-                  (r18, R4)    (r18, R4)    (r18, R4)                 (f15, T9)
+                  (r19, R5)    (r19, R5)    (r19, R5)                 (f15, T9)
 ================= ============ ============ ============ ============ ============
-``fit_partition`` 98.0         0.045%       0.060%       1.5%         95.8
-``flim_fitter``   436.8        0.489%       0.328%       1.5%         425.3
-both levels                    0.535%       0.388%       3%
+``fit_partition`` 96.4         0.059%       0.050%       1.5%         95.8
+``flim_fitter``   430.4        0.488%       0.322%       1.5%         425.3
+both levels                    0.547%       0.372%       3%
 ================= ============ ============ ============ ============ ============
 
 4 Clocks
@@ -566,3 +567,24 @@ For the chip it changes the following against release 1.1.
   repairs hold, slew and capacitance. ``make handoff`` collects the views of
   the full rebuild, and the tables of section 2 are written again from its
   runs.
+
+14 Release 2.1
+==============
+
+Release 2.1 repairs the fit arithmetic and is rebuilt from RTL at 125 MHz
+(8.000 ns) as partition run r19 and top run R5 (FLIM Lifetime Fitter:
+Release 2.1 Runs). e-bar was U4.16 and saturated at 16 bins, so lifetimes
+above about 30 bins came out up to 22% long with status 0. e-bar is now
+U6.14 (FLIM Lifetime Fitter: Specification, sections 3.4 and 3.5). For the
+chip it changes the following against release 2.0.
+
+* The result word of a pixel whose fit passes an e-bar above 16 bins
+  differs from release 2.0's, in its lifetime, amplitude, status or pass
+  count. Every result equals that of release 2.1's model in every bit. The
+  result format, the stream and the registers are unchanged.
+* No pin, outline, keep-out, grid, supply, port budget or clock changes, and
+  the bank read latency (4 cycles) and the Newton turnaround (16 cycles)
+  stay as they were.
+* The partition's views are those of run r19, whose finishing stage follows
+  a reroute of the nets listed for the build's period, and the tables of
+  section 2 are written again from runs r19 and R5.

@@ -883,9 +883,9 @@ has a goal period of at most 8.0 ns, inside the limit of 8.474 ns
 ======== ============ ==================================================
 Grade    ``clk``      State
 ======== ============ ==================================================
-125 MHz  8.000 ns     built by release 2.0 (``CORE_PERIOD_NS`` = 8.000,
-                      the default; FLIM Lifetime Fitter: Release 2.0
-                      Runs, section 5)
+125 MHz  8.000 ns     built by releases 2.0 and 2.1 (``CORE_PERIOD_NS``
+                      = 8.000, the default; FLIM Lifetime Fitter:
+                      Release 2.0 Runs, section 5, and Release 2.1 Runs)
 118 MHz  8.474 ns     built by release 2.0 with ``CORE_PERIOD_NS`` = 8.474
                       (section 2 of those runs), and by releases 1.0 and
                       1.1 at commit ``a33edf5``

@@ -79,3 +79,6 @@ c2,2026-12-25,dc6d8b5 + trial synthesis: products with exp and recip units at 4.
 c3,2026-12-25,dc6d8b5 + trial synthesis: c2 and update unit (8.000 ns),fit_partition,placement,0.028,0.000,,,,53587,,release2.rst
 r18,2026-12-25,5b37d33 (8.000 ns),fit_partition,final (sign-off),0.190,0.000,0.064,,0,53114,,release2.rst
 R4,2026-12-25,5b37d33 (8.000 ns),flim_fitter,final (sign-off),0.774,0.000,0.076,,0,13299,,release2.rst
+r19,2026-12-25,1d8b102 (8.000 ns; e-bar U6.14),fit_partition,final (sign-off DRC: 1 M2.b marker),0.085,0.000,0.060,,1,53174,,release2_1.rst
+r19,2026-12-25,5b50ef0 (8.000 ns; reroute of one net),fit_partition,final (sign-off),0.085,0.000,0.061,,0,53174,,release2_1.rst
+R5,2026-12-25,5b50ef0 (8.000 ns),flim_fitter,final (sign-off),0.733,0.000,0.073,,0,13299,,release2_1.rst

@@ -1,7 +1,7 @@
 # FLIM lifetime fitter
 
 `flim_fitter` is the per-pixel fluorescence-lifetime fitter of a FLIM camera
-processor, implemented on IHP SG13G2 at 125 MHz (release 2.0). Pixel histograms of a 256 x 256
+processor, implemented on IHP SG13G2 at 125 MHz (release 2.1). Pixel histograms of a 256 x 256
 SPAD array arrive on a 32-bit receive stream (100 MHz, asynchronous), are
 dispatched to four identical hardened partitions (`fit_partition`,
 `u_part0` to `u_part3`), fitted by Newton iterations on a recursive
@@ -11,55 +11,57 @@ result stream. Each partition holds a ping-pong histogram bank of four
 update unit; the top holds the receive FIFO, parser, registers, dispatcher and
 a reorder buffer of two more SRAMs.
 
-![fit_partition routed](doc/images/fit_partition_release2.png)
+![fit_partition routed](doc/images/fit_partition_release2_1.png)
 
-Release 2.0 is the current build: release 1.1's function folded into the
-sources, rebuilt from RTL on release 1.0's outline (partitions of 2,137.44 x
-1,160.46 um, die of 4,615.20 x 2,895.48 um) without the clock ECO after
-routing that releases 1.0 and 1.1 relied on, at the **125 MHz grade**
-(`clk` at 8.000 ns, `CORE_PERIOD_NS`, the default). The grade closed once
-synthesis Booth-encoded the products and mapped them for delay
-(`runs/release2.rst`, section 1.1). From commit `5b37d33`, partition run
-r18 ends **SIGNOFF PASS** (29 checks, `--record`) and top run R4
-ends **SIGNOFF PASS** (30 checks, `--record`); `signoff run --release` then passed at both levels (30 and 31 checks). `scripts/own_checks.sh` passes 25 of 25 on them.
-The 118 MHz grade (8.474 ns) is built with `CORE_PERIOD_NS=8.474`; its runs
-r16 and R3 of this release are kept in `runs/release2.rst`, sections 2 to 4.
+Release 2.1 is the current build: release 2.0 with the fit arithmetic
+repaired (e-bar in U6.14, so that lifetimes above 16 bins are no longer cut
+short; see Release 2.1), rebuilt from RTL on release 1.0's outline
+(partitions of 2,137.44 x 1,160.46 um, die of 4,615.20 x 2,895.48 um) with no
+clock ECO after routing, at the **125 MHz grade** (`clk` at 8.000 ns,
+`CORE_PERIOD_NS`, the default). From commit `5b50ef0`, partition run r19
+ends **SIGNOFF PASS** (29 checks, `--record`) and top run R5 ends
+**SIGNOFF PASS** (30 checks, `--record`); `signoff run --release` then
+passed at both levels (30 and 31 checks). `scripts/own_checks.sh` passes
+25 of 25 on them. A run at 8.000 ns meets the specification's 118 MHz limit
+(8.474 ns) as well. The 118 MHz grade is built with `CORE_PERIOD_NS=8.474`;
+release 2.0's runs of it (r16 and R3) are kept in `runs/release2.rst`,
+sections 2 to 4, and it was not built again for release 2.1.
 
 Releases 1.0 and 1.1 (118 MHz, SIGNOFF PASS, partition runs f15 and m2, top
 runs T9 and M5) are built from commit `a33edf5`; see their sections below.
 At that commit `signoff lock` fails, since the bench is now locked as release
 1.1's patched sources.
 
-![flim_fitter routed](doc/images/flim_fitter_release2.png)
+![flim_fitter routed](doc/images/flim_fitter_release2_1.png)
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure on release 2.0's partition run r18 and top run R4 (commit
-`5b37d33`, `runs/release2.rst`, section 5) and the check that gave it. Figures of
-releases 1.0 and 1.1 are in their sections below.
+figure on release 2.1's partition run r19 and top run R5 (commit
+`5b50ef0`, `runs/release2_1.rst`) and the check that gave it. Figures of
+releases 1.0 to 2.0 are in their sections below.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um), release 1.0's outline | signoff placement and goals |
 | Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation |
-| Partition utilization | 52% at floorplan | 52.0% at floorplan, 57.7% after placement, 61.5% of the free core at the end | `scripts/check_targets.py utilization` |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.190 ns, top +0.774 ns; flat +0.190 ns | signoff slack and goals; `scripts/flat_timing.sh` |
-| Clock ECO after routing | none (release 2.0) | none at either level, and the tree stage skewed no register | `scripts/check_targets.py clock` |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R4 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.064 ns; top +0.076 ns; flat +0.064 ns | signoff slack; `scripts/flat_timing.sh` |
-| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.190 ns (slow), hold +0.064 ns (fast); shift: setup +4.607 ns, hold +0.064 ns | `scripts/flat_timing.sh` |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.045%, VSS 0.060%; top VDD 0.489%, VSS 0.328% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.535%, VSS 0.388% | signoff ir and `scripts/ir_rails.py` |
-| Power | reported | partition 98.0 mW; top 436.8 mW, of which the SRAMs 392.1 mW (typical corner, bench workload, 125 MHz) | signoff power |
-| Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r18's netlist | `tests/unit/run_read_latency.sh` |
+| Partition utilization | 52% at floorplan | 52.1% at floorplan, 57.5% after placement, 61.6% of the free core at the end | `scripts/check_targets.py utilization` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.085 ns, top +0.733 ns; flat +0.085 ns | signoff slack and goals; `scripts/flat_timing.sh` |
+| Clock ECO after routing | none (release 2.0 on) | none at either level; the partition's tree stage skewed 7 registers (limit 1%, 68), the top's none | `scripts/check_targets.py clock` |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R5 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.061 ns; top +0.075 ns; flat +0.060 ns | signoff slack; `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.085 ns (slow), hold +0.060 ns (fast); shift: setup +4.957 ns, hold +0.060 ns | `scripts/flat_timing.sh` |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.059%, VSS 0.050%; top VDD 0.488%, VSS 0.322% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.547%, VSS 0.372% | signoff ir and `scripts/ir_rails.py` |
+| Power | reported | partition 96.4 mW; top 430.4 mW, of which the SRAMs 385.7 mW (typical corner, bench workload, 125 MHz) | signoff power |
+| Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame on release 2.1's RTL, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r19's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.206 ns over every register; top 0.177 ns; the partitions' registers lie -0.198 to -0.050 ns from the top's mean | `scripts/check_targets.py clock` |
-| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.55 to 3.78 ns, missed (`runs/release2.rst`, section 5.3) | top tree stage |
+| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.271 ns over the balanced registers, 0.302 ns with the 7 behind the tree stage's useful-skew buffers, which stand outside the budget; top 0.203 ns; the partitions' registers lie -0.180 to -0.031 ns from the top's mean | `scripts/check_targets.py clock` |
+| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.55 to 3.78 ns, missed (run R5; causes in `runs/release2.rst`, section 5.3) | top tree stage |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top` |
-| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r18 and R4) | signoff drc, lvs |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,114 without buffers; top 13,299 without buffers | synthesis, signoff size |
-| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r18 and R4 | `scripts/check_withdrawn.py` |
+| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r19 and R5) | signoff drc, lvs |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,174 without buffers; top 13,299 without buffers | synthesis, signoff size |
+| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r19 and R5 | `scripts/check_withdrawn.py` |
 | Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 75.0%; top 93.3% and 90.0% | signoff mutants |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 100% and 99.8% | signoff coverage |
 
@@ -68,7 +70,7 @@ releases 1.0 and 1.1 are in their sections below.
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
 is shown a bad input in CI or in `tests/cases/` and must fail on it.
-On release 2.0's runs r18 and R4 all 25 pass (26 minutes).
+On release 2.1's runs r19 and R5 all 25 pass (24 minutes).
 
 | Check | Script |
 |---|---|
@@ -84,7 +86,7 @@ On release 2.0's runs r18 and R4 all 25 pass (26 minutes).
 
 ## Surviving mutants
 
-On release 2.0's RTL (partition runs r16 and r18) the main bench alone
+On the RTL of releases 2.0 and 2.1 (partition runs r16, r18 and r19) the main bench alone
 catches 86.7% of the 30 drawn mutants and 75.0% of the 20 in control logic,
 above the bars of 85% and 70%. The survivors named by sign-off in control
 logic are 105 (`fit_lane` `issue_first`, the match of `PIXEL_UPDATE` stuck
@@ -95,7 +97,7 @@ compiled in, the partition's draw was 30 of 30 and 18 of 20, and the top's
 28 of 30 and 18 of 20 (`tb/README.rst`, section 11); sign-off does not count
 them (see Open items).
 
-At the top, run R4's sign-off draw is caught 93.3% and 90.0% by the main
+At the top, the sign-off draws of runs R4 and R5 are caught 93.3% and 90.0% by the main
 bench alone (96.7% and 90.0% with the activity testbench). Its survivors
 are 26 (`fit_lane` `seed_word` bit inverted while a slot has no job) and
 103 (`fit_lane` `res_valid` not reset), the kinds of release 1.0's top 26
@@ -158,17 +160,21 @@ No formal proof was made.
 
 ## Open items
 
-- The partition left placement at +0.063 ns at 8.000 ns, short of the
-  +0.15 ns exit of the plan (Design Review, row F4). It was routed on the
-  tree stage's +0.171 ns and extracted at +0.191 ns after routing. Placement
-  moved by 0.2 ns or more between netlists that differ in a few hundred
-  cells (`runs/release2.rst`, section 1.1), so that margin is thin.
+- The partition left placement at -0.092 ns at 8.000 ns (run r19), short
+  of the +0.15 ns exit of the plan (Design Review, row F4), and the tree
+  stage at -0.190 ns, both on the reciprocal's refinement (`booth_bits` to
+  `recip_r`), whose RTL did not change. It was routed all the same and
+  extracted at +0.070 ns after routing, and it ends at +0.085 ns. Release
+  2.0's run r18 left placement at +0.063 ns. Placement moves by 0.15 to
+  0.2 ns between netlists that differ in a few hundred cells
+  (`runs/release2.rst`, section 1.1, and `runs/release2_1.rst`), so the
+  margin of 8.000 ns is thin.
 - The top's registers are clocked 3.55 to 3.78 ns after `clk` (tree stage,
-  run R4), against the plan's 2.8 ns (D4). The reorder macros' branches
+  runs R4 and R5), against the plan's 2.8 ns (D4). The reorder macros' branches
   (2.44 ns to the east column) with their 1.20 ns hold lead, and the
-  partitions' 2.06 ns inner insertion plus their branches, both set about
-  3.65 ns. The partition's insertion was not shortened (2.06 ns mean, 1.90 ns
-  on run r16).
+  partitions' inner insertion (1.99 ns mean on run r19) plus their
+  branches, both set about 3.65 ns. The partition's insertion was not
+  shortened (2.06 ns on run r18, 1.90 ns on run r16).
 - Sign-off's design check refuses a main bench that reaches inside the
   design (`bench/inside`), so the bound activity checks
   (`tb/activity_checks.sv`) run in `tb/run_bench.sh` and CI but do not count
@@ -179,29 +185,72 @@ No formal proof was made.
   stays out of sizing. The scan shift test now fails when a flip-flop is in
   no chain; that was seen once by hand on run r15's database, and CI has no
   bad database for it.
-- The routing stage's estimate from global routes reads 0.84 ns (run r18)
+- The routing stage's estimate from global routes reads 0.82 ns (run r19)
   to 1.2 ns (run r16) below extraction on the partition
   (`runs/release2.rst`, sections 2.1 and 5.1); ideas are judged from the
   tree stage and the extraction after routing.
-- `make signoff` has not been run for release 2.0 as one uninterrupted
-  command on the final commit. A clean checkout of commit `5b37d33` with an
-  empty build folder rebuilt both levels equal to runs r18 and R4, and the
-  sign-off runs and own checks were completed on it at commits `25a5498`
-  and `7ce3dc8`, which add the runs' records and change no flow file:
-  SIGNOFF PASS at both levels (30 and 31 checks, the record item passing)
-  and own checks 25 of 25 (`runs/release.rst`, section 7).
+- `make signoff` has not been run for release 2.1 as one uninterrupted
+  command on a clean checkout. Runs r19 and R5 were built by make in one
+  build folder, the partition's reroute stage was added after its first
+  sign-off run and rerun by make from the committed list, and a second
+  build folder at commit `5b50ef0` reproduced the rerouted database, the
+  GDS and the views byte for byte. Release 2.0's clean checkout of commit
+  `5b37d33` rebuilt both levels equal to runs r18 and R4
+  (`runs/release.rst`, section 7).
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
-- The partition holds 53,114 cells against a plan of 36,000 (size bar
+- The partition holds 53,174 cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
   two-bit-a-stage divider (specification, section 8). Mapping every
   product for delay at 4.0 ns would need 56,959.
 - Four surviving mutants of release 1.0 have no test, because they change no
   output in any state reachable from reset (see Surviving mutants).
-- The top's mutant 102 of run R4's draw (`part_ctrl` `queue_space` stuck at
+- The top's mutant 102 of the draws of runs R4 and R5 (`part_ctrl` `queue_space` stuck at
   1) survives the main bench, which never holds a partition's result port
   back long enough to fill its queue; it has no test yet (see Surviving
   mutants). Whether the top can hold a partition's port back that long
   was not analysed.
+
+## Release 2.1
+
+Release 2.1 repairs the fit arithmetic. e-bar was U4.16 and saturated at
+16 bins, so a decay of more than about 16 bins biased the first pass and
+lifetimes of 30 to 40 bins came out up to 22% long with status 0. e-bar is
+now U6.14 and keeps its 20 bits, and e-tilde saturates so that it keeps
+its 21 (specification, sections 3.4 and 3.5). The model, the RTL
+(`fit_lane`, `lane_datapath`) and every case of `tests/cases` changed
+together, and the RTL still matches the model in every bit.
+
+- The model's tests run the specification's trial of noiseless lifetimes of
+  5 to 40 bins (`test_lifetime_trial`), which failed on release 2.0's model
+  with 38 of 141 lifetimes and now passes (worst error 0.093%). The corner
+  case sends the same 141 pixels to the RTL.
+- Every case was generated again from the same generator and seeds. The
+  mixed case's one-pass pixels now declare a background that takes every
+  count, since with the repaired model a first pass almost never ends
+  within the threshold.
+- A reroute stage between the post-route repair and the finishing stage
+  (`flow/partition/reroute.tcl`) routes again the nets listed for the
+  build's period in `flow/partition/reroute_nets.txt`. Run r19 lists one,
+  whose Metal2 notch (rule M2.b) the router did not report.
+- Release 1.1's ECO files are back in `eco/`, unchanged; they run at
+  commit `a33edf5` and no build, CI step or sign-off reads them.
+
+The table gives the release 2.1 runs at 8.000 ns, partition r19 and top R5,
+built by make from commit `5b50ef0` (`runs/release2_1.rst`), beside
+release 2.0's r18 and R4.
+
+| Figure | Partition r18 | Partition r19 | Top R4 | Top R5 |
+|---|---|---|---|---|
+| Placement, setup WNS (estimate) | +0.063 ns | -0.092 ns | +0.361 ns | +0.361 ns |
+| Tree stage, setup WNS (estimate) | +0.171 ns | -0.190 ns | +0.156 ns | +0.372 ns |
+| Routed, setup WNS (extracted) | +0.191 ns | +0.070 ns | +0.799 ns | +0.732 ns |
+| Final, setup WNS slow (sign-off) | +0.190 ns | +0.085 ns | +0.774 ns | +0.733 ns |
+| Final, hold WNS (sign-off) | +0.064 ns | +0.061 ns | +0.076 ns | +0.075 ns |
+| Registers skewed by the tree stage / after routing | 0 / 0 | 7 / 0 | 0 / 0 | 0 / 0 |
+| Register clock arrival, slow corner | 1.95 to 2.17 ns | 1.98 to 2.30 ns | 3.66 to 3.85 ns | 3.66 to 3.87 ns |
+| Power (typical, bench workload) | 98.0 mW | 96.4 mW | 436.8 mW | 430.4 mW, of which the SRAMs 385.7 mW |
+| Sign-off, whole run (`--record`) | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed |
+| `signoff run --release` | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 31 passed | SIGNOFF PASS: 31 passed |
 
 ## Release 2.0
 
@@ -357,7 +406,7 @@ release 1.0 run gives release 1.0's results on the patched RTL.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
-| `doc/images/` | layout pictures, written by `scripts/layout_image.tcl` from the final databases |
+| `doc/images/` | layout pictures: release 2.1's (`*_release2_1.png`, runs r19 and R5) written by `scripts/layout_image.py` from the final GDS, the earlier ones by `scripts/layout_image.tcl` from the final databases, whose image writer fails on the current build machine (GUI-0078) |
 
 ## Tools
 
@@ -372,12 +421,12 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make tech                 # build/kit: the kit's views without the withdrawn 1024x64 macro
     make place-part           # fit_partition: synthesis, floorplan and grid, placement with scan
     make abstract-part        # its LEF (with the pins' antenna values) and one timing view per corner
-    make finish-part          # fit_partition on to clock tree, routing, post-route repair, GDS and extraction
+    make finish-part          # fit_partition on to clock tree, routing, post-route repair, reroute of listed nets, GDS and extraction
     make finish-top           # flim_fitter on to routing, post-route repair and GDS, against the partition's views
     make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
     make finish-part finish-top CORE_PERIOD_NS=8.474 BUILD=build/g118 KIT=build/kit   # the 118 MHz grade
-    python3 scripts/handoff_tables.py --part-run r18 --top-run R4   # doc/handoff_tables.rst
+    python3 scripts/handoff_tables.py --part-run r19 --top-run R5   # doc/handoff_tables.rst
     scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
     make workload-long        # a whole 256 x 256 frame on the RTL, outside CI (about 4 minutes)
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
@@ -385,7 +434,7 @@ platform files (`FLOW_HOME`), as installed on the build machine.
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files. The
-routing and post-route stages run at eight threads (`PART_THREADS`,
+routing, post-route and reroute stages run at eight threads (`PART_THREADS`,
 `TOP_THREADS`), as the recorded runs did; the router's result depends on that
 count. `CORE_PERIOD_NS` sets the core period of a build (8.000 ns unless
 given). Releases 1.0 and 1.1 are rebuilt from their commit:
