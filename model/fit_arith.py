@@ -64,6 +64,12 @@ def recip(m):
     return r1, p
 
 
+def amp_operand(amp):
+    # A is U20.4; its products take it in 20 bits, in whole counts from 2^16
+    # counts up
+    return amp if amp < (1 << 20) else amp & ~0xF
+
+
 def seed(hist):
     early = sum(hist[:30])
     late = sum(hist[30:])
@@ -77,6 +83,7 @@ def newton_pass(hist, irf, shift, bg, d, amp, ebar):
     fisher = 0
     csum = 0
     esum = 0
+    amp_p = amp_operand(amp)
     for b in range(BINS):
         j = b - shift
         irf_b = (irf[j] << 1) if j >= 0 else 0
@@ -86,10 +93,10 @@ def newton_pass(hist, irf, shift, bg, d, amp, ebar):
         esum += e
         # only an IRF that sums beyond one drives c * ebar past 64 bins
         et = max(e - ((c * ebar) >> 17), -ET_MAX)
-        m = max(1, sat(((amp * c) >> 17) + bg, 24))
+        m = max(1, sat(((amp_p * c) >> 17) + bg, 24))
         r1, p = recip(m)
         q = sat((hist[b] * r1) >> p, 20)
-        rho = sat((amp * r1) >> (p + 4), 24)
+        rho = sat((amp_p * r1) >> (p + 4), 24)
         g += ((q - 4096) * et) >> 12
         v = sat((abs(et) * rho) >> 14, 24)
         fisher += (abs(et) * v) >> 12
@@ -106,7 +113,7 @@ def seed_state(early, late, bg):
         s = min(max(s, S_MIN), S_MAX)
     nnet = max(0, 16 * (early + late) - 60 * bg)
     d = expq(s)
-    amp = sat((nnet * ((1 << 18) - d)) >> 18, 20)
+    amp = sat((nnet * ((1 << 18) - d)) >> 18, 24)
     ebar = divq(d << 14, (1 << 18) - d)
     return s, d, amp, ebar, nnet
 
@@ -116,10 +123,10 @@ def update(s, g, fisher, csum, esum, nnet):
     ds = -step if g > 0 else step
     s_new = min(max(s + ds, S_MIN), S_MAX)
     inv_c = divq(1 << 36, csum)
-    amp_k = sat((nnet * inv_c) >> 19, 20)
+    amp_k = sat((nnet * inv_c) >> 19, 24)
     ebar = sat((esum * inv_c) >> 19, 20)
     t = min(max((ds * ebar) >> 14, -32768), 32768)
-    amp = sat(amp_k + ((amp_k * t) >> 16), 20)
+    amp = sat(amp_k + ((amp_operand(amp_k) * t) >> 16), 24)
     return s_new, expq(s_new), amp, ebar, step
 
 

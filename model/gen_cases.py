@@ -92,14 +92,33 @@ TRIAL_LIFETIMES = [5 + n / 4 for n in range(141)]
 TRIAL_COUNTS    = 60000
 
 
-def trial_pixel(tau_bins):
+def trial_shape(tau_bins, irf):
     decay = math.exp(-1 / tau_bins)
     shape = []
     level = 0.0
     for b in range(fit_arith.BINS):
-        level = level * decay + IRF_TRIAL[b]
+        level = level * decay + irf[b]
         shape.append(level)
+    return shape
+
+
+def trial_pixel(tau_bins):
+    shape = trial_shape(tau_bins, IRF_TRIAL)
     scale = TRIAL_COUNTS / sum(shape)
+    return Pixel([round(scale * level) for level in shape], 0, 0)
+
+
+# Bright trial of the specification, section 3.5: the same lifetimes with the
+# peak bin scaled to 65,000 counts, for the trial's IRF and for a Gaussian of
+# sigma 2 bins at centre bin 5. Their amplitudes lie above 2^16 counts.
+IRF_SIGMA2  = [576, 1774, 4256, 7951, 11568, 13106, 11568, 7951, 4256, 1774, 576, 146, 29, 4, 1] + [0] * 45
+BRIGHT_PEAK = 65000
+assert sum(IRF_SIGMA2) == 65536
+
+
+def peak_pixel(tau_bins, irf):
+    shape = trial_shape(tau_bins, irf)
+    scale = BRIGHT_PEAK / max(shape)
     return Pixel([round(scale * level) for level in shape], 0, 0)
 
 
@@ -466,7 +485,8 @@ def case_errors():
 def case_corner():
     case = Case("corner", "no-fit, flat, rising, saturated and background-dominated pixels, "
                           "IRF shifts 0 to 31, lifetimes from 50 ps to 60 ns, ignored header bits, "
-                          "and the 141 noiseless pixels of the 5 to 40 bin lifetime trial")
+                          "the 141 noiseless pixels of the 5 to 40 bin lifetime trial, "
+                          "and the same lifetimes with a peak bin of 65,000 for two IRFs")
     rng = random.Random(1006)
     pixels = []
 
@@ -519,6 +539,19 @@ def case_corner():
     case.flush()
     case.notes.append(f"trial         {len(TRIAL_LIFETIMES)} noiseless pixels of 5 to 40 bins in steps of 0.25, "
                       f"indices 0x5000 to 0x{index - 1:04X}, IRF centre bin 3, sigma 1 bin, ITER_LIMIT 6")
+
+    # Bright trial, peak bin 65,000, with the same IRF and then with sigma 2
+    first = index
+    index = case.pixels(index, [peak_pixel(tau, IRF_TRIAL) for tau in TRIAL_LIFETIMES])
+    case.flush()
+    case.notes.append(f"bright        {len(TRIAL_LIFETIMES)} pixels of the trial's lifetimes with a peak bin of "
+                      f"{BRIGHT_PEAK:,}, indices 0x{first:04X} to 0x{index - 1:04X}, the trial's IRF")
+    case.irf(IRF_SIGMA2)
+    first = index
+    index = case.pixels(index, [peak_pixel(tau, IRF_SIGMA2) for tau in TRIAL_LIFETIMES])
+    case.flush()
+    case.notes.append(f"bright        {len(TRIAL_LIFETIMES)} pixels as above, indices 0x{first:04X} to "
+                      f"0x{index - 1:04X}, IRF centre bin 5, sigma 2 bins")
     return case
 
 # ----------------------------------------------------------------------------
@@ -634,10 +667,12 @@ def with_total(rng, pixel, total):
     return pixel._replace(hist=hist)
 
 
+# The only histogram of TOTAL_MAX counts is flat, and it takes more than four
+# passes only with an IRF shift of 9 or more, so that total draws shifts up to 31.
 def total_sampler(total):
     def sampler(rng):
         tau = rng.uniform(1800, 6000) if total < 400000 else rng.uniform(8000, 30000)
-        pixel = synth_pixel(rng, tau, total, rng.uniform(0, 1), rng.randint(0, 6))
+        pixel = synth_pixel(rng, tau, total, rng.uniform(0, 1), rng.randint(0, 6 if total < TOTAL_MAX else 31))
         return with_total(rng, pixel, total)
     return sampler
 

@@ -294,6 +294,25 @@ def test_lifetime_trial():
                             f"status {result['status']}")
     assert not failures, f"{len(failures)} of 141 lifetimes not within 1% with status 0: " + "; ".join(failures)
 
+def test_bright_trial():
+    # the first pixel of the bright trial at 18.75 bins, and the IRF of sigma 2
+    pixel = gen_cases.peak_pixel(18.75, gen_cases.IRF_TRIAL)
+    assert pixel.hist[:8] == [321, 4225, 21575, 49423, 64426, 65000, 61945, 58738]
+    assert (sum(pixel.hist[:30]), sum(pixel.hist[30:])) == (1066207, 264712)
+    assert sum(gen_cases.peak_pixel(22.25, gen_cases.IRF_SIGMA2).hist) == 1617345
+
+    # every lifetime, both IRFs, peak bin 65,000
+    failures = []
+    for name, irf in [("sigma 1", gen_cases.IRF_TRIAL), ("sigma 2", gen_cases.IRF_SIGMA2)]:
+        for tau in gen_cases.TRIAL_LIFETIMES:
+            result = direct_fit(gen_cases.peak_pixel(tau, irf).hist, irf=irf, limit=7)
+            true = tau * 208
+            error = result["tau"] / true - 1
+            if abs(error) > 0.01 or result["status"] != fit_arith.STATUS_CONVERGED:
+                failures.append(f"{name}, {tau:g} bins: {result['tau']} ps for {true:g} ps "
+                                f"({100 * error:+.2f}%), status {result['status']}")
+    assert not failures, f"{len(failures)} of 282 bright lifetimes not within 1% with status 0: " + "; ".join(failures)
+
 # ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------

@@ -157,7 +157,7 @@ module fit_lane import flim_pkg::*; (
   logic [15:0] bg           [4];
   logic [17:0] s            [4];
   logic [17:0] d            [4];
-  logic [19:0] amp          [4];
+  logic [23:0] amp          [4];
   logic [19:0] ebar         [4];
   logic [25:0] nnet         [4];
   logic [63:0] word         [4];
@@ -558,9 +558,9 @@ module fit_lane import flim_pkg::*; (
   logic [21:0] early_p1;
   logic [3:0]  seed_state_p1;
   logic [17:0] d_p1;
-  logic [19:0] amp_p1;
+  logic [23:0] amp_p1;
   logic        step_amp_valid;
-  logic [19:0] step_amp;
+  logic [23:0] step_amp;
 
   assign d_p1   = result_d_valid ? result_d : d[1];
   assign amp_p1 = step_amp_valid ? step_amp : amp[1];
@@ -728,8 +728,8 @@ module fit_lane import flim_pkg::*; (
   logic        product_ebar_valid;
   logic [19:0] product_ebar;
   logic        product_amp_valid;
-  logic [19:0] product_amp;
-  logic [19:0] amp_p0;
+  logic [23:0] product_amp;
+  logic [23:0] amp_p0;
   logic [19:0] ebar_p0;
   logic [19:0] ebar_p2;
 
@@ -950,6 +950,11 @@ module fit_lane import flim_pkg::*; (
   // ==========================================================================
   // Result register
   // ==========================================================================
+  // The amplitude field is A in counts, saturated to 16 bits.
+  logic [15:0] amp_field;
+
+  assign amp_field = (amp[0][23:20] != '0) ? 16'hFFFF : amp[0][19:4];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       res_valid <= 1'b0;
@@ -958,7 +963,7 @@ module fit_lane import flim_pkg::*; (
       if (result_load) begin
         res_valid <= 1'b1;
         res_data  <= {word[0][57:48], passes[0], 1'b0, status[0],
-                      nofit[0] ? 16'd0 : amp[0][19:4],
+                      nofit[0] ? 16'd0 : amp_field,
                       nofit[0] ? 16'd0 : s[0][15:0],
                       word[0][15:0]};
       end else if (res_ready) begin

@@ -19,11 +19,11 @@ module lane_datapath import flim_pkg::*; (
   input  logic [17:0]        d_s0,
   input  logic [19:0]        ebar_s0,
   input  logic [19:0]        ebar_s2,
-  input  logic [19:0]        amp_s2,
+  input  logic [23:0]        amp_s2,
   input  logic [15:0]        bg_s3,
-  input  logic [19:0]        amp_s7,
-  input  logic [19:0]        amp_s8,
-  input  logic [19:0]        amp_s9,
+  input  logic [23:0]        amp_s7,
+  input  logic [23:0]        amp_s8,
+  input  logic [23:0]        amp_s9,
   input  logic [25:0]        nnet_s10,
 
   // Newton step, entering stage 1
@@ -45,11 +45,11 @@ module lane_datapath import flim_pkg::*; (
 
   // results of the turnaround products
   output logic               step_amp_valid,
-  output logic [19:0]        step_amp,
+  output logic [23:0]        step_amp,
   output logic               product_ebar_valid,
   output logic [19:0]        product_ebar,
   output logic               product_amp_valid,
-  output logic [19:0]        product_amp,
+  output logic [23:0]        product_amp,
 
   output logic               sums_final,
   output logic               fisher_final
@@ -58,8 +58,13 @@ module lane_datapath import flim_pkg::*; (
   // Stage k serves the slot at ring position k mod 4. A register name_sK is
   // loaded at the end of stage K-1 and read in stage K. Each multiplier forms
   // two partial products in one stage and adds them in the next.
+  //
+  // A is U20.4. Its products take it in 20 bits: A itself below 2^16 counts
+  // (amp_big clear), and A in whole counts, amp[23:4], from 2^16 counts up,
+  // with the product's shift 4 bits shorter.
 
-  localparam logic [19:0]        AMP_MAX = 20'hFFFFF;
+  localparam logic [23:0]        AMP_MAX  = 24'hFFFFFF;
+  localparam logic [19:0]        EBAR_MAX = 20'hFFFFF;
   localparam logic signed [21:0] ET_MIN  = -22'sd1048575;
 
   // ==========================================================================
@@ -192,14 +197,19 @@ module lane_datapath import flim_pkg::*; (
   logic [28:0] ebar_low;
   logic [28:0] amp_high;
   logic [28:0] amp_low;
+  logic        amp_big_s2;
+  logic [19:0] amp_mul_s2;
+
+  assign amp_big_s2 = (amp_s2[23:20] != '0);
+  assign amp_mul_s2 = amp_big_s2 ? amp_s2[23:4] : amp_s2[19:0];
 
   assign e_decay   = 29'(e_high_s2) + 29'(e_low_s2);
   assign t_whole   = e_decay[28:3];
   assign t_sticky  = e_sticky_s2 || (e_decay[2:0] != '0);
   assign ebar_high = ebar_s2 * c_s2[17:9];
   assign ebar_low  = ebar_s2 * c_s2[8:0];
-  assign amp_high  = amp_s2 * c_s2[17:9];
-  assign amp_low   = amp_s2 * c_s2[8:0];
+  assign amp_high  = amp_mul_s2 * c_s2[17:9];
+  assign amp_low   = amp_mul_s2 * c_s2[8:0];
 
   logic [19:0] e_s3;
   logic [17:0] c_s3;
@@ -207,6 +217,7 @@ module lane_datapath import flim_pkg::*; (
   logic [19:0] ebar_low_s3;
   logic [28:0] amp_high_s3;
   logic [19:0] amp_low_s3;
+  logic        amp_big_s3;
   logic [15:0] hist_s3;
   logic [15:0] t_operand_s3;
   logic        t_clamp_s3;
@@ -219,6 +230,7 @@ module lane_datapath import flim_pkg::*; (
     ebar_low_s3  <= ebar_low[28:9];
     amp_high_s3  <= amp_high;
     amp_low_s3   <= amp_low[28:9];
+    amp_big_s3   <= amp_big_s2;
     hist_s3      <= hist_s2;
     t_operand_s3 <= t_whole[15:0];
     t_clamp_s3   <= (t_whole[25:15] != '0);
@@ -231,12 +243,12 @@ module lane_datapath import flim_pkg::*; (
   logic [29:0]        ebar_sum;
   logic [29:0]        amp_sum;
   logic signed [21:0] et;
-  logic [21:0]        model_sum;
+  logic [25:0]        model_sum;
 
   assign ebar_sum  = 30'(ebar_high_s3) + 30'(ebar_low_s3);
   assign amp_sum   = 30'(amp_high_s3) + 30'(amp_low_s3);
   assign et        = signed'(22'(e_s3)) - signed'(22'(ebar_sum[28:8]));
-  assign model_sum = 22'(amp_sum[28:8]) + 22'(bg_s3);
+  assign model_sum = (amp_big_s3 ? 26'(amp_sum[28:4]) : 26'(amp_sum[28:8])) + 26'(bg_s3);
 
   logic signed [21:0] et_s4;
   logic [23:0]        m_s4;
@@ -248,7 +260,9 @@ module lane_datapath import flim_pkg::*; (
     c_s4    <= valid[3] ? c_s3 : 18'd0;
     e_s4    <= valid[3] ? e_s3 : 20'd0;
     et_s4   <= et;
-    m_s4    <= (model_sum == '0) ? 24'd1 : 24'(model_sum);
+    m_s4    <= (model_sum[25:24] != '0) ? 24'hFFFFFF
+             : (model_sum == '0)        ? 24'd1
+             :                            model_sum[23:0];
     hist_s4 <= hist_s3;
   end
 
@@ -310,12 +324,17 @@ module lane_datapath import flim_pkg::*; (
   logic [23:0] count_low;
   logic [31:0] rho_high;
   logic [23:0] rho_low;
+  logic        amp_big_s7;
+  logic [19:0] amp_mul_s7;
+
+  assign amp_big_s7 = (amp_s7[23:20] != '0);
+  assign amp_mul_s7 = amp_big_s7 ? amp_s7[23:4] : amp_s7[19:0];
 
   assign r_operand  = step_stage[3] ? t_operand_s3 : recip_r[15:0];
   assign count_high = hist_delay[2] * recip_r[15:8];
   assign count_low  = hist_delay[2] * recip_r[7:0];
-  assign rho_high   = amp_s7 * r_operand[15:4];
-  assign rho_low    = amp_s7 * r_operand[3:0];
+  assign rho_high   = amp_mul_s7 * r_operand[15:4];
+  assign rho_low    = amp_mul_s7 * r_operand[3:0];
 
   logic [23:0]        count_high_s8;
   logic [23:0]        count_low_s8;
@@ -323,6 +342,7 @@ module lane_datapath import flim_pkg::*; (
   logic [23:0]        rho_low_s8;
   logic [4:0]         p_s8;
   logic signed [20:0] et_s8;
+  logic               amp_big_s8;
 
   always_ff @(posedge clk) begin
     count_high_s8 <= count_high;
@@ -330,6 +350,7 @@ module lane_datapath import flim_pkg::*; (
     rho_high_s8   <= rho_high;
     rho_low_s8    <= rho_low;
     p_s8          <= recip_p;
+    amp_big_s8    <= amp_big_s7;
     et_s8         <= et_delay[2];
   end
 
@@ -348,27 +369,30 @@ module lane_datapath import flim_pkg::*; (
   assign count_product = {count_high_s8, 8'd0} + 32'(count_low_s8);
   assign rho_product   = {rho_high_s8, 4'd0} + 36'(rho_low_s8);
   assign q_shifted     = count_product >> p_s8;
-  assign rho_shifted   = rho_product >> (6'(p_s8) + 6'd4);
+  assign rho_shifted   = rho_product >> (6'(p_s8) + (amp_big_s8 ? 6'd0 : 6'd4));
   assign q_saturated   = (q_shifted[31:20] != '0) ? 20'hFFFFF : q_shifted[19:0];
 
   // amp * t >> 16 rounds to minus infinity, so a negative step takes the
-  // ceiling of amp * |t| / 2^16. A clamped |t| is 2^15, a plain shift.
+  // ceiling of amp * |t| / 2^16. A clamped |t| is 2^15, a plain shift. From
+  // 2^16 counts up the product is of amp[23:4], and the shift is 12.
+  logic [19:0] amp_mul_s8;
   logic [36:0] change_sum;
 
-  assign change_sum = (t_clamp_s8 ? {2'b00, amp_s8, 15'd0} : 37'd0)
+  assign amp_mul_s8 = amp_big_s8 ? amp_s8[23:4] : amp_s8[19:0];
+  assign change_sum = (t_clamp_s8 ? {2'b00, amp_mul_s8, 15'd0} : 37'd0)
                     + (t_clamp_s8 ? 37'd0 : {1'b0, rho_high_s8, 4'd0})
                     + (t_clamp_s8 ? 37'd0 : 37'(rho_low_s8))
-                    + (t_round_s8 ? 37'(amp_s8) : 37'd0)
-                    + (step_negative_stage[4] ? 37'h0FFFF : 37'd0);
+                    + (t_round_s8 ? 37'(amp_mul_s8) : 37'd0)
+                    + (!step_negative_stage[4] ? 37'd0 : amp_big_s8 ? 37'h00FFF : 37'h0FFFF);
 
   logic signed [20:0] q_offset_s9;
   logic [25:0]        rho_s9;
   logic signed [20:0] et_s9;
   logic [19:0]        et_abs_s9;
-  logic [20:0]        change_s9;
+  logic [24:0]        change_s9;
 
   always_ff @(posedge clk) begin
-    change_s9   <= change_sum[36:16];
+    change_s9   <= amp_big_s8 ? change_sum[36:12] : 25'(change_sum[36:16]);
     q_offset_s9 <= signed'(21'(q_saturated)) - 21'sd4096;
     et_s9       <= et_s8;
     if (product_valid) begin
@@ -387,16 +411,16 @@ module lane_datapath import flim_pkg::*; (
   // --------------------------------------------------------------------------
   // Amplitude after a Newton step
   // --------------------------------------------------------------------------
-  logic [20:0] amp_up;
+  logic [24:0] amp_up;
 
-  assign amp_up         = 21'(amp_s9) + change_s9;
+  assign amp_up         = 25'(amp_s9) + change_s9;
   assign step_amp_valid = step_stage[5];
 
   always_comb begin
     if (step_negative_stage[5]) begin
-      step_amp = (change_s9 > 21'(amp_s9)) ? 20'd0 : amp_s9 - change_s9[19:0];
+      step_amp = (change_s9 > 25'(amp_s9)) ? 24'd0 : amp_s9 - change_s9[23:0];
     end else begin
-      step_amp = amp_up[20] ? AMP_MAX : amp_up[19:0];
+      step_amp = amp_up[24] ? AMP_MAX : amp_up[23:0];
     end
   end
 
@@ -445,7 +469,7 @@ module lane_datapath import flim_pkg::*; (
 
   // esum * (1 / C) >> 19
   assign product_ebar_valid = product_stage[10] && !product_seed_stage[10];
-  assign product_ebar       = (v_sum[34:27] != '0) ? AMP_MAX : v_sum[26:7];
+  assign product_ebar       = (v_sum[34:27] != '0) ? EBAR_MAX : v_sum[26:7];
 
   logic [25:0] v_s11;
   logic [19:0] et_abs_s11;
@@ -488,9 +512,9 @@ module lane_datapath import flim_pkg::*; (
 
   always_comb begin
     if (product_seed_stage[12]) begin
-      product_amp = (f_term[34:26] != '0) ? AMP_MAX : f_term[25:6];
+      product_amp = (f_term[34:30] != '0) ? AMP_MAX : f_term[29:6];
     end else begin
-      product_amp = (f_term[34:27] != '0) ? AMP_MAX : f_term[26:7];
+      product_amp = (f_term[34:31] != '0) ? AMP_MAX : f_term[30:7];
     end
   end
 
