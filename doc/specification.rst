@@ -186,12 +186,15 @@ B              U12.4     background per bin
 I              U0.16     IRF entry, zero for :math:`b - k < 0`
 s              U2.16     clamped to [256, 262143], that is 1/256 to 4 nats
 d              U0.18     below one because :math:`s \ge S_{min}`
-A              U16.4     saturating
+A              U20.4     saturating. Products take A in 20 bits: A itself
+                         below 2^16 counts, A in whole counts from 2^16
+                         counts up
 c              U1.17     saturating
 e              U6.14     saturating
 ẽ              S6.14     saturating, which only an IRF summing beyond one
                          can reach
-m              U20.4     clamped to at least one LSB before the reciprocal
+m              U20.4     saturating, and clamped to at least one LSB before
+                         the reciprocal
 1/m            U1.16     mantissa and exponent, table of 64 and one
                          Newton-Raphson step
 h/m            U8.12     saturating
@@ -243,10 +246,16 @@ with no background. The results are given below.
   The model's own tests repeat this trial, and the bench's corner case sends
   its 141 pixels.
 - Noiseless lifetimes of 2.75 to 256 bins converged in two or three passes to
-  within 0.8%, with status 0. Above 64 bins the seed's ē saturates, and the
+  within 1%, with status 0. Above 64 bins the seed's ē saturates, and the
   first pass corrects it.
-- Below 2.75 bins the late half of the window holds no count, so the pixel
+- Below 2.54 bins the late half of the window holds no count, so the pixel
   leaves as a no-fit.
+- The same lifetimes of 5 to 40 bins, scaled to a peak bin of 65,000 counts,
+  converged to within 0.2% with status 0 in two or three passes. With a
+  Gaussian IRF of sigma 2 bins at centre bin 5 they converged to within
+  0.44% with status 0 in two to four passes. Their amplitudes lie above
+  2^16 counts. The model's tests repeat this trial, and the corner case
+  sends its 282 pixels.
 - With Poisson noise, 200 histograms at each of 5, 10, 20, 30 and 40 bins
   converged in three passes with status 0. The mean error was within 0.1% and
   the standard deviation 0.4% to 1.0%.
@@ -254,6 +263,29 @@ with no background. The results are given below.
 In the noiseless trial only A/m saturates below 64 bins, in the tail bins of
 lifetimes under 6 bins where the model predicts less than 1/16 count. Without
 that saturation, 6 of 966 lifetimes of 3 to 40 bins move by 1 ps.
+
+Every saturating or clamped quantity of section 3.4, and the divider's
+quotient, was checked over legal input by ``model/saturation_audit.py``. It
+draws 31,000 pixels of the model's form, 25,000 noiseless and 6,000 with
+Poisson noise: Gaussian IRFs of sigma 0.5 to 4 bins, box IRFs of 1 to 60
+bins and Gaussians with an exponential tail, IRF shifts of 0 to 20,
+lifetimes of 2.6 to 256 bins, backgrounds up to 4,000 counts a bin, 16-bit
+bins and early + late sums below 2^22, half of them at 80 to 100% of the
+largest legal scale. Each is fitted with this arithmetic and with every
+saturation and clamp removed. Release 2.1's arithmetic, with A saturating at
+2^16 counts, gives another lifetime or status on 10,455 of them, and this
+arithmetic on 309:
+
+- A/m, on 153. Its saturation weights F, so it sets the step and not the
+  rate at which g is zero. Where both fits converge the lifetime moves by at
+  most 0.19%; 14 pixels change status between 0 and 1, and 47 end at the
+  iteration limit either way. It is kept.
+- A in whole counts in the products, on 150. Where both fits converge the
+  lifetime moves by at most 0.38%, on a pixel of 251 bins whose s moves by
+  one LSB; one pixel changes status.
+- Both of these, on 4, and neither alone, on 2, within 0.17%.
+
+No other quantity changes a result by itself.
 
 4 Partition operation
 =====================

@@ -112,25 +112,11 @@ $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum
 	cat $(PART_DIR)/reports/5_eco_summary.txt
 
 # ------------------------------------------------------------------------------
-# Reroute of listed nets
-# ------------------------------------------------------------------------------
-# The nets in flow/partition/reroute_nets.txt break a rule of the kit's deck
-# that the router does not see. Their wires are removed and routed again.
-$(PART_DIR)/stamps/reroute.sum: FORCE $(PART_DIR)/5_eco.odb
-	$(STAMP) $@ flow/partition/reroute.tcl flow/partition/reroute_nets.txt flow/layout_procs.tcl flow/common.tcl \
-	  $(KIT)/stamps/tech.sum $(PART_DIR)/5_eco.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
-
-$(PART_DIR)/5_reroute.odb: $(PART_DIR)/stamps/reroute.sum
-	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/reroute.tcl > $(PART_DIR)/logs/5_reroute.log 2>&1 \
-	  || { tail -20 $(PART_DIR)/logs/5_reroute.log; exit 1; }
-	cat $(PART_DIR)/reports/5_reroute_summary.txt
-
-# ------------------------------------------------------------------------------
 # Final database, netlist and GDS
 # ------------------------------------------------------------------------------
-$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_reroute.odb
+$(PART_DIR)/stamps/finish.sum: FORCE $(PART_DIR)/5_eco.odb
 	$(STAMP) $@ flow/partition/finish.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
-	  $(PART_SDC) $(PART_DIR)/5_reroute.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
+	  $(PART_SDC) $(PART_DIR)/5_eco.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/6_final.odb $(PART_DIR)/6_final.gds &: $(PART_DIR)/stamps/finish.sum
 	THREADS=$(PART_THREADS) $(PART_ENV) $(OPENROAD) flow/partition/finish.tcl > $(PART_DIR)/logs/6_finish.log 2>&1 \

@@ -8,7 +8,7 @@ set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
 file mkdir $reports $part_dir/logs
 
-read_db $part_dir/5_reroute.odb
+read_db $part_dir/5_eco.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [liberty_files $corner] {

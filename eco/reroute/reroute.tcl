@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 # netlist of its own, so only the build's period is read, and a name that
 # matches no net stops the stage.
 set nets {}
-set list_file [open flow/partition/reroute_nets.txt]
+set list_file [open eco/reroute/reroute_nets.txt]
 foreach line [split [read $list_file] "\n"] {
   set fields [regexp -all -inline {\S+} $line]
   if {[llength $fields] == 0 || [string index [lindex $fields 0] 0] eq "#"} {
