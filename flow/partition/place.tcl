@@ -30,8 +30,13 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # ------------------------------------------------------------------------------
 # At 0.75 the placer spread the lane's multiplier stages over the whole band
 # (-1.19 ns after placement at 8.000 ns, run r10 of release 2.0).
+# Six timing-driven reweights in place of the default two: the later ones see
+# slack from a spread closer to the final one. On release 2.2's netlist they
+# left the total negative slack after placement at -0.221 ns against -0.728 ns
+# (runs u1 and u4, runs/release2_2.rst).
 set density 0.85
-global_placement -density $density -pad_left 1 -pad_right 1 -routability_driven -timing_driven
+global_placement -density $density -pad_left 1 -pad_right 1 -routability_driven -timing_driven \
+  -timing_driven_net_reweight_overflow {79 64 49 29 21 15}
 
 # ------------------------------------------------------------------------------
 # Data-out registers
@@ -99,7 +104,13 @@ set_case_analysis 0 [get_ports test_mode]
 # ------------------------------------------------------------------------------
 # Electrical repair, legalization and setup repair
 # ------------------------------------------------------------------------------
+# A transition of at most 0.5 ns on every net. Slower edges at a register's D
+# pin raise its setup time from 0.34 to 0.54 ns, and single-drive XOR cells on
+# long wires had left the q path (count_low_s8 to q_offset_s9) at -0.137 ns
+# after placement, with an edge of 0.82 ns at the register (run u4). The
+# limit holds in this session only; sign-off keeps the library's.
 estimate_parasitics -placement
+set_max_transition 0.5 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
@@ -110,18 +121,20 @@ set_placement_padding -global -left 0 -right 0
 detailed_placement -incremental
 
 # Setup repair
+# The margin of 0.15 ns lies above the exit that the plan asks of placement:
+# at 0.05 ns repair left -0.060 ns, at 0.15 ns -0.012 ns (runs u5 and u8).
 # scan_en goes back to its functional value for repair, since the shift paths
 # run at 40 ns. Rebuffering is skipped: on the divider it built chains of forty
 # and more sg13g2_buf_1 that timed far slower after legalization than repair
 # had estimated.
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
 detailed_placement -incremental
 
 # A second pass sizes against the legalized positions of the first one.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffering
 unset_case_analysis [get_ports scan_en]
 detailed_placement -incremental
 check_placement -verbose
