@@ -104,13 +104,15 @@ set_case_analysis 0 [get_ports test_mode]
 # ------------------------------------------------------------------------------
 # Electrical repair, legalization and setup repair
 # ------------------------------------------------------------------------------
-# A transition of at most 0.5 ns on every net. Slower edges at a register's D
-# pin raise its setup time from 0.34 to 0.54 ns, and single-drive XOR cells on
-# long wires had left the q path (count_low_s8 to q_offset_s9) at -0.137 ns
-# after placement, with an edge of 0.82 ns at the register (run u4). The
-# limit holds in this session only; sign-off keeps the library's.
+# A transition of at most 0.75 ns on every net. Slower edges at a register's
+# D pin raise its setup time (0.54 ns at an edge of 0.82 ns, against 0.34 ns),
+# and single-drive XOR cells on long wires had left the q path (count_low_s8
+# to q_offset_s9) at -0.137 ns after placement (run u4). A limit of 0.5 ns
+# added 2,700 buffers, and global routing then overflowed (run u8); 0.75 ns
+# adds about 900 (run u11). The limit holds in this session only; sign-off
+# keeps the library's.
 estimate_parasitics -placement
-set_max_transition 0.5 [current_design]
+set_max_transition 0.75 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 10 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 10 sg13g2_tiehi/L_HI
@@ -122,7 +124,8 @@ detailed_placement -incremental
 
 # Setup repair
 # The margin of 0.15 ns lies above the exit that the plan asks of placement:
-# at 0.05 ns repair left -0.060 ns, at 0.15 ns -0.012 ns (runs u5 and u8).
+# with a transition limit of 0.5 ns, repair left -0.060 ns at 0.05 ns and
+# -0.012 ns at 0.15 ns (runs u5 and u8).
 # scan_en goes back to its functional value for repair, since the shift paths
 # run at 40 ns. Rebuffering is skipped: on the divider it built chains of forty
 # and more sg13g2_buf_1 that timed far slower after legalization than repair
