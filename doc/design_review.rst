@@ -209,7 +209,8 @@ run f15 and top run T9, both SIGNOFF PASS in whole runs and at release.
      - serious
      - The partition's shape is solved from the top's plan (specification,
        section 8.2): 2,137.44 x 1,160.46 um, and a die of 4,615.20 x
-       2,895.48 um (13.36 mm2).
+       2,895.48 um (13.36 mm2), one row taller from release 2.2
+       (2,137.44 x 1,164.24 um and 4,615.20 x 2,903.04 um, 13.40 mm2).
      - The ``die_area_um2`` goals of both levels (at most 2.53 and 14.0 mm2)
        in the sign-off runs of the new outline.
    * - C2
@@ -519,9 +520,11 @@ after ``clk`` on run R4, for the reasons of section 3.1 of the record.
        run record. At 8.000 ns the top left placement at +0.361 ns (runs
        R4 and R5). The partition left it at +0.063 ns (run r18) and was
        routed on the tree stage's +0.171 ns; its extraction after routing
-       gave +0.191 ns. Release 2.1's partition left placement at -0.092 ns
-       and the tree stage at -0.190 ns (run r19), both on the reciprocal's
-       refinement, whose RTL did not change, and its extraction after
-       routing gave +0.070 ns. The global-route estimate reads 0.8 ns low
-       and is not used.
+       gave +0.191 ns. Release 2.2's partition leaves placement at
+       +0.068 ns and the tree stage at -0.029 ns (run r20), with six
+       timing-driven reweights, a transition limit of 0.75 ns and a repair
+       margin of 0.15 ns (trials u1 to u11, Release 2.2 Runs, section 2);
+       its extraction after routing gave -0.178 ns on the IRF select, which
+       the post-route sizing closed. The global-route estimate reads about
+       0.6 ns low and is not used.
      - yes, the partition's exit is short of +0.15 ns

@@ -915,9 +915,10 @@ has a goal period of at most 8.0 ns, inside the limit of 8.474 ns
 ======== ============ ==================================================
 Grade    ``clk``      State
 ======== ============ ==================================================
-125 MHz  8.000 ns     built by releases 2.0 and 2.1 (``CORE_PERIOD_NS``
+125 MHz  8.000 ns     built by releases 2.0 to 2.2 (``CORE_PERIOD_NS``
                       = 8.000, the default; FLIM Lifetime Fitter:
-                      Release 2.0 Runs, section 5, and Release 2.1 Runs)
+                      Release 2.0 Runs, section 5, Release 2.1 Runs and
+                      Release 2.2 Runs)
 118 MHz  8.474 ns     built by release 2.0 with ``CORE_PERIOD_NS`` = 8.474
                       (section 2 of those runs), and by releases 1.0 and
                       1.1 at commit ``a33edf5``
@@ -936,7 +937,8 @@ The items below are the same at both grades.
 =============================== =================================================
 Item                            Value
 =============================== =================================================
-Function and results            release 1.1's, equal to its model in every bit
+Function and results            release 1.1's with the arithmetic of
+                                section 3.4, equal to the model in every bit
 Bank read                       exactly 4 cycles (limit 4)
 Newton turnaround               exactly 16 cycles (limit 18)
 Lane cycles per pixel           at most 480 (407 measured, section 4.5)
@@ -946,7 +948,7 @@ Corners                         setup at slow, hold at slow and fast
 ``rx_clk``, shift mode          10.0 ns, both clocks 40 ns in the shift mode
 Port budgets                    the same in ns at both levels (7.1 and 7.4)
 Outline                         pins, grid, die and partition outline of
-                                release 1.0
+                                section 8.3
 =============================== =================================================
 
 The cycle budgets are kept exactly because the lane keeps each slot's values
@@ -1040,6 +1042,11 @@ Utilization reached at floorplan                         51.99%
 Top die                                                  4,615.20 x 2,895.48 um
 ======================================================= =====================
 
+Release 2.2's netlist holds 972,007 um2 of standard cells, of which
+flip-flops 476,356 um2, and the same derivation gives a core of 306 rows
+(1,156.68 um), a partition of 2,137.44 x 1,164.24 um at 52.27% and a die of
+4,615.20 x 2,903.04 um (aspect ratio 1.590:1).
+
 The top's floorplan script computes the die from the partition's abstract and
 rounds its width up to whole sites in the east column. The first full pass
 kept the partition at the width of its macro rows (1,639.68 x 1,515.78 um) and
@@ -1051,8 +1058,10 @@ more than the partitions need.
 
 The RTL is frozen at commit ``9422c6f``. The outline below was built from it
 in partition run f14 and top run T8, and again from a clean checkout in
-partition run f15 and top run T9. Release 2.0 keeps this outline, with the
-pins, grid and die of release 1.0.
+partition run f15 and top run T9. Releases 2.0 and 2.1 keep this outline,
+with the pins, grid and die of release 1.0. Release 2.2's partition is one
+row taller, 2,137.44 x 1,164.24 um (2.488 mm2), and its die 4,615.20 x
+2,903.04 um (13.398 mm2, 1.590:1), from the derivation of section 8.2.
 
 =================== ============================ ============ ==============
 Level               Die                          Area         Aspect ratio

@@ -82,3 +82,14 @@ R4,2026-12-25,5b37d33 (8.000 ns),flim_fitter,final (sign-off),0.774,0.000,0.076,
 r19,2026-12-25,1d8b102 (8.000 ns; e-bar U6.14),fit_partition,final (sign-off DRC: 1 M2.b marker),0.085,0.000,0.060,,1,53174,,release2_1.rst
 r19,2026-12-25,5b50ef0 (8.000 ns; reroute of one net),fit_partition,final (sign-off),0.085,0.000,0.061,,0,53174,,release2_1.rst
 R5,2026-12-25,5b50ef0 (8.000 ns),flim_fitter,final (sign-off),0.733,0.000,0.073,,0,13299,,release2_1.rst
+u1,2026-12-25,35f63fc (stock placement stage),fit_partition,placement,-0.129,-0.728,-0.649,,,65204,1070432,release2_2.rst
+u2,2026-12-25,35f63fc (net weight at most 5),fit_partition,placement,-0.129,-0.728,-0.649,,,65204,1070432,release2_2.rst
+u3,2026-12-25,35f63fc (third repair pass with buffering),fit_partition,placement,-0.424,-1.908,-0.649,,,65314,1071608,release2_2.rst
+u4,2026-12-25,35f63fc (six timing-driven reweights),fit_partition,placement,-0.137,-0.221,-0.643,,,65084,1068700,release2_2.rst
+u5,2026-12-25,35f63fc (u4 and transition limit 0.5 ns),fit_partition,placement,-0.060,-0.060,-0.643,,,67967,1132336,release2_2.rst
+u6,2026-12-25,35f63fc (u4 and wire length limit 250 um),fit_partition,placement,-1.051,-10.207,-0.643,,,68471,1146247,release2_2.rst
+u7,2026-12-25,35f63fc (u5 and third sizing pass),fit_partition,placement,-0.060,-0.060,-0.643,,,67967,1132342,release2_2.rst
+u8,2026-12-25,35f63fc (u5 and repair margin 0.15 ns),fit_partition,placement,-0.012,-0.012,-0.643,,,67968,1132405,release2_2.rst
+u9,2026-12-25,35f63fc (u8 and third sizing pass),fit_partition,placement,-0.012,-0.012,-0.643,,,67968,1132414,release2_2.rst
+u10,2026-12-25,35f63fc (u8 without transition limit),fit_partition,placement,-0.137,-0.221,-0.643,,,65085,1069081,release2_2.rst
+u11,2026-12-25,35f63fc (u8 with transition limit 0.75 ns),fit_partition,placement,0.068,0.000,-0.643,,,66121,1094245,release2_2.rst
