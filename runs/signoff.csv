@@ -40,26 +40,26 @@ fit_partition_eco,synth_cells,56674
 fit_partition_eco,timed_endpoints,32254
 fit_partition_eco,wire_length_um,3.40085e+06
 flim_fitter,bench_cycles,88414
-flim_fitter,bench_dark_run_lane_cycles_per_pixel,312
-flim_fitter,bench_dark_scattered_lane_cycles_per_pixel,313
+flim_fitter,bench_dark_run_lane_cycles_per_pixel,316
+flim_fitter,bench_dark_scattered_lane_cycles_per_pixel,315
 flim_fitter,bench_lane_cycles_per_pixel,407
 flim_fitter,bench_power_from_ns,82862
 flim_fitter,bench_power_to_ns,707450
 flim_fitter,bench_rx_wait_cycles,6520
 flim_fitter,bench_side_fit_cycles,26049
-flim_fitter,cell_area_um2,525421
-flim_fitter,core_area_um2,1.32006e+07
-flim_fitter,die_area_um2,1.33632e+07
+flim_fitter,cell_area_um2,524826
+flim_fitter,core_area_um2,1.32354e+07
+flim_fitter,die_area_um2,1.33981e+07
 flim_fitter,excepted_endpoints,3148
 flim_fitter,exceptions,24
-flim_fitter,hold_slack_ns,0.074543
+flim_fitter,hold_slack_ns,0.079277
 flim_fitter,max_delays_ns,48
 flim_fitter,period_ns,8
-flim_fitter,power_mw,430.43
-flim_fitter,setup_slack_ns,0.733336
+flim_fitter,power_mw,433.677
+flim_fitter,setup_slack_ns,0.652308
 flim_fitter,synth_cells,14347
 flim_fitter,timed_endpoints,20942
-flim_fitter,wire_length_um,1.81119e+06
+flim_fitter,wire_length_um,1.8069e+06
 flim_fitter_eco,bench_cycles,87838
 flim_fitter_eco,bench_dark_run_lane_cycles_per_pixel,312
 flim_fitter_eco,bench_dark_scattered_lane_cycles_per_pixel,315
