@@ -324,8 +324,8 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
      - At the next full rebuild, the partition's inner insertion is reduced,
        or the top's tree starts from a point that needs no delay chain.
      - The insertion figures of the project's own clock check.
-     - yes, missed by releases 2.0 and 2.1 (3.55 to 3.78 ns at the tree
-       stage, runs R4 and R5, section 7)
+     - yes, missed by releases 2.0 to 2.2 (3.52 to 3.77 ns at the tree
+       stage of run R6, section 7)
    * - D5
      - The routing stage's timing does not correlate with extraction. Run
        f15's routing stage reports a setup WNS of -1.013 ns and a TNS of

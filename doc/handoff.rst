@@ -14,10 +14,10 @@ FLIM Lifetime Fitter: Integration Datasheet
 
 ``flim_fitter`` fits a mono-exponential lifetime to every pixel histogram of a
 256 x 256 FLIM frame and returns one result word a pixel, in arrival order.
-Release 2.1 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
+Release 2.2 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
 two levels, and its constraints also build the 118 MHz grade (8.474 ns,
 section 13). Its function is that of release 1.1 (section 12) with the fit
-arithmetic repaired (section 14). The top
+arithmetic of the specification's section 3.4 (section 14). The top
 holds the receive FIFO, parser, registers, dispatcher and a reorder buffer of
 two SRAM macros, and places four copies of the hardened partition
 ``fit_partition`` (``u_part0`` to ``u_part3``). Each partition holds a
@@ -27,16 +27,16 @@ SRAM is a single-port macro of 512 x 64 bits
 in the FLIM Lifetime Fitter: Interface Specification, section 2, and its
 packets and registers in sections 3 and 4.
 
-The two levels are listed below with the outline of release 1.0's partition
-run f15 and top run T9 (FLIM Lifetime Fitter: Specification, section 8.3),
-which release 2.0 keeps with its pins, grid and die. The die of each level in
-the hand-off views is given with its pins in section 2.
+The two levels are listed below with the outline of release 2.2's partition
+run r20 and top run R6 (FLIM Lifetime Fitter: Specification, section 8.3),
+one row taller than release 1.0's. The die of each level in the hand-off
+views is given with its pins in section 2.
 
 =================== ====== ======================== ========== ============ ======================
 Level               Copies Die, um                  Area, mm2  Aspect ratio SRAM macros
 =================== ====== ======================== ========== ============ ======================
-``fit_partition``   4      2,137.44 x 1,160.46       2.480     1.84:1       4 in each copy
-``flim_fitter``     1      4,615.20 x 2,895.48      13.363     1.594:1      2 in the reorder buffer
+``fit_partition``   4      2,137.44 x 1,164.24       2.488     1.84:1       4 in each copy
+``flim_fitter``     1      4,615.20 x 2,903.04      13.398     1.590:1      2 in the reorder buffer
 =================== ====== ======================== ========== ============ ======================
 
 1.2 Floorplan
@@ -168,8 +168,8 @@ strap pitches, so one set of feed points serves every copy. A chip that feeds
 the top otherwise than from a ring on TopMetal2 at the die edge must analyse
 the top's drop again.
 
-The power and static IR drop of release 2.1's runs at 8.000 ns, from their
-whole sign-off runs (partition run r19, top run R5), are listed below, with
+The power and static IR drop of release 2.2's runs at 8.000 ns, from their
+whole sign-off runs (partition run r20, top run R6), are listed below, with
 the power of release 1.0's runs f15 and T9 at 8.474 ns beside them. Power is
 that of the bench's workload at the typical corner, and the top's figure
 holds each partition at its own. The sum of the levels is the top's drop at
@@ -177,11 +177,11 @@ a partition plus the partition's own, from ``scripts/ir_rails.py``.
 
 ================= ============ ============ ============ ============ ============
 Level             Power, mW    VDD drop     VSS drop     Limit        Power, mW
-                  (r19, R5)    (r19, R5)    (r19, R5)                 (f15, T9)
+                  (r20, R6)    (r20, R6)    (r20, R6)                 (f15, T9)
 ================= ============ ============ ============ ============ ============
-``fit_partition`` 96.4         0.059%       0.050%       1.5%         95.8
-``flim_fitter``   430.4        0.488%       0.322%       1.5%         425.3
-both levels                    0.547%       0.372%       3%
+``fit_partition`` 97.2         0.057%       0.050%       1.5%         95.8
+``flim_fitter``   433.7        0.428%       0.326%       1.5%         425.3
+both levels                    0.486%       0.376%       3%
 ================= ============ ============ ============ ============ ============
 
 4 Clocks
@@ -285,15 +285,15 @@ of every chain in the views' ``LEVEL_scan.txt``.
 ==================================
 
 The regions of the die that the top keeps free are listed below in die
-coordinates (um) of runs T8 and T9.
+coordinates (um) of run R6.
 
 ================================= ========================================= ======================================
 Region                            Position                                  Rule
 ================================= ========================================= ======================================
-keep-out of the process monitor   (4,315.20, 2,595.48) to                   no cell, wire or strap on any layer
-                                  (4,615.20, 2,895.48), 300 x 300 um
+keep-out of the process monitor   (4,315.20, 2,603.04) to                   no cell, wire or strap on any layer
+                                  (4,615.20, 2,903.04), 300 x 300 um
 channel between the columns       x 2,147.52 to 2,177.52, both rows         wires only, no cell
-spine                             y 1,171.80 to 1,723.68 (146 rows)         top logic, signals up to TopMetal1
+spine                             y 1,175.58 to 1,727.46 (146 rows)         top logic, signals up to TopMetal1
 east column                       x 4,314.96 to 4,615.20                    reorder macros, result output
                                                                             registers, signals up to TopMetal1
 each partition                    its outline and 3 um beyond on TopMetal1  no top signal wire, no top strap below
@@ -369,7 +369,7 @@ Outputs are loaded with 20 fF.
 9 Read-bus paths
 ================
 
-The macro's clock-to-output at the slow corner is 6.4 to 6.6 ns of the
+The macro's clock-to-output at the slow corner is 6.4 to 6.8 ns of the
 8.474 ns period, which leaves about 1.0 ns for the access path (about 0.5 ns at
 8.000 ns), so every data-out register sits within about 100 um of its macro's
 pins with nothing but wire before it, and a data-out net carries no more than
@@ -393,43 +393,44 @@ It writes ``read_bus_fit_partition.txt`` and ``read_bus_flim_fitter.txt``
 (``--out``, by default ``build/read_bus``), each with a summary of every stage
 of every macro and the full path of each macro's access stage, and
 ``read_bus_LEVEL_stages.rpt`` with the full path of every stage. The worst
-setup slack of each stage on the final databases of release 1.0's runs f15 and
-T9, at 8.474 ns, is listed below in ns. The next stage in the partition is the
-lane's own path from the select register and is shared by the four macros.
+setup slack of each stage on the final databases of release 2.2's runs r20
+and R6, at 8.000 ns, is listed below in ns. The next stage in the partition
+is the lane's own path from the select register and is shared by the four
+macros.
 
 ============================================= ============ ============ ============
 Macro                                         access       bus          next
 ============================================= ============ ============ ============
-``u_bank_ctrl.u_bank_s0_h0.u_macro``                 1.633        5.171        0.387
-``u_bank_ctrl.u_bank_s0_h1.u_macro``                 1.655        5.640        0.387
-``u_bank_ctrl.u_bank_s1_h0.u_macro``                 1.565        4.821        0.387
-``u_bank_ctrl.u_bank_s1_h1.u_macro``                 1.550        5.296        0.387
-``u_reorder_buf.u_rob_even.u_macro``                 1.917        5.306        5.849
-``u_reorder_buf.u_rob_odd.u_macro``                  2.091        5.427        5.849
+``u_bank_ctrl.u_bank_s0_h0.u_macro``                 1.174        5.546        0.109
+``u_bank_ctrl.u_bank_s0_h1.u_macro``                 1.175        5.649        0.109
+``u_bank_ctrl.u_bank_s1_h0.u_macro``                 1.219        5.209        0.109
+``u_bank_ctrl.u_bank_s1_h1.u_macro``                 1.015        5.411        0.109
+``u_reorder_buf.u_rob_even.u_macro``                 1.539        5.317        5.400
+``u_reorder_buf.u_rob_odd.u_macro``                  1.514        5.301        5.400
 ============================================= ============ ============ ============
 
-The worst access path of each level in release 1.0 is excerpted below. The
-macro's clock leads its data-out register's by 0.35 ns in the partition and
-0.78 ns at the top, because the macros are clocked early for their input hold,
-and the access path gains that lead.
+The worst access path of each level is excerpted below. The macro's clock
+leads its data-out register's by 0.32 ns in the partition and 0.86 ns at
+the top, because the macros are clocked early for their input hold, and the
+access path gains that lead.
 
 .. code-block:: text
 
-   run f15, fit_partition, slow corner
-     1.463 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_CLK
-     8.262 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_DOUT[8]        (6.799 clock to output)
-     8.262 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[8]/D
-    10.289 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[8]/CLK
-     9.813   data required time (after 0.25 uncertainty and 0.329 setup)
-     1.550   slack (MET)
+   run r20, fit_partition, slow corner
+     1.443 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_CLK
+     8.266 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_DOUT[45]       (6.823 clock to output)
+     8.266 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[45]/D
+     9.764 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[45]/CLK
+     9.281   data required time (after 0.25 uncertainty and 0.328 setup)
+     1.015   slack (MET)
 
-   run T9, flim_fitter, slow corner
-     2.419 ^ u_reorder_buf.u_rob_even.u_macro/A_CLK
-     9.183 ^ u_reorder_buf.u_rob_even.u_macro/A_DOUT[46]       (6.764 clock to output)
-     9.184 ^ u_reorder_buf.data_out[46]/D
-    11.676 ^ u_reorder_buf.data_out[46]/CLK
-    11.101   data required time (after 0.25 uncertainty and 0.325 setup)
-     1.917   slack (MET)
+   run R6, flim_fitter, slow corner
+     2.438 ^ u_reorder_buf.u_rob_odd.u_macro/A_CLK
+     9.207 ^ u_reorder_buf.u_rob_odd.u_macro/A_DOUT[59]        (6.770 clock to output)
+     9.208 ^ u_reorder_buf.data_out[123]/D
+    11.300 ^ u_reorder_buf.data_out[123]/CLK
+    10.721   data required time (after 0.25 uncertainty and 0.329 setup)
+     1.514   slack (MET)
 
 10 Rebuilding
 =============
@@ -568,23 +569,29 @@ For the chip it changes the following against release 1.1.
   the full rebuild, and the tables of section 2 are written again from its
   runs.
 
-14 Release 2.1
+14 Release 2.2
 ==============
 
-Release 2.1 repairs the fit arithmetic and is rebuilt from RTL at 125 MHz
-(8.000 ns) as partition run r19 and top run R5 (FLIM Lifetime Fitter:
-Release 2.1 Runs). e-bar was U4.16 and saturated at 16 bins, so lifetimes
-above about 30 bins came out up to 22% long with status 0. e-bar is now
-U6.14 (FLIM Lifetime Fitter: Specification, sections 3.4 and 3.5). For the
-chip it changes the following against release 2.0.
+Release 2.2 widens the amplitude A of the fit from U16.4 to U20.4 and is
+rebuilt from RTL at 125 MHz (8.000 ns) as partition run r20 and top run R6
+(FLIM Lifetime Fitter: Release 2.2 Runs). A had saturated at 65,535
+counts, so pixels with peak bins above about 50,000 counts came out up to
+several percent short with status 0. Release 2.1 had repaired e-bar (U6.14)
+in the same way. For the chip release 2.2 changes the following against
+release 2.1.
 
-* The result word of a pixel whose fit passes an e-bar above 16 bins
-  differs from release 2.0's, in its lifetime, amplitude, status or pass
-  count. Every result equals that of release 2.1's model in every bit. The
-  result format, the stream and the registers are unchanged.
-* No pin, outline, keep-out, grid, supply, port budget or clock changes, and
-  the bank read latency (4 cycles) and the Newton turnaround (16 cycles)
-  stay as they were.
-* The partition's views are those of run r19, whose finishing stage follows
-  a reroute of the nets listed for the build's period, and the tables of
-  section 2 are written again from runs r19 and R5.
+* The result word of a pixel whose fit passes an amplitude of 2^16 counts
+  or more differs from release 2.1's, in its lifetime, status or pass
+  count; its amplitude field still saturates at 65,535. Every other result
+  equals release 2.1's, and every result equals that of release 2.2's model
+  in every bit. The result format, the stream and the registers are
+  unchanged.
+* The partition is one row taller (2,137.44 x 1,164.24 um) and the die
+  7.56 um taller (4,615.20 x 2,903.04 um, section 1.1). The north row of
+  partitions, the spine and the keep-out move up with it (section 7 and the
+  Bank and Macro Map). The pins of both levels, the grid, the supplies, the
+  port budgets and the clocks do not change.
+* The bank read latency (4 cycles) and the Newton turnaround (16 cycles)
+  are unchanged.
+* The partition's views are those of run r20, and the tables of section 2
+  are written again from runs r20 and R6.

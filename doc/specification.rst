@@ -500,8 +500,8 @@ registers of at most 2.8 ns after ``clk`` at the slow corner.
 In the partition, the tree builder balances the side-gated bank registers
 against the lanes only coarsely. Once the tree is built, the registers of a
 clock net that arrive more than 0.08 ns before the mean get a buffer ahead of
-them, for up to three rounds, which holds the partition's register skew to
-about 0.22 ns. Capture registers with under 0.10 ns of setup slack then get a
+them, for up to three rounds, which held the partition's register skew to
+0.234 ns over the balanced registers on run r20. Capture registers with under 0.10 ns of setup slack then get a
 clock buffer (``sg13g2_buf_2``) in up to two rounds, where the paths that they
 launch keep 0.25 ns after it and the hold paths into them keep 0.20 ns at the
 worse corner before it. These are mainly the update unit's table registers, which end

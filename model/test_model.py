@@ -284,15 +284,9 @@ def test_lifetime_trial():
     assert len(gen_cases.TRIAL_LIFETIMES) == 141
 
     # every lifetime
-    failures = []
-    for tau in gen_cases.TRIAL_LIFETIMES:
-        result = direct_fit(gen_cases.trial_pixel(tau).hist, irf=gen_cases.IRF_TRIAL, limit=7)
-        true = tau * 208
-        error = result["tau"] / true - 1
-        if abs(error) > 0.01 or result["status"] != fit_arith.STATUS_CONVERGED:
-            failures.append(f"{tau:g} bins: {result['tau']} ps for {true:g} ps ({100 * error:+.2f}%), "
-                            f"status {result['status']}")
+    failures = trial_failures("", gen_cases.IRF_TRIAL, gen_cases.trial_pixel)
     assert not failures, f"{len(failures)} of 141 lifetimes not within 1% with status 0: " + "; ".join(failures)
+
 
 def test_bright_trial():
     # the first pixel of the bright trial at 18.75 bins, and the IRF of sigma 2
@@ -303,15 +297,23 @@ def test_bright_trial():
 
     # every lifetime, both IRFs, peak bin 65,000
     failures = []
-    for name, irf in [("sigma 1", gen_cases.IRF_TRIAL), ("sigma 2", gen_cases.IRF_SIGMA2)]:
-        for tau in gen_cases.TRIAL_LIFETIMES:
-            result = direct_fit(gen_cases.peak_pixel(tau, irf).hist, irf=irf, limit=7)
-            true = tau * 208
-            error = result["tau"] / true - 1
-            if abs(error) > 0.01 or result["status"] != fit_arith.STATUS_CONVERGED:
-                failures.append(f"{name}, {tau:g} bins: {result['tau']} ps for {true:g} ps "
-                                f"({100 * error:+.2f}%), status {result['status']}")
+    for name, irf in [("sigma 1, ", gen_cases.IRF_TRIAL), ("sigma 2, ", gen_cases.IRF_SIGMA2)]:
+        failures += trial_failures(name, irf, lambda tau, irf=irf: gen_cases.peak_pixel(tau, irf))
     assert not failures, f"{len(failures)} of 282 bright lifetimes not within 1% with status 0: " + "; ".join(failures)
+
+
+# Lifetimes of the trial whose fit at ITER_LIMIT 7 is off by more than 1% or
+# not converged
+def trial_failures(name, irf, pixel_of):
+    failures = []
+    for tau in gen_cases.TRIAL_LIFETIMES:
+        result = direct_fit(pixel_of(tau).hist, irf=irf, limit=7)
+        true = tau * 208
+        error = result["tau"] / true - 1
+        if abs(error) > 0.01 or result["status"] != fit_arith.STATUS_CONVERGED:
+            failures.append(f"{name}{tau:g} bins: {result['tau']} ps for {true:g} ps ({100 * error:+.2f}%), "
+                            f"status {result['status']}")
+    return failures
 
 # ----------------------------------------------------------------------------
 # Case files

@@ -178,7 +178,8 @@ well. Its DRC took 46 min.
    timed_endpoints=20942 exceptions=24 excepted_endpoints=3148
    SIGNOFF PASS flim_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-The SRAMs draw 385.7 mW of the top's 430.4 mW, and its drop is 0.488%. Its
+The four partitions, each at run r19's 96.4 mW, draw 385.7 mW of the top's
+430.4 mW, and its drop is 0.488%. Its
 mutant draw is caught 93.3% and 90.0% by the main bench alone, with the
 survivors of run R4 (26, 102 and 103). ``signoff run --release`` passed at
 commit ``b9d1896`` in the same worktree (31 checks).

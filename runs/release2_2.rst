@@ -110,3 +110,128 @@ The worst path left after u11 is the exponential's input select from
 ``u_update.s_newton``, whose buffer tree takes 0.6 ns ahead of the
 product by log2(e). A second copy of that register, meant to split the
 select, was merged by synthesis and not carried further.
+
+3 Runs r20 and R6
+=================
+
+Partition run r20 is trial u11's placement carried on. Its placement and
+tree stage were run by the stage scripts in the trial's folder, with the
+committed ``flow/partition/place.tcl`` of commit ``03f4a4c`` and the same
+settings and thread count as make gives, and its databases, reports and
+stamps were then moved into the build folder; make ran the post-route,
+finishing and abstract stages (7 min to the final database), and
+``make finish-top`` built top run R6 against its views. A trial of the same
+flow with the transition limit of 0.5 ns (u8) was carried to global routing
+and overflowed there. Synthesis gave 53,618 logic cells in the partition
+(size bar 54,000) and 13,299 at the top, whose RTL is unchanged.
+
+=========================================== ============ ============ ============ ============
+Figure (slow corner)                        r19          r20          R5           R6
+=========================================== ============ ============ ============ ============
+Placement, setup WNS (estimate)             -0.092 ns    +0.068 ns    +0.361 ns    +0.378 ns
+Tree stage, setup WNS (estimate)            -0.190 ns    -0.029 ns    +0.371 ns    +0.132 ns
+Registers skewed by the tree stage          7            13           0            0
+Global route, setup WNS (estimate)          -0.752 ns    -0.770 ns    +0.404 ns    +0.250 ns
+Routed, setup WNS (extracted)               +0.070 ns    -0.178 ns    +0.732 ns    +0.684 ns
+Final, setup WNS (extracted)                +0.085 ns    +0.074 ns    +0.733 ns    +0.652 ns
+Final, hold WNS fast (extracted)            +0.058 ns    +0.056 ns    +0.073 ns    +0.078 ns
+Hold cells of the tree stage                703          590          16           8
+Register clock arrival after routing        1.98-2.30 ns 1.91-2.20 ns 3.66-3.87 ns 3.61-3.82 ns
+=========================================== ============ ============ ============ ============
+
+The partition's worst path at the tree stage is the Fisher sum's clear
+(``first[12]`` to ``fisher_p1[34]``, -0.029 ns). After routing, extraction
+read -0.178 ns on the IRF select (``pixel_state[11]`` to ``irf_s1[12]``),
+whose index runs through five ``sg13g2_buf_2`` repeaters (2.15 ns) to the
+60-entry table, with the launching register clocked 0.18 ns after the
+capturing one. The post-route stage resized two cells and added one hold
+buffer, and left +0.074 ns. Sign-off's DRC found no marker, so no net needs
+the reroute of release 2.1.
+
+4 Sign-off
+==========
+
+The partition's whole run (``signoff run signoff/fit_partition.toml
+--record``, 34 min) passed:
+
+.. code-block:: text
+
+   figures: synth_cells=63267 die_area_um2=2.4885e+06 core_area_um2=2.4601e+06
+   cell_area_um2=1.1617e+06 wire_length_um=3.327e+06 power_mw=97.205
+   period_ns=8 setup_slack_ns=0.073695 hold_slack_ns=0.062501
+   timed_endpoints=32488 exceptions=4 excepted_endpoints=0
+   SIGNOFF PASS fit_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its IR drop is 0.057% on VDD and 0.050% on VSS. Its mutant draw is caught
+86.7% and 70.0% by the main bench alone (100% and 85% with the activity
+testbench), with survivors 94, 105 and 109. Mutant 94 (``part_ctrl``
+``queue_push``, the lane's ``res_ready`` stuck at 1) shows only when the
+partition's result queue is full, which no run of the main bench reaches.
+
+``signoff run --release`` then passed on the recorded database, in a
+separate worktree at commit ``efc1e51`` with a build folder of its own (30
+checks, the record item comparing 22 figures).
+
+The top's whole run (``signoff run signoff/flim_fitter.toml --record``),
+started after the partition's had passed, passed as well (42 min, DRC most
+of it):
+
+.. code-block:: text
+
+   figures: synth_cells=14347 die_area_um2=1.3398e+07 core_area_um2=1.3235e+07
+   cell_area_um2=5.2483e+05 wire_length_um=1.8069e+06 power_mw=433.68
+   period_ns=8 setup_slack_ns=0.65231 hold_slack_ns=0.079277
+   timed_endpoints=20942 exceptions=24 excepted_endpoints=3148
+   SIGNOFF PASS flim_fitter: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The four partitions, each at run r20's 97.2 mW, draw 388.8 mW of the top's
+433.7 mW. Its mutant draw is caught 93.3% and 90.0% by the main bench alone,
+with the survivors of run R5 (26, 102 and 103).
+
+The die is 7.56 um taller than release 2.1's, and the top's feed points
+(``signoff/flim_fitter_feed.toml``, written by ``scripts/feed_points.sh``
+from the top's database) were still release 2.1's when this run read them:
+90 VDD points against the 93 of run R6's straps. The own check
+``feed_points_top`` found the difference (section 5). The file was written
+again from R6's database, and sign-off's IR item alone
+(``--only ir --out``) then gave VDD 0.428% and VSS 0.326% with the 93 and
+91 points, against 0.429% and 0.326% with the old ones.
+
+``signoff run --release`` passed at commit ``1c0b122``, with the new feed
+points, in the same worktree (31 checks, the record item comparing 23
+figures).
+
+5 Own checks and CI
+===================
+
+``scripts/own_checks.sh`` first passed 24 of 25 checks on runs r20 and R6
+(22 min): ``feed_points_top`` failed, since ``signoff/flim_fitter_feed.toml``
+held release 2.1's feed points (section 4). With the table written again,
+and the top's IR read from sign-off's IR item run alone with it
+(``SIGNOFF_TOP``), all 25 passed (21 min). The figures that differ from
+runs r19 and R5 are listed below.
+
+===================================== ==================== ====================
+Check                                 r19 and R5           r20 and R6
+===================================== ==================== ====================
+Flat timing, func, setup (slow)       +0.085 ns            +0.074 ns
+Flat timing, func, hold (fast)        +0.060 ns            +0.047 ns
+Flat timing, shift, setup (slow)      +4.957 ns            +5.017 ns
+Partition skew, balanced registers    0.271 ns             0.234 ns
+Partition skew, every register        0.302 ns             0.281 ns
+Partition insertion, mean             1.986 ns             1.905 ns
+Registers skewed by the tree stage    7                    13 (limit 69)
+Top skew                              0.203 ns             0.202 ns
+Partitions against the top's mean     -0.180 to -0.031 ns  -0.182 to -0.061 ns
+Partition utilization at the end      61.6%                62.9%
+IR drop, both levels, VDD and VSS     0.547%, 0.372%       0.486%, 0.376%
+===================================== ==================== ====================
+
+The bank read latency is 4 cycles on the RTL at LANES = 1 and 2 and on run
+r20's netlist, the Newton turnaround 16 cycles, and ``make workload-long``
+fitted a whole frame of 65,536 pixels on the RTL of commit ``03f4a4c`` with
+no mismatch: 406.4 lane cycles a pixel sustained, 18.74 frames a second at
+125 MHz (17.70 at 118 MHz).
+
+``.ci/run`` on a clean clone of commit ``efc1e51`` with an empty HOME passed
+57 of 57 steps (31 min).

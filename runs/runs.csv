@@ -93,3 +93,5 @@ u8,2026-12-25,35f63fc (u5 and repair margin 0.15 ns),fit_partition,placement,-0.
 u9,2026-12-25,35f63fc (u8 and third sizing pass),fit_partition,placement,-0.012,-0.012,-0.643,,,67968,1132414,release2_2.rst
 u10,2026-12-25,35f63fc (u8 without transition limit),fit_partition,placement,-0.137,-0.221,-0.643,,,65085,1069081,release2_2.rst
 u11,2026-12-25,35f63fc (u8 with transition limit 0.75 ns),fit_partition,placement,0.068,0.000,-0.643,,,66121,1094245,release2_2.rst
+r20,2026-12-25,03f4a4c (8.000 ns; A U20.4; placement of u11),fit_partition,final (sign-off),0.074,0.000,0.063,,0,53618,,release2_2.rst
+R6,2026-12-25,03f4a4c (8.000 ns; views of r20),flim_fitter,final (sign-off),0.652,0.000,0.079,,0,13299,,release2_2.rst

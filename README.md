@@ -1,7 +1,7 @@
 # FLIM lifetime fitter
 
 `flim_fitter` is the per-pixel fluorescence-lifetime fitter of a FLIM camera
-processor, implemented on IHP SG13G2 at 125 MHz (release 2.1). Pixel histograms of a 256 x 256
+processor, implemented on IHP SG13G2 at 125 MHz (release 2.2). Pixel histograms of a 256 x 256
 SPAD array arrive on a 32-bit receive stream (100 MHz, asynchronous), are
 dispatched to four identical hardened partitions (`fit_partition`,
 `u_part0` to `u_part3`), fitted by Newton iterations on a recursive
@@ -11,66 +11,72 @@ result stream. Each partition holds a ping-pong histogram bank of four
 update unit; the top holds the receive FIFO, parser, registers, dispatcher and
 a reorder buffer of two more SRAMs.
 
-![fit_partition routed](doc/images/fit_partition_release2_1.png)
+![fit_partition routed](doc/images/fit_partition_release2_2.png)
 
-Release 2.1 is the current build: release 2.0 with the fit arithmetic
-repaired (e-bar in U6.14, so that lifetimes above 16 bins are no longer cut
-short; see Release 2.1), rebuilt from RTL on release 1.0's outline
-(partitions of 2,137.44 x 1,160.46 um, die of 4,615.20 x 2,895.48 um) with no
-clock ECO after routing, at the **125 MHz grade** (`clk` at 8.000 ns,
-`CORE_PERIOD_NS`, the default). From commit `5b50ef0`, partition run r19
-ends **SIGNOFF PASS** (29 checks, `--record`) and top run R5 ends
+Release 2.2 is the current build: release 2.1 with the amplitude A widened
+to U20.4, so that pixels with bright peak bins fit to their lifetime (see
+Release 2.2), rebuilt from RTL at the **125 MHz grade** (`clk` at 8.000 ns,
+`CORE_PERIOD_NS`, the default) with no clock ECO after routing. The
+partition grew by one row (2,137.44 x 1,164.24 um) and the die with it
+(4,615.20 x 2,903.04 um). From commit `03f4a4c`, partition run r20 ends
+**SIGNOFF PASS** (29 checks, `--record`) and top run R6 ends
 **SIGNOFF PASS** (30 checks, `--record`); `signoff run --release` then
-passed at both levels (30 and 31 checks). `scripts/own_checks.sh` passes
-25 of 25 on them. A run at 8.000 ns meets the specification's 118 MHz limit
-(8.474 ns) as well. The 118 MHz grade is built with `CORE_PERIOD_NS=8.474`;
-release 2.0's runs of it (r16 and R3) are kept in `runs/release2.rst`,
-sections 2 to 4, and it was not built again for release 2.1.
+passed at both levels (30 and 31 checks). Sign-off judges the
+specification's 118 MHz limit (8.474 ns) and the 125 MHz goal (8.000 ns),
+so these runs sign off 118 MHz and build the 125 MHz grade.
+`scripts/own_checks.sh` passes 25 of 25 on them. A build at 8.474 ns
+(`CORE_PERIOD_NS=8.474`) was last made for release 2.0 (runs r16 and R3,
+`runs/release2.rst`, sections 2 to 4).
 
 Releases 1.0 and 1.1 (118 MHz, SIGNOFF PASS, partition runs f15 and m2, top
 runs T9 and M5) are built from commit `a33edf5`; see their sections below.
 At that commit `signoff lock` fails, since the bench is now locked as release
 1.1's patched sources.
 
-![flim_fitter routed](doc/images/flim_fitter_release2_1.png)
+![flim_fitter routed](doc/images/flim_fitter_release2_2.png)
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure on release 2.1's partition run r19 and top run R5 (commit
-`5b50ef0`, `runs/release2_1.rst`) and the check that gave it. Figures of
-releases 1.0 to 2.0 are in their sections below.
+figure on release 2.2's partition run r20 and top run R6 (commit
+`03f4a4c`, `runs/release2_2.rst`) and the check that gave it. Figures of
+releases 1.0 to 2.1 are in their records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.480 mm2 (2,137.44 x 1,160.46 um); top 13.363 mm2 (4,615.20 x 2,895.48 um), release 1.0's outline | signoff placement and goals |
-| Aspect ratio | about 1.6:1 | top 1.594:1 | floorplan derivation |
-| Partition utilization | 52% at floorplan | 52.1% at floorplan, 57.5% after placement, 61.6% of the free core at the end | `scripts/check_targets.py utilization` |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.085 ns, top +0.733 ns; flat +0.085 ns | signoff slack and goals; `scripts/flat_timing.sh` |
-| Clock ECO after routing | none (release 2.0 on) | none at either level; the partition's tree stage skewed 7 registers (limit 1%, 68), the top's none | `scripts/check_targets.py clock` |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R5 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.061 ns; top +0.075 ns; flat +0.060 ns | signoff slack; `scripts/flat_timing.sh` |
-| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.085 ns (slow), hold +0.060 ns (fast); shift: setup +4.957 ns, hold +0.060 ns | `scripts/flat_timing.sh` |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.059%, VSS 0.050%; top VDD 0.488%, VSS 0.322% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.547%, VSS 0.372% | signoff ir and `scripts/ir_rails.py` |
-| Power | reported | partition 96.4 mW; top 430.4 mW, of which the SRAMs 385.7 mW (typical corner, bench workload, 125 MHz) | signoff power |
-| Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame on release 2.1's RTL, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r19's netlist | `tests/unit/run_read_latency.sh` |
+| Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.488 mm2 (2,137.44 x 1,164.24 um); top 13.398 mm2 (4,615.20 x 2,903.04 um) | signoff placement and goals |
+| Aspect ratio | about 1.6:1 | top 1.590:1 | floorplan derivation |
+| Partition utilization | 52% at floorplan | 52.3% at floorplan, 58.8% after placement, 62.9% of the free core at the end | `scripts/check_targets.py utilization` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.074 ns, top +0.652 ns; flat +0.074 ns | signoff slack and goals; `scripts/flat_timing.sh` |
+| Partition exit from placement | +0.063 ns or better (release 2.0) | +0.068 ns (estimate); tree stage -0.029 ns | placement and tree stage reports |
+| Clock ECO after routing | none (release 2.0 on) | none at either level; the partition's tree stage skewed 13 registers (limit 1%, 69), the top's none | `scripts/check_targets.py clock` |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R6 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.063 ns; top +0.079 ns; flat +0.047 ns | signoff slack; `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.074 ns (slow), hold +0.047 ns (fast); shift: setup +5.017 ns, hold +0.047 ns | `scripts/flat_timing.sh` |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.057%, VSS 0.050%; top VDD 0.428%, VSS 0.326% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.486%, VSS 0.376% | signoff ir and `scripts/ir_rails.py` |
+| Power | reported | partition 97.2 mW; top 433.7 mW, of which the four partitions 388.8 mW, each at its own run's figure (typical corner, bench workload, 125 MHz) | signoff power |
+| Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r20's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.271 ns over the balanced registers, 0.302 ns with the 7 behind the tree stage's useful-skew buffers, which stand outside the budget; top 0.203 ns; the partitions' registers lie -0.180 to -0.031 ns from the top's mean | `scripts/check_targets.py clock` |
-| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.55 to 3.78 ns, missed (run R5; causes in `runs/release2.rst`, section 5.3) | top tree stage |
+| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.234 ns over the balanced registers, 0.281 ns with the 13 behind the tree stage's useful-skew buffers, which stand outside the budget; top 0.202 ns; the partitions' registers lie -0.182 to -0.061 ns from the top's mean | `scripts/check_targets.py clock` |
+| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.52 to 3.77 ns, missed (run R6; causes in `runs/release2.rst`, section 5.3) | top tree stage |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top` |
-| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r19 and R5) | signoff drc, lvs |
-| Cells | partition 36,000 planned (size bar 54,000) | partition 53,174 without buffers; top 13,299 without buffers | synthesis, signoff size |
-| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r19 and R5 | `scripts/check_withdrawn.py` |
-| Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 75.0%; top 93.3% and 90.0% | signoff mutants |
-| Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 100% and 99.8% | signoff coverage |
+| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r20 and R6) | signoff drc, lvs |
+| Cells | partition 36,000 planned (size bar 54,000) | partition 53,618 without buffers; top 13,299 without buffers | synthesis, signoff size |
+| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r20 and R6 | `scripts/check_withdrawn.py` |
+| Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 70.0%; top 93.3% and 90.0% | signoff mutants |
+| Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 100% of lines, 99.8% of branches | signoff coverage |
 
 ## Own checks
 
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
 is shown a bad input in CI or in `tests/cases/` and must fail on it.
-On release 2.1's runs r19 and R5 all 25 pass (24 minutes).
+On release 2.2's runs r20 and R6 all 25 pass (21 minutes). The first run
+passed 24: `feed_points_top` found the top's feed table still release 2.1's,
+which was then written again from run R6 (`runs/release2_2.rst`, section
+5); the second run read the top's IR from sign-off's IR item run alone with
+the new table.
 
 | Check | Script |
 |---|---|
@@ -86,18 +92,26 @@ On release 2.1's runs r19 and R5 all 25 pass (24 minutes).
 
 ## Surviving mutants
 
-On the RTL of releases 2.0 and 2.1 (partition runs r16, r18 and r19) the main bench alone
-catches 86.7% of the 30 drawn mutants and 75.0% of the 20 in control logic,
-above the bars of 85% and 70%. The survivors named by sign-off in control
-logic are 105 (`fit_lane` `issue_first`, the match of `PIXEL_UPDATE` stuck
-at 1) and 109 (`part_ctrl` `wr_record` loaded on the inverted
-`word_write`), the same two kinds as release 1.0's 103 and 107 below, which
-change no output from any reachable state. With the bound activity checks
-compiled in, the partition's draw was 30 of 30 and 18 of 20, and the top's
-28 of 30 and 18 of 20 (`tb/README.rst`, section 11); sign-off does not count
-them (see Open items).
+On release 2.2's RTL (partition run r20) the main bench alone catches
+86.7% of the 30 drawn mutants and 70.0% of the 20 in control logic, at or
+above the bars of 85% and 70% (with the activity testbench, 30 of 30 and 17
+of 20). The survivors named by sign-off in control logic are 105
+(`fit_lane` `issue_first`, the match of `PIXEL_UPDATE` stuck at 1) and 109
+(`part_ctrl` `wr_record` loaded on the inverted `word_write`), the same two
+kinds as release 1.0's 103 and 107 below, which change no output from any
+reachable state, and 94 (`part_ctrl` `queue_push`, the lane's `res_ready`
+stuck at 1 in `res_valid & res_ready`). Mutant 94 lets the partition's
+result queue take a result while it is full, so, like the top's mutant 102
+below, it shows only when the top holds a partition's result port back for
+four results or more, which no run of the main bench does. It has no test:
+the main bench's files and cases are locked. On the RTL of releases 2.0 and
+2.1 (runs r16, r18 and r19) the draws were caught 86.7% and 75.0%, with
+survivors 105 and 109. With the bound activity checks compiled in, release
+2.1's partition draw was 30 of 30 and 18 of 20, and the top's 28 of 30 and
+18 of 20 (`tb/README.rst`, section 11); sign-off does not count them (see
+Open items).
 
-At the top, the sign-off draws of runs R4 and R5 are caught 93.3% and 90.0% by the main
+At the top, the sign-off draws of runs R4 to R6 are caught 93.3% and 90.0% by the main
 bench alone (96.7% and 90.0% with the activity testbench). Its survivors
 are 26 (`fit_lane` `seed_word` bit inverted while a slot has no job) and
 103 (`fit_lane` `res_valid` not reset), the kinds of release 1.0's top 26
@@ -160,55 +174,95 @@ No formal proof was made.
 
 ## Open items
 
-- The partition left placement at -0.092 ns at 8.000 ns (run r19), short
-  of the +0.15 ns exit of the plan (Design Review, row F4), and the tree
-  stage at -0.190 ns, both on the reciprocal's refinement (`booth_bits` to
-  `recip_r`), whose RTL did not change. It was routed all the same and
-  extracted at +0.070 ns after routing, and it ends at +0.085 ns. Release
-  2.0's run r18 left placement at +0.063 ns. Placement moves by 0.15 to
-  0.2 ns between netlists that differ in a few hundred cells
-  (`runs/release2.rst`, section 1.1, and `runs/release2_1.rst`), so the
-  margin of 8.000 ns is thin.
-- The top's registers are clocked 3.55 to 3.78 ns after `clk` (tree stage,
-  runs R4 and R5), against the plan's 2.8 ns (D4). The reorder macros' branches
+- The partition leaves placement at +0.068 ns (run r20), above release 2.0's
+  +0.063 ns but short of the plan's +0.15 ns (Design Review, row F4), and
+  the tree stage at -0.029 ns (`first[12]` to `fisher_p1`). Its estimate
+  after routing (extracted) read -0.178 ns on the IRF select
+  (`pixel_state` to `irf_s1`, behind five repeaters), which the post-route
+  stage's sizing closed (+0.074 ns at sign-off). The worst path after
+  placement is the exponential's input select from `u_update.s_newton`,
+  whose buffer tree takes 0.6 ns; a second copy of that register was merged
+  by synthesis and was not carried further (`runs/release2_2.rst`,
+  section 2).
+- The top's registers are clocked 3.52 to 3.77 ns after `clk` (tree stage,
+  run R6), against the plan's 2.8 ns (D4). The reorder macros' branches
   (2.44 ns to the east column) with their 1.20 ns hold lead, and the
-  partitions' inner insertion (1.99 ns mean on run r19) plus their
-  branches, both set about 3.65 ns. The partition's insertion was not
-  shortened (2.06 ns on run r18, 1.90 ns on run r16).
+  partitions' inner insertion plus their branches, both set about 3.65 ns.
 - Sign-off's design check refuses a main bench that reaches inside the
   design (`bench/inside`), so the bound activity checks
   (`tb/activity_checks.sv`) run in `tb/run_bench.sh` and CI but do not count
-  for the mutants item, as the plan (F3) intended. The main bench alone
-  stands at 86.7% and 75.0% in the partition (bars 85% and 70%).
+  for the mutants item, as the plan (F3) intended.
 - Sized to `sg13g2_sdfrbp_2`, a flip-flop lost its `SCD` and `SCE` nets in
   the written database (runs r14 and r15), so the double-drive flip-flop
   stays out of sizing. The scan shift test now fails when a flip-flop is in
   no chain; that was seen once by hand on run r15's database, and CI has no
   bad database for it.
-- The routing stage's estimate from global routes reads 0.82 ns (run r19)
-  to 1.2 ns (run r16) below extraction on the partition
-  (`runs/release2.rst`, sections 2.1 and 5.1); ideas are judged from the
-  tree stage and the extraction after routing.
-- `make signoff` has not been run for release 2.1 as one uninterrupted
-  command on a clean checkout. Runs r19 and R5 were built by make in one
-  build folder, the partition's reroute stage was added after its first
-  sign-off run and rerun by make from the committed list, and a second
-  build folder at commit `5b50ef0` reproduced the rerouted database, the
-  GDS and the views byte for byte. Release 2.0's clean checkout of commit
-  `5b37d33` rebuilt both levels equal to runs r18 and R4
-  (`runs/release.rst`, section 7).
+- The routing stage's estimate from global routes reads about 0.6 ns (run
+  r20: -0.770 ns) below extraction (-0.178 ns); ideas are judged from
+  placement, the tree stage and the extraction after routing.
+- `make signoff` has not been run for release 2.2 as one uninterrupted
+  command on a clean checkout. Run r20's placement was made by the stage
+  script in a trial folder (run u11) and moved into the build folder with
+  its stamps; every later stage of r20, and all of R6, ran under make.
+  Release 2.0's clean checkout of commit `5b37d33` rebuilt both levels equal
+  to runs r18 and R4 (`runs/release.rst`, section 7).
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
-- The partition holds 53,174 cells against a plan of 36,000 (size bar
+- The partition holds 53,618 logic cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
-  two-bit-a-stage divider (specification, section 8). Mapping every
-  product for delay at 4.0 ns would need 56,959.
+  two-bit-a-stage divider (specification, section 8). Products of 24-bit A
+  would have needed 55,142, so they take A in 20 bits (specification,
+  section 3.4).
 - Four surviving mutants of release 1.0 have no test, because they change no
   output in any state reachable from reset (see Surviving mutants).
-- The top's mutant 102 of the draws of runs R4 and R5 (`part_ctrl` `queue_space` stuck at
-  1) survives the main bench, which never holds a partition's result port
-  back long enough to fill its queue; it has no test yet (see Surviving
-  mutants). Whether the top can hold a partition's port back that long
-  was not analysed.
+- The top's mutant 102 of the draws of runs R4 to R6 (`part_ctrl` `queue_space` stuck at
+  1), and the partition's mutant 94 of run r20 (`part_ctrl` `queue_push`
+  with `res_ready` stuck at 1), survive the main bench, which never holds a
+  partition's result port back long enough to fill its queue; they have no
+  test yet (see Surviving mutants). Whether the top can hold a partition's
+  port back that long was not analysed. The partition's control draw stands
+  at the bar (70.0%).
+- A/m still saturates, which changes the pass count and status of some
+  short bright lifetimes without moving the rate at which the gradient is
+  zero (specification, section 3.5).
+
+## Release 2.2
+
+Release 2.2 widens the amplitude A from U16.4 to U20.4 (specification,
+sections 3.4 and 3.5). Below 2^16 counts every result equals release 2.1's;
+above, the products take A in whole counts, so the multipliers keep their
+20 bits. The model, the RTL (`fit_lane`, `lane_datapath`), the corner and
+min_count cases and the specification changed together, and the RTL
+matches the model in every bit. The model's tests hold a bright trial
+(`test_bright_trial`: lifetimes of 5 to 40 bins with a peak bin of 65,000,
+for two IRFs), the corner case sends its 282 pixels to the RTL, and
+`model/saturation_audit.py` checks every saturating quantity against an
+unsaturated fit over 31,000 random legal pixels.
+
+The partition's placement stage reweights timing six times, repairs to a
+transition limit of 0.75 ns and a setup margin of 0.15 ns
+(`flow/partition/place.tcl`; trials u1 to u11 in `runs/release2_2.rst`,
+section 2), and release 2.1's reroute stage left the build (`eco/reroute`,
+run at commit `5b50ef0`). The top's feed table
+(`signoff/flim_fitter_feed.toml`) was written again for the taller die; run
+R6's recorded sign-off had read release 2.1's table, and its IR item and
+`--release` then ran with the new one (`runs/release2_2.rst`, section 4).
+
+The table gives the release 2.2 runs at 8.000 ns, partition r20 and top R6,
+built from commit `03f4a4c` (`runs/release2_2.rst`), beside release 2.1's
+r19 and R5.
+
+| Figure | Partition r19 | Partition r20 | Top R5 | Top R6 |
+|---|---|---|---|---|
+| Placement, setup WNS (estimate) | -0.092 ns | +0.068 ns | +0.361 ns | +0.378 ns |
+| Tree stage, setup WNS (estimate) | -0.190 ns | -0.029 ns | +0.372 ns | +0.132 ns |
+| Routed, setup WNS (extracted) | +0.070 ns | -0.178 ns | +0.732 ns | +0.684 ns |
+| Final, setup WNS slow (sign-off) | +0.085 ns | +0.074 ns | +0.733 ns | +0.652 ns |
+| Final, hold WNS (sign-off) | +0.061 ns | +0.063 ns | +0.075 ns | +0.079 ns |
+| Registers skewed by the tree stage / after routing | 7 / 0 | 13 / 0 | 0 / 0 | 0 / 0 |
+| Register clock arrival, slow corner | 1.98 to 2.30 ns | 1.91 to 2.20 ns | 3.66 to 3.87 ns | 3.61 to 3.82 ns |
+| Power (typical, bench workload) | 96.4 mW | 97.2 mW | 430.4 mW | 433.7 mW, of which the four partitions 388.8 mW |
+| Sign-off, whole run (`--record`) | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed |
+| `signoff run --release` | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 31 passed | SIGNOFF PASS: 31 passed |
 
 ## Release 2.1
 
@@ -228,10 +282,10 @@ together, and the RTL still matches the model in every bit.
   mixed case's one-pass pixels now declare a background that takes every
   count, since with the repaired model a first pass almost never ends
   within the threshold.
-- A reroute stage between the post-route repair and the finishing stage
-  (`flow/partition/reroute.tcl`) routes again the nets listed for the
-  build's period in `flow/partition/reroute_nets.txt`. Run r19 lists one,
-  whose Metal2 notch (rule M2.b) the router did not report.
+- Run r19 needed a reroute stage between the post-route repair and the
+  finishing stage for one net, whose Metal2 notch (rule M2.b) the router did
+  not report. Its script and list are in `eco/reroute` and run at commit
+  `5b50ef0`.
 - Release 1.1's ECO files are back in `eco/`, unchanged; they run at
   commit `a33edf5` and no build, CI step or sign-off reads them.
 
@@ -248,7 +302,7 @@ release 2.0's r18 and R4.
 | Final, hold WNS (sign-off) | +0.064 ns | +0.061 ns | +0.076 ns | +0.075 ns |
 | Registers skewed by the tree stage / after routing | 0 / 0 | 7 / 0 | 0 / 0 | 0 / 0 |
 | Register clock arrival, slow corner | 1.95 to 2.17 ns | 1.98 to 2.30 ns | 3.66 to 3.85 ns | 3.66 to 3.87 ns |
-| Power (typical, bench workload) | 98.0 mW | 96.4 mW | 436.8 mW | 430.4 mW, of which the SRAMs 385.7 mW |
+| Power (typical, bench workload) | 98.0 mW | 96.4 mW | 436.8 mW | 430.4 mW, of which the four partitions 385.7 mW |
 | Sign-off, whole run (`--record`) | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed |
 | `signoff run --release` | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 31 passed | SIGNOFF PASS: 31 passed |
 
@@ -300,7 +354,7 @@ the 118 MHz runs r16 and R3 of commit `72b0a50` (sections 2 to 4).
 | Final, hold WNS (sign-off) | +0.067 ns | +0.064 ns | +0.075 ns | +0.076 ns |
 | Registers skewed by the tree stage / after routing | 3 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
 | Register clock arrival, slow corner | 1.80 to 2.09 ns | 1.95 to 2.17 ns | 3.46 to 3.70 ns | 3.66 to 3.85 ns |
-| Power (typical, bench workload) | 89.7 mW | 98.0 mW | 401.4 mW | 436.8 mW, of which the SRAMs 392.1 mW |
+| Power (typical, bench workload) | 89.7 mW | 98.0 mW | 401.4 mW | 436.8 mW, of which the four partitions 392.1 mW |
 | Sign-off, whole run | SIGNOFF OPEN: 28 passed, goal `period_ns` open | SIGNOFF PASS: 29 passed | SIGNOFF OPEN: 28 passed, `levels` and goal `period_ns` open | SIGNOFF PASS: 30 passed |
 | `signoff run --release` | not run | SIGNOFF PASS: 30 passed | not run | SIGNOFF PASS: 31 passed |
 
@@ -406,7 +460,8 @@ release 1.0 run gives release 1.0's results on the patched RTL.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
-| `doc/images/` | layout pictures: release 2.1's (`*_release2_1.png`, runs r19 and R5) written by `scripts/layout_image.py` from the final GDS, the earlier ones by `scripts/layout_image.tcl` from the final databases, whose image writer fails on the current build machine (GUI-0078) |
+| `eco/` | ECOs and metal changes of earlier releases, outside the build and CI, each with the commit at which it runs (`eco/README.rst`) |
+| `doc/images/` | layout pictures: release 2.2's (`*_release2_2.png`, runs r20 and R6) and release 2.1's (`*_release2_1.png`, runs r19 and R5) written by `scripts/layout_image.py` from the final GDS, the earlier ones by `scripts/layout_image.tcl` from the final databases, whose image writer fails on the current build machine (GUI-0078) |
 
 ## Tools
 
@@ -421,23 +476,26 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make tech                 # build/kit: the kit's views without the withdrawn 1024x64 macro
     make place-part           # fit_partition: synthesis, floorplan and grid, placement with scan
     make abstract-part        # its LEF (with the pins' antenna values) and one timing view per corner
-    make finish-part          # fit_partition on to clock tree, routing, post-route repair, reroute of listed nets, GDS and extraction
+    make finish-part          # fit_partition on to clock tree, routing, post-route repair, GDS and extraction
     make finish-top           # flim_fitter on to routing, post-route repair and GDS, against the partition's views
     make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
-    make finish-part finish-top CORE_PERIOD_NS=8.474 BUILD=build/g118 KIT=build/kit   # the 118 MHz grade
-    python3 scripts/handoff_tables.py --part-run r19 --top-run R5   # doc/handoff_tables.rst
+    make finish-part finish-top CORE_PERIOD_NS=8.474 BUILD=build/g118 KIT=build/kit   # a build at 8.474 ns
+    python3 scripts/handoff_tables.py --part-run r20 --top-run R6   # doc/handoff_tables.rst
     scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
     make workload-long        # a whole 256 x 256 frame on the RTL, outside CI (about 4 minutes)
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
     python3 model/gen_cases.py  # regenerate tests/cases/
+    python3 model/saturation_audit.py  # saturating quantities over legal input (specification, section 3.5)
 
 Stages rerun when the content of their inputs changes. `build/` may be a link
 to a cache folder; every result is rebuilt from the committed files. The
-routing, post-route and reroute stages run at eight threads (`PART_THREADS`,
+routing and post-route stages run at eight threads (`PART_THREADS`,
 `TOP_THREADS`), as the recorded runs did; the router's result depends on that
 count. `CORE_PERIOD_NS` sets the core period of a build (8.000 ns unless
 given). Releases 1.0 and 1.1 are rebuilt from their commit:
 `git checkout a33edf5 && make signoff` builds release 1.0 and then release
 1.1's ECO on it; `signoff lock` fails at that commit, because the bench was
-locked later as release 1.1's patched sources.
+locked later as release 1.1's patched sources. Release 2.1's partition run
+r19 needed a reroute of one net, whose script and list stand in `eco/reroute`
+and run at commit `5b50ef0` (`eco/README.rst`).
