@@ -233,5 +233,6 @@ fitted a whole frame of 65,536 pixels on the RTL of commit ``03f4a4c`` with
 no mismatch: 406.4 lane cycles a pixel sustained, 18.74 frames a second at
 125 MHz (17.70 at 118 MHz).
 
-``.ci/run`` on a clean clone of commit ``efc1e51`` with an empty HOME passed
-57 of 57 steps (31 min).
+``.ci/run`` with an empty HOME passed 57 of 57 steps on a clean clone of
+commit ``efc1e51`` (31 min) and again on commit ``58dd162`` (28 min), after
+which only this record changed.
