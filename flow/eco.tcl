@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/common.tcl
 source flow/layout_procs.tcl
+source flow/diodes.tcl
 
 set level_dir $::env(ECO_DIR)
 set reports   $level_dir/reports
@@ -270,6 +271,17 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $hold_buffers hold cells, $repaired buffers from electrical repair"
 
+# New gates on partition and SRAM nets get their diodes (flow/diodes.tcl).
+set edge_diodes [expr {[partition_diodes 1] + [sram_diodes 1]}]
+puts "eco: $edge_diodes antenna diodes beside partition and SRAM pins"
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] || [$inst getName] in $inserted} {
+    continue
+  }
+  lappend inserted [$inst getName]
+  lappend resized_nets [[$inst findITerm A] getNet]
+}
+
 # Only the new and resized cells move: the rest is locked while they are legalized.
 foreach inst $placed {
   $inst setPlacementStatus LOCKED
@@ -312,6 +324,7 @@ if {[file exists $reports/5_eco_drc.rpt]} {
   set markers [regexp -all -line {^\s*violation type:} [read $drc_report]]
   close $drc_report
 }
+set bare_pins [report_edge_diodes $reports/5_eco_diodes.txt]
 write_db $level_dir/5_eco.odb
 
 write_corner_spef $level_dir/5_eco_after
@@ -330,6 +343,8 @@ puts $summary [format "%-32s %10d" "resized cells" [llength $resized]]
 puts $summary [format "%-32s %10d" "hold cells" $hold_buffers]
 puts $summary [format "%-32s %10d" "register clock pins off trunks" $trunk_index]
 puts $summary [format "%-32s %10d" "electrical repair buffers" $repaired]
+puts $summary [format "%-32s %10d" "edge antenna diodes" $edge_diodes]
+puts $summary [format "%-32s %10d" "edge pins without a diode" $bare_pins]
 puts $summary [format "%-32s %10d" "router markers" $markers]
 dict for {pin line} $hold_pins {
   puts $summary "delayed $line"

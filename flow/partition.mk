@@ -86,7 +86,7 @@ $(PART_DIR)/4_cts.odb: $(PART_DIR)/stamps/cts.sum
 # Routing
 # ------------------------------------------------------------------------------
 $(PART_DIR)/stamps/route.sum: FORCE $(PART_DIR)/4_cts.odb
-	$(STAMP) $@ flow/partition/route.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/partition/route.tcl flow/layout_procs.tcl flow/diodes.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/4_cts.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
@@ -100,7 +100,7 @@ $(PART_DIR)/5_route.odb: $(PART_DIR)/stamps/route.sum
 # Sizing, hold and electrical repair against the extracted wires, with no
 # clock change. Extraction runs in a session of its own (flow/eco.tcl).
 $(PART_DIR)/stamps/eco.sum: FORCE $(PART_DIR)/5_route.odb
-	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/diodes.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(PART_SDC) $(PART_DIR)/5_route.odb CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(PART_DIR)/5_eco.odb: $(PART_DIR)/stamps/eco.sum

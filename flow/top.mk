@@ -98,7 +98,7 @@ $(TOP_DIR)/4_cts.odb: $(TOP_DIR)/stamps/cts.sum
 # Routing
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/route.sum: FORCE $(TOP_DIR)/4_cts.odb
-	$(STAMP) $@ flow/top/route.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/top/route.tcl flow/layout_procs.tcl flow/diodes.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/4_cts.odb $(TOP_LIBS) CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
@@ -111,7 +111,7 @@ $(TOP_DIR)/5_route.odb: $(TOP_DIR)/stamps/route.sum
 # Post-route repair
 # ------------------------------------------------------------------------------
 $(TOP_DIR)/stamps/eco.sum: FORCE $(TOP_DIR)/5_route.odb
-	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
+	$(STAMP) $@ flow/eco.tcl flow/layout_procs.tcl flow/diodes.tcl flow/common.tcl flow/corner_rc.tcl $(KIT)/stamps/tech.sum \
 	  $(TOP_SDC) $(TOP_DIR)/5_route.odb $(TOP_LIBS) HOLD_PORTS="$(TOP_HOLD_PORTS)" CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 
 # Core-clock inputs whose hold counts from the mean register arrival

@@ -38,9 +38,16 @@ check() {
 
 # Inputs
 for file in "$placed_part/2_floorplan.odb" "$placed_part/3_place.odb" "$placed_top/3_place.odb" "$part/6_final.odb" "$part/6_final.v" \
-            "$top/6_final.odb" "$top/6_final.v"; do
+            "$top/6_final.odb" "$top/6_final.v" "$top/6_final.gds"; do
   [ -f "$file" ] || { echo "FAIL  $file is missing: run make finish-part finish-top first"; exit 1; }
 done
+
+# Antennas in the drawn layout: the kit's deck in its stricter reading on the
+# top's GDS, the partitions' merged in (scripts/strict_antenna.sh). It takes
+# over half an hour, so it runs beside the other checks and is collected last.
+scripts/strict_antenna.sh "$top/6_final.gds" flim_fitter "$logs/strict_antenna" 4 \
+  > "$logs/strict_antenna_top.log" 2>&1 &
+antenna_pid=$!
 
 # Function
 check bank_latency_turnaround bash "$sources/tests/unit/run_partition.sh"
@@ -85,6 +92,16 @@ for mode in func shift; do
       --top-db "$top/6_final.odb" --partition-db "$part/6_final.odb" --out "$logs/flat_${mode}_$corner"
   done
 done
+
+if wait "$antenna_pid"; then
+  passed=$((passed + 1))
+  echo "PASS  strict_antenna_top"
+else
+  failed=$((failed + 1))
+  failures+=(strict_antenna_top)
+  echo "FAIL  strict_antenna_top (see $logs/strict_antenna_top.log)"
+  grep -E "^(FAIL|ERROR)" "$logs/strict_antenna_top.log" | head -n 5 | sed 's/^/      /'
+fi
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }

@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/common.tcl
 source flow/layout_procs.tcl
+source flow/diodes.tcl
 
 set part_dir $::env(PART_DIR)
 set reports  $part_dir/reports
@@ -22,6 +23,19 @@ set_thread_count $::env(THREADS)
 # sg13g2_buf_1 is kept out of repair, as at the top (flow/top/place.tcl).
 set_dont_use [concat $dont_use_cells sg13g2_buf_1]
 set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# SRAM antenna diodes
+# ------------------------------------------------------------------------------
+# check_antennas does not see the wire inside an SRAM (flow/diodes.tcl), so a
+# diode goes just off the pin edge beside each bank macro input that logic
+# drives.
+set sram_diode_count [sram_diodes 0]
+puts "SRAM antenna diodes: $sram_diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+set bare_pins [report_edge_diodes $reports/5_1_grt_diodes.txt]
 
 # ------------------------------------------------------------------------------
 # Global routing
@@ -49,6 +63,8 @@ foreach corner {slow fast} {
   puts $summary [format "%-28s %10.3f ns" "hold wns $corner" [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
 puts $summary [format "%-28s %10.3f ns" "setup tns" [sta::total_negative_slack -max]]
+puts $summary [format "%-28s %10d" "SRAM diodes" $sram_diode_count]
+puts $summary [format "%-28s %10d" "edge pins without a diode" $bare_pins]
 close $summary
 report_checks -path_delay max -scenes slow -group_path_count 10 -digits 3 > $reports/5_1_grt_setup_slow.txt
 

@@ -3,6 +3,7 @@
 # ==============================================================================
 source flow/common.tcl
 source flow/layout_procs.tcl
+source flow/diodes.tcl
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
@@ -48,84 +49,16 @@ proc timing_summary {path extra} {
 }
 
 # ------------------------------------------------------------------------------
-# Partition antenna diodes
+# Antenna diodes at the partitions and SRAMs
 # ------------------------------------------------------------------------------
-# The partition's abstract carries no antenna values, so check_antennas cannot
-# see the gates inside it nor the drivers behind its outputs. A diode goes
-# beside each partition input, in the spine just off the pin, and beside each
-# top gate that a partition output drives.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-
-proc add_diode {net x y} {
-  global block diode_master diode_count
-  set diode [odb::dbInst_create $block $diode_master partition_diode_$diode_count]
-  $diode setLocation $x $y
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr diode_count
-}
-
-set diode_height [$diode_master getHeight]
-set pin_clearance [$block micronsToDbu 8.0]
-
-# A gate counts as covered when a diode on its net sits within 10 um of it.
-proc has_near_diode {net gate} {
-  global block
-  set reach [$block micronsToDbu 10.0]
-  lassign [$gate getLocation] gate_x gate_y
-  foreach iterm [$net getITerms] {
-    set other [$iterm getInst]
-    if {[[$other getMaster] getName] eq "sg13g2_antennanp"} {
-      lassign [$other getLocation] x y
-      if {abs($x - $gate_x) <= $reach && abs($y - $gate_y) <= $reach} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# only_missing: add diodes only beside gates that have none near them, after
-# repair has put new gates on the partitions' nets
-proc place_partition_diodes {only_missing} {
-  global block diode_height pin_clearance
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fit_partition"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$iterm isInputSignal] && !$only_missing} {
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        if {abs($pin_y - [$box yMin]) < abs($pin_y - [$box yMax])} {
-          add_diode $net $pin_x [expr {[$box yMin] - $pin_clearance - $diode_height}]
-        } else {
-          add_diode $net $pin_x [expr {[$box yMax] + $pin_clearance}]
-        }
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          set gate [$load getInst]
-          if {![$load isInputSignal] || [[$gate getMaster] isBlock]
-              || [[$gate getMaster] getName] eq "sg13g2_antennanp"} {
-            continue
-          }
-          if {$only_missing && [has_near_diode $net $gate]} {
-            continue
-          }
-          lassign [$gate getLocation] gate_x gate_y
-          add_diode $net $gate_x $gate_y
-        }
-      }
-    }
-  }
-}
-place_partition_diodes 0
+# check_antennas sees neither the gates inside a partition nor the wire inside
+# an SRAM (flow/diodes.tcl). A diode goes beside each partition input, beside
+# each top gate that a partition output drives, and beside each input of the
+# reorder macros that logic drives.
+set diode_count [partition_diodes 0]
 puts "partition antenna diodes: $diode_count"
+set sram_diode_count [sram_diodes 0]
+puts "SRAM antenna diodes: $sram_diode_count"
 
 global_connect
 detailed_placement
@@ -220,10 +153,14 @@ repair_design -slew_margin 50 -cap_margin 50 -max_wire_length 1500
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set repair_cells [expr {[llength [$block getInsts]] - $cells_before}]
 
-# Repair put new gates on some partition nets, and those get diodes too.
-set diodes_before $diode_count
-place_partition_diodes 1
-puts "partition antenna diodes after repair: [expr {$diode_count - $diodes_before}]"
+# Repair put new gates on some partition and SRAM nets, and those get diodes
+# too.
+set repair_diodes [partition_diodes 1]
+puts "partition antenna diodes after repair: $repair_diodes"
+incr diode_count $repair_diodes
+set repair_diodes [sram_diodes 1]
+puts "SRAM antenna diodes after repair: $repair_diodes"
+incr sram_diode_count $repair_diodes
 global_connect
 global_route -start_incremental
 detailed_placement
@@ -276,7 +213,9 @@ foreach inst [$block getInsts] {
       [format "%.3f ns" [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]]
   }
 }
+set bare_pins [report_edge_diodes $reports/5_1_grt_diodes.txt]
 timing_summary $reports/5_1_grt_summary.txt [list "partition diodes" $diode_count \
+  "SRAM diodes" $sram_diode_count "edge pins without a diode" $bare_pins \
   "cells added by repair" $repair_cells {*}$clock_figures]
 write_db $top_dir/5_1_grt.odb
 
