@@ -17,11 +17,20 @@
 #
 # Placement: call before global routing, then global_connect and
 # detailed_placement. Stages that add gates afterwards call the procedures
-# again with only_missing set, which adds a diode only where none is within
-# diode_reach of the pin or gate.
+# again with only_missing set. A gate that a partition drives then gets a
+# diode where none of its net lies within 10 um, and a partition or SRAM input
+# where its net has none.
+#
+# Report: the rows next to an SRAM's pin edge are full, and legalization puts
+# some diodes tens of um from their pins. The report counts a diode as beside
+# its pin within 60 um (Manhattan distance from the pin to the diode's
+# origin): a Metal2 wire of that length at its minimum width of 0.2 um is
+# 12 um2, or 60 times an SRAM input's gate area of 0.2 um2, which keeps the
+# net under the limit of 200 with the macro's own 70.2.
 
 set ::diode_master_name sg13g2_antennanp
-set ::diode_reach_um    20.0
+set ::diode_reach_um    60.0
+set ::diode_gate_reach_um 10.0
 # Clearance from a macro edge: the rows are cut 6 um around each macro.
 set ::diode_macro_clearance_um 6.5
 set ::diode_partition_clearance_um 8.0
@@ -52,10 +61,11 @@ proc new_diode {net x y prefix} {
   return $diode
 }
 
-# 1 when a diode on net lies within diode_reach of (x y), in database units
+# 1 when a diode on net lies within diode_gate_reach of (x y) in x and in y,
+# in database units
 proc diode_near {net x y} {
   set block [ord::get_db_block]
-  set reach [$block micronsToDbu $::diode_reach_um]
+  set reach [$block micronsToDbu $::diode_gate_reach_um]
   foreach iterm [$net getITerms] {
     set other [$iterm getInst]
     if {[diode_is $other]} {
@@ -63,6 +73,16 @@ proc diode_near {net x y} {
       if {abs($diode_x - $x) <= $reach && abs($diode_y - $y) <= $reach} {
         return 1
       }
+    }
+  }
+  return 0
+}
+
+# 1 when net has a diode
+proc net_has_diode {net} {
+  foreach iterm [$net getITerms] {
+    if {[diode_is [$iterm getInst]]} {
+      return 1
     }
   }
   return 0
@@ -108,7 +128,7 @@ proc partition_diodes {only_missing} {
       }
       if {[partition_pin_wanted $iterm]} {
         lassign [$iterm getAvgXY] found pin_x pin_y
-        if {$only_missing && [diode_near $net $pin_x $pin_y]} {
+        if {$only_missing && [net_has_diode $net]} {
           continue
         }
         diode_off_edge $net $box $pin_x $pin_y $::diode_partition_clearance_um partition_diode
@@ -164,7 +184,7 @@ proc sram_diodes {only_missing} {
       if {!$found} {
         error "diodes: no location for [$inst getName]/[[$iterm getMTerm] getName]"
       }
-      if {$only_missing && [diode_near $net $pin_x $pin_y]} {
+      if {$only_missing && [net_has_diode $net]} {
         continue
       }
       diode_off_edge $net $box $pin_x $pin_y $::diode_macro_clearance_um sram_diode
@@ -179,9 +199,11 @@ proc sram_diodes {only_missing} {
 # without a diode within diode_reach.
 proc report_edge_diodes {file} {
   set block [ord::get_db_block]
+  set micron [expr {double([$block getDbUnitsPerMicron])}]
   set channel [open $file w]
   set bare 0
   set pins 0
+  set near 0
   set farthest 0.0
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -199,7 +221,7 @@ proc report_edge_diodes {file} {
       foreach other [$net getITerms] {
         if {[diode_is [$other getInst]]} {
           lassign [[$other getInst] getLocation] x y
-          set distance [expr {max(abs($x - $pin_x), abs($y - $pin_y)) / double([$block getDbUnitsPerMicron])}]
+          set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / $micron}]
           if {$nearest eq "" || $distance < $nearest} {
             set nearest $distance
           }
@@ -207,16 +229,20 @@ proc report_edge_diodes {file} {
       }
       if {$nearest eq "" || $nearest > $::diode_reach_um} {
         incr bare
-        puts $channel [format "no diode within %.1f um: %s/%s" $::diode_reach_um [$inst getName] \
-          [[$iterm getMTerm] getName]]
+        puts $channel [format "no diode within %.0f um: %s/%s%s" $::diode_reach_um [$inst getName] \
+          [[$iterm getMTerm] getName] [expr {$nearest eq "" ? "" : [format " (nearest %.1f um)" $nearest]}]]
       } else {
         set farthest [expr {max($farthest, $nearest)}]
+        if {$nearest <= 20.0} {
+          incr near
+        }
       }
     }
   }
-  puts $channel [format "edge pins with a diode      %6d" $pins]
-  puts $channel [format "without a diode within %.0f um %4d" $::diode_reach_um $bare]
-  puts $channel [format "farthest nearest diode      %6.1f um" $farthest]
+  puts $channel [format "edge pins with a diode         %6d" $pins]
+  puts $channel [format "diode within 20 um             %6d" $near]
+  puts $channel [format "no diode within %2.0f um          %6d" $::diode_reach_um $bare]
+  puts $channel [format "farthest diode within %2.0f um    %6.1f um" $::diode_reach_um $farthest]
   close $channel
   return $bare
 }
