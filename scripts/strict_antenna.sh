@@ -39,7 +39,10 @@ for file in "$gds" "$kit_deck"; do
 done
 command -v klayout > /dev/null || { echo "FAIL  klayout is not on PATH"; exit 1; }
 
+# KLayout takes a relative report path from the layout's folder: make both absolute.
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
+gds=$(cd "$(dirname "$gds")" && pwd)/$(basename "$gds")
 deck=$out/strict_antenna.drc
 report=$out/antenna.lyrdb
 rm -f "$deck" "$report"
