@@ -7,18 +7,18 @@ fit_partition,bench_power_from_ns,82862
 fit_partition,bench_power_to_ns,707450
 fit_partition,bench_rx_wait_cycles,6520
 fit_partition,bench_side_fit_cycles,26049
-fit_partition,cell_area_um2,1.16174e+06
+fit_partition,cell_area_um2,1.16332e+06
 fit_partition,core_area_um2,2.46012e+06
 fit_partition,die_area_um2,2.48849e+06
 fit_partition,excepted_endpoints,0
 fit_partition,exceptions,4
-fit_partition,hold_slack_ns,0.062501
+fit_partition,hold_slack_ns,0.051277
 fit_partition,period_ns,8
-fit_partition,power_mw,97.2047
-fit_partition,setup_slack_ns,0.073695
+fit_partition,power_mw,97.1836
+fit_partition,setup_slack_ns,0.028732
 fit_partition,synth_cells,63267
 fit_partition,timed_endpoints,32488
-fit_partition,wire_length_um,3.32696e+06
+fit_partition,wire_length_um,3.33144e+06
 fit_partition_eco,bench_cycles,87838
 fit_partition_eco,bench_dark_run_lane_cycles_per_pixel,312
 fit_partition_eco,bench_dark_scattered_lane_cycles_per_pixel,315
