@@ -520,11 +520,12 @@ def write_abstract(path, lines, pins, areas, netlist_path):
 # partition's wiring a gate or diode joins the pin, and OpenROAD's antenna
 # checker ignores a macro pin's LAYER and applies each area on every layer.
 #
-# Inputs get no ANTENNADIFFAREA, although LEF allows it and the checker reads
-# it. A diode inside the partition can join the pin only through the
-# partition's upper metal, yet the checker would let it protect the top's
-# lowest wire to the pin. The top protects those nets with its own diodes, and
-# the diffusion left out is shown in the summary.
+# No pin gets ANTENNADIFFAREA, although LEF allows it and the checker reads
+# it. A diode behind an input, or the driver behind an output, joins the pin
+# only through the partition's wiring, which may climb to Metal5 first, yet
+# the checker would let its diffusion protect the top's lowest wire to the
+# pin. The top protects those nets with its own diodes, and the diffusion
+# left out is shown in the summary.
 def pin_areas(name, pin, netlist, cells, pins_on_net, root, constant_nets):
     if name not in netlist.ports:
         return None, f"pin {name} of the abstract has no net in the netlist"
@@ -553,9 +554,7 @@ def pin_areas(name, pin, netlist, cells, pins_on_net, root, constant_nets):
         return None, f"output {name} has {drivers} drivers"
     if pin["direction"] == "INPUT" and gate == 0:
         return None, f"input {name} reaches no gate"
-    if pin["direction"] == "INPUT":
-        return (gate, 0.0, diff), None
-    return (gate, diff, 0.0), None
+    return (gate, 0.0, diff), None
 
 
 # ------------------------------------------------------------------------------
@@ -584,8 +583,8 @@ def print_summary(macro, rows, out):
     print(f"lef_antenna: {counted(len(rows), 'signal pin')} of {macro}; "
           f"{counted(len(inputs), 'input')} with gate {range_text([row['gate'] for row in inputs])} um2, "
           f"{sum(row['left_out'] > 0 for row in inputs)} with inner diffusion left out; "
-          f"{counted(len(outputs), 'output')} with diffusion {range_text([row['diff'] for row in outputs])} um2, "
-          f"{sum(row['gate'] > 0 for row in outputs)} with gates; written to {out}")
+          f"{counted(len(outputs), 'output')} with driver diffusion {range_text([row['left_out'] for row in outputs])} um2 "
+          f"left out, {sum(row['gate'] > 0 for row in outputs)} with gates; written to {out}")
 
 
 # ------------------------------------------------------------------------------
