@@ -95,3 +95,6 @@ u10,2026-12-25,35f63fc (u8 without transition limit),fit_partition,placement,-0.
 u11,2026-12-25,35f63fc (u8 with transition limit 0.75 ns),fit_partition,placement,0.068,0.000,-0.643,,,66121,1094245,release2_2.rst
 r20,2026-12-25,03f4a4c (8.000 ns; A U20.4; placement of u11),fit_partition,final (sign-off),0.074,0.000,0.063,,0,53618,,release2_2.rst
 R6,2026-12-25,03f4a4c (8.000 ns; views of r20),flim_fitter,final (sign-off),0.652,0.000,0.079,,0,13299,,release2_2.rst
+r21,2026-12-26,02df887 (8.000 ns; SRAM diodes; placement of r20),fit_partition,final (sign-off),0.029,0.000,0.051,,0,53618,,release2_3.rst
+R7,2026-12-26,885eb3e (8.000 ns; views of r21 with output diffusion; SRAM diodes),flim_fitter,final (flow figures; stricter antenna reading failed),0.649,0.000,0.075,,0,13299,,release2_3.rst
+R8,2026-12-26,02df887 (8.000 ns; views of r21; SRAM diodes),flim_fitter,final (sign-off),0.649,0.000,0.077,,0,13299,,release2_3.rst

@@ -47,19 +47,19 @@ flim_fitter,bench_power_from_ns,82862
 flim_fitter,bench_power_to_ns,707450
 flim_fitter,bench_rx_wait_cycles,6520
 flim_fitter,bench_side_fit_cycles,26049
-flim_fitter,cell_area_um2,524826
+flim_fitter,cell_area_um2,525878
 flim_fitter,core_area_um2,1.32354e+07
 flim_fitter,die_area_um2,1.33981e+07
 flim_fitter,excepted_endpoints,3148
 flim_fitter,exceptions,24
-flim_fitter,hold_slack_ns,0.079277
+flim_fitter,hold_slack_ns,0.076873
 flim_fitter,max_delays_ns,48
 flim_fitter,period_ns,8
-flim_fitter,power_mw,433.677
-flim_fitter,setup_slack_ns,0.652308
+flim_fitter,power_mw,433.58
+flim_fitter,setup_slack_ns,0.649142
 flim_fitter,synth_cells,14347
 flim_fitter,timed_endpoints,20942
-flim_fitter,wire_length_um,1.8069e+06
+flim_fitter,wire_length_um,1.80941e+06
 flim_fitter_eco,bench_cycles,87838
 flim_fitter_eco,bench_dark_run_lane_cycles_per_pixel,312
 flim_fitter_eco,bench_dark_scattered_lane_cycles_per_pixel,315
