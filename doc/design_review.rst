@@ -345,11 +345,15 @@ run m2 kept setup at +0.003 ns without a new useful-skew buffer.
        ``fit_partition`` were not checked. The stricter deck that stood in
        was run once by hand and is in no make target.
      - minor
-     - The abstract gives each pin its gate and diffusion area from the
-       partition's netlist, so the top's own antenna check covers the nets
-       across the edge.
+     - The abstract gives each input pin its gate area from the partition's
+       netlist, so the top's own antenna check covers the nets across the
+       edge. From release 2.3 no pin carries diffusion, since a driver or
+       diode inside joins the pin only through the partition's wiring, and
+       the top's diodes protect those nets.
      - The antenna item of the ``flim_fitter_eco`` sign-off run, without
-       that note.
+       that note. From release 2.3, the stricter reading of the kit's
+       deck on the top's GDS (``strict_antenna_top`` of
+       ``scripts/own_checks.sh``).
      - no, fix in release 1.1
 
 6 Review of the release 1.1 plan
@@ -525,6 +529,8 @@ after ``clk`` on run R4, for the reasons of section 3.1 of the record.
        timing-driven reweights, a transition limit of 0.75 ns and a repair
        margin of 0.15 ns (trials u1 to u11, Release 2.2 Runs, section 2);
        its extraction after routing gave -0.178 ns on the IRF select, which
-       the post-route sizing closed. The global-route estimate reads about
-       0.6 ns low and is not used.
+       the post-route sizing closed. Release 2.3's partition (run r21) has
+       the same placement and tree stage, +0.030 ns after routing and
+       +0.029 ns at sign-off. The global-route estimate reads about
+       0.6 to 0.8 ns low and is not used.
      - yes, the partition's exit is short of +0.15 ns

@@ -14,10 +14,11 @@ FLIM Lifetime Fitter: Integration Datasheet
 
 ``flim_fitter`` fits a mono-exponential lifetime to every pixel histogram of a
 256 x 256 FLIM frame and returns one result word a pixel, in arrival order.
-Release 2.2 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
+Release 2.3 is built on IHP SG13G2 for a core clock of 125 MHz (8.000 ns) in
 two levels, and its constraints also build the 118 MHz grade (8.474 ns,
 section 13). Its function is that of release 1.1 (section 12) with the fit
-arithmetic of the specification's section 3.4 (section 14). The top
+arithmetic of the specification's section 3.4 (section 14), and its layout
+that of release 2.2 with antenna diodes at every SRAM input (section 15). The top
 holds the receive FIFO, parser, registers, dispatcher and a reorder buffer of
 two SRAM macros, and places four copies of the hardened partition
 ``fit_partition`` (``u_part0`` to ``u_part3``). Each partition holds a
@@ -27,8 +28,9 @@ SRAM is a single-port macro of 512 x 64 bits
 in the FLIM Lifetime Fitter: Interface Specification, section 2, and its
 packets and registers in sections 3 and 4.
 
-The two levels are listed below with the outline of release 2.2's partition
-run r20 and top run R6 (FLIM Lifetime Fitter: Specification, section 8.3),
+The two levels are listed below with the outline of release 2.3's partition
+run r21 and top run R8, which is release 2.2's (FLIM Lifetime Fitter:
+Specification, section 8.3),
 one row taller than release 1.0's. The die of each level in the hand-off
 views is given with its pins in section 2.
 
@@ -168,8 +170,8 @@ strap pitches, so one set of feed points serves every copy. A chip that feeds
 the top otherwise than from a ring on TopMetal2 at the die edge must analyse
 the top's drop again.
 
-The power and static IR drop of release 2.2's runs at 8.000 ns, from their
-whole sign-off runs (partition run r20, top run R6), are listed below, with
+The power and static IR drop of release 2.3's runs at 8.000 ns, from their
+whole sign-off runs (partition run r21, top run R8), are listed below, with
 the power of release 1.0's runs f15 and T9 at 8.474 ns beside them. Power is
 that of the bench's workload at the typical corner, and the top's figure
 holds each partition at its own. The sum of the levels is the top's drop at
@@ -177,11 +179,11 @@ a partition plus the partition's own, from ``scripts/ir_rails.py``.
 
 ================= ============ ============ ============ ============ ============
 Level             Power, mW    VDD drop     VSS drop     Limit        Power, mW
-                  (r20, R6)    (r20, R6)    (r20, R6)                 (f15, T9)
+                  (r21, R8)    (r21, R8)    (r21, R8)                 (f15, T9)
 ================= ============ ============ ============ ============ ============
 ``fit_partition`` 97.2         0.057%       0.050%       1.5%         95.8
-``flim_fitter``   433.7        0.428%       0.326%       1.5%         425.3
-both levels                    0.486%       0.376%       3%
+``flim_fitter``   433.6        0.428%       0.326%       1.5%         425.3
+both levels                    0.485%       0.376%       3%
 ================= ============ ============ ============ ============ ============
 
 4 Clocks
@@ -285,7 +287,7 @@ of every chain in the views' ``LEVEL_scan.txt``.
 ==================================
 
 The regions of the die that the top keeps free are listed below in die
-coordinates (um) of run R6.
+coordinates (um) of run R8.
 
 ================================= ========================================= ======================================
 Region                            Position                                  Rule
@@ -393,44 +395,44 @@ It writes ``read_bus_fit_partition.txt`` and ``read_bus_flim_fitter.txt``
 (``--out``, by default ``build/read_bus``), each with a summary of every stage
 of every macro and the full path of each macro's access stage, and
 ``read_bus_LEVEL_stages.rpt`` with the full path of every stage. The worst
-setup slack of each stage on the final databases of release 2.2's runs r20
-and R6, at 8.000 ns, is listed below in ns. The next stage in the partition
+setup slack of each stage on the final databases of release 2.3's runs r21
+and R8, at 8.000 ns, is listed below in ns. The next stage in the partition
 is the lane's own path from the select register and is shared by the four
 macros.
 
 ============================================= ============ ============ ============
 Macro                                         access       bus          next
 ============================================= ============ ============ ============
-``u_bank_ctrl.u_bank_s0_h0.u_macro``                 1.174        5.546        0.109
-``u_bank_ctrl.u_bank_s0_h1.u_macro``                 1.175        5.649        0.109
-``u_bank_ctrl.u_bank_s1_h0.u_macro``                 1.219        5.209        0.109
-``u_bank_ctrl.u_bank_s1_h1.u_macro``                 1.015        5.411        0.109
-``u_reorder_buf.u_rob_even.u_macro``                 1.539        5.317        5.400
-``u_reorder_buf.u_rob_odd.u_macro``                  1.514        5.301        5.400
+``u_bank_ctrl.u_bank_s0_h0.u_macro``                 1.164        5.623        0.046
+``u_bank_ctrl.u_bank_s0_h1.u_macro``                 1.175        5.638        0.046
+``u_bank_ctrl.u_bank_s1_h0.u_macro``                 1.212        5.199        0.046
+``u_bank_ctrl.u_bank_s1_h1.u_macro``                 1.066        5.344        0.046
+``u_reorder_buf.u_rob_even.u_macro``                 1.538        5.475        5.374
+``u_reorder_buf.u_rob_odd.u_macro``                  1.501        5.550        5.374
 ============================================= ============ ============ ============
 
 The worst access path of each level is excerpted below. The macro's clock
-leads its data-out register's by 0.32 ns in the partition and 0.86 ns at
+leads its data-out register's by 0.36 ns in the partition and 0.85 ns at
 the top, because the macros are clocked early for their input hold, and the
 access path gains that lead.
 
 .. code-block:: text
 
-   run r20, fit_partition, slow corner
-     1.443 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_CLK
-     8.266 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_DOUT[45]       (6.823 clock to output)
-     8.266 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[45]/D
-     9.764 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[45]/CLK
-     9.281   data required time (after 0.25 uncertainty and 0.328 setup)
-     1.015   slack (MET)
+   run r21, fit_partition, slow corner
+     1.407 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_CLK
+     8.213 ^ u_bank_ctrl.u_bank_s1_h1.u_macro/A_DOUT[45]       (6.806 clock to output)
+     8.213 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[45]/D
+     9.763 ^ u_bank_ctrl.g_side_regs[1].g_half_regs[1].dout_q[45]/CLK
+     9.280   data required time (after 0.25 uncertainty and 0.328 setup)
+     1.066   slack (MET)
 
-   run R6, flim_fitter, slow corner
-     2.438 ^ u_reorder_buf.u_rob_odd.u_macro/A_CLK
-     9.207 ^ u_reorder_buf.u_rob_odd.u_macro/A_DOUT[59]        (6.770 clock to output)
-     9.208 ^ u_reorder_buf.data_out[123]/D
-    11.300 ^ u_reorder_buf.data_out[123]/CLK
-    10.721   data required time (after 0.25 uncertainty and 0.329 setup)
-     1.514   slack (MET)
+   run R8, flim_fitter, slow corner
+     2.446 ^ u_reorder_buf.u_rob_odd.u_macro/A_CLK
+     9.217 ^ u_reorder_buf.u_rob_odd.u_macro/A_DOUT[59]        (6.771 clock to output)
+     9.217 ^ u_reorder_buf.data_out[123]/D
+    11.297 ^ u_reorder_buf.data_out[123]/CLK
+    10.718   data required time (after 0.25 uncertainty and 0.328 setup)
+     1.501   slack (MET)
 
 10 Rebuilding
 =============
@@ -595,3 +597,30 @@ release 2.1.
   are unchanged.
 * The partition's views are those of run r20, and the tables of section 2
   are written again from runs r20 and R6.
+
+15 Release 2.3
+==============
+
+Release 2.3 is release 2.2 with antenna diodes that the drawn layout needs,
+built as partition run r21 and top run R8 (FLIM Lifetime Fitter: Release 2.3
+Runs). Sign-off's antenna check does not count the wire inside an SRAM, which
+takes up to 70.2 of the kit's ratio limit of 200 on an input, nor the wiring
+inside a partition. For the chip release 2.3 changes the following against
+release 2.2.
+
+* Each level puts an ``sg13g2_antennanp`` beside every SRAM input that logic
+  drives, just off the macro's pin edge: 304 in each partition, 186 at the
+  top's reorder macros. The top keeps a diode beside every partition input
+  and every top gate that a partition output drives (580).
+* The partition's LEF abstract gives each input pin its gate area
+  (``ANTENNAGATEAREA``) and no pin any diffusion (``ANTENNADIFFAREA``): a
+  diode behind an input, or the driver behind an output, joins the pin only
+  through the partition's own wiring. A level that places the partition
+  must protect each net across its edge with its own diodes, beside the
+  partition's inputs and beside every gate that its outputs drive.
+* The kit's antenna deck, read so that a driver or diode counts only from
+  the layer on which metal joins it (``scripts/strict_antenna.sh``), finds
+  no marker on the top's GDS of run R8, the partitions merged in (36 min).
+* The function, pins, floorplan, grid, supplies, clocks and port budgets do
+  not change. The partition's views are those of run r21, and the tables of
+  section 2 are written again from runs r21 and R8.

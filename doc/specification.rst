@@ -501,7 +501,7 @@ In the partition, the tree builder balances the side-gated bank registers
 against the lanes only coarsely. Once the tree is built, the registers of a
 clock net that arrive more than 0.08 ns before the mean get a buffer ahead of
 them, for up to three rounds, which held the partition's register skew to
-0.234 ns over the balanced registers on run r20. Capture registers with under 0.10 ns of setup slack then get a
+0.251 ns over the balanced registers on run r21. Capture registers with under 0.10 ns of setup slack then get a
 clock buffer (``sg13g2_buf_2``) in up to two rounds, where the paths that they
 launch keep 0.25 ns after it and the hold paths into them keep 0.20 ns at the
 worse corner before it. These are mainly the update unit's table registers, which end
@@ -915,10 +915,10 @@ has a goal period of at most 8.0 ns, inside the limit of 8.474 ns
 ======== ============ ==================================================
 Grade    ``clk``      State
 ======== ============ ==================================================
-125 MHz  8.000 ns     built by releases 2.0 to 2.2 (``CORE_PERIOD_NS``
+125 MHz  8.000 ns     built by releases 2.0 to 2.3 (``CORE_PERIOD_NS``
                       = 8.000, the default; FLIM Lifetime Fitter:
-                      Release 2.0 Runs, section 5, Release 2.1 Runs and
-                      Release 2.2 Runs)
+                      Release 2.0 Runs, section 5, and the Release 2.1,
+                      2.2 and 2.3 Runs)
 118 MHz  8.474 ns     built by release 2.0 with ``CORE_PERIOD_NS`` = 8.474
                       (section 2 of those runs), and by releases 1.0 and
                       1.1 at commit ``a33edf5``
