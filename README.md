@@ -1,7 +1,7 @@
 # FLIM lifetime fitter
 
 `flim_fitter` is the per-pixel fluorescence-lifetime fitter of a FLIM camera
-processor, implemented on IHP SG13G2 at 125 MHz (release 2.2). Pixel histograms of a 256 x 256
+processor, implemented on IHP SG13G2 at 125 MHz (release 2.3). Pixel histograms of a 256 x 256
 SPAD array arrive on a 32-bit receive stream (100 MHz, asynchronous), are
 dispatched to four identical hardened partitions (`fit_partition`,
 `u_part0` to `u_part3`), fitted by Newton iterations on a recursive
@@ -11,20 +11,24 @@ result stream. Each partition holds a ping-pong histogram bank of four
 update unit; the top holds the receive FIFO, parser, registers, dispatcher and
 a reorder buffer of two more SRAMs.
 
-![fit_partition routed](doc/images/fit_partition_release2_2.png)
+![fit_partition routed](doc/images/fit_partition_release2_3.png)
 
-Release 2.2 is the current build: release 2.1 with the amplitude A widened
-to U20.4, so that pixels with bright peak bins fit to their lifetime (see
-Release 2.2), rebuilt from RTL at the **125 MHz grade** (`clk` at 8.000 ns,
-`CORE_PERIOD_NS`, the default) with no clock ECO after routing. The
-partition grew by one row (2,137.44 x 1,164.24 um) and the die with it
-(4,615.20 x 2,903.04 um). From commit `03f4a4c`, partition run r20 ends
-**SIGNOFF PASS** (29 checks, `--record`) and top run R6 ends
+Release 2.3 is the current build: release 2.2 (the amplitude A at U20.4)
+with antenna repair that holds in the drawn layout, a diode beside every
+SRAM input at both levels and a partition abstract that no longer credits
+its pins with diffusion behind them (see Release 2.3). It is built at the
+**125 MHz grade** (`clk` at 8.000 ns, `CORE_PERIOD_NS`, the default) with no
+clock ECO after routing; the RTL, floorplans and die (4,615.20 x
+2,903.04 um) are release 2.2's. Both levels were built by make from an
+empty build folder. From commit `02df887`, partition run r21 ends
+**SIGNOFF PASS** (29 checks, `--record`) and top run R8 ends
 **SIGNOFF PASS** (30 checks, `--record`); `signoff run --release` then
 passed at both levels (30 and 31 checks). Sign-off judges the
 specification's 118 MHz limit (8.474 ns) and the 125 MHz goal (8.000 ns),
 so these runs sign off 118 MHz and build the 125 MHz grade.
-`scripts/own_checks.sh` passes 25 of 25 on them. A build at 8.474 ns
+`scripts/own_checks.sh` passes 26 of 26 on them, among them the kit's
+antenna deck in a stricter reading on the top's GDS, which sign-off's
+antenna item does not replace (see Open items). A build at 8.474 ns
 (`CORE_PERIOD_NS=8.474`) was last made for release 2.0 (runs r16 and R3,
 `runs/release2.rst`, sections 2 to 4).
 
@@ -33,37 +37,38 @@ runs T9 and M5) are built from commit `a33edf5`; see their sections below.
 At that commit `signoff lock` fails, since the bench is now locked as release
 1.1's patched sources.
 
-![flim_fitter routed](doc/images/flim_fitter_release2_2.png)
+![flim_fitter routed](doc/images/flim_fitter_release2_3.png)
 
 ## Targets
 
 The table gives each target of the statement of work against its measured
-figure on release 2.2's partition run r20 and top run R6 (commit
-`03f4a4c`, `runs/release2_2.rst`) and the check that gave it. Figures of
-releases 1.0 to 2.1 are in their records.
+figure on release 2.3's partition run r21 and top run R8 (commit
+`02df887`, `runs/release2_3.rst`) and the check that gave it. Figures of
+releases 1.0 to 2.2 are in their records.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Die area (goal) | partition <= 2.53 mm2, top <= 14.0 mm2 | partition 2.488 mm2 (2,137.44 x 1,164.24 um); top 13.398 mm2 (4,615.20 x 2,903.04 um) | signoff placement and goals |
 | Aspect ratio | about 1.6:1 | top 1.590:1 | floorplan derivation |
 | Partition utilization | 52% at floorplan | 52.3% at floorplan, 58.8% after placement, 62.9% of the free core at the end | `scripts/check_targets.py utilization` |
-| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.074 ns, top +0.652 ns; flat +0.074 ns | signoff slack and goals; `scripts/flat_timing.sh` |
+| Core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 118 MHz (8.474 ns), WNS >= 0; goal 125 MHz (8.000 ns) | 125 MHz: partition +0.029 ns, top +0.649 ns; flat +0.029 ns | signoff slack and goals; `scripts/flat_timing.sh` |
 | Partition exit from placement | +0.063 ns or better (release 2.0) | +0.068 ns (estimate); tree stage -0.029 ns | placement and tree stage reports |
 | Clock ECO after routing | none (release 2.0 on) | none at either level; the partition's tree stage skewed 13 registers (limit 1%, 69), the top's none | `scripts/check_targets.py clock` |
-| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R6 |
-| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.063 ns; top +0.079 ns; flat +0.047 ns | signoff slack; `scripts/flat_timing.sh` |
-| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.074 ns (slow), hold +0.047 ns (fast); shift: setup +5.017 ns, hold +0.047 ns | `scripts/flat_timing.sh` |
-| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.057%, VSS 0.050%; top VDD 0.428%, VSS 0.326% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.486%, VSS 0.376% | signoff ir and `scripts/ir_rails.py` |
-| Power | reported | partition 97.2 mW; top 433.7 mW, of which the four partitions 388.8 mW, each at its own run's figure (typical corner, bench workload, 125 MHz) | signoff power |
+| Receive clock | 100 MHz, 0.30 ns uncertainty | met | signoff slack, run R8 |
+| Hold, 50 ps uncertainty, every corner | >= 0 | partition +0.051 ns; top +0.077 ns; flat +0.037 ns | signoff slack; `scripts/flat_timing.sh` |
+| Flat timing across the hierarchy, both modes, both corners | setup and hold >= 0 | func: setup +0.029 ns (slow), hold +0.037 ns (fast); shift: setup +5.014 ns, hold +0.037 ns | `scripts/flat_timing.sh` |
+| Static IR drop from the stated feed points | <= 1.5% a level, 3% in all | partition VDD 0.057%, VSS 0.050%; top VDD 0.428%, VSS 0.326% from a ring at the die edge, each partition at its signed-off power; both levels VDD 0.485%, VSS 0.376% | signoff ir and `scripts/ir_rails.py` |
+| Power | reported | partition 97.2 mW; top 433.6 mW, of which the four partitions 388.7 mW, each at its own run's figure (typical corner, bench workload, 125 MHz) | signoff power |
 | Throughput, lane cycles per pixel | <= 480 | 407 (bench); 406.4 sustained over a whole 256 x 256 frame, 17.70 frames a second at 118 MHz (18.74 at 125 MHz) | bench `+test=workload`; `make workload-long` |
-| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r20's netlist | `tests/unit/run_read_latency.sh` |
+| Bank read latency, address register to operand | <= 4 cycles | 4 on the RTL (LANES = 1 and 2) and on run r21's netlist | `tests/unit/run_read_latency.sh` |
 | Newton turnaround without contention | <= 18 cycles | 16 | `tests/unit/run_partition.sh` |
-| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.234 ns over the balanced registers, 0.281 ns with the 13 behind the tree stage's useful-skew buffers, which stand outside the budget; top 0.202 ns; the partitions' registers lie -0.182 to -0.061 ns from the top's mean | `scripts/check_targets.py clock` |
-| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.52 to 3.77 ns, missed (run R6; causes in `runs/release2.rst`, section 5.3) | top tree stage |
+| Clock skew of the registers | 0.30 ns (specification, sections 5.1 and 7.4) | partition 0.251 ns over the balanced registers, 0.296 ns with the 13 behind the tree stage's useful-skew buffers, which stand outside the budget; top 0.182 ns; the partitions' registers lie -0.166 to -0.052 ns from the top's mean | `scripts/check_targets.py clock` |
+| Top register clock arrival (D4) | <= 2.8 ns (release 2.0's plan) | 3.52 to 3.77 ns, missed (run R8; causes in `runs/release2.rst`, section 5.3) | top tree stage |
 | Keep-out, channels, pin edges | 300 x 300 um northeast; <= 30 um; west and east edges | as specified | `scripts/check_floorplan.py top` |
-| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r20 and R6) | signoff drc, lvs |
+| DRC and LVS | no marker, no waiver | DRC and LVS clean at both levels (runs r21 and R8) | signoff drc, lvs |
+| Antennas in the drawn layout | kit's ratio limit of 200 | no marker on the top's GDS of run R8 (partitions merged in) in the stricter reading of the kit's deck; sign-off's antenna item passes at both levels | `scripts/strict_antenna.sh`; signoff antenna |
 | Cells | partition 36,000 planned (size bar 54,000) | partition 53,618 without buffers; top 13,299 without buffers | synthesis, signoff size |
-| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r20 and R6 | `scripts/check_withdrawn.py` |
+| Withdrawn 1024x64 macro | in no view | none in the netlists, LEF, Liberty and GDS of runs r21 and R8 | `scripts/check_withdrawn.py` |
 | Mutants | 85% of 30, 70% of 20 in control | main bench alone: partition 86.7% and 70.0%; top 93.3% and 90.0% | signoff mutants |
 | Coverage | 90% of lines and branches | partition 100% of lines, 99.7% of branches; top 100% of lines, 99.8% of branches | signoff coverage |
 
@@ -72,11 +77,9 @@ releases 1.0 to 2.1 are in their records.
 Besides the sign-off, the project runs its own checks of what the command
 does not measure (`scripts/own_checks.sh`, called by `make signoff`). Each
 is shown a bad input in CI or in `tests/cases/` and must fail on it.
-On release 2.2's runs r20 and R6 all 25 pass (21 minutes). The first run
-passed 24: `feed_points_top` found the top's feed table still release 2.1's,
-which was then written again from run R6 (`runs/release2_2.rst`, section
-5); the second run read the top's IR from sign-off's IR item run alone with
-the new table.
+On release 2.3's runs r21 and R8 all 26 pass (37 minutes, most of
+it the stricter antenna reading of the top's GDS, which runs beside the
+others).
 
 | Check | Script |
 |---|---|
@@ -89,10 +92,12 @@ the new table.
 | Bank read latency (RTL and final netlist) and Newton turnaround | `tests/unit/run_read_latency.sh`, `tests/unit/run_partition.sh` |
 | IR feed points against the databases; drop of each rail and level | `scripts/feed_points.sh`, `scripts/ir_rails.py` |
 | No timing exception covers a same-clock register path in `func` | `scripts/exception_report.sh` |
+| Antennas in the drawn layout: the kit's antenna deck in a stricter reading (a driver or diode counts only from the layer on which metal joins it) on the top's GDS, the partitions merged in; ratios up to 220 against 200 may stand | `scripts/strict_antenna.sh`, `scripts/antenna_markers.py` |
 
 ## Surviving mutants
 
-On release 2.2's RTL (partition run r20) the main bench alone catches
+On release 2.2's RTL, which release 2.3 keeps (partition runs r20 and
+r21), the main bench alone catches
 86.7% of the 30 drawn mutants and 70.0% of the 20 in control logic, at or
 above the bars of 85% and 70% (with the activity testbench, 30 of 30 and 17
 of 20). The survivors named by sign-off in control logic are 105
@@ -111,7 +116,7 @@ survivors 105 and 109. With the bound activity checks compiled in, release
 18 of 20 (`tb/README.rst`, section 11); sign-off does not count them (see
 Open items).
 
-At the top, the sign-off draws of runs R4 to R6 are caught 93.3% and 90.0% by the main
+At the top, the sign-off draws of runs R4 to R8 are caught 93.3% and 90.0% by the main
 bench alone (96.7% and 90.0% with the activity testbench). Its survivors
 are 26 (`fit_lane` `seed_word` bit inverted while a slot has no job) and
 103 (`fit_lane` `res_valid` not reset), the kinds of release 1.0's top 26
@@ -174,20 +179,32 @@ No formal proof was made.
 
 ## Open items
 
-- The partition leaves placement at +0.068 ns (run r20), above release 2.0's
-  +0.063 ns but short of the plan's +0.15 ns (Design Review, row F4), and
-  the tree stage at -0.029 ns (`first[12]` to `fisher_p1`). Its estimate
-  after routing (extracted) read -0.178 ns on the IRF select
-  (`pixel_state` to `irf_s1`, behind five repeaters), which the post-route
-  stage's sizing closed (+0.074 ns at sign-off). The worst path after
-  placement is the exponential's input select from `u_update.s_newton`,
-  whose buffer tree takes 0.6 ns; a second copy of that register was merged
-  by synthesis and was not carried further (`runs/release2_2.rst`,
-  section 2).
+- The partition leaves placement at +0.068 ns (runs r20 and r21), above
+  release 2.0's +0.063 ns but short of the plan's +0.15 ns (Design Review,
+  row F4), and the tree stage at -0.029 ns (`first[12]` to `fisher_p1`).
+  Run r21 read +0.030 ns from extraction after routing and ends at
+  +0.029 ns at sign-off, under release 2.2's +0.074 ns, with no sizing
+  after routing (its target is +0.030 ns). The worst path after placement
+  is the exponential's input select from `u_update.s_newton`, whose buffer
+  tree takes 0.6 ns; a second copy of that register was merged by synthesis
+  and was not carried further (`runs/release2_2.rst`, section 2).
 - The top's registers are clocked 3.52 to 3.77 ns after `clk` (tree stage,
-  run R6), against the plan's 2.8 ns (D4). The reorder macros' branches
-  (2.44 ns to the east column) with their 1.20 ns hold lead, and the
-  partitions' inner insertion plus their branches, both set about 3.65 ns.
+  runs R6 and R8), against the plan's 2.8 ns (D4). The reorder macros'
+  branches (2.44 ns to the east column) with their 1.20 ns hold lead, and
+  the partitions' inner insertion plus their branches, both set about
+  3.65 ns.
+- Sign-off's antenna item reads `check_antennas`, which sees neither the
+  metal inside an SRAM nor the wiring inside a partition, so it passed
+  release 2.2's top with an SRAM input at 248 to 250 against 200 in the
+  drawn layout (its rebuild, `runs/release2_3.rst`, section 4). `signoff/pending` holds no row for it, since sign-off's item
+  passes and a row under which nothing fails must be removed; the stricter
+  reading of the kit's deck in `scripts/own_checks.sh` stands in
+  (`strict_antenna_top`).
+- Legalization placed 16 of the partition's 304 SRAM diodes 60.1 to
+  105.7 um from their pins (run r21: 13 at `u_bank_s1_h1`, 3 at
+  `u_bank_s1_h0`), where the rows at the pin edge are full; the stage's
+  report `5_eco_diodes.txt` lists them. The other 288 lie within 60 um,
+  and the stricter reading found no marker in the partition.
 - Sign-off's design check refuses a main bench that reaches inside the
   design (`bench/inside`), so the bound activity checks
   (`tb/activity_checks.sv`) run in `tb/run_bench.sh` and CI but do not count
@@ -197,15 +214,17 @@ No formal proof was made.
   stays out of sizing. The scan shift test now fails when a flip-flop is in
   no chain; that was seen once by hand on run r15's database, and CI has no
   bad database for it.
-- The routing stage's estimate from global routes reads about 0.6 ns (run
-  r20: -0.770 ns) below extraction (-0.178 ns); ideas are judged from
-  placement, the tree stage and the extraction after routing.
-- `make signoff` has not been run for release 2.2 as one uninterrupted
-  command on a clean checkout. Run r20's placement was made by the stage
-  script in a trial folder (run u11) and moved into the build folder with
-  its stamps; every later stage of r20, and all of R6, ran under make.
-  Release 2.0's clean checkout of commit `5b37d33` rebuilt both levels equal
-  to runs r18 and R4 (`runs/release.rst`, section 7).
+- The routing stage's estimate from global routes reads about 0.6 to
+  0.8 ns below extraction (run r21: -0.767 ns against +0.030 ns); ideas
+  are judged from placement, the tree stage and the extraction after
+  routing.
+- `make signoff` has not been run for release 2.3 as one uninterrupted
+  command. Every stage of runs r21 and R8 ran under make from an empty build
+  folder, in the steps `make cts-part`, `make finish-part abstract-part`
+  and `make abstract-part finish-top` (section Release 2.3), and sign-off
+  and the own checks were then run by hand. Release 2.0's clean checkout of
+  commit `5b37d33` rebuilt both levels equal to runs r18 and R4
+  (`runs/release.rst`, section 7).
 - The spine was kept at 146 rows (551.88 um); lowering it was not tried.
 - The partition holds 53,618 logic cells against a plan of 36,000 (size bar
   54,000), because the fit arithmetic needs nine multipliers a lane and a
@@ -214,8 +233,8 @@ No formal proof was made.
   section 3.4).
 - Four surviving mutants of release 1.0 have no test, because they change no
   output in any state reachable from reset (see Surviving mutants).
-- The top's mutant 102 of the draws of runs R4 to R6 (`part_ctrl` `queue_space` stuck at
-  1), and the partition's mutant 94 of run r20 (`part_ctrl` `queue_push`
+- The top's mutant 102 of the draws of runs R4 to R8 (`part_ctrl` `queue_space` stuck at
+  1), and the partition's mutant 94 of runs r20 and r21 (`part_ctrl` `queue_push`
   with `res_ready` stuck at 1), survive the main bench, which never holds a
   partition's result port back long enough to fill its queue; they have no
   test yet (see Surviving mutants). Whether the top can hold a partition's
@@ -224,6 +243,49 @@ No formal proof was made.
 - A/m still saturates, which changes the pass count and status of some
   short bright lifetimes without moving the rate at which the gradient is
   zero (specification, section 3.5).
+
+## Release 2.3
+
+Release 2.3 repairs antennas that sign-off's antenna item does not see
+(`runs/release2_3.rst`). A stricter reading of the kit's antenna deck, in
+which a driver or diode counts only from the layer on which metal joins it,
+finds release 2.2's top (run R6, rebuilt) with the reorder macro input
+`u_reorder_buf.u_rob_odd.u_macro/A_ADDR[7]` at 248 on Metal3 and 250 at the
+most, against the kit's limit of 200: an SRAM input's own wire inside the
+macro takes up to 70.2 of the 200, which `check_antennas` does not count.
+
+- `flow/diodes.tcl` puts a diode just off the pin edge beside every SRAM
+  input that logic drives, at both levels, before global routing; the top
+  keeps its diodes beside every partition input and every top gate that a
+  partition output drives. Stages that add gates later give a diode to any
+  such pin whose net has none, and each stage reports the pins and their
+  nearest diode. Run r21 has 304 SRAM diodes; run R8 186 at the reorder
+  macros and 580 at the partitions' pins, all 368 edge pins with a diode
+  within 60 um.
+- The partition's abstract no longer gives its output pins the driver's
+  diffusion (`scripts/lef_antenna.py`), as it already did not for inputs:
+  the driver joins the pin only through the partition's own wiring. On the
+  first top run with the SRAM diodes (R7) that diffusion had let
+  `check_antennas` pass a top gate on a partition output at 275 on Metal3,
+  whose diode joined only through Metal4.
+- `scripts/strict_antenna.sh` and `scripts/antenna_markers.py` run and judge
+  the stricter reading; `scripts/own_checks.sh` runs it on the top's GDS
+  and CI on four small layouts (`tests/cases/antenna_bad`).
+
+The table gives release 2.3's runs at 8.000 ns, partition r21 and top R8,
+built by make from commit `02df887`, beside release 2.2's r20 and R6.
+
+| Figure | Partition r20 | Partition r21 | Top R6 | Top R8 |
+|---|---|---|---|---|
+| Placement, setup WNS (estimate) | +0.068 ns | +0.068 ns | +0.378 ns | +0.376 ns |
+| Tree stage, setup WNS (estimate) | -0.029 ns | -0.029 ns | +0.132 ns | +0.236 ns |
+| Routed, setup WNS (extracted) | -0.178 ns | +0.030 ns | +0.684 ns | +0.649 ns |
+| Final, setup WNS slow (sign-off) | +0.074 ns | +0.029 ns | +0.652 ns | +0.649 ns |
+| Final, hold WNS (sign-off) | +0.063 ns | +0.051 ns | +0.079 ns | +0.077 ns |
+| Stricter antenna reading: gate shapes over 220; at 200 to 220, which may stand | none; 4 at 200 and 208 (read in R6's GDS) | none; none (partition GDS, and in R8's) | 2 (`A_ADDR[7]` of `u_rob_odd`, 250); 2 at 206 (rebuilt) | none; none |
+| Power (typical, bench workload) | 97.2 mW | 97.2 mW | 433.7 mW | 433.6 mW |
+| Sign-off, whole run (`--record`) | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 29 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed |
+| `signoff run --release` | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 30 passed | SIGNOFF PASS: 31 passed | SIGNOFF PASS: 31 passed |
 
 ## Release 2.2
 
@@ -461,12 +523,13 @@ release 1.0 run gives release 1.0's results on the patched RTL.
 | `doc/` | specification, interface specification, design review |
 | `runs/` | run table and records |
 | `eco/` | ECOs and metal changes of earlier releases, outside the build and CI, each with the commit at which it runs (`eco/README.rst`) |
-| `doc/images/` | layout pictures: release 2.2's (`*_release2_2.png`, runs r20 and R6) and release 2.1's (`*_release2_1.png`, runs r19 and R5) written by `scripts/layout_image.py` from the final GDS, the earlier ones by `scripts/layout_image.tcl` from the final databases, whose image writer fails on the current build machine (GUI-0078) |
+| `doc/images/` | layout pictures: release 2.3's (`*_release2_3.png`, runs r21 and R8), release 2.2's (`*_release2_2.png`, runs r20 and R6) and release 2.1's (`*_release2_1.png`, runs r19 and R5) written by `scripts/layout_image.py` from the final GDS, the earlier ones by `scripts/layout_image.tcl` from the final databases, whose image writer fails on the current build machine (GUI-0078) |
 
 ## Tools
 
 The project needs the `signoff` command (the sign-off; only SIGNOFF PASS
 counts), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+KLayout (with its Python module, for the antenna deck and the pictures),
 Python 3 and the IHP SG13G2 PDK (`PDK_ROOT`) with the OpenROAD flow scripts'
 platform files (`FLOW_HOME`), as installed on the build machine.
 
@@ -481,7 +544,8 @@ platform files (`FLOW_HOME`), as installed on the build machine.
     make signoff              # both levels to GDS, signoff at each, then scripts/own_checks.sh
     make handoff              # views of both levels and build/handoff/MANIFEST.txt
     make finish-part finish-top CORE_PERIOD_NS=8.474 BUILD=build/g118 KIT=build/kit   # a build at 8.474 ns
-    python3 scripts/handoff_tables.py --part-run r20 --top-run R6   # doc/handoff_tables.rst
+    python3 scripts/handoff_tables.py --part-run r21 --top-run R8   # doc/handoff_tables.rst (after make abstract-top)
+    scripts/strict_antenna.sh build/flim_fitter/6_final.gds flim_fitter build/antenna   # stricter antenna reading (about 36 minutes)
     scripts/read_bus_paths.sh --level partition   # read-bus path excerpts (also --level top)
     make workload-long        # a whole 256 x 256 frame on the RTL, outside CI (about 4 minutes)
     tb/run_bench.sh           # every bench run, LANES = 1 and 2
